@@ -1,0 +1,307 @@
+callao-nbic interface
+=====================
+
+This is what chip integration and verification see of callao-nbic: its ports, the stream and register protocols,
+the registers, and the outcome wherever two requests meet on one address or resource. The arithmetic behind the
+stream is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge of the block
+     - function
+   * - clk_wide
+     - in
+     - 1
+     - \-
+     - south-west corner
+     - WIDE sample clock, 140 MHz
+   * - clk_narrow
+     - in
+     - 1
+     - \-
+     - south-west corner
+     - NARROW sample clock, 112 MHz
+   * - clk_cfg
+     - in
+     - 1
+     - \-
+     - south-west corner
+     - register clock, 70 MHz
+   * - clk_scan
+     - in
+     - 1
+     - \-
+     - south-west corner
+     - scan shift clock, 25 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - asynchronous
+     - south-west corner
+     - core reset, active low
+   * - rst_cfg_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - register reset, active low
+   * - s_axis_tdata
+     - in
+     - 32
+     - clk_core
+     - west
+     - I in [11:0], Q in [27:16], two's complement, sign-extended to 16 bits each
+   * - s_axis_tvalid
+     - in
+     - 1
+     - clk_core
+     - west
+     - sample valid
+   * - m_axis_tdata
+     - out
+     - 32
+     - clk_core
+     - east
+     - cancelled sample, same format
+   * - m_axis_tvalid
+     - out
+     - 1
+     - clk_core
+     - east
+     - sample valid
+   * - s_axil_awaddr, s_axil_araddr
+     - in
+     - 12
+     - clk_cfg
+     - north
+     - byte address
+   * - s_axil_awvalid, s_axil_wvalid, s_axil_bready, s_axil_arvalid, s_axil_rready
+     - in
+     - 1
+     - clk_cfg
+     - north
+     - AXI4-Lite handshakes
+   * - s_axil_wdata
+     - in
+     - 32
+     - clk_cfg
+     - north
+     - write data
+   * - s_axil_wstrb
+     - in
+     - 4
+     - clk_cfg
+     - north
+     - write strobes
+   * - s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid
+     - out
+     - 1
+     - clk_cfg
+     - north
+     - AXI4-Lite handshakes
+   * - s_axil_bresp, s_axil_rresp
+     - out
+     - 2
+     - clk_cfg
+     - north
+     - OKAY (0) or SLVERR (2)
+   * - s_axil_rdata
+     - out
+     - 32
+     - clk_cfg
+     - north
+     - read data
+   * - irq
+     - out
+     - 1
+     - clk_cfg
+     - north
+     - interrupt, active high, level
+   * - scan_mode, scan_en
+     - in
+     - 1
+     - clk_scan
+     - south
+     - scan clocking and shift enable, 0 in functional use
+   * - scan_in
+     - in
+     - 8
+     - clk_scan
+     - south
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - clk_scan
+     - south
+     - chain outputs
+
+The AXI4-Lite port has no AWPROT or ARPROT, since the block treats every access alike.
+
+Stream
+------
+
+s_axis has no tready: the block takes a sample on every rising edge of clk_core at which s_axis_tvalid is high.
+m_axis has no tready either, and the channelizer must take every sample. The output for an input sample appears
+D + 8 cycles after it, D being the programmed delay length, with m_axis_tvalid high exactly for the samples that
+were valid at the input. While m_axis_tvalid is low, m_axis_tdata is 0.
+
+After a restart (a core reset, a write to DELAY or TRACKER_ENABLE, or a completed rate switch) the first valid input
+sample is sample 0, and the output stays invalid until it leaves the delay line. During the restart the block drops
+input samples. The output returns with the first restarted sample D + 8 cycles after it entered.
+
+In the core reset, and in the two clk_core cycles after rst_core_n rises, the stream input is ignored and
+m_axis_tvalid is low. A sample presented in the third cycle after rst_core_n rises is sample 0.
+
+Register access
+---------------
+
+The slave serves one transfer at a time. A write needs AWVALID and WVALID together; the slave then raises AWREADY
+and WREADY in the same cycle, and BVALID once the write has been applied or refused. A read raises ARREADY and then
+RVALID with the data. When a write and a read are presented in the same cycle, the write is taken first and the read
+after the write response. Transfers are answered in the order in which they were taken.
+
+Every register is 32 bits wide at a word-aligned address. The slave answers SLVERR, and changes nothing, for an
+address that holds no register, a write with WSTRB other than 1111, a write to a read-only register, a value outside
+a register's range, and the conditions given for each register below. A read of an unused bit returns 0.
+
+Local registers are in the clk_cfg domain and always answer within four clk_cfg cycles. Core registers are in the
+clk_core domain and are reached through the configuration crossing. A core access answers SLVERR when the core is in
+reset or its clock has stopped, within 64 clk_cfg cycles, and has no effect then or later. After such a time-out the
+next core accesses are also refused until the crossing has recovered, which takes at most 16 clk_cfg cycles once
+the core runs again.
+
+Local registers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ID
+     - RO
+     - 0x4E424943
+     - block identifier
+   * - 0x004
+     - RATE
+     - RW
+     - 0 (WIDE)
+     - [0] requested rate: 0 WIDE, 1 NARROW
+   * - 0x008
+     - CLOCK_STATUS
+     - RO
+     - \-
+     - [0] active source (0 clk_wide, 1 clk_narrow), [1] switch in progress, [2] clk_wide present, [3] clk_narrow
+       present, [4] core ready (out of reset with a running clock)
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [2:0] lock gained by tracker 0 to 2, [6:4] lock lost by tracker 0 to 2, [8] output saturated, [9] separation
+       below the minimum, [10] rate switch completed, [11] core access timed out
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [11:0], one enable for each IRQ_STATUS bit; irq = OR of IRQ_STATUS AND IRQ_ENABLE
+
+RATE is held in a flop that only a reset of both domains together returns to WIDE. A write to RATE is refused when
+the requested clock is absent or a switch is in progress. A write of the rate already in force is answered OKAY and
+starts no switch. Reads of RATE return the requested rate, and CLOCK_STATUS[0] the rate in force.
+
+Core registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x100
+     - DELAY
+     - RW
+     - 512
+     - [9:0] delay length D, from L = 320 to 1,023; a write restarts the data path
+   * - 0x104
+     - TRACKER_ENABLE
+     - RW
+     - 0
+     - [TRACKERS-1:0] enables; a write restarts the data path
+   * - 0x108
+     - FLL_GAIN
+     - RW
+     - 0x00000508
+     - [4:0] proportional shift kp, [12:8] integral shift ki; 24 or more turns the term off
+   * - 0x10C
+     - NLMS_STEP
+     - RW
+     - 3
+     - [3:0] step exponent mu (step 2^-mu), from 1 to 15
+   * - 0x110
+     - LOCK_THRESHOLD
+     - RW
+     - 1024
+     - [15:0] lock threshold on the FLL error
+   * - 0x114
+     - CORE_STATUS
+     - RO
+     - 0
+     - [2:0] tracker 0 to 2 locked, [8] separation below the minimum, [16] output valid (delay line filled)
+   * - 0x200 + 0x20 k
+     - FREQ_k
+     - RW
+     - 0
+     - assigned frequency word, round(2^32 f / fs)
+   * - 0x204 + 0x20 k
+     - FLL_CORRECTION_k
+     - RO
+     - 0
+     - the FLL's correction phi_k, signed
+
+Registers of trackers k >= TRACKERS hold no register. Their addresses answer SLVERR, and their status bits read 0.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AW and AR valid in the same cycle
+     - the write is taken first, the read after the write response
+   * - a write to a core register during a rate switch
+     - waits for the core clock, and completes or times out with SLVERR; the switch completes either way
+   * - a write to a core register with the core in reset or its clock stopped
+     - SLVERR within 64 clk_cfg cycles, no effect then or later
+   * - two writes to RATE back to back
+     - the second is refused with SLVERR while the first switch is in progress; the minimum spacing is 64 clk_cfg
+       cycles
+   * - a write to RATE toward an absent clock
+     - SLVERR, no switch
+   * - a write to RATE while the source in force has stopped
+     - accepted if the target is present; the stopped source's enable is cleared and the core restarts on the target
+   * - a write to DELAY in traffic
+     - the data path restarts with the new length; the output is invalid until the first restarted sample emerges
+   * - a write to FREQ_k in traffic
+     - applies at tracker k's next decimation instant and clears its FLL accumulator and lock state
+   * - a core register read during a restart
+     - answered normally
+   * - IRQ_STATUS written while a status event arrives
+     - the event wins: a bit set in the same cycle as its clearing write stays set

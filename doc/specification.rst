@@ -1,0 +1,406 @@
+callao-nbic specification
+=========================
+
+callao-nbic removes up to three narrowband interferers from one receive beam of a satellite uplink processor. It
+sits between the beam's down-converter and its channelizer, takes one complex sample per clock on an AXI4-Stream
+input and returns the same stream, delayed by a programmable length, with the interferers subtracted. The processor
+places the hardened block four times, once per beam. This document is the plan of the block: its data path with
+every number format, the schedule that shares the estimator and the frequency loop, the resets and clocks, scan,
+and the floorplan and clock tree. The ports and registers are specified in the interface specification.
+
+Data path
+---------
+
+Every input sample goes two ways. It is written into a delay line of up to 1,023 samples, and it is broadcast to
+the trackers. Tracker k steers a numerically controlled oscillator (NCO) onto its assigned interferer, mixes the
+interferer to zero frequency, and decimates by 128 in a third-order CIC filter. A shared normalized-LMS estimator
+predicts each decimated sample from the 32 before it, which follows the narrowband interferer and rejects the
+wideband signal. The prediction is interpolated by 128 in a third-order CIC filter and mixed back up with exactly
+the phase that mixed the same input sample down. The canceller subtracts the sum of the trackers' estimates from the
+delayed sample and saturates the result. A shared frequency-locked loop (FLL) keeps each NCO on its interferer.
+
+The number of trackers is the top-level parameter TRACKERS (1 to 3). It was set to 2 after the first synthesis
+(section Size).
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - module
+     - function
+     - rate
+   * - nbic_input
+     - s_axis register, restart control, broadcast to the trackers and the delay line
+     - full
+   * - nbic_delay_line
+     - four 256-word banks, write and read pointers, valid bit, bank select
+     - full
+   * - nbic_tracker
+     - down NCO, mixer, CIC decimator, history memory and its port schedule, CIC interpolator, replay NCO, up mixer
+     - full and 1/128
+   * - nbic_estimator
+     - NLMS pass over 32 complex taps, power estimate, normalization, coefficient memory
+     - 1/128 per tracker
+   * - nbic_fll
+     - cross-product discriminator, normalization, PI loop filter, lock detection
+     - 1/128 per tracker
+   * - nbic_canceller
+     - sum of estimates, subtraction, saturation, m_axis register
+     - full
+   * - nbic_regs
+     - AXI4-Lite slave, local registers, interrupt (clk_cfg)
+     - \-
+   * - nbic_cdc
+     - configuration handshake to clk_core, status back to clk_cfg
+     - \-
+   * - nbic_clock_mux
+     - glitch-free clock mux, clock-present detectors, scan clock muxes
+     - \-
+
+Sample time
+~~~~~~~~~~~
+
+All of the arithmetic below is written in sample time t, which counts core cycles from sample 0. Sample 0 is the
+first valid input sample after a restart (section Restart). Every later core cycle is one sample, whether
+s_axis_tvalid is high or not. A cycle without a valid input is processed as the sample (0, 0), and its output is
+not valid. Tracker k works on a 128-cycle frame with phase p_k = floor(128 k / TRACKERS), so its decimation
+instants are tau_n = 128 n + p_k for n >= 0. The trackers therefore reach the shared units one at a time, 128 /
+TRACKERS cycles apart (64 with two trackers).
+
+Hardware latencies do not appear in sample time, with two exceptions. The FLL's new frequency applies F = 20
+samples after the decimation instant (section Frequency-locked loop), and the output for sample t leaves the block
+D + 8 cycles after sample t entered it, D being the programmed delay length.
+
+Notation: x >>> s is an arithmetic shift right (floor), rnd(x, s) is (x + 2^(s-1)) >>> s for s > 0 and x for s = 0,
+and satN(x) clamps x to the N-bit two's complement range [-2^(N-1), 2^(N-1) - 1].
+
+Input
+~~~~~
+
+s_axis_tdata carries I in bits [11:0] and Q in bits [27:16], each a 12-bit two's complement value. The sign
+extension in bits [15:12] and [31:28] is not read. The input sample is x(t) = (I, Q) when s_axis_tvalid is high, and
+(0, 0) otherwise.
+
+Down NCO and mixer
+~~~~~~~~~~~~~~~~~~
+
+Each tracker keeps a 32-bit phase theta_k(t). It is 0 at sample 0 and advances by the frequency word in force:
+theta_k(t + 1) = theta_k(t) + f_k(t) mod 2^32. The frequency word is the assigned frequency FREQ_k plus the FLL's
+signed correction phi_k, f_k(t) = FREQ_k + phi_k(t) mod 2^32, so FREQ_k = round(2^32 f / fs) for an interferer at
+frequency f.
+
+The phase selects a table entry with its top ten bits, i = theta_k(t)[31:22]. The tables hold
+C[i] = round(2047 cos(2 pi i / 1024)) and S[i] = round(2047 sin(2 pi i / 1024)), rounded half away from zero. The
+hardware stores one quarter wave and uses its symmetry. The mixer rotates the sample by -theta:
+
+    a = I C + Q S,   b = Q C - I S,   m(t) = (sat12(rnd(a, 11)), sat12(rnd(b, 11)))
+
+The saturation matters. A full-scale sample at 45 degrees, I = Q = 2047, gives a = 2895 after the shift, which
+does not fit 12 bits and would wrap. After saturation every mixer output lies in [-2048, 2047], which is what
+makes the 33-bit decimator exact.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+The decimator is a third-order CIC filter with a decimation of R = 128 and one delay per comb. Its bit growth is
+3 log2(128) = 21 bits, so the integrators are 12 + 21 = 33 bits wide and wrap modulo 2^33. The integrators are
+pipelined, each one adding the previous stage's registered value:
+
+    i1(t) = i1(t-1) + m(t),   i2(t) = i2(t-1) + i1(t-1),   i3(t) = i3(t-1) + i2(t-1)
+
+All three are 0 before sample 0. At each decimation instant the combs take s_n = i3(tau_n):
+
+    c1_n = s_n - s_(n-1),   c2_n = c1_n - c1_(n-1),   c3_n = c2_n - c2_(n-1)   (modulo 2^33, earlier values 0)
+
+and the decimated sample is d_n = c3_n >>> 17, a 16-bit value for each of I and Q. The filter's gain is
+128^3 = 2^21, so d_n carries the baseband amplitude times 16. Its impulse response spans 382 samples, and the
+pipelining delays it by two more, so d_n is centred on sample tau_n - 192.5. The decimated rate is
+fs / 128: 1.094 MHz in WIDE and 0.875 MHz in NARROW.
+
+History memory
+~~~~~~~~~~~~~~
+
+Each tracker has a single-port 64 x 64 memory with a bit mask. Word n mod 64 holds d_n in bits [31:0] (I in
+[15:0], Q in [31:16]) and the estimate y_n in bits [63:32]. A decimated sample or estimate with n < 0, or one not
+written since the restart, reads as 0. The hardware keeps a count of the words written since the restart for that
+purpose, since the memory's contents are unknown after power-up.
+
+The memory has one port, and three users. The port schedule is fixed in the tracker's frame, so no two users ever
+meet, whatever the delay length:
+
+.. list-table:: History port schedule (cycles after the decimation instant, in core cycles)
+   :header-rows: 1
+
+   * - slot
+     - access
+   * - H0
+     - write d_n (lower half)
+   * - H1 to H1 + 32
+     - estimator reads d_n, d_(n-1), ..., d_(n-32)
+   * - H2
+     - estimator writes y_(n+1) (upper half) at word n + 1
+   * - H3
+     - read of the estimate that the interpolator takes next, into a holding register
+
+The interpolator's own instant moves with the delay length, so it never reads the memory itself. It takes its
+input from the holding register that slot H3 loads once a frame. The slot numbers are set by the tracker's
+pipeline and given in section Alignment.
+
+NLMS estimator
+~~~~~~~~~~~~~~
+
+The estimator is a one-step linear predictor on each tracker's decimated samples, with 32 complex coefficients
+w_j (16 bits for each of I and Q, scaled by 2^14). It runs one pass per decimated sample, which first updates the
+coefficients with the newest error and then predicts the next sample with the updated coefficients. With x_j
+standing for d_(n-j):
+
+1. Error: e = sat16(d_n - y_n), where y_n is the prediction made by the previous pass.
+2. Step: sh = max(0, s + mu - 14), where mu is the register NLMS_STEP and s = floor(log2 P) is the power exponent
+   left by the previous pass (0 when P = 0).
+3. Update, for j = 0 to 31: w_j <- sat16(w_j + rnd(e conj(x_(j+1)), sh)), on I and Q separately.
+4. Prediction: y_(n+1) = sat16(rnd(sum_j w_j x_j, 14)), with the updated w_j and an exact accumulator.
+5. Power: P = sum_j (x_j.I^2 + x_j.Q^2) for j = 0 to 31, and s = floor(log2 P).
+
+The update uses x_(j+1) and the prediction x_j, so one pass reads d_n back to d_(n-32) once each, 33 reads in
+order, and each read serves two taps. P in step 5 is the power of the regressor that the next pass updates with,
+so the normalization needs no second pass. Dividing by a power of two instead of P keeps the step within a factor
+of two of the true normalized step, and the loop stays stable for mu >= 1.
+
+The coefficients live in one two-port 256 x 32 memory, one word per complex tap (I in [15:0], Q in [31:16]). The
+address is {tracker (2 bits), bank (1 bit), tap (5 bits)}. Each pass reads the coefficients from one bank and writes
+the updated ones to the other, and the next pass of that tracker reads from the bank just written. A read and a
+write therefore never meet on one address, which the memory's missing collision logic requires. Before a
+tracker's first pass since the restart, its coefficients read as 0, and after every restart they start again from 0.
+
+The pass takes 40 cycles: 33 reads, the two multiply stages and the accumulation. It starts at cycle E0 after the
+tracker's decimation instant and must end before the next tracker's instant, 42 cycles later with three trackers.
+
+Frequency-locked loop
+~~~~~~~~~~~~~~~~~~~~~
+
+At each decimation instant the FLL takes d_n and d_(n-1) of that tracker and forms the cross-product
+discriminator and the sample power:
+
+    q = d_n.Q d_(n-1).I - d_n.I d_(n-1).Q,   p = d_n.I^2 + d_n.Q^2
+
+q is |d|^2 sin(dphi) for a phase step dphi between the two samples, so it follows the square of the tone's level.
+The FLL normalizes it with a leading-one shift: with r = floor(log2 p), the error is
+e_f = sat16(q >>> (r - 14)) for r >= 14, sat16(q << (14 - r)) for r < 14, and 0 when p = 0. e_f is then
+sin(dphi) 2^14 within a factor of two, whatever the level, so one gain setting serves tones from 0 to -30 dB
+(design review R3).
+
+The loop filter is proportional and integral, with gains that are powers of two from the register FLL_GAIN:
+
+    acc_n = sat32(acc_(n-1) + (e_f << ki)),   phi_k = sat32(acc_n + (e_f << kp))
+
+A gain field of 24 or more turns its term off. The new phi_k applies to the tracker's NCO from sample tau_n + F
+on, F = 20. Of these 20 cycles, the mixer, the integrators and the combs take the first, and the FLL's own path, from
+the register that holds d_n to the NCO's frequency register, takes 7. The limit for that path is 12 cycles. The
+loop cannot take more pipelining, and the schedule gives it none.
+
+A tracker is locked once |e_f| < LOCK_THRESHOLD at 16 decimated samples in a row, and unlocked once
+|e_f| >= LOCK_THRESHOLD at 16 in a row. A change of lock state raises an interrupt status bit.
+
+Interpolator and up mixer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolator runs the CIC decimator backwards. Its combs take the estimates y_n at the decimated rate, and its
+input sample z is the third comb's output at one sample per frame and 0 elsewhere:
+
+    g1_n = y_n - y_(n-1),   g2_n = g1_n - g1_(n-1),   g3_n = g2_n - g2_(n-1)
+    z(tau_n - 385) = g3_n
+    j1(t) = j1(t-1) + z(t),   j2(t) = j2(t-1) + j1(t-1),   j3(t) = j3(t-1) + j2(t-1)   (modulo 2^32)
+    u(t) = sat14(j3(t) >>> 16)
+
+The interpolator's gain is 128^2 = 2^14, so j3 carries the baseband amplitude times 2^18 and u carries it times 4.
+Inserting g3_n 385 samples before tau_n centres the interpolated estimate on sample tau_n - 192.5, where d_n is
+centred, so the estimate path has no net delay in sample time. The estimates y_0 and y_1 are always 0, since no
+coefficient has been written before them, so their insertion before sample 0 changes nothing.
+
+The up mixer rotates u(t) by +theta_k(t), the phase that mixed sample t down:
+
+    v.I = u.I C - u.Q S,   v.Q = u.Q C + u.I S,   est_k(t) = (sat12(rnd(v.I, 13)), sat12(rnd(v.Q, 13)))
+
+A disabled tracker's estimate is 0.
+
+Canceller and output
+~~~~~~~~~~~~~~~~~~~~
+
+The output sample is y(t) = sat12(x(t) - sum_k est_k(t)) on I and Q separately, placed in m_axis_tdata like the
+input (I in [15:0], Q in [31:16], each sign-extended from 12 bits). m_axis_tvalid is high for sample t exactly when
+s_axis_tvalid was high for it. With tvalid low, tdata is 0. Any saturation in the subtraction raises the
+interrupt status bit for output saturation.
+
+Alignment
+~~~~~~~~~
+
+In real time the delay line holds sample t for D cycles, and the estimate for sample t must reach the subtractor in
+the same cycle as the sample. The replay NCO regenerates theta_k(t) D + K cycles after the down NCO produced it, K
+being the difference of the two paths' fixed pipeline latencies. It keeps the frequency words of the last nine
+frames (ceil(1,024 / 128) + 1) with the cycle at which each took effect, and replays them in order. One cycle of
+misalignment would cost a phase of 2 pi f / fs, 1.05 rad for a tone at 23.4 MHz in WIDE, which leaves no
+suppression (design review R2), so the replay is exact and an assertion checks it. Every word of the delay line
+carries, in its spare bits [31:25], the top bits of each tracker's down phase for that sample (7 / TRACKERS bits
+each, rounded down), and the tracker asserts that its replayed phase has the same top bits when the sample leaves
+the delay line.
+
+The interpolator inserts g3_n in the real cycle that corresponds to sample tau_n - 385 at the delay line's output.
+That cycle must come after the estimator has written y_n and slot H3 has read it. This bounds the delay length
+from below: D >= L. The lower bound, the constant K and the slots H0 to H3 and E0 are derived from the RTL
+pipelines in the table below.
+
+.. list-table:: Fixed latencies
+   :header-rows: 1
+
+   * - quantity
+     - cycles
+   * - F, decimation instant to new NCO frequency, in samples
+     - 20
+   * - FLL path, decimated sample register to NCO frequency register
+     - 7
+   * - s_axis to m_axis, beyond D
+     - 8
+   * - L, least delay length
+     - 320
+   * - default delay length
+     - 512
+
+The estimation latency, from a sample's arrival to its up-mixed estimate, is the interpolator's 385 samples less
+the 128 samples by which the prediction runs ahead, plus the pipelines. The delay line holds 1,024 samples, and a
+read and a write must never meet on one address of its two-port banks, so D <= 1,023.
+
+Delay line
+~~~~~~~~~~
+
+The delay line stores sample t at address t mod 1,024 in four banks of 256 words: bank (address bits [9:8]) and
+word (bits [7:0]). Each bank writes on port A and reads on port B. A word holds I in bits [11:0], Q in [23:12], the
+valid bit in [24] and the phase tags in [31:25]. The read address trails the write address by D. The memory's
+contents are unknown after power-up, so a word is only read as valid once it has been written since the restart.
+Until D samples have been written, the output is not valid.
+
+Restart
+-------
+
+A restart puts the data path into the state from which sample 0 begins. It clears the NCO phases, the FLL
+accumulators and lock states, the CIC filters, the count of history words written, the coefficients (by marking
+them unwritten), the predictions, the power exponents and the delay line's fill count. The register settings are
+kept. After a restart the frame counters wait at 0, and the first valid input sample becomes sample 0.
+
+A restart follows:
+
+- the release of the core reset,
+- a write to DELAY or TRACKER_ENABLE, applied to the delay line and every tracker in the same cycle, and
+- the completion of a rate switch.
+
+A delay length change therefore never leaves a partial frame in the interpolator. Changing the interpolator's input
+instant alone would make one input interval longer than 128 cycles, which leaves a constant in its second
+integrator and a ramp in its third that would never decay (design review, second round, case 3).
+
+A write to FREQ_k takes effect at tracker k's next decimation instant, in the same way as an FLL update, and
+clears that tracker's FLL accumulator and lock state. The other trackers, the coefficients and the phase are left
+as they are. Writes to FLL_GAIN, NLMS_STEP and LOCK_THRESHOLD take effect at the next frame boundary.
+
+Minimum separation
+------------------
+
+Each tracker's estimator adapts on that tracker's own decimated samples, so an interferer that falls inside
+another tracker's decimated band is predicted by both and subtracted twice. Assigned frequencies must therefore be
+at least 0.55 of the decimated rate apart (0.60 MHz in WIDE, 0.48 MHz in NARROW), 0.55 x 2^25 = 18,454,938 in
+frequency word units. The core compares every pair of enabled trackers' FREQ values (as a signed 32-bit difference)
+and sets the separation flag in CORE_STATUS and IRQ_STATUS when a pair is closer. The reference model gives the
+suppression at and below that separation (design review R1).
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - clk_wide
+     - port, converter synthesizer
+     - 7.143 ns (140 MHz)
+     - WIDE sample clock
+   * - clk_narrow
+     - port, second synthesizer
+     - 8.929 ns (112 MHz)
+     - NARROW sample clock
+   * - clk_core
+     - scan mux output
+     - its source's
+     - data path and every SRAM
+   * - clk_cfg
+     - port, SoC fabric
+     - 14.286 ns (70 MHz)
+     - AXI4-Lite and local registers
+   * - clk_scan
+     - port, tester
+     - 40 ns (25 MHz)
+     - shift only
+
+clk_wide, clk_narrow and clk_cfg are asynchronous to each other. clk_core is the glitch-free mux of clk_wide and
+clk_narrow, followed by a scan mux to clk_scan. clk_cfg has its own scan mux.
+
+Clock mux
+~~~~~~~~~
+
+Each converter clock is gated by an AND gate whose enable comes from a flop on that clock's falling edge, and the
+two gated clocks are combined by an OR gate. An enable rises only after the other enable has fallen, as seen
+through a two-flop synchronizer in its own domain, so the two gated clocks never overlap and no pulse is cut short.
+The enable flops and their synchronizers are placed by script beside the gates, and they are the only flops
+outside the scan chains.
+
+The rate request is a flop in the clk_cfg domain that is reset only when both resets are asserted together. A reset
+of either domain alone leaves the sample clock as it was (design review R7). A clock-present detector in the clk_cfg
+domain watches each converter clock through a divided toggle and a synchronizer, and reports the clock absent after
+it has seen no change for 16 clk_cfg cycles.
+
+A write to RATE is refused with SLVERR when the target clock is absent, or when a switch is still in progress. A
+rate switch is complete once the new enable is high and the core has left its restart, and the minimum spacing of
+two accepted writes is the switch time, at most 64 clk_cfg cycles. If the clock being left stops before its enable
+has fallen, its falling edge never comes. The detector's report then clears that enable asynchronously, which is
+safe because that clock is not running, and the core is held in reset until the new clock runs. A request toward
+a present clock is also accepted while a pending switch waits for an absent target (second round, case 2).
+
+Resets
+~~~~~~
+
+rst_core_n resets the clk_core domain and rst_cfg_n the clk_cfg domain. Both assert asynchronously and are released
+through two-flop synchronizers, which scan_mode bypasses. The mux's own flops are released by their own
+synchronizers on clk_wide and clk_narrow, and the clk_core release waits for an active source, so a core reset can
+never stop the clock that must end it (design review R6).
+
+A reset of the core domain alone returns the core registers to their reset values, stops the data path and
+restarts it. m_axis_tvalid is low throughout, s_axis samples are ignored until the core reset has been released
+(two clk_core edges after rst_core_n rises), and core register accesses answer SLVERR meanwhile. The clk_cfg domain
+keeps running.
+
+A reset of the clk_cfg domain alone returns the local registers (IRQ_ENABLE, IRQ_STATUS) to their reset values, and
+the AXI4-Lite port accepts nothing while it lasts. The data path, the core registers and the sample clock are not
+affected, and m_axis continues sample for sample.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Core registers are read and written through a handshake from clk_cfg to clk_core and back. A transfer that gets no
+answer within 64 clk_cfg cycles, because the core is in reset or its clock has stopped, ends with SLVERR, so the
+AXI4-Lite port never hangs. A transfer answered with SLVERR has no later effect, and OKAY means that the core applied
+the write. After a time-out the request and its data are held, marked cancelled, and further core accesses are
+refused with SLVERR until the core has acknowledged and discarded the cancelled transfer (second round, case 4).
+Lock states, the separation flag and output saturation come back to clk_cfg through synchronizers.
+
+Scan
+----
+
+Every flop but the clock mux's is a scan flop. There are eight chains: seven of clk_core flops and one of clk_cfg
+flops, so no chain crosses between trees, and no chain ends on a synchronizer's first stage. In shift mode
+(scan_mode = 1, scan_en = 1) the clock gates pass the clock, every macro is disabled and both trees run from
+clk_scan. The scan ports stand in the RTL, with scan_out tied low until the chains are stitched.
+
+Size
+----
+
+The architecture estimates 38,000 cells with two trackers, 26,000 with one and 50,000 with three. TRACKERS is set
+to the value whose synthesized logic cell count, buffers aside, comes nearest 33,000.
