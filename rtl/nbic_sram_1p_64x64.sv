@@ -1,0 +1,43 @@
+// Single-port 64 x 64 SRAM wrapper with bit mask
+
+module nbic_sram_1p_64x64 (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [5:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  logic select;
+  logic write_select;
+  logic read_select;
+
+  // Macro off in shift
+  assign select       = enable & ~scan_mode;
+  assign write_select = select & write_enable;
+  assign read_select  = select & ~write_enable;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (select),
+    .A_WEN       (write_select),
+    .A_REN       (read_select),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
