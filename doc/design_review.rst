@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed in two rounds by reviewers who had no part in it and were given only the requirements and
+the plan. Each finding below is a case that failed on the plan as it then stood. The table gives the fix that the
+specification now carries and the test or run that covers it. Where the covering test has not run yet, the
+Status column says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two trackers on tones 200 kHz apart: each tracker's estimator predicts the other tone too, so each tone is
+       subtracted twice (2.9 dB of suppression at 200 kHz, 12 dB at 400 kHz).
+     - serious
+     - Minimum separation of 0.55 of the decimated rate; the core flags a closer pair in CORE_STATUS and
+       IRQ_STATUS.
+     - Model study of suppression against separation; bench run with a pair at the minimum and a closer pair
+       that raises the flag.
+   * - R2
+     - The replay offset of D alone ignores the two paths' different pipeline latencies; one cycle costs 1.05 rad
+       at 23.4 MHz and all of the suppression.
+     - serious
+     - Replay at D + K; an assertion compares the replayed phase with the phase tags stored beside each sample
+       in the delay line.
+     - Bench runs with tones at 23.4 MHz and near fs/4 with the assertion enabled.
+   * - R3
+     - The cross-product discriminator's gain follows the tone's power, so one gain setting either loses lock at
+       0 dB or leaves 9 kHz of error at -20 dB.
+     - moderate
+     - Leading-one normalization of the discriminator by the sample power.
+     - Model and bench acquisition from 20 kHz at 0, -10, -20 and -30 dB with one register setting.
+   * - R4
+     - Only the phase followed D, so the estimate's envelope stayed L cycles old: 19.3 dB at D = 1,023 against
+       77 dB at D = L for a 3 kHz residual.
+     - moderate
+     - The whole estimate path is aligned in sample time; the interpolator's input instant follows D, and L is
+       the lower bound of D.
+     - Bench run in NARROW with a fixed 3 kHz offset at D = L and D = 1,023.
+   * - R5
+     - A full-scale sample at 45 degrees gives 2,895 after the mixer, which wraps in 12 bits and corrupts the CIC.
+     - minor
+     - The mixer output is rounded and saturated to 12 bits, which makes the 33-bit integrators exact.
+     - Directed bench case, I = Q = 2047 while the NCO steps through 45 degrees, against the model.
+   * - R6
+     - The clock mux waited on a reset synchronizer clocked by clk_core, which the reset itself had stopped.
+     - serious
+     - The mux flops have their own release synchronizers on clk_wide and clk_narrow, and the core release waits
+       for an active source.
+     - Four-state power-up simulation; bench run with a core reset in mid-traffic and an access in the first
+       cycle after release.
+   * - R7
+     - A reset of clk_cfg alone returned the rate to WIDE and changed the sample clock of a NARROW beam.
+     - serious
+     - The rate request flop is reset only by both resets together.
+     - Bench run in NARROW with rst_cfg_n pulsed alone, checking the output against the model throughout.
+   * - R8
+     - A switch toward a stopped clock stopped clk_core, and the next core write hung the AXI4-Lite port.
+     - serious
+     - Clock-present detectors refuse such a switch with SLVERR; every core access times out with SLVERR.
+     - Bench run with clk_narrow held low: a NARROW write and a DELAY write both answer within the time-out.
+   * - R9
+     - Case analysis hides the mux gates' clock-gating checks, and 0.25 ns of extra delay on one gate's clock
+       branch gives a 0.12 ns clk_core pulse at the fast corner.
+     - serious
+     - Falling-edge enable flops placed beside their gates, and a separate timing analysis with both enables
+       free.
+     - Gating analysis at slow and fast; the 200-toggle netlist simulation with SDF delays.
+   * - R10
+     - Two RATE writes one clk_cfg cycle apart enabled both clocks and produced 8 to 250 ps gaps.
+     - moderate
+     - A RATE write during a switch is refused with SLVERR; the minimum spacing is specified.
+     - Bench run with back-to-back RATE writes; the 200-toggle netlist simulation.
+   * - R11
+     - The shift mode left the mux flops unclocked, since clk_wide and clk_narrow were not defined there.
+     - moderate
+     - clk_wide and clk_narrow are defined in every mode.
+     - Early sign-off run in shift on the placed design; check_setup in shift.
+   * - R12
+     - The kit's clock gates have drive strength 1, so a gate over 200 registers adds 0.56 to 0.91 ns and breaks
+       the 2.7 ns insertion and 0.6 ns skew limits.
+     - serious
+     - Each gate hangs on a tap net and drives a buf_16, replacing one tree level.
+     - Trial clock tree on the first placed design, reporting SRAM, ungated and gated arrivals in both modes.
+   * - R13
+     - The 120 um band between the memory rows could not hold the estimator and the FLL (79% before the tree).
+     - serious
+     - The coefficient memory moves down to give a 190 um band at about 50%, and the FLL, register file and
+       crossing take the sides of the coefficient row.
+     - The CI floorplan check reports the band's placed density (at most 60%) after global placement.
+   * - R14
+     - An early SRAM clock tap does not replace the hold delay: slack -0.58 ns on a history memory input.
+     - moderate
+     - Two delay cells budgeted on each of about 510 SRAM input pins, about 16,000 um2.
+     - Hold at slow and fast in all three modes on the first tree, SRAM pins counted.
+   * - R15
+     - The converter clock ports drove the mux flops directly, which the clocks check rejects.
+     - moderate
+     - One buffer per converter clock drives its own synchronizer and enable flops.
+     - Sign-off timing on the first routed database; a query of each clock port's loads on the trial tree.
+   * - R16
+     - A third tracker memory did not fit beside the coefficient memory.
+     - minor
+     - The three-tracker floorplan moves the coefficient memory to x = 200 and the third memory to x = 943.
+     - The macro placement script run at TRACKERS = 3 with check_placement.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The interpolator read the single-port history memory at a cycle set by D, which met the estimator's pass
+       for about 40 of every 128 delay lengths.
+     - serious
+     - A fixed port schedule per frame: the estimator's window and one read slot that loads a holding register,
+       from which the interpolator takes its input at the cycle that D sets.
+     - Assertion on the history port; bench runs at D = L, 512 and 1,023 and the delay change run.
+   * - S2
+     - If the source being left stops during a switch, its enable can never fall, clk_core stays stopped and every
+       later RATE write is refused.
+     - serious
+     - The detector's report clears the stopped source's enable asynchronously, and a request toward a present
+       clock is accepted while a switch waits for an absent one.
+     - Unit test of the clock mux; bench rate-switching run with the source stopped mid-switch.
+   * - S3
+     - Changing D at run time made one interpolator input interval longer than 128 cycles, leaving a ramp in the
+       third integrator that never decays.
+     - serious
+     - A DELAY write restarts the data path, clearing the interpolators with everything else.
+     - Bench delay run: change in traffic, then bit-exact output against the model from the restart.
+   * - S4
+     - After a crossing time-out the abandoned request could be applied later, or be taken as the next write's
+       acknowledgement.
+     - moderate
+     - A timed-out transfer is held and marked cancelled, and the core discards it; further accesses are
+       refused until the crossing has recovered.
+     - Unit test of the crossing; bench register run with the core clock stopped.
