@@ -246,7 +246,7 @@ Core registers
    * - 0x108
      - FLL_GAIN
      - RW
-     - 0x00000508
+     - 0x00000305
      - [4:0] proportional shift kp, [12:8] integral shift ki; 24 or more turns the term off
    * - 0x10C
      - NLMS_STEP
@@ -256,7 +256,7 @@ Core registers
    * - 0x110
      - LOCK_THRESHOLD
      - RW
-     - 1024
+     - 2048
      - [15:0] lock threshold on the FLL error
    * - 0x114
      - CORE_STATUS

@@ -171,8 +171,34 @@ the updated ones to the other, and the next pass of that tracker reads from the 
 write therefore never meet on one address, which the memory's missing collision logic requires. Before a
 tracker's first pass since the restart, its coefficients read as 0, and after every restart they start again from 0.
 
-The pass takes 40 cycles: 33 reads, the two multiply stages and the accumulation. It starts at cycle E0 after the
-tracker's decimation instant and must end before the next tracker's instant, 42 cycles later with three trackers.
+The estimator works on one tap per cycle in three pipelined lanes. The update lane forms e conj(x_(j+1)), rounds,
+shifts and saturates it into w_j, the filter lane multiplies the updated w_j by x_j into an exact accumulator, and
+the power lane sums |x_j|^2 and takes its leading one. Every multiplier has two stages and a registered product.
+Counting from the cycle S in which the tracker raises est_start (E0 cycles after its decimation instant), the
+pass uses the tracker's history port as follows:
+
+.. list-table:: Estimator pass (cycles after S)
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - d_n must already be in the history memory (a write in cycle 0 is read back correctly)
+   * - 1 + j, j = 0 to 32
+     - read request for word n - j, so the data arrive in cycle 3 + j
+   * - 5 + j, j = 0 to 31
+     - coefficient w_j read from the tracker's current bank
+   * - 8 + j, j = 0 to 31
+     - updated w_j written to the other bank
+   * - 38
+     - power exponent s stored for the tracker's next pass
+   * - 43
+     - y_(n+1) written to the upper half of word n + 1
+
+Each lane is busy for at most 33 consecutive cycles of a pass, so passes of different trackers may start 42 cycles
+apart even though one pass takes 44 cycles from est_start to its write. The tail of one pass then overlaps the
+first reads of the next, which go to another tracker's memory. The estimator asserts that no two passes start
+closer than 42 cycles.
 
 Frequency-locked loop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -199,6 +225,16 @@ loop cannot take more pipelining, and the schedule gives it none.
 
 A tracker is locked once |e_f| < LOCK_THRESHOLD at 16 decimated samples in a row, and unlocked once
 |e_f| >= LOCK_THRESHOLD at 16 in a row. A change of lock state raises an interrupt status bit.
+
+A write to FREQ_k is taken by tracker k's first update at or after it. That update outputs phi_k = 0, clears acc
+and the lock state (unlocked, no samples counted), and the new FREQ_k applies together with it from tau_n + F.
+
+The reset gains kp = 5 and ki = 3 come from the reference model (section Minimum separation). With e_f close to
+sin(dphi) 2^14, the proportional term corrects 0.1 to 0.2 of the frequency error per decimated sample and the
+integral term 0.025 to 0.05, which keeps the loop damped across the factor of two left by the normalization. Larger
+gains make it ring, and the reset value first proposed (kp = 8, ki = 5) left a drifting tone at 17.8 dB. A
+LOCK_THRESHOLD of 2,048 is an error of about 1/8 rad per decimated sample (11 to 22 kHz in WIDE). A tone at -30 dB
+still locks with it, and noise alone does not.
 
 Interpolator and up mixer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,6 +344,70 @@ at least 0.55 of the decimated rate apart (0.60 MHz in WIDE, 0.48 MHz in NARROW)
 frequency word units. The core compares every pair of enabled trackers' FREQ values (as a signed 32-bit difference)
 and sets the separation flag in CORE_STATUS and IRQ_STATUS when a pair is closer. The reference model gives the
 suppression at and below that separation (design review R1).
+
+The limit follows from the CIC responses. A tone at offset df from a tracker's NCO passes that tracker's decimator
+with the gain H(df) = |sinc(df / (fs / 128))|^3 / |sinc(df / fs)|^3, is predicted, and comes back through the
+interpolator with the same gain, so it is subtracted a second time with about H(df)^2. For 20 dB H(df) must stay
+below 0.32, which needs df >= 0.47 fs / 128, and 0.55 leaves a margin of about 9 dB.
+
+Model figures
+~~~~~~~~~~~~~
+
+The reference model (python3 -m model.studies) gives the figures below at the reset settings (FLL_GAIN kp = 5,
+ki = 3, NLMS_STEP 3, LOCK_THRESHOLD 2,048). Each tone has an amplitude of 1,024 at 0 dB over complex white noise
+of 32.4 rms, so it stands 30 dB over the noise. A run lasts 50,000 samples, and the suppression is the tone's
+power at the output against the input over the last 8,192 samples, found by correlation with the known tone. The
+NCO starts on the tone unless an offset is given. For a pair, the weaker of the two tones is shown. The model works
+in sample time, so its figures hold for every delay length from L to 1,023 (design review R4), and WIDE and
+NARROW differ only in the frequencies.
+
+.. list-table:: Suppression in dB after 50,000 samples
+   :header-rows: 1
+
+   * - case
+     - WIDE
+     - NARROW
+   * - 12.3 MHz, drifting 1 kHz over the run
+     - 55.2
+     - 56.1
+   * - acquisition from 20 kHz, 0 dB
+     - 60.6
+     - 56.7
+   * - acquisition from 20 kHz, -10 dB
+     - 57.7
+     - 67.0
+   * - acquisition from 20 kHz, -20 dB
+     - 62.2
+     - 57.5
+   * - acquisition from 20 kHz, -30 dB
+     - 43.9
+     - 45.2
+   * - 23.4 MHz
+     - 53.6
+     - 57.8
+   * - fs / 4 (35 MHz, 28 MHz)
+     - 55.2
+     - 55.2
+   * - pair 200 kHz apart
+     - 1.4
+     - 2.9
+   * - pair 400 kHz apart
+     - 10.7
+     - 19.0
+   * - pair 500 kHz apart
+     - 19.0
+     - 43.7
+   * - pair at the minimum separation (602 kHz, 481 kHz)
+     - 38.2
+     - 38.0
+   * - fixed 3 kHz NCO offset, FLL off
+     - \-
+     - 52.9
+
+Every single tone locks, the last one (-30 dB in NARROW) after 13,056 samples, and noise alone never locks. A
+pair 500 kHz apart in NARROW is above that rate's minimum and is suppressed. With I = Q = 2,047 while the NCO turns
+through 45 degrees, every mixer output but 16 of 4,096 saturates, the largest |d_n| is 32,768, and the 33-bit
+decimator gives exactly the unbounded sum (design review R5).
 
 Clocks and resets
 -----------------
