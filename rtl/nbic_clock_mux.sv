@@ -2,8 +2,8 @@
 // Each converter clock passes an AND gate whose enable flop changes on that clock's falling edge, and an enable
 // rises only after its own domain has seen the other enable low. The rate request, the clock-present detectors
 // and the switch sequence run in clk_cfg on a reset that only both reset pins together assert, so a reset of
-// either domain alone leaves the sample clock as it is. A source that stops while we leave it has its enable
-// cleared asynchronously and holds the core in reset until the new source runs.
+// either domain alone leaves the sample clock as it is. A stopped source holds the core in reset until a source
+// runs again, and if we are leaving it, its enable is cleared without its clock.
 
 module nbic_clock_mux (
   input  logic       clk_wide,
@@ -301,7 +301,8 @@ module nbic_clock_mux (
     end
   end
 
-  // Stopped sources and the core hold
+  // Stopped sources and the core hold. The reset also clears whatever the core's synchronizers held when its
+  // clock stopped, so nothing stale is acted on when it resumes.
   always_ff @(posedge clk_cfg_tree or negedge rate_rst_n) begin
     if (!rate_rst_n) begin
       clear      <= '0;
@@ -309,8 +310,8 @@ module nbic_clock_mux (
       core_ready <= 1'b0;
     end else begin
       clear <= leaving_stopped;
-      if ((clear & enable_seen) != 2'b00) core_hold <= 1'b1;
-      else if (phase == HANDOFF && handoff) core_hold <= 1'b0;
+      if ((enable_seen & ~present) != 2'b00) core_hold <= 1'b1;
+      else if (handoff && present[rate_request]) core_hold <= 1'b0;
       core_ready <= core_released && enable_seen[source] && present[source] && !core_hold;
     end
   end

@@ -282,6 +282,16 @@ module clock_mux_tb;
     wide_run = 1'b1;
     cfg_cycles(8);
 
+    // The source in force stops: the core is held in reset until it runs again
+    hold_seen = 1'b0;
+    narrow_run = 1'b0;
+    cfg_cycles(40);
+    check(hold_seen && !core_rst_n && !core_ready && present == 2'b01, "core held in reset on a stopped clk_narrow");
+    narrow_run = 1'b1;
+    cfg_cycles(12);
+    check(core_reset_n && core_rst_n && core_ready && source && !switching, "core back on clk_narrow");
+    check_period(8.929, "clk_core from clk_narrow after it resumed");
+
     // rst_cfg_n alone leaves the sample clock running in NARROW
     start_edges = core_edges;
     #($urandom_range(0, 13));

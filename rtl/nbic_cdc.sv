@@ -1,0 +1,459 @@
+// Configuration crossing between clk_cfg and clk_core, and the core register file.
+// A core access is held in clk_cfg and passed by a four-phase request and acknowledge, and the core answers with
+// the read data and whether it applied the transfer. An access still unanswered after 52 clk_cfg cycles is marked
+// cancelled, and the core discards it from then on. The answer is SLVERR unless the core applied it before it saw
+// the cancel, and an access with no answer at all is refused until the core has closed the handshake.
+
+module nbic_cdc #(
+  parameter int TRACKERS = 2
+) (
+  input  logic                     clk_cfg,
+  input  logic                     cfg_rst_n,
+  input  logic                     request,
+  input  logic                     request_write,
+  input  logic [11:0]              request_address,
+  input  logic [31:0]              request_data,
+  output logic                     response,
+  output logic                     response_error,
+  output logic [31:0]              response_data,
+  input  logic                     core_released,
+  output logic [TRACKERS-1:0]      lock_gained,
+  output logic [TRACKERS-1:0]      lock_lost,
+  output logic                     saturation_event,
+  output logic                     separation_event,
+  output logic                     timeout_event,
+
+  input  logic                     clk_core,
+  input  logic                     core_rst_n,
+  input  logic                     restart_pending,
+  output logic                     restart_ack,
+  output logic [9:0]               delay_length,
+  output logic [TRACKERS-1:0]      tracker_enable,
+  output logic [4:0]               fll_kp,
+  output logic [4:0]               fll_ki,
+  output logic [3:0]               nlms_mu,
+  output logic [15:0]              lock_threshold,
+  output logic [TRACKERS*32-1:0]   freq,
+  output logic [TRACKERS-1:0]      freq_write,
+  output logic                     restart_request,
+  input  logic [TRACKERS-1:0]      locked,
+  input  logic [TRACKERS*32-1:0]   fll_correction,
+  input  logic                     output_valid,
+  input  logic                     saturation
+);
+
+  localparam logic [9:0]  DELAY_MIN           = 10'd320;
+  localparam logic [9:0]  DELAY_RESET         = 10'd512;
+  localparam logic [4:0]  FLL_KP_RESET        = 5'd8;
+  localparam logic [4:0]  FLL_KI_RESET        = 5'd5;
+  localparam logic [3:0]  NLMS_STEP_RESET     = 4'd3;
+  localparam logic [15:0] LOCK_THRESHOLD_RESET = 16'd1024;
+  localparam logic signed [31:0] SEPARATION   = 32'sd18454938;
+  localparam logic [5:0]  CANCEL_AT           = 6'd51;
+  localparam logic [5:0]  TIMEOUT_AT          = 6'd59;
+
+  // Register selects
+  localparam logic [3:0] SELECT_DELAY          = 4'd0;
+  localparam logic [3:0] SELECT_TRACKER_ENABLE = 4'd1;
+  localparam logic [3:0] SELECT_FLL_GAIN       = 4'd2;
+  localparam logic [3:0] SELECT_NLMS_STEP      = 4'd3;
+  localparam logic [3:0] SELECT_LOCK_THRESHOLD = 4'd4;
+  localparam logic [3:0] SELECT_CORE_STATUS    = 4'd5;
+  localparam logic [3:0] SELECT_FREQ           = 4'd8;
+  localparam logic [3:0] SELECT_CORRECTION     = 4'd12;
+
+  localparam logic [1:0] IDLE    = 2'd0;
+  localparam logic [1:0] BUSY    = 2'd1;
+  localparam logic [1:0] RELEASE = 2'd2;
+
+  logic        decode_valid;
+  logic        decode_writable;
+  logic        decode_in_range;
+  logic [3:0]  decode_select;
+  logic [1:0]  state;
+  logic        queued;
+  logic        unanswered;
+  logic        answered;
+  logic        recovering;
+  logic [5:0]  timer;
+  logic        request_level;
+  logic        request_cancel;
+  logic        bundle_write;
+  logic [3:0]  bundle_select;
+  logic [31:0] bundle_data;
+  logic        acknowledge_seen;
+  logic [1:0]  primed_count;
+  logic        primed;
+  logic [TRACKERS-1:0] locked_seen;
+  logic [TRACKERS-1:0] locked_last;
+  logic        separation_seen;
+  logic        separation_last;
+  logic        saturation_seen;
+  logic [1:0]  saturation_last;
+  logic        core_released_last;
+  logic        refuse;
+
+  logic        acknowledge;
+  logic [31:0] read_data;
+  logic        applied;
+  logic        request_seen;
+  logic        cancel_seen;
+  logic        take;
+  logic        restart_seen;
+  logic [TRACKERS-1:0] locked_core;
+  logic        separation;
+  logic        separation_next;
+  logic        saturation_toggle;
+  logic        saturation_held;
+  logic [2:0]  saturation_holdoff;
+  logic        apply;
+  logic [31:0] register_value;
+  logic [31:0] freq_word [TRACKERS];
+
+  // Address decode
+  always_comb begin
+    decode_valid    = 1'b0;
+    decode_writable = 1'b1;
+    decode_in_range = 1'b1;
+    decode_select   = SELECT_DELAY;
+    case (request_address)
+      12'h100: begin
+        decode_valid    = 1'b1;
+        decode_select   = SELECT_DELAY;
+        decode_in_range = request_data[9:0] >= DELAY_MIN;
+      end
+      12'h104: begin
+        decode_valid  = 1'b1;
+        decode_select = SELECT_TRACKER_ENABLE;
+      end
+      12'h108: begin
+        decode_valid  = 1'b1;
+        decode_select = SELECT_FLL_GAIN;
+      end
+      12'h10C: begin
+        decode_valid    = 1'b1;
+        decode_select   = SELECT_NLMS_STEP;
+        decode_in_range = request_data[3:0] != 4'd0;
+      end
+      12'h110: begin
+        decode_valid  = 1'b1;
+        decode_select = SELECT_LOCK_THRESHOLD;
+      end
+      12'h114: begin
+        decode_valid    = 1'b1;
+        decode_writable = 1'b0;
+        decode_select   = SELECT_CORE_STATUS;
+      end
+      default: begin
+        for (int k = 0; k < TRACKERS; k++) begin
+          if (request_address == 12'h200 + 12'(32 * k)) begin
+            decode_valid  = 1'b1;
+            decode_select = SELECT_FREQ + 4'(k);
+          end
+          if (request_address == 12'h204 + 12'(32 * k)) begin
+            decode_valid    = 1'b1;
+            decode_writable = 1'b0;
+            decode_select   = SELECT_CORRECTION + 4'(k);
+          end
+        end
+      end
+    endcase
+  end
+
+  assign refuse = !decode_valid || (request_write && (!decode_writable || !decode_in_range)) || recovering ||
+                  !core_released;
+
+  nbic_sync u_sync_acknowledge (
+    .clk   (clk_cfg),
+    .rst_n (cfg_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  // Handshake, cancel and time-out
+  assign unanswered = queued || (state == BUSY && !answered);
+
+  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      state          <= RELEASE;
+      queued         <= 1'b0;
+      answered       <= 1'b0;
+      recovering     <= 1'b0;
+      timer          <= '0;
+      request_level  <= 1'b0;
+      request_cancel <= 1'b0;
+      bundle_write   <= 1'b0;
+      bundle_select  <= '0;
+      bundle_data    <= '0;
+      response       <= 1'b0;
+      response_error <= 1'b0;
+      response_data  <= '0;
+      timeout_event  <= 1'b0;
+    end else begin
+      response      <= 1'b0;
+      timeout_event <= 1'b0;
+
+      if (request) begin
+        if (refuse) begin
+          response       <= 1'b1;
+          response_error <= 1'b1;
+          response_data  <= '0;
+        end else begin
+          bundle_write  <= request_write;
+          bundle_select <= decode_select;
+          bundle_data   <= request_write ? request_data : 32'd0;
+          timer         <= '0;
+          answered      <= 1'b0;
+          if (state == IDLE) begin
+            request_level <= 1'b1;
+            state         <= BUSY;
+          end else begin
+            queued <= 1'b1;
+          end
+        end
+      end else begin
+        if (unanswered) timer <= timer + 6'd1;
+
+        // The cancel goes out a grace period before the time-out. An answer that arrives in the grace period says
+        // whether the core applied the transfer before it saw the cancel, so the response always matches.
+        if (state == BUSY && !answered && timer == CANCEL_AT) request_cancel <= 1'b1;
+
+        if (queued && timer == TIMEOUT_AT) begin
+          response       <= 1'b1;
+          response_error <= 1'b1;
+          response_data  <= '0;
+          timeout_event  <= 1'b1;
+          queued         <= 1'b0;
+          recovering     <= 1'b1;
+        end
+
+        case (state)
+          BUSY: begin
+            if (acknowledge_seen) begin
+              if (!answered) begin
+                response       <= 1'b1;
+                response_error <= !applied;
+                response_data  <= applied ? read_data : 32'd0;
+                timeout_event  <= !applied;
+              end
+              answered      <= 1'b1;
+              request_level <= 1'b0;
+              state         <= RELEASE;
+            end else if (!answered && timer == TIMEOUT_AT) begin
+              response       <= 1'b1;
+              response_error <= 1'b1;
+              response_data  <= '0;
+              timeout_event  <= 1'b1;
+              answered       <= 1'b1;
+              recovering     <= 1'b1;
+            end
+          end
+          RELEASE: begin
+            if (!acknowledge_seen && primed) begin
+              request_cancel <= 1'b0;
+              if (queued && timer < CANCEL_AT) begin
+                queued        <= 1'b0;
+                request_level <= 1'b1;
+                state         <= BUSY;
+              end else begin
+                state <= IDLE;
+                if (!queued) recovering <= 1'b0;
+              end
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // A transfer answered SLVERR by the time-out must come back unapplied.
+  always_ff @(posedge clk_cfg) begin
+    if (state == BUSY && acknowledge_seen && answered) assert (!applied) else $error("refused transfer applied");
+  end
+
+  // Status and interrupt events
+  nbic_sync #(.WIDTH(TRACKERS + 2)) u_sync_status (
+    .clk   (clk_cfg),
+    .rst_n (cfg_rst_n),
+    .d     ({saturation_toggle, separation, locked_core}),
+    .q     ({saturation_seen, separation_seen, locked_seen})
+  );
+
+  // Events wait until the synchronizers hold the core's state after a clk_cfg reset.
+  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      primed_count       <= '0;
+      locked_last        <= '0;
+      separation_last    <= 1'b0;
+      saturation_last    <= '0;
+      core_released_last <= 1'b0;
+    end else begin
+      if (!primed) primed_count <= primed_count + 2'd1;
+      locked_last        <= locked_seen;
+      separation_last    <= separation_seen;
+      saturation_last    <= {saturation_last[0], saturation_seen};
+      core_released_last <= core_released;
+    end
+  end
+
+  assign primed = primed_count == 2'd3;
+
+  // A core reset clears the saturation toggle, which is not an event. The toggle is delayed by one more cycle so
+  // that the core reset, seen through its own synchronizer, always masks it.
+  assign lock_gained      = primed ? locked_seen & ~locked_last : '0;
+  assign lock_lost        = primed ? ~locked_seen & locked_last : '0;
+  assign separation_event = primed && separation_seen && !separation_last;
+  assign saturation_event = primed && saturation_last[1] != saturation_last[0] && core_released &&
+                            core_released_last;
+
+  // clk_core side
+  nbic_sync #(.WIDTH(2)) u_sync_request (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     ({request_cancel, request_level}),
+    .q     ({cancel_seen, request_seen})
+  );
+
+  nbic_sync u_sync_restart (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (restart_pending),
+    .q     (restart_seen)
+  );
+
+  assign take  = request_seen && !acknowledge;
+  assign apply = take && !cancel_seen;
+
+  for (genvar k = 0; k < TRACKERS; k++) begin : g_freq
+    assign freq_word[k] = freq[32 * k +: 32];
+  end
+
+  // Read mux
+  always_comb begin
+    register_value = '0;
+    case (bundle_select)
+      SELECT_DELAY:          register_value[9:0] = delay_length;
+      SELECT_TRACKER_ENABLE: register_value[TRACKERS-1:0] = tracker_enable;
+      SELECT_FLL_GAIN: begin
+        register_value[4:0]  = fll_kp;
+        register_value[12:8] = fll_ki;
+      end
+      SELECT_NLMS_STEP:      register_value[3:0] = nlms_mu;
+      SELECT_LOCK_THRESHOLD: register_value[15:0] = lock_threshold;
+      SELECT_CORE_STATUS: begin
+        register_value[TRACKERS-1:0] = locked_core;
+        register_value[8]            = separation;
+        register_value[16]           = output_valid;
+      end
+      default: begin
+        for (int k = 0; k < TRACKERS; k++) begin
+          if (bundle_select == SELECT_FREQ + 4'(k))       register_value = freq_word[k];
+          if (bundle_select == SELECT_CORRECTION + 4'(k)) register_value = fll_correction[32 * k +: 32];
+        end
+      end
+    endcase
+  end
+
+  // Handshake and register writes
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      acknowledge     <= 1'b0;
+      applied         <= 1'b0;
+      read_data       <= '0;
+      delay_length    <= DELAY_RESET;
+      tracker_enable  <= '0;
+      fll_kp          <= FLL_KP_RESET;
+      fll_ki          <= FLL_KI_RESET;
+      nlms_mu         <= NLMS_STEP_RESET;
+      lock_threshold  <= LOCK_THRESHOLD_RESET;
+      freq            <= '0;
+      freq_write      <= '0;
+      restart_request <= 1'b0;
+      restart_ack     <= 1'b0;
+    end else begin
+      freq_write      <= '0;
+      restart_request <= restart_seen && !restart_ack;
+      restart_ack     <= restart_seen;
+
+      if (take) begin
+        acknowledge <= 1'b1;
+        applied     <= !cancel_seen;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+
+      if (apply) begin
+        read_data <= register_value;
+        if (bundle_write) begin
+          case (bundle_select)
+            SELECT_DELAY: begin
+              delay_length    <= bundle_data[9:0];
+              restart_request <= 1'b1;
+            end
+            SELECT_TRACKER_ENABLE: begin
+              tracker_enable  <= bundle_data[TRACKERS-1:0];
+              restart_request <= 1'b1;
+            end
+            SELECT_FLL_GAIN: begin
+              fll_kp <= bundle_data[4:0];
+              fll_ki <= bundle_data[12:8];
+            end
+            SELECT_NLMS_STEP:      nlms_mu <= bundle_data[3:0];
+            SELECT_LOCK_THRESHOLD: lock_threshold <= bundle_data[15:0];
+            default: begin
+              for (int k = 0; k < TRACKERS; k++) begin
+                if (bundle_select == SELECT_FREQ + 4'(k)) begin
+                  freq[32 * k +: 32] <= bundle_data;
+                  freq_write[k]      <= 1'b1;
+                end
+              end
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // Separation flag
+  always_comb begin
+    separation_next = 1'b0;
+    for (int i = 0; i < TRACKERS; i++) begin
+      for (int j = i + 1; j < TRACKERS; j++) begin
+        if (tracker_enable[i] && tracker_enable[j] &&
+            $signed(freq_word[i] - freq_word[j]) < SEPARATION &&
+            $signed(freq_word[i] - freq_word[j]) > -SEPARATION) begin
+          separation_next = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Saturation toggles at most once in eight cycles, so that clk_cfg sees every change.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      locked_core        <= '0;
+      separation         <= 1'b0;
+      saturation_toggle  <= 1'b0;
+      saturation_held    <= 1'b0;
+      saturation_holdoff <= '0;
+    end else begin
+      locked_core <= locked;
+      separation  <= separation_next;
+      if (saturation_holdoff != 3'd0) begin
+        saturation_holdoff <= saturation_holdoff - 3'd1;
+        if (saturation) saturation_held <= 1'b1;
+      end else if (saturation || saturation_held) begin
+        saturation_toggle  <= !saturation_toggle;
+        saturation_held    <= 1'b0;
+        saturation_holdoff <= 3'd7;
+      end
+    end
+  end
+
+  // Once the time-out has answered SLVERR, the cancel has reached the core.
+  always_ff @(posedge clk_core) begin
+    if (apply) assert (!recovering) else $error("transfer applied after its time-out");
+  end
+
+endmodule

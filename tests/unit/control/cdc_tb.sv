@@ -1,0 +1,463 @@
+// Configuration crossing unit testbench: core registers, status events, time-out, cancel and recovery
+`timescale 1ns/1ps
+
+module cdc_tb;
+
+  localparam int TRACKERS = 2;
+  localparam real CFG_HALF = 14.286 / 2.0;
+  localparam real CORE_HALF = 7.143 / 2.0;
+
+  logic clk_cfg = 1'b0;
+  logic clk_core = 1'b0;
+  logic core_run = 1'b1;
+  logic power_rst_n;
+  logic cfg_rst_n;
+  logic core_reset_pin;
+  logic core_hold = 1'b0;
+  logic core_rst_n;
+  logic core_released;
+
+  logic request = 1'b0;
+  logic request_write = 1'b0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic response;
+  logic response_error;
+  logic [31:0] response_data;
+  logic [TRACKERS-1:0] lock_gained;
+  logic [TRACKERS-1:0] lock_lost;
+  logic saturation_event;
+  logic separation_event;
+  logic timeout_event;
+  logic restart_pending = 1'b0;
+  logic restart_ack;
+  logic [9:0] delay_length;
+  logic [TRACKERS-1:0] tracker_enable;
+  logic [4:0] fll_kp;
+  logic [4:0] fll_ki;
+  logic [3:0] nlms_mu;
+  logic [15:0] lock_threshold;
+  logic [TRACKERS*32-1:0] freq;
+  logic [TRACKERS-1:0] freq_write;
+  logic restart_request;
+  logic [TRACKERS-1:0] locked = '0;
+  logic [TRACKERS*32-1:0] fll_correction = {32'hFFFF_FF00, 32'h0000_1234};
+  logic output_valid = 1'b0;
+  logic saturation = 1'b0;
+
+  int errors = 0;
+  int restarts = 0;
+  int freq_writes [TRACKERS];
+  int lock_gains = 0;
+  int lock_losses = 0;
+  int saturations = 0;
+  int separations = 0;
+  int timeouts = 0;
+  int applies = 0;
+  int applies_before;
+
+  always #(CFG_HALF) clk_cfg = !clk_cfg;
+
+  initial begin
+    #1.1;
+    forever #(CORE_HALF) if (core_run) clk_core = !clk_core;
+  end
+
+  // The clock mux holds the core in reset once its clock has been absent for the detector's time
+  always @(negedge core_run) begin
+    #(14.286 * 19);
+    if (!core_run) begin
+      core_hold = 1'b1;
+      wait (core_run);
+      core_hold = 1'b0;
+    end
+  end
+
+  nbic_reset_sync u_core_reset_sync (
+    .clk       (clk_core),
+    .rst_n_in  (core_reset_pin && !core_hold),
+    .scan_mode (1'b0),
+    .rst_n_out (core_rst_n)
+  );
+
+  nbic_sync u_sync_core_reset (
+    .clk   (clk_cfg),
+    .rst_n (power_rst_n),
+    .d     (core_rst_n),
+    .q     (core_released)
+  );
+
+  nbic_cdc #(.TRACKERS(TRACKERS)) dut (
+    .clk_cfg          (clk_cfg),
+    .cfg_rst_n        (cfg_rst_n),
+    .request          (request),
+    .request_write    (request_write),
+    .request_address  (request_address),
+    .request_data     (request_data),
+    .response         (response),
+    .response_error   (response_error),
+    .response_data    (response_data),
+    .core_released    (core_released),
+    .lock_gained      (lock_gained),
+    .lock_lost        (lock_lost),
+    .saturation_event (saturation_event),
+    .separation_event (separation_event),
+    .timeout_event    (timeout_event),
+    .clk_core         (clk_core),
+    .core_rst_n       (core_rst_n),
+    .restart_pending  (restart_pending),
+    .restart_ack      (restart_ack),
+    .delay_length     (delay_length),
+    .tracker_enable   (tracker_enable),
+    .fll_kp           (fll_kp),
+    .fll_ki           (fll_ki),
+    .nlms_mu          (nlms_mu),
+    .lock_threshold   (lock_threshold),
+    .freq             (freq),
+    .freq_write       (freq_write),
+    .restart_request  (restart_request),
+    .locked           (locked),
+    .fll_correction   (fll_correction),
+    .output_valid     (output_valid),
+    .saturation       (saturation)
+  );
+
+  // Event counters
+  always @(posedge clk_core) begin
+    if (core_rst_n === 1'b1) begin
+      if (restart_request) restarts++;
+      if (dut.apply) applies++;
+      for (int k = 0; k < TRACKERS; k++) if (freq_write[k]) freq_writes[k]++;
+    end
+  end
+
+  always @(posedge clk_cfg) begin
+    if (cfg_rst_n === 1'b1) begin
+      lock_gains += $countones(lock_gained);
+      lock_losses += $countones(lock_lost);
+      saturations += saturation_event;
+      separations += separation_event;
+      timeouts += timeout_event;
+    end
+  end
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      $display("ERROR %0t: %s", $realtime, what);
+      errors++;
+    end
+  endtask
+
+  task automatic cfg_cycles(input int count);
+    repeat (count) @(posedge clk_cfg);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // One access; cycles counts clk_cfg edges from the request to the response
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data, output bit error,
+                        output logic [31:0] read_value, output int cycles);
+    @(negedge clk_cfg);
+    request = 1'b1;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    @(negedge clk_cfg);
+    request = 1'b0;
+    cycles = 1;
+    while (!response && cycles < 200) begin
+      @(negedge clk_cfg);
+      cycles++;
+    end
+    check(cycles < 200, "no response");
+    error = response_error;
+    read_value = response_data;
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    logic [31:0] value;
+    int cycles;
+    access(1'b1, address, data, error, value, cycles);
+    check(!error, $sformatf("write of %08h to %03h refused", data, address));
+  endtask
+
+  task automatic write_refused(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    logic [31:0] value;
+    int cycles;
+    access(1'b1, address, data, error, value, cycles);
+    check(error, $sformatf("write of %08h to %03h accepted", data, address));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected);
+    bit error;
+    logic [31:0] value;
+    int cycles;
+    access(1'b0, address, 32'd0, error, value, cycles);
+    check(!error && value == expected,
+          $sformatf("read of %03h gave %08h (error %0d), expected %08h", address, value, error, expected));
+  endtask
+
+  task automatic read_refused(input logic [11:0] address);
+    bit error;
+    logic [31:0] value;
+    int cycles;
+    access(1'b0, address, 32'd0, error, value, cycles);
+    check(error, $sformatf("read of %03h accepted", address));
+  endtask
+
+  bit error;
+  logic [31:0] value;
+  int cycles;
+  int baseline;
+  int recovery_cycles;
+  int recovery_max = 0;
+  int okay_count;
+  int refused_count;
+  int latency_max = 0;
+  logic [9:0] old_delay;
+  logic [9:0] new_delay;
+
+  initial begin
+    #0.1;
+    power_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_reset_pin = 1'b0;
+    #60;
+    power_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    core_reset_pin = 1'b1;
+    cfg_cycles(8);
+
+    // Reset values
+    read_expect(12'h100, 32'd512);
+    read_expect(12'h104, 32'd0);
+    read_expect(12'h108, 32'h0000_0508);
+    read_expect(12'h10C, 32'd3);
+    read_expect(12'h110, 32'd1024);
+    read_expect(12'h114, 32'd0);
+    read_expect(12'h200, 32'd0);
+    read_expect(12'h220, 32'd0);
+    read_expect(12'h204, 32'h0000_1234);
+    read_expect(12'h224, 32'hFFFF_FF00);
+    check(delay_length == 10'd512 && fll_kp == 5'd8 && fll_ki == 5'd5 && nlms_mu == 4'd3 &&
+          lock_threshold == 16'd1024 && tracker_enable == '0 && freq == '0, "configuration reset values");
+
+    // Writes, restarts and frequency pulses
+    baseline = restarts;
+    write_ok(12'h100, 32'd700);
+    core_cycles(2);
+    check(delay_length == 10'd700 && restarts == baseline + 1, "DELAY write and its restart");
+    write_ok(12'h104, 32'hFFFF_FFFF);
+    core_cycles(2);
+    check(tracker_enable == 2'b11 && restarts == baseline + 2, "TRACKER_ENABLE write and its restart");
+    read_expect(12'h104, 32'd3);
+    write_ok(12'h108, 32'hFFFF_1F1A);
+    read_expect(12'h108, 32'h0000_1F1A);
+    check(fll_kp == 5'd26 && fll_ki == 5'd31, "FLL_GAIN fields");
+    write_ok(12'h10C, 32'd15);
+    write_ok(12'h110, 32'h0001_ABCD);
+    read_expect(12'h110, 32'h0000_ABCD);
+    write_ok(12'h200, 32'h1000_0000);
+    write_ok(12'h220, 32'h2000_0000);
+    core_cycles(2);
+    check(freq == {32'h2000_0000, 32'h1000_0000}, "FREQ words");
+    check(freq_writes[0] == 1 && freq_writes[1] == 1 && restarts == baseline + 2, "one pulse per FREQ write");
+    read_expect(12'h220, 32'h2000_0000);
+
+    // Refusals
+    write_refused(12'h100, 32'd319);
+    write_refused(12'h10C, 32'd0);
+    write_refused(12'h114, 32'd1);
+    write_refused(12'h204, 32'd1);
+    write_refused(12'h240, 32'd1);
+    write_refused(12'h102, 32'd512);
+    read_refused(12'h118);
+    read_refused(12'h244);
+    read_refused(12'h300);
+    read_expect(12'h100, 32'd700);
+    read_expect(12'h10C, 32'd15);
+    write_ok(12'h100, 32'd320);
+    write_ok(12'h100, 32'd1023);
+    read_expect(12'h100, 32'd1023);
+
+    // Separation flag on enabled pairs closer than the minimum
+    baseline = separations;
+    write_ok(12'h200, 32'd1_000_000);
+    write_ok(12'h220, 32'd1_000_000 + 32'd18_454_937);
+    cfg_cycles(6);
+    read_expect(12'h114, 32'h0000_0100);
+    check(separations == baseline + 1, "separation event");
+    write_ok(12'h220, 32'd1_000_000 + 32'd18_454_938);
+    cfg_cycles(6);
+    read_expect(12'h114, 32'h0000_0000);
+    write_ok(12'h200, 32'h7FFF_FFF0);
+    write_ok(12'h220, 32'h8000_0010);
+    cfg_cycles(6);
+    read_expect(12'h114, 32'h0000_0100);
+    write_ok(12'h104, 32'd1);
+    cfg_cycles(6);
+    read_expect(12'h114, 32'h0000_0000);
+    check(separations == baseline + 2, "separation events across the sign boundary");
+
+    // Lock, output valid and saturation status
+    locked = 2'b10;
+    output_valid = 1'b1;
+    cfg_cycles(6);
+    check(lock_gains == 1, "lock gained event");
+    read_expect(12'h114, 32'h0001_0002);
+    locked = 2'b00;
+    cfg_cycles(6);
+    check(lock_losses == 1, "lock lost event");
+    @(negedge clk_core);
+    saturation = 1'b1;
+    @(negedge clk_core);
+    saturation = 1'b0;
+    cfg_cycles(8);
+    check(saturations == 1, "single saturation event");
+    baseline = saturations;
+    saturation = 1'b1;
+    cfg_cycles(200);
+    saturation = 1'b0;
+    check(saturations - baseline > 40, $sformatf("continuous saturation gave only %0d events", saturations - baseline));
+
+    // A core reset clears the saturation toggle without an event
+    baseline = saturations;
+    @(negedge clk_core);
+    saturation = 1'b1;
+    @(negedge clk_core);
+    saturation = 1'b0;
+    cfg_cycles(8);
+    check(saturations == baseline + 1, "saturation baseline the core reset");
+    check(dut.saturation_toggle == 1'b1 || dut.saturation_toggle == 1'b0, "toggle known");
+    core_reset_pin = 1'b0;
+    cfg_cycles(6);
+    read_refused(12'h100);
+    core_reset_pin = 1'b1;
+    cfg_cycles(6);
+    check(saturations == baseline + 1, "core reset raised a saturation event");
+    read_expect(12'h100, 32'd512);
+
+    // Time-out with the core clock stopped, then recovery
+    old_delay = delay_length;
+    wait (clk_core == 1'b0);
+    core_run = 1'b0;
+    baseline = timeouts;
+    access(1'b1, 12'h100, 32'd600, error, value, cycles);
+    $display("time-out: SLVERR %0d clk_cfg cycles after the request", cycles);
+    cfg_cycles(1);
+    check(error && timeouts == baseline + 1, "time-out answer");
+    access(1'b0, 12'h100, 32'd0, error, value, cycles);
+    check(error && cycles <= 2, "access during recovery not refused at once");
+    cfg_cycles(20);
+    core_run = 1'b1;
+    recovery_cycles = 0;
+    do begin
+      access(1'b0, 12'h100, 32'd0, error, value, cycles);
+      recovery_cycles += cycles;
+    end while (error && recovery_cycles < 100);
+    $display("recovery: first accepted access answered %0d clk_cfg cycles after the clock resumed",
+             recovery_cycles);
+    check(!error && value == 32'd512, "cancelled write applied after recovery");
+    check(delay_length == 10'd512, "cancelled write reached the configuration");
+
+    // Core clock resumes around the time-out: each answer must match what the core did
+    okay_count = 0;
+    refused_count = 0;
+    for (int step = 0; step < 90; step++) begin
+      old_delay = delay_length;
+      new_delay = (old_delay == 10'd400) ? 10'd401 : 10'd400;
+      wait (clk_core == 1'b0);
+      #0.2;
+      core_run = 1'b0;
+      applies_before = applies;
+      fork
+        access(1'b1, 12'h100, {22'd0, new_delay}, error, value, cycles);
+        begin
+          #(14.286 * 40 + step * 14.286 / 3.0);
+          core_run = 1'b1;
+        end
+      join
+      cfg_cycles(30);
+      if (error) refused_count++;
+      else okay_count++;
+      if (cycles > latency_max) latency_max = cycles;
+      check(applies == applies_before + !error,
+            $sformatf("step %0d: answer %0d but %0d applied", step, error, applies - applies_before));
+    end
+    $display("resume sweep: %0d OKAY, %0d SLVERR, longest answer %0d clk_cfg cycles", okay_count, refused_count,
+             latency_max);
+    check(okay_count > 0 && refused_count > 0, "resume sweep did not straddle the time-out");
+
+    // Core clock stops a few edges after the request rises, and resumes after the time-out
+    for (int edges = 0; edges < 5; edges++) begin
+      old_delay = delay_length;
+      new_delay = (old_delay == 10'd400) ? 10'd401 : 10'd400;
+      applies_before = applies;
+      fork
+        access(1'b1, 12'h100, {22'd0, new_delay}, error, value, cycles);
+        begin
+          wait (dut.request_level);
+          repeat (edges) @(posedge clk_core);
+          #0.2;
+          core_run = 1'b0;
+          #(14.286 * 70);
+          core_run = 1'b1;
+        end
+      join
+      cfg_cycles(30);
+      check(applies == applies_before + !error,
+            $sformatf("stop after %0d edges: answer %0d but %0d applied", edges, error, applies - applies_before));
+    end
+
+    // clk_cfg reset in mid-transfer, and an access in the first cycle after it
+    fork
+      access(1'b1, 12'h110, 32'd77, error, value, cycles);
+      begin
+        wait (dut.request_level);
+        cfg_rst_n = 1'b0;
+        #30;
+        cfg_rst_n = 1'b1;
+      end
+    join_any
+    disable fork;
+    request = 1'b0;
+    @(posedge clk_cfg);
+    access(1'b0, 12'h110, 32'd0, error, value, cycles);
+    check(!error && (value == 32'd77 || value == 32'd1024),
+          $sformatf("read after clk_cfg reset: error %0d, value %08h", error, value));
+    write_ok(12'h110, 32'd55);
+    read_expect(12'h110, 32'd55);
+
+    // Core reset in mid-transfer, and an access in the first cycle after it
+    fork
+      access(1'b1, 12'h110, 32'd88, error, value, cycles);
+      begin
+        wait (dut.request_level);
+        core_reset_pin = 1'b0;
+        #40;
+        core_reset_pin = 1'b1;
+      end
+    join
+    check(error || lock_threshold == 16'd88, "OKAY without the write");
+    wait (core_rst_n);
+    access(1'b0, 12'h110, 32'd0, error, value, cycles);
+    check(error || value == 32'd1024 || value == 32'd88, "access after the core reset");
+    cfg_cycles(4);
+    read_expect(12'h100, 32'd512);
+
+    $display("longest recovery: %0d clk_cfg cycles", recovery_cycles);
+    if (errors == 0) $display("PASS cdc_tb");
+    else $fatal(1, "FAIL cdc_tb: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #400000;
+    $fatal(1, "FAIL cdc_tb: watchdog");
+  end
+
+endmodule
