@@ -1,0 +1,347 @@
+// Data path testbench: input, delay line, trackers and canceller against the reference model's vectors.
+// The estimator and FLL are stand-ins that keep the shared units' slots and replay the model's estimates and
+// corrections, after checking what the trackers hand them.
+
+`timescale 1ns / 1ps
+
+module tb_datapath;
+
+  parameter int TRACKERS = 2;
+
+  localparam int TAG_BITS    = 7 / TRACKERS;
+  localparam int LATENCY     = 8;
+  localparam int FLL_LATENCY = 7;
+  localparam int START       = 6;
+  localparam int MAX_LENGTH  = 1 << 15;
+  localparam int MAX_FRAMES  = 512;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #3.5715 clk = ~clk;
+
+  // Stimulus and expected values
+  logic [31:0] input_words [MAX_LENGTH];
+  logic [35:0] output_words [MAX_LENGTH];
+
+  int unsigned delay;
+  int unsigned enable_mask;
+  int unsigned length;
+  int unsigned frames;
+  int unsigned write_time;
+  int unsigned write_tracker;
+  int unsigned write_freq;
+  int unsigned freq_word [TRACKERS];
+  string       directory;
+  int          errors = 0;
+  int          checked = 0;
+  int          cycle = 0;
+
+  // Design
+  logic [31:0]            s_axis_tdata;
+  logic                   s_axis_tvalid;
+  logic [31:0]            m_axis_tdata;
+  logic                   m_axis_tvalid;
+  logic                   saturation;
+  logic                   restart_request;
+  logic                   restart;
+  logic                   running;
+  logic                   sample_valid;
+  logic [11:0]            sample_i;
+  logic [11:0]            sample_q;
+  logic [6:0]             frame;
+  logic [9:0]             delay_length;
+  logic [TRACKERS-1:0]    tracker_enable;
+  logic [TRACKERS*32-1:0] freq;
+  logic [TRACKERS-1:0]    freq_write;
+  logic [6:0]             phase_tags;
+  logic [6:0]             delayed_tags;
+  logic                   delayed_valid;
+  logic [11:0]            delayed_i;
+  logic [11:0]            delayed_q;
+  logic                   filled;
+  logic [TRACKERS*12-1:0] est_i;
+  logic [TRACKERS*12-1:0] est_q;
+
+  nbic_input u_input (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .restart_request (restart_request),
+    .restart         (restart),
+    .running         (running),
+    .sample_valid    (sample_valid),
+    .sample_i        (sample_i),
+    .sample_q        (sample_q),
+    .frame           (frame)
+  );
+
+  nbic_delay_line u_delay_line (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_mode     (1'b0),
+    .restart       (restart),
+    .running       (running),
+    .sample_valid  (sample_valid),
+    .sample_i      (sample_i),
+    .sample_q      (sample_q),
+    .phase_tags    (phase_tags),
+    .delay_length  (delay_length),
+    .delayed_valid (delayed_valid),
+    .delayed_i     (delayed_i),
+    .delayed_q     (delayed_q),
+    .delayed_tags  (delayed_tags),
+    .filled        (filled)
+  );
+
+  if (TRACKERS * TAG_BITS < 7) begin : g_spare_tags
+    assign phase_tags[6:TRACKERS*TAG_BITS] = '0;
+  end
+
+  for (genvar k = 0; k < TRACKERS; k++) begin : g_tracker
+    logic        dec_valid;
+    logic [15:0] dec_i;
+    logic [15:0] dec_q;
+    logic [15:0] prev_i;
+    logic [15:0] prev_q;
+    logic        phi_valid;
+    logic [31:0] phi;
+    logic        est_start;
+    logic [5:0]  est_index;
+    logic [5:0]  est_count;
+    logic        hist_request;
+    logic        hist_write;
+    logic [5:0]  hist_address;
+    logic [31:0] hist_write_data;
+    logic [63:0] hist_read_data;
+    logic [31:0] decimated_words [MAX_FRAMES];
+    logic [31:0] estimate_words [MAX_FRAMES];
+    logic [31:0] correction_words [MAX_FRAMES];
+
+    initial begin
+      #0.5;
+      if (enable_mask[k]) begin
+        $readmemh({directory, $sformatf("/decimated%0d.hex", k)}, decimated_words, 0, frames - 1);
+        $readmemh({directory, $sformatf("/estimate%0d.hex", k)}, estimate_words, 0, frames - 1);
+        $readmemh({directory, $sformatf("/correction%0d.hex", k)}, correction_words, 0, frames - 1);
+      end
+    end
+
+    nbic_tracker #(.INDEX(k), .TRACKERS(TRACKERS)) u_tracker (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (1'b0),
+      .scan_mode       (1'b0),
+      .restart         (restart),
+      .running         (running),
+      .sample_i        (sample_i),
+      .sample_q        (sample_q),
+      .frame           (frame),
+      .enable          (tracker_enable[k]),
+      .freq            (freq[32*k +: 32]),
+      .freq_write      (freq_write[k]),
+      .delay_length    (delay_length),
+      .dec_valid       (dec_valid),
+      .dec_i           (dec_i),
+      .dec_q           (dec_q),
+      .prev_i          (prev_i),
+      .prev_q          (prev_q),
+      .phi_valid       (phi_valid),
+      .phi             (phi),
+      .est_start       (est_start),
+      .est_index       (est_index),
+      .est_count       (est_count),
+      .hist_request    (hist_request),
+      .hist_write      (hist_write),
+      .hist_address    (hist_address),
+      .hist_write_data (hist_write_data),
+      .hist_read_data  (hist_read_data),
+      .phase_tag       (phase_tags[TAG_BITS*k +: TAG_BITS]),
+      .delayed_filled  (filled),
+      .delayed_tag     (delayed_tags[TAG_BITS*k +: TAG_BITS]),
+      .est_i           (est_i[12*k +: 12]),
+      .est_q           (est_q[12*k +: 12])
+    );
+
+    // FLL stand-in: answers FLL_LATENCY cycles after each decimated sample with the model's correction
+    int                   fll_frame;
+    logic [FLL_LATENCY:1] answer;
+
+    always_ff @(posedge clk) begin
+      answer <= {answer[FLL_LATENCY-1:1], dec_valid};
+      if (!rst_n || restart) begin
+        fll_frame <= 0;
+        answer    <= '0;
+      end else if (dec_valid) begin
+        if (fll_frame < frames) begin
+          if ({dec_q, dec_i} !== decimated_words[fll_frame]) begin
+            $display("ERROR tracker %0d: d_%0d = %h, model %h", k, fll_frame, {dec_q, dec_i},
+                     decimated_words[fll_frame]);
+            errors++;
+          end
+          if ({prev_q, prev_i} !== (fll_frame == 0 ? 32'd0 : decimated_words[fll_frame - 1])) begin
+            $display("ERROR tracker %0d: previous sample at n = %0d is %h", k, fll_frame, {prev_q, prev_i});
+            errors++;
+          end
+          checked++;
+        end
+        fll_frame <= fll_frame + 1;
+      end
+    end
+
+    assign phi_valid = answer[FLL_LATENCY];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || restart)
+        phi <= '0;
+      else if (answer[FLL_LATENCY - 1])
+        phi <= fll_frame - 1 < frames ? correction_words[fll_frame - 1] : phi;
+    end
+
+    // Estimator stand-in: 33 reads from one cycle after est_start, the estimate written 43 cycles after it
+    int unsigned pass;
+    int unsigned step;
+    int unsigned next_step;
+
+    always_comb begin
+      if (est_start)
+        next_step = 1;
+      else if (step != 0 && step < 43)
+        next_step = step + 1;
+      else
+        next_step = 0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || restart) begin
+        pass            <= 0;
+        step            <= 0;
+        hist_request    <= 1'b0;
+        hist_write      <= 1'b0;
+        hist_address    <= '0;
+        hist_write_data <= '0;
+      end else begin
+        step            <= next_step;
+        hist_request    <= (next_step >= 1 && next_step <= 33) || next_step == 43;
+        hist_write      <= next_step == 43;
+        hist_address    <= next_step == 43 ? 6'(pass + 1) : 6'(pass - (next_step - 1));
+        hist_write_data <= pass + 1 < frames ? estimate_words[pass + 1] : 32'd0;
+        if (est_start) begin
+          if (est_index != 6'(pass) || est_count != 6'(pass < 33 ? pass : 33)) begin
+            $display("ERROR tracker %0d: est_index %0d est_count %0d at pass %0d", k, est_index, est_count, pass);
+            errors++;
+          end
+        end
+        if (step == 43)
+          pass <= pass + 1;
+      end
+    end
+
+    // Read data, two cycles after each request
+    always_ff @(posedge clk) begin
+      if (rst_n && !restart && step >= 3 && step <= 35 && pass < frames) begin
+        if (step - 3 <= pass && hist_read_data[31:0] !== decimated_words[pass - (step - 3)]) begin
+          $display("ERROR tracker %0d: pass %0d read %0d gives d = %h", k, pass, step - 3, hist_read_data[31:0]);
+          errors++;
+        end
+        if (step == 3 && pass >= 1 && hist_read_data[63:32] !== estimate_words[pass]) begin
+          $display("ERROR tracker %0d: pass %0d reads y = %h, model %h", k, pass, hist_read_data[63:32],
+                   estimate_words[pass]);
+          errors++;
+        end
+      end
+    end
+  end
+
+  nbic_canceller #(.TRACKERS(TRACKERS)) u_canceller (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .restart       (restart),
+    .delayed_valid (delayed_valid),
+    .delayed_i     (delayed_i),
+    .delayed_q     (delayed_q),
+    .est_i         (est_i),
+    .est_q         (est_q),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .saturation    (saturation)
+  );
+
+  // Configuration
+  initial begin
+    if (!$value$plusargs("case=%s", directory)) $fatal(1, "no +case");
+    if (!$value$plusargs("delay=%d", delay)) delay = 512;
+    if (!$value$plusargs("enable=%d", enable_mask)) enable_mask = (1 << TRACKERS) - 1;
+    if (!$value$plusargs("length=%d", length)) $fatal(1, "no +length");
+    if (!$value$plusargs("decimated=%d", frames)) frames = 0;
+    if (!$value$plusargs("write_time=%d", write_time)) write_time = 0;
+    if (!$value$plusargs("write_tracker=%d", write_tracker)) write_tracker = 0;
+    if (!$value$plusargs("write_freq=%d", write_freq)) write_freq = 0;
+    foreach (freq_word[k]) begin
+      string name;
+      name = $sformatf("freq%0d=%%d", k);
+      if (!$value$plusargs(name, freq_word[k])) freq_word[k] = 0;
+    end
+    $readmemh({directory, "/input.hex"}, input_words, 0, length - 1);
+    $readmemh({directory, "/output.hex"}, output_words, 0, length - 1);
+  end
+
+  assign delay_length    = 10'(delay);
+  assign tracker_enable  = TRACKERS'(enable_mask);
+  assign restart_request = 1'b0;
+
+  // Stream in: sample t is presented in cycle START + t, a FREQ write in the cycle its bus time names
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= START && cycle - START < length) begin
+      s_axis_tvalid <= input_words[cycle - START][24];
+      s_axis_tdata  <= {{4{input_words[cycle - START][23]}}, input_words[cycle - START][23:12],
+                        {4{input_words[cycle - START][11]}}, input_words[cycle - START][11:0]};
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata  <= '0;
+    end
+    for (int k = 0; k < TRACKERS; k++) begin
+      freq_write[k] <= write_time != 0 && k == write_tracker && cycle == START + write_time + 2;
+      if (cycle == 0)
+        freq[32*k +: 32] <= freq_word[k];
+      else if (write_time != 0 && k == write_tracker && cycle == START + write_time + 2)
+        freq[32*k +: 32] <= write_freq;
+    end
+  end
+
+  initial begin
+    repeat (3) @(posedge clk);
+    #1 rst_n = 1'b1;
+  end
+
+  // Stream out: the output for sample t appears in cycle START + t + D + LATENCY
+  always_ff @(posedge clk) begin
+    int sample;
+    sample = cycle - START - int'(delay) - LATENCY - 1;
+    if (rst_n) begin
+      if (sample >= 0 && sample < int'(length)) begin
+        if ({m_axis_tvalid, m_axis_tdata} !== output_words[sample][32:0]) begin
+          if (errors < 20)
+            $display("ERROR sample %0d: m_axis %b %h, model %b %h", sample, m_axis_tvalid, m_axis_tdata,
+                     output_words[sample][32], output_words[sample][31:0]);
+          errors++;
+        end
+        checked++;
+      end else if (sample < 0 && m_axis_tvalid) begin
+        $display("ERROR m_axis valid %0d cycles before sample 0 can leave", -sample);
+        errors++;
+      end
+    end
+    if (sample == int'(length)) begin
+      $display("FIGURE checked %0d", checked);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+  end
+
+endmodule
