@@ -121,29 +121,37 @@ History memory
 
 Each tracker has a single-port 64 x 64 memory with a bit mask. Word n mod 64 holds d_n in bits [31:0] (I in
 [15:0], Q in [31:16]) and the estimate y_n in bits [63:32]. A decimated sample or estimate with n < 0, or one not
-written since the restart, reads as 0. The hardware keeps a count of the words written since the restart for that
-purpose, since the memory's contents are unknown after power-up.
+written since the restart, reads as 0. The memory's contents are unknown after power-up, so the tracker counts its
+decimated samples since the restart. The estimator gets min(n, 33) with each pass and treats the words before d_0
+as 0. The estimate that slot H3 reads, y_m, is taken as 0 for m < 1, since y_0 is never written.
 
-The memory has one port, and three users. The port schedule is fixed in the tracker's frame, so no two users ever
-meet, whatever the delay length:
+The memory has one port and three users. The port schedule is fixed in the tracker's frame, so no two users ever
+meet, whatever the delay length (design review, second round, case 1). Cycles count from the bus cycle of the
+decimation instant, the core cycle in which sample tau_n is on the input bus, two cycles after s_axis presented
+it.
 
-.. list-table:: History port schedule (cycles after the decimation instant, in core cycles)
+.. list-table:: History port schedule
    :header-rows: 1
 
    * - slot
+     - cycle after tau_n
      - access
    * - H0
-     - write d_n (lower half)
-   * - H1 to H1 + 32
-     - estimator reads d_n, d_(n-1), ..., d_(n-32)
+     - 8
+     - write d_n (lower half) at word n, in the cycle of est_start (E0 = 8)
+   * - H1
+     - 9 to 41
+     - estimator reads words n, n - 1, ..., n - 32
    * - H2
+     - 51
      - estimator writes y_(n+1) (upper half) at word n + 1
    * - H3
-     - read of the estimate that the interpolator takes next, into a holding register
+     - 52
+     - read of y_m for the interpolator's holding register, loaded in cycle 54
 
-The interpolator's own instant moves with the delay length, so it never reads the memory itself. It takes its
-input from the holding register that slot H3 loads once a frame. The slot numbers are set by the tracker's
-pipeline and given in section Alignment.
+Read data come back two cycles after the request, through a register beside the memory, and the estimator's
+accesses go to the port while it requests it. The interpolator's own instant moves with the delay length, so it
+never reads the memory itself. It takes its input from the holding register, which slot H3 loads once a frame.
 
 NLMS estimator
 ~~~~~~~~~~~~~~
@@ -252,6 +260,17 @@ Inserting g3_n 385 samples before tau_n centres the interpolated estimate on sam
 centred, so the estimate path has no net delay in sample time. The estimates y_0 and y_1 are always 0, since no
 coefficient has been written before them, so their insertion before sample 0 changes nothing.
 
+In hardware the combs run once a frame on the estimate that slot H3 has read, and leave g3 in a holding register.
+The integrators run D cycles behind the input bus, so sample t reaches them in bus cycle t + D, and g3_m enters in
+bus cycle tau_m - 385 + D. The holding register is ready in cycle tau_n + 55, so slot H3 of frame n reads the
+estimate whose insertion comes next, y_m with m = n + a and
+
+    a = ceil((441 - D) / 128) = (568 - D) >>> 7
+
+which runs from a = 1 at D = 313 to a = -4 at D = 1,023. For example, with D = 512 slot H3 of frame n reads y_n
+(a = 0), which enters in cycle tau_n + 127, 72 cycles after the holding register is ready. Slot H2 of frame n has
+written y_(n+1) just before, so a <= 1, and this gives the least delay L (section Alignment).
+
 The up mixer rotates u(t) by +theta_k(t), the phase that mixed sample t down:
 
     v.I = u.I C - u.Q S,   v.Q = u.Q C + u.I S,   est_k(t) = (sat12(rnd(v.I, 13)), sat12(rnd(v.Q, 13)))
@@ -270,19 +289,31 @@ Alignment
 ~~~~~~~~~
 
 In real time the delay line holds sample t for D cycles, and the estimate for sample t must reach the subtractor in
-the same cycle as the sample. The replay NCO regenerates theta_k(t) D + K cycles after the down NCO produced it, K
-being the difference of the two paths' fixed pipeline latencies. It keeps the frequency words of the last nine
-frames (ceil(1,024 / 128) + 1) with the cycle at which each took effect, and replays them in order. One cycle of
-misalignment would cost a phase of 2 pi f / fs, 1.05 rad for a tone at 23.4 MHz in WIDE, which leaves no
-suppression (design review R2), so the replay is exact and an assertion checks it. Every word of the delay line
+the same cycle as the sample. Both paths start from the input bus, which carries sample t in bus cycle t, and each
+takes four cycles beyond the D of the delay: the delay line writes, reads, captures and selects its bank, and the
+replay NCO's phase passes the two-cycle table lookup, the products and the rounding of the up mixer. The replay NCO
+therefore regenerates theta_k(t) D + K cycles after the down NCO produced it, with K = 0.
+
+The frequency word changes only at tau_n + 20, once a frame. The tracker keeps the words of the last nine frames
+(ceil(1,024 / 128) + 1), the newest being the down NCO's own, and shifts them at each change. For sample t - D the
+replay NCO adds word j, where j is the number of changes in the D - 1 cycles before the current one:
+
+    j = floor((D - 1) / 128) + [((t - 1 - p_k - 20) mod 128) < ((D - 1) mod 128)]
+
+One cycle of misalignment would cost a phase of 2 pi f / fs, 1.05 rad for a tone at 23.4 MHz in WIDE, which leaves
+no suppression (design review R2), so the replay is exact and an assertion checks it. Every word of the delay line
 carries, in its spare bits [31:25], the top bits of each tracker's down phase for that sample (7 / TRACKERS bits
 each, rounded down), and the tracker asserts that its replayed phase has the same top bits when the sample leaves
 the delay line.
 
-The interpolator inserts g3_n in the real cycle that corresponds to sample tau_n - 385 at the delay line's output.
-That cycle must come after the estimator has written y_n and slot H3 has read it. This bounds the delay length
-from below: D >= L. The lower bound, the constant K and the slots H0 to H3 and E0 are derived from the RTL
-pipelines in the table below.
+The decimated sample d_n is in its register in cycle tau_n + 8, after the table lookup, the mixer's two stages, the
+integrators and three comb stages. The FLL answers 7 cycles later, and the tracker loads FREQ_k + phi_k into the
+NCO's frequency register at the end of cycle tau_n + 19, so the new word applies from sample tau_n + 20.
+
+The estimation latency, from a sample's arrival to its up-mixed estimate, is the interpolator's 385 samples less
+the 128 samples by which the prediction runs ahead, plus the 55 cycles from the decimation instant to the holding
+register and the cycle that loads the insertion: 385 - 128 + 55 + 1 = 313. The delay line holds 1,024 samples, and
+a read and a write must never meet on one address of its two-port banks, so D <= 1,023.
 
 .. list-table:: Fixed latencies
    :header-rows: 1
@@ -291,27 +322,33 @@ pipelines in the table below.
      - cycles
    * - F, decimation instant to new NCO frequency, in samples
      - 20
-   * - FLL path, decimated sample register to NCO frequency register
+   * - decimated sample register to NCO frequency register (limit 12)
+     - 12
+   * - FLL, dec_valid to phi_valid
      - 7
    * - s_axis to m_axis, beyond D
      - 8
+   * - K, replay NCO behind the down NCO, beyond D
+     - 0
    * - L, least delay length
-     - 320
+     - 313
    * - default delay length
      - 512
-
-The estimation latency, from a sample's arrival to its up-mixed estimate, is the interpolator's 385 samples less
-the 128 samples by which the prediction runs ahead, plus the pipelines. The delay line holds 1,024 samples, and a
-read and a write must never meet on one address of its two-port banks, so D <= 1,023.
 
 Delay line
 ~~~~~~~~~~
 
 The delay line stores sample t at address t mod 1,024 in four banks of 256 words: bank (address bits [9:8]) and
-word (bits [7:0]). Each bank writes on port A and reads on port B. A word holds I in bits [11:0], Q in [23:12], the
-valid bit in [24] and the phase tags in [31:25]. The read address trails the write address by D. The memory's
-contents are unknown after power-up, so a word is only read as valid once it has been written since the restart.
-Until D samples have been written, the output is not valid.
+word (bits [7:0]). Each bank writes on port A and reads on port B, and only the addressed bank of each port is
+enabled. A word holds I in bits [11:0], Q in [23:12], the valid bit in [24] and the phase tags in [31:25], tracker
+k's tag starting at bit 25 + k (7 / TRACKERS) and unused bits 0.
+
+The write of sample t and the read of sample t - D are issued together in bus cycle t + 1, so they would meet on
+one address only for D = 0 or 1,024. The read data are captured beside each bank, and the bank is selected a cycle
+later, so sample t - D leaves the delay line in bus cycle t + 4. The memory's contents are unknown after power-up,
+so the read of sample t - D is issued only once t >= D, when D samples have been written since the restart. Until
+then the output is not valid, and the output-valid bit of CORE_STATUS is 0. A restart also drops the reads in
+flight.
 
 Restart
 -------
