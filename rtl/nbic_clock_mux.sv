@@ -2,8 +2,8 @@
 // Each converter clock passes an AND gate whose enable flop changes on that clock's falling edge, and an enable
 // rises only after its own domain has seen the other enable low. The rate request, the clock-present detectors
 // and the switch sequence run in clk_cfg on a reset that only both reset pins together assert, so a reset of
-// either domain alone leaves the sample clock as it is. A stopped source holds the core in reset until a source
-// runs again, and if we are leaving it, its enable is cleared without its clock.
+// either domain alone leaves the sample clock as it is. The core is held in reset while the clock it needs has
+// stopped, and a stopped source that we are leaving has its enable cleared without its clock.
 
 module nbic_clock_mux (
   input  logic       clk_wide,
@@ -310,7 +310,7 @@ module nbic_clock_mux (
       core_ready <= 1'b0;
     end else begin
       clear <= leaving_stopped;
-      if ((enable_seen & ~present) != 2'b00) core_hold <= 1'b1;
+      if ((enable_seen & ~present) != 2'b00 || (phase == HANDOFF && !present[rate_request])) core_hold <= 1'b1;
       else if (handoff && present[rate_request]) core_hold <= 1'b0;
       core_ready <= core_released && enable_seen[source] && present[source] && !core_hold;
     end

@@ -39,6 +39,7 @@ module clock_mux_tb;
   int errors = 0;
   int restarts = 0;
   int switch_cycles_max = 0;
+  int running_switch_max = 0;
   real last_edge = 0.0;
   real last_rise = 0.0;
   bit hold_seen = 1'b0;
@@ -182,6 +183,7 @@ module clock_mux_tb;
     write_rate(value, accepted);
     check(accepted, "switch refused");
     wait_switch(cycles);
+    if (cycles > running_switch_max) running_switch_max = cycles;
     cfg_cycles(2);
     check(source == value && !switching && core_ready, "status after switch");
     check(restarts == restarts_before + 1, "one core restart per switch");
@@ -267,11 +269,13 @@ module clock_mux_tb;
     cfg_cycles(8);
 
     // A pending switch waits for a target that stopped; a request back to the present clock is taken
+    hold_seen = 1'b0;
     write_rate(1'b0, accepted);
     check(accepted, "WIDE write refused");
     wide_run = 1'b0;
     cfg_cycles(30);
     check(switching && present == 2'b10, "switch waiting on a stopped clk_wide");
+    check(hold_seen && !core_rst_n, "core not held in reset while the target is stopped");
     check(rate_allowed == 2'b10, "request toward the present clock not offered");
     write_rate(1'b1, accepted);
     check(accepted, "request back to clk_narrow refused");
@@ -328,6 +332,7 @@ module clock_mux_tb;
     check(!rate_request && !source && core_ready, "both resets did not return to WIDE");
     check_period(7.143, "clk_core from clk_wide after both resets");
 
+    $display("longest switch between running clocks: %0d clk_cfg cycles", running_switch_max);
     $display("longest switch: %0d clk_cfg cycles", switch_cycles_max);
     if (errors == 0) $display("PASS clock_mux_tb");
     else $fatal(1, "FAIL clock_mux_tb: %0d errors", errors);

@@ -490,6 +490,52 @@ module regs_tb;
     cfg_cycles(10);
     write_expect(12'h00C, 32'hFFFF_FFFF, OKAY);
 
+    // A core write caught by a switch that stalls on a stopped target is refused and never applied
+    write_expect(12'h004, 32'd0, OKAY);
+    cfg_cycles(40);
+    write_expect(12'h00C, 32'hFFFF_FFFF, OKAY);
+    write_expect(12'h004, 32'd1, OKAY);
+    narrow_run = 1'b0;
+    applies_before = applies;
+    axi_write(12'h100, 32'd800, 4'hF, response, cycles);
+    check(response == SLVERR, "core write during a stalled switch");
+    read_expect(12'h008, 32'h0000_0006, OKAY);
+    write_expect(12'h004, 32'd0, OKAY);
+    cfg_cycles(40);
+    read_expect(12'h008, 32'h0000_0014, OKAY);
+    read_expect(12'h100, 32'd512, OKAY);
+    check(applies == applies_before + 1, "refused write applied after the switch was abandoned");
+    narrow_run = 1'b1;
+    cfg_cycles(10);
+    write_expect(12'h004, 32'd1, OKAY);
+    cfg_cycles(40);
+    write_expect(12'h00C, 32'hFFFF_FFFF, OKAY);
+
+    // clk_wide stops a few core edges after a core write reaches the crossing and returns after the time-out
+    write_expect(12'h004, 32'd0, OKAY);
+    cfg_cycles(40);
+    for (int edges = 0; edges < 5; edges++) begin
+      applies_before = applies;
+      fork
+        axi_write(12'h100, 32'd810 + edges, 4'hF, response, cycles);
+        begin
+          wait (u_cdc.request_level);
+          repeat (edges) @(posedge clk_core);
+          #0.2;
+          wait (clk_wide == 1'b0);
+          wide_run = 1'b0;
+          #(14.286 * 80);
+          wide_run = 1'b1;
+        end
+      join
+      cfg_cycles(40);
+      check(applies == applies_before + (response == OKAY),
+            $sformatf("stop after %0d edges: answer %0d against %0d applied", edges, response, applies - applies_before));
+    end
+    write_expect(12'h004, 32'd1, OKAY);
+    cfg_cycles(40);
+    write_expect(12'h00C, 32'hFFFF_FFFF, OKAY);
+
     // rst_cfg_n alone in mid-transfer, and a write presented in the first cycle after it ends
     write_expect(12'h010, 32'h0000_0400, OKAY);
     fork
