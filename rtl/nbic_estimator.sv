@@ -1,0 +1,372 @@
+// Shared NLMS estimator. Each tracker's est_start begins a pass that reads d_n back to d_(n-32) from that
+// tracker's history memory, updates the 32 complex coefficients with the newest error and predicts y_(n+1) with
+// the updated ones. The pass runs one tap per cycle through three lanes (update, filter, power), all timed from
+// the pass counter, and writes y_(n+1) back 43 cycles after est_start. Coefficients are double-buffered per
+// tracker in one two-port memory, so a pass reads one bank and writes the other.
+
+module nbic_estimator #(
+  parameter int TRACKERS = 2
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   scan_mode,
+  input  logic                   restart,
+  input  logic [3:0]             nlms_mu,
+  input  logic [TRACKERS-1:0]    est_start,
+  input  logic [TRACKERS*6-1:0]  est_index,
+  input  logic [TRACKERS*6-1:0]  est_count,
+  input  logic [TRACKERS*64-1:0] hist_read_data,
+  output logic [TRACKERS-1:0]    hist_request,
+  output logic [TRACKERS-1:0]    hist_write,
+  output logic [TRACKERS*6-1:0]  hist_address,
+  output logic [TRACKERS*32-1:0] hist_write_data
+);
+
+  localparam int MULTIPLIERS = 10;
+  localparam int READ_LAST = 32;
+  localparam int DATA_FIRST = 3;
+  localparam int UPDATE_FIRST = 4;
+  localparam int SUM_FIRST = 6;
+  localparam int ADD_FIRST = 7;
+  localparam int FILTER_FIRST = 10;
+  localparam int POWER_FIRST = 6;
+  localparam int EXPONENT_CYCLE = 38;
+  localparam int BANK_CYCLE = 39;
+  localparam int WRITE_CYCLE = 42;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [39:0] value);
+    if (value > 40'sd32767) return 16'sh7fff;
+    if (value < -40'sd32768) return 16'sh8000;
+    return value[15:0];
+  endfunction
+
+  // Pass start
+  logic       start;
+  logic [1:0] start_tracker;
+
+  always_comb begin
+    start = |est_start;
+    start_tracker = '0;
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (est_start[t]) start_tracker = 2'(t);
+    end
+  end
+
+  // Pass counter and pass registers
+  logic [5:0] pass_cycle;
+  logic [1:0] pass_tracker;
+  logic [5:0] pass_index;
+  logic [5:0] pass_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_cycle <= '0;
+    end else if (restart) begin
+      pass_cycle <= '0;
+    end else if (start) begin
+      pass_cycle <= 6'd1;
+    end else if (pass_cycle == 6'(WRITE_CYCLE)) begin
+      pass_cycle <= '0;
+    end else if (pass_cycle != '0) begin
+      pass_cycle <= pass_cycle + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_tracker <= '0;
+      pass_index <= '0;
+      pass_count <= '0;
+    end else if (start) begin
+      pass_tracker <= start_tracker;
+      pass_index <= est_index[start_tracker*6 +: 6];
+      pass_count <= est_count[start_tracker*6 +: 6];
+    end
+  end
+
+  logic reading;
+  logic writing;
+
+  assign reading = pass_cycle >= 6'd1 && pass_cycle <= 6'(READ_LAST);
+  assign writing = pass_cycle == 6'(WRITE_CYCLE);
+
+  // Per-tracker state
+  logic [TRACKERS-1:0] bank;
+  logic [TRACKERS-1:0] written;
+  logic [5:0]          exponent [TRACKERS];
+  logic [5:0]          power_exponent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank <= '0;
+      written <= '0;
+      for (int t = 0; t < TRACKERS; t++) exponent[t] <= '0;
+    end else if (restart) begin
+      bank <= '0;
+      written <= '0;
+      for (int t = 0; t < TRACKERS; t++) exponent[t] <= '0;
+    end else begin
+      if (pass_cycle == 6'(EXPONENT_CYCLE)) exponent[pass_tracker] <= power_exponent;
+      if (pass_cycle == 6'(BANK_CYCLE)) begin
+        bank[pass_tracker] <= ~bank[pass_tracker];
+        written[pass_tracker] <= 1'b1;
+      end
+    end
+  end
+
+  // Step shift and rounding constant
+  logic [5:0]         update_shift;
+  logic signed [33:0] update_rounding;
+  logic [6:0]         shift_sum;
+
+  assign shift_sum = 7'(exponent[pass_tracker]) + 7'(nlms_mu);
+
+  always_ff @(posedge clk) begin
+    if (pass_cycle == 6'd1) begin
+      if (shift_sum <= 7'd14) update_shift <= '0;
+      else if (shift_sum >= 7'd47) update_shift <= 6'd33;
+      else update_shift <= 6'(shift_sum - 7'd14);
+    end
+    if (pass_cycle == 6'd2) begin
+      update_rounding <= update_shift == '0 ? '0 : 34'sd1 <<< (update_shift - 6'd1);
+    end
+  end
+
+  // History port
+  logic [31:0] estimate_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_request <= '0;
+      hist_write <= '0;
+      hist_address <= '0;
+      hist_write_data <= '0;
+    end else if (restart) begin
+      hist_request <= '0;
+      hist_write <= '0;
+    end else begin
+      for (int t = 0; t < TRACKERS; t++) begin
+        if (start && start_tracker == 2'(t)) begin
+          hist_request[t] <= 1'b1;
+          hist_write[t] <= 1'b0;
+          hist_address[t*6 +: 6] <= est_index[t*6 +: 6];
+        end else if (pass_tracker == 2'(t) && (reading || writing)) begin
+          hist_request[t] <= 1'b1;
+          hist_write[t] <= writing;
+          hist_address[t*6 +: 6] <= writing ? pass_index + 6'd1 : pass_index - pass_cycle;
+        end else begin
+          hist_request[t] <= 1'b0;
+          hist_write[t] <= 1'b0;
+        end
+      end
+      if (writing) hist_write_data <= {TRACKERS{estimate_word}};
+    end
+  end
+
+  // Read data, masked beyond the words written
+  logic [63:0]        word;
+  logic [5:0]         data_tap;
+  logic signed [15:0] x_i;
+  logic signed [15:0] x_q;
+  logic signed [15:0] estimate_i;
+  logic signed [15:0] estimate_q;
+
+  assign word = hist_read_data[pass_tracker*64 +: 64];
+  assign data_tap = pass_cycle - 6'(DATA_FIRST);
+
+  always_comb begin
+    x_i = word[15:0];
+    x_q = word[31:16];
+    if (data_tap > pass_count) begin
+      x_i = '0;
+      x_q = '0;
+    end
+    estimate_i = word[47:32];
+    estimate_q = word[63:48];
+    if (pass_count == '0) begin
+      estimate_i = '0;
+      estimate_q = '0;
+    end
+  end
+
+  // Error
+  logic signed [15:0] error_i;
+  logic signed [15:0] error_q;
+
+  always_ff @(posedge clk) begin
+    if (pass_cycle == 6'(DATA_FIRST)) begin
+      error_i <= saturate16(40'(x_i) - 40'(estimate_i));
+      error_q <= saturate16(40'(x_q) - 40'(estimate_q));
+    end
+  end
+
+  // Regressor delay to the filter lane
+  logic signed [15:0] delay_i [5];
+  logic signed [15:0] delay_q [5];
+
+  always_ff @(posedge clk) begin
+    delay_i[0] <= x_i;
+    delay_q[0] <= x_q;
+    for (int k = 1; k < 5; k++) begin
+      delay_i[k] <= delay_i[k-1];
+      delay_q[k] <= delay_q[k-1];
+    end
+  end
+
+  // Two-stage multipliers: update 0-3, filter 4-7, power 8-9
+  logic signed [15:0] multiplier_a [MULTIPLIERS];
+  logic signed [15:0] multiplier_b [MULTIPLIERS];
+  logic signed [24:0] partial_low [MULTIPLIERS];
+  logic signed [23:0] partial_high [MULTIPLIERS];
+  logic signed [31:0] product [MULTIPLIERS];
+  logic signed [15:0] coefficient_i;
+  logic signed [15:0] coefficient_q;
+
+  always_comb begin
+    multiplier_a[0] = error_i;
+    multiplier_b[0] = x_i;
+    multiplier_a[1] = error_q;
+    multiplier_b[1] = x_q;
+    multiplier_a[2] = error_q;
+    multiplier_b[2] = x_i;
+    multiplier_a[3] = error_i;
+    multiplier_b[3] = x_q;
+    multiplier_a[4] = coefficient_i;
+    multiplier_b[4] = delay_i[4];
+    multiplier_a[5] = coefficient_q;
+    multiplier_b[5] = delay_q[4];
+    multiplier_a[6] = coefficient_i;
+    multiplier_b[6] = delay_q[4];
+    multiplier_a[7] = coefficient_q;
+    multiplier_b[7] = delay_i[4];
+    multiplier_a[8] = delay_i[0];
+    multiplier_b[8] = delay_i[0];
+    multiplier_a[9] = delay_q[0];
+    multiplier_b[9] = delay_q[0];
+  end
+
+  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
+    always_ff @(posedge clk) begin
+      partial_low[m] <= multiplier_a[m] * $signed({1'b0, multiplier_b[m][7:0]});
+      partial_high[m] <= multiplier_a[m] * $signed(multiplier_b[m][15:8]);
+      product[m] <= (partial_high[m] <<< 8) + partial_low[m];
+    end
+  end
+
+  // Coefficient memory
+  logic        coefficient_read;
+  logic [7:0]  coefficient_read_address;
+  logic        coefficient_write;
+  logic [7:0]  coefficient_write_address;
+  logic [31:0] coefficient_data;
+  logic [31:0] coefficient_captured;
+  logic [31:0] coefficient_word;
+  logic [5:0]  update_tap;
+  logic [5:0]  add_tap;
+
+  assign update_tap = pass_cycle - 6'(UPDATE_FIRST);
+  assign add_tap = pass_cycle - 6'(ADD_FIRST);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_read <= 1'b0;
+      coefficient_read_address <= '0;
+      coefficient_write <= 1'b0;
+      coefficient_write_address <= '0;
+    end else begin
+      coefficient_read <= !restart && pass_cycle >= 6'(UPDATE_FIRST) && update_tap < 6'd32;
+      coefficient_read_address <= {pass_tracker, bank[pass_tracker], update_tap[4:0]};
+      coefficient_write <= !restart && pass_cycle >= 6'(ADD_FIRST) && add_tap < 6'd32;
+      coefficient_write_address <= {pass_tracker, ~bank[pass_tracker], add_tap[4:0]};
+    end
+  end
+
+  nbic_sram_2p_256x32 u_coef_ram (
+    .clk           (clk),
+    .scan_mode     (scan_mode),
+    .write_enable  (coefficient_write),
+    .write_address (coefficient_write_address),
+    .write_data    (coefficient_word),
+    .read_enable   (coefficient_read),
+    .read_address  (coefficient_read_address),
+    .read_data     (coefficient_data)
+  );
+
+  always_ff @(posedge clk) begin
+    coefficient_captured <= coefficient_data;
+  end
+
+  // Update lane: e conj(x_(j+1)), rounding, shift, saturation into w_j
+  logic signed [33:0] update_real;
+  logic signed [33:0] update_imag;
+  logic signed [33:0] delta_i;
+  logic signed [33:0] delta_q;
+  logic signed [15:0] old_i;
+  logic signed [15:0] old_q;
+
+  always_ff @(posedge clk) begin
+    update_real <= 34'(product[0]) + 34'(product[1]) + update_rounding;
+    update_imag <= 34'(product[2]) - 34'(product[3]) + update_rounding;
+  end
+
+  // A tracker's first pass since the restart reads its coefficients as 0
+  assign old_i = written[pass_tracker] ? coefficient_captured[15:0] : '0;
+  assign old_q = written[pass_tracker] ? coefficient_captured[31:16] : '0;
+  assign delta_i = update_real >>> update_shift;
+  assign delta_q = update_imag >>> update_shift;
+
+  always_ff @(posedge clk) begin
+    coefficient_i <= saturate16(40'(old_i) + 40'(delta_i));
+    coefficient_q <= saturate16(40'(old_q) + 40'(delta_q));
+  end
+
+  assign coefficient_word = {coefficient_q, coefficient_i};
+
+  // Filter lane: exact sum of w_j x_j
+  logic signed [37:0] filter_real;
+  logic signed [37:0] filter_imag;
+  logic signed [37:0] filter_real_base;
+  logic signed [37:0] filter_imag_base;
+  logic signed [23:0] rounded_real;
+  logic signed [23:0] rounded_imag;
+
+  assign filter_real_base = pass_cycle == 6'(FILTER_FIRST) ? '0 : filter_real;
+  assign filter_imag_base = pass_cycle == 6'(FILTER_FIRST) ? '0 : filter_imag;
+
+  always_ff @(posedge clk) begin
+    filter_real <= filter_real_base + 38'(product[4]) - 38'(product[5]);
+    filter_imag <= filter_imag_base + 38'(product[6]) + 38'(product[7]);
+  end
+
+  assign rounded_real = 24'((filter_real + 38'sd8192) >>> 14);
+  assign rounded_imag = 24'((filter_imag + 38'sd8192) >>> 14);
+  assign estimate_word = {saturate16(40'(rounded_imag)), saturate16(40'(rounded_real))};
+
+  // Power lane and its leading one
+  logic signed [37:0] power;
+  logic signed [37:0] power_base;
+
+  assign power_base = pass_cycle == 6'(POWER_FIRST) ? '0 : power;
+
+  always_ff @(posedge clk) begin
+    power <= power_base + 38'(product[8]) + 38'(product[9]);
+  end
+
+  always_comb begin
+    power_exponent = '0;
+    for (int b = 0; b < 38; b++) begin
+      if (power[b]) power_exponent = 6'(b);
+    end
+  end
+
+  // Pass spacing and memory collisions
+  always_ff @(posedge clk) begin
+    if (rst_n && start) assert (pass_cycle == '0 || pass_cycle == 6'(WRITE_CYCLE)) else $error("estimator passes overlap");
+    if (rst_n) assert ((est_start & (est_start - 1'b1)) == '0) else $error("two est_start pulses in one cycle");
+    if (rst_n && coefficient_read && coefficient_write) begin
+      assert (coefficient_read_address != coefficient_write_address) else $error("coefficient read meets write");
+    end
+  end
+
+endmodule
