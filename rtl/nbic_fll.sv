@@ -1,0 +1,251 @@
+// Shared frequency-locked loop. A tracker's dec_valid hands over d_n and d_(n-1); seven cycles later the FLL
+// raises that tracker's phi_valid with the new correction. The path forms the cross product and the power,
+// normalizes the cross product by the power's leading one, and runs the PI filter and the lock counter on the
+// tracker's own state. A FREQ_k write is taken by tracker k's next update, which outputs 0 and clears its state.
+
+module nbic_fll #(
+  parameter int TRACKERS = 2
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   scan_mode,
+  input  logic                   restart,
+  input  logic [TRACKERS-1:0]    dec_valid,
+  input  logic [TRACKERS*16-1:0] dec_i,
+  input  logic [TRACKERS*16-1:0] dec_q,
+  input  logic [TRACKERS*16-1:0] prev_i,
+  input  logic [TRACKERS*16-1:0] prev_q,
+  input  logic [4:0]             fll_kp,
+  input  logic [4:0]             fll_ki,
+  input  logic [15:0]            lock_threshold,
+  input  logic [TRACKERS-1:0]    freq_write,
+  output logic [TRACKERS-1:0]    phi_valid,
+  output logic [TRACKERS*32-1:0] phi,
+  output logic [TRACKERS-1:0]    locked,
+  output logic [TRACKERS*32-1:0] fll_correction
+);
+
+  localparam int STAGES = 6;
+  localparam int GAIN_OFF = 24;
+
+  // Input selection
+  logic               update;
+  logic [1:0]         update_tracker;
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
+  logic signed [15:0] previous_i;
+  logic signed [15:0] previous_q;
+
+  always_comb begin
+    update = |dec_valid;
+    update_tracker = '0;
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (dec_valid[t]) update_tracker = 2'(t);
+    end
+    sample_i = dec_i[update_tracker*16 +: 16];
+    sample_q = dec_q[update_tracker*16 +: 16];
+    previous_i = prev_i[update_tracker*16 +: 16];
+    previous_q = prev_q[update_tracker*16 +: 16];
+  end
+
+  // Pending FREQ writes, taken by the next update of that tracker
+  logic [TRACKERS-1:0] pending;
+  logic                clear_now;
+
+  assign clear_now = pending[update_tracker] | freq_write[update_tracker];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (restart) begin
+      pending <= '0;
+    end else begin
+      for (int t = 0; t < TRACKERS; t++) begin
+        if (dec_valid[t]) pending[t] <= 1'b0;
+        else if (freq_write[t]) pending[t] <= 1'b1;
+      end
+    end
+  end
+
+  // Stage tags
+  logic [STAGES-1:0] stage_valid;
+  logic [1:0]        stage_tracker [STAGES];
+  logic [STAGES-1:0] stage_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_clear <= '0;
+      for (int s = 0; s < STAGES; s++) stage_tracker[s] <= '0;
+    end else begin
+      stage_valid <= restart ? '0 : {stage_valid[STAGES-2:0], update};
+      stage_clear <= {stage_clear[STAGES-2:0], clear_now};
+      stage_tracker[0] <= update_tracker;
+      for (int s = 1; s < STAGES; s++) stage_tracker[s] <= stage_tracker[s-1];
+    end
+  end
+
+  // Two-stage multipliers: cross terms 0-1, power 2-3
+  logic signed [15:0] multiplier_a [4];
+  logic signed [15:0] multiplier_b [4];
+  logic signed [24:0] partial_low [4];
+  logic signed [23:0] partial_high [4];
+  logic signed [31:0] product [4];
+
+  always_comb begin
+    multiplier_a[0] = sample_q;
+    multiplier_b[0] = previous_i;
+    multiplier_a[1] = sample_i;
+    multiplier_b[1] = previous_q;
+    multiplier_a[2] = sample_i;
+    multiplier_b[2] = sample_i;
+    multiplier_a[3] = sample_q;
+    multiplier_b[3] = sample_q;
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_multiplier
+    always_ff @(posedge clk) begin
+      partial_low[m] <= multiplier_a[m] * $signed({1'b0, multiplier_b[m][7:0]});
+      partial_high[m] <= multiplier_a[m] * $signed(multiplier_b[m][15:8]);
+      product[m] <= (partial_high[m] <<< 8) + partial_low[m];
+    end
+  end
+
+  // Discriminator and power
+  logic signed [32:0] discriminator;
+  logic [31:0]        power;
+
+  always_ff @(posedge clk) begin
+    discriminator <= 33'(product[0]) - 33'(product[1]);
+    power <= 32'(product[2]) + 32'(product[3]);
+  end
+
+  // Leading one
+  logic [4:0]         exponent;
+  logic [4:0]         exponent_next;
+  logic signed [32:0] discriminator_held;
+
+  always_comb begin
+    exponent_next = '0;
+    for (int b = 0; b < 32; b++) begin
+      if (power[b]) exponent_next = 5'(b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    exponent <= exponent_next;
+    discriminator_held <= discriminator;
+  end
+
+  // Normalized error: (q << 14) >>> r covers both shift directions, and q = 0 whenever p = 0
+  logic signed [46:0] scaled;
+  logic signed [15:0] error;
+
+  assign scaled = $signed({discriminator_held, 14'b0}) >>> exponent;
+
+  always_ff @(posedge clk) begin
+    if (scaled > 47'sd32767) error <= 16'sh7fff;
+    else if (scaled < -47'sd32768) error <= 16'sh8000;
+    else error <= scaled[15:0];
+  end
+
+  // Loop filter: integral stage
+  logic signed [31:0] accumulator [TRACKERS];
+  logic signed [31:0] accumulator_next;
+  logic signed [39:0] integral_sum;
+  logic signed [38:0] proportional;
+  logic [1:0]         filter_tracker;
+
+  assign filter_tracker = stage_tracker[4];
+  assign integral_sum = 40'(accumulator[filter_tracker]) + (fll_ki < 5'(GAIN_OFF) ? 40'(error) <<< fll_ki : '0);
+
+  always_comb begin
+    if (integral_sum > 40'sh007fffffff) accumulator_next = 32'sh7fffffff;
+    else if (integral_sum < -40'sh0080000000) accumulator_next = 32'sh80000000;
+    else accumulator_next = integral_sum[31:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TRACKERS; t++) accumulator[t] <= '0;
+    end else if (restart) begin
+      for (int t = 0; t < TRACKERS; t++) accumulator[t] <= '0;
+    end else if (stage_valid[4]) begin
+      accumulator[filter_tracker] <= stage_clear[4] ? '0 : accumulator_next;
+    end
+  end
+
+  logic signed [31:0] integral_new;
+
+  always_ff @(posedge clk) begin
+    integral_new <= stage_clear[4] ? '0 : accumulator_next;
+    proportional <= stage_clear[4] || fll_kp >= 5'(GAIN_OFF) ? '0 : 39'(error) <<< fll_kp;
+  end
+
+  // Lock detection, 16 samples in a row against the current state
+  logic [3:0] run_length [TRACKERS];
+  logic       small_error;
+
+  logic [16:0] magnitude;
+
+  assign magnitude = error < 0 ? -17'(error) : 17'(error);
+  assign small_error = magnitude < {1'b0, lock_threshold};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= '0;
+      for (int t = 0; t < TRACKERS; t++) run_length[t] <= '0;
+    end else if (restart) begin
+      locked <= '0;
+      for (int t = 0; t < TRACKERS; t++) run_length[t] <= '0;
+    end else if (stage_valid[4]) begin
+      if (stage_clear[4]) begin
+        locked[filter_tracker] <= 1'b0;
+        run_length[filter_tracker] <= '0;
+      end else if (small_error == locked[filter_tracker]) begin
+        run_length[filter_tracker] <= '0;
+      end else if (run_length[filter_tracker] == 4'd15) begin
+        locked[filter_tracker] <= small_error;
+        run_length[filter_tracker] <= '0;
+      end else begin
+        run_length[filter_tracker] <= run_length[filter_tracker] + 4'd1;
+      end
+    end
+  end
+
+  // Loop filter: proportional stage and outputs
+  logic signed [39:0] phi_sum;
+  logic signed [31:0] phi_next;
+
+  assign phi_sum = 40'(integral_new) + 40'(proportional);
+
+  always_comb begin
+    if (phi_sum > 40'sh007fffffff) phi_next = 32'sh7fffffff;
+    else if (phi_sum < -40'sh0080000000) phi_next = 32'sh80000000;
+    else phi_next = phi_sum[31:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_valid <= '0;
+      phi <= '0;
+    end else if (restart) begin
+      phi_valid <= '0;
+      phi <= '0;
+    end else begin
+      for (int t = 0; t < TRACKERS; t++) begin
+        phi_valid[t] <= stage_valid[5] && stage_tracker[5] == 2'(t);
+        if (stage_valid[5] && stage_tracker[5] == 2'(t)) phi[t*32 +: 32] <= phi_next;
+      end
+    end
+  end
+
+  assign fll_correction = phi;
+
+  // One update at a time
+  always_ff @(posedge clk) begin
+    if (rst_n) assert ((dec_valid & (dec_valid - 1'b1)) == '0) else $error("two trackers update the FLL at once");
+  end
+
+endmodule
