@@ -171,13 +171,19 @@ after the write response. Transfers are answered in the order in which they were
 
 Every register is 32 bits wide at a word-aligned address. The slave answers SLVERR, and changes nothing, for an
 address that holds no register, a write with WSTRB other than 1111, a write to a read-only register, a value outside
-a register's range, and the conditions given for each register below. A read of an unused bit returns 0.
+a register's range, and the conditions given for each register below. A read of an unused bit returns 0, a write
+to one is ignored, and a range applies to the register's field alone.
 
-Local registers are in the clk_cfg domain and always answer within four clk_cfg cycles. Core registers are in the
-clk_core domain and are reached through the configuration crossing. A core access answers SLVERR when the core is in
-reset or its clock has stopped, within 64 clk_cfg cycles, and has no effect then or later. After such a time-out the
-next core accesses are also refused until the crossing has recovered, which takes at most 16 clk_cfg cycles once
-the core runs again.
+Local registers are in the clk_cfg domain and answer at most four clk_cfg cycles after the address handshake. Core
+registers are in the clk_core domain and are reached through the configuration crossing, which normally answers
+about seven cycles after the handshake. A core access answers SLVERR when the core is in reset or its clock has
+stopped, at most 64 clk_cfg cycles after the address handshake, and has no effect then or later. OKAY means that
+the core applied the access. After a time-out the next core accesses are refused at once until the crossing has
+recovered, which takes at most 16 clk_cfg cycles once the core runs again. A core access is also refused at once
+while the core is in reset, and up to three clk_cfg cycles after its reset synchronizer has released.
+
+irq is registered, and follows IRQ_STATUS AND IRQ_ENABLE one clk_cfg cycle later. The slave's reset ends two
+clk_cfg edges after rst_cfg_n rises, and a transfer presented earlier waits for it.
 
 Local registers
 ---------------
@@ -219,8 +225,14 @@ Local registers
      - [11:0], one enable for each IRQ_STATUS bit; irq = OR of IRQ_STATUS AND IRQ_ENABLE
 
 RATE is held in a flop that only a reset of both domains together returns to WIDE. A write to RATE is refused when
-the requested clock is absent or a switch is in progress. A write of the rate already in force is answered OKAY and
-starts no switch. Reads of RATE return the requested rate, and CLOCK_STATUS[0] the rate in force.
+the requested clock is absent or a switch is in progress. While a switch waits for a target that has stopped, a
+write toward the other clock is accepted if that clock is present. A write of the rate already in force is answered
+OKAY and starts no switch. Reads of RATE return the requested rate, and CLOCK_STATUS[0] the rate in force.
+
+CLOCK_STATUS[1] rises with the response to an accepted RATE write and falls when the switch is complete, which
+also sets IRQ_STATUS[10]. A switch between running clocks takes at most 24 clk_cfg cycles after the response, and
+at most 48 when the source being left has stopped. This switch time is the minimum spacing of two accepted RATE
+writes. A clock counts as absent (CLOCK_STATUS[2] or [3] low) once it has not run for 16 clk_cfg cycles.
 
 Core registers
 --------------
@@ -237,7 +249,7 @@ Core registers
      - DELAY
      - RW
      - 512
-     - [9:0] delay length D, from L = 320 to 1,023; a write restarts the data path
+     - [9:0] delay length D, from L = 313 to 1,023; a write restarts the data path
    * - 0x104
      - TRACKER_ENABLE
      - RW
@@ -285,18 +297,26 @@ Requests that meet
    * - case
      - outcome
    * - AW and AR valid in the same cycle
-     - the write is taken first, the read after the write response
+     - the write is taken first, the read after the write response; with AWVALID high the slave waits for WVALID
+       before it takes a read
    * - a write to a core register during a rate switch
      - waits for the core clock, and completes or times out with SLVERR; the switch completes either way
    * - a write to a core register with the core in reset or its clock stopped
-     - SLVERR within 64 clk_cfg cycles, no effect then or later
+     - SLVERR, at once in reset and within 64 clk_cfg cycles of the address handshake otherwise; no effect then or
+       later
+   * - a write to a core register that meets a core reset
+     - OKAY if the core applied it before the reset, which then returns the register to its reset value; SLVERR
+       and no effect otherwise
+   * - the source in force, or the target of a switch, stops
+     - the core is held in reset until a clock runs for it again, and its registers return to their reset values
    * - two writes to RATE back to back
-     - the second is refused with SLVERR while the first switch is in progress; the minimum spacing is 64 clk_cfg
-       cycles
+     - the second is refused with SLVERR while the first switch is in progress; the minimum spacing is the switch
+       time, at most 24 clk_cfg cycles between running clocks
    * - a write to RATE toward an absent clock
      - SLVERR, no switch
    * - a write to RATE while the source in force has stopped
-     - accepted if the target is present; the stopped source's enable is cleared and the core restarts on the target
+     - accepted if the target is present; the stopped source's enable is cleared and the core leaves reset on the
+       target
    * - a write to DELAY in traffic
      - the data path restarts with the new length; the output is invalid until the first restarted sample emerges
    * - a write to FREQ_k in traffic

@@ -483,58 +483,138 @@ clk_narrow, followed by a scan mux to clk_scan. clk_cfg has its own scan mux.
 Clock mux
 ~~~~~~~~~
 
-Each converter clock is gated by an AND gate whose enable comes from a flop on that clock's falling edge, and the
-two gated clocks are combined by an OR gate. An enable rises only after the other enable has fallen, as seen
-through a two-flop synchronizer in its own domain, so the two gated clocks never overlap and no pulse is cut short.
-The enable flops and their synchronizers are placed by script beside the gates, and they are the only flops
-outside the scan chains.
+Each converter clock passes an AND gate (u_wide_gate, u_narrow_gate) whose enable comes from a flop on that
+clock's falling edge. The two gated clocks are combined by an OR gate (u_source_or) and then pass the scan mux
+u_core_scan_mux, whose output is clk_core. An enable rises only after its own domain has seen the other enable low
+through a two-flop synchronizer, so the two gated clocks never overlap. Since an enable only changes while its clock
+is low, no pulse is cut short, and every high and low phase of clk_core lasts at least the high time of clk_wide
+(3.57 ns). Each converter clock drives its enable flop, its synchronizers and a small divider through one buffer
+(u_wide_buf, u_narrow_buf), and reaches its gate directly.
 
-The rate request is a flop in the clk_cfg domain that is reset only when both resets are asserted together. A reset
-of either domain alone leaves the sample clock as it was (design review R7). A clock-present detector in the clk_cfg
-domain watches each converter clock through a divided toggle and a synchronizer, and reports the clock absent after
-it has seen no change for 16 clk_cfg cycles.
+The rate request is a flop in the clk_cfg domain. It and the rest of the mux's clk_cfg logic are reset only while
+rst_core_n and rst_cfg_n are both low, so a reset of either domain alone leaves the sample clock as it was (design
+review R7). The flops on the converter clocks are released from the same condition by their own synchronizers
+(u_wide_reset_sync, u_narrow_reset_sync).
 
-A write to RATE is refused with SLVERR when the target clock is absent, or when a switch is still in progress. A
-rate switch is complete once the new enable is high and the core has left its restart, and the minimum spacing of
-two accepted writes is the switch time, at most 64 clk_cfg cycles. If the clock being left stops before its enable
-has fallen, its falling edge never comes. The detector's report then clears that enable asynchronously, which is
-safe because that clock is not running, and the core is held in reset until the new clock runs. A request toward
-a present clock is also accepted while a pending switch waits for an absent target (second round, case 2).
+A switch goes like this. An accepted RATE write sets the request flop and raises CLOCK_STATUS[1]. The clock in
+force sees the request through its synchronizer and drops its enable on a falling edge. The target clock sees that
+enable low and raises its own. Once clk_cfg sees the new enable high and the old one low, it sends the core a
+restart through a four-phase handshake. The switch is complete when that handshake has closed, which clears
+CLOCK_STATUS[1] and sets IRQ_STATUS[10]. Between running clocks this takes at most 24 clk_cfg cycles after the
+RATE write's response, counting three cycles for each synchronizer. The unit testbench measured 12 to 14 cycles
+over 40 switches at random spacing.
+
+A RATE write is refused with SLVERR when its target clock is absent, and while a switch is in progress, so two
+accepted writes are always at least one switch time apart (design review R10). The one exception is a switch that
+waits for a target which has stopped, where a write toward the other clock is accepted if that clock is present.
+A write of the rate already in force is answered OKAY and starts nothing.
+
+Each converter clock also runs a three-bit counter whose top bit changes every four cycles. clk_cfg watches that
+bit through a synchronizer and reports the clock absent once the bit has not changed for 16 clk_cfg cycles, and
+present again at its next change. Both clocks count as present after a reset until the detector has seen
+otherwise.
+
+The core is held in reset while the clock it needs is absent: an enabled source that has stopped, or the target
+of a switch in progress that has stopped. The hold asserts the core's reset synchronizer, so the core registers
+return to their reset values, and it ends once the target runs with its enable high. The hold also clears whatever
+the crossing's synchronizers held when clk_core stopped (section Configuration crossing).
+
+A source that stops before its enable has fallen never gives the falling edge that would drop it. When we are
+leaving such a source, the detector's report clears its enable through a reset synchronizer of its own
+(u_wide_enable_reset_sync, u_narrow_enable_reset_sync), which is safe because that clock is not running. The
+enable stays cleared until the clock runs again. For example, in WIDE software writes NARROW and clk_wide stops
+before it has seen the request. About 16 clk_cfg cycles later clk_wide is reported absent and the core is held in
+reset. The wide enable is cleared, the narrow enable rises, and the core leaves reset on clk_narrow with its
+registers at their reset values (second round, case 2). The switch then takes at most 48 clk_cfg cycles, 24 in the
+unit testbench.
 
 Resets
 ~~~~~~
 
 rst_core_n resets the clk_core domain and rst_cfg_n the clk_cfg domain. Both assert asynchronously and are released
-through two-flop synchronizers, which scan_mode bypasses. The mux's own flops are released by their own
-synchronizers on clk_wide and clk_narrow, and the clk_core release waits for an active source, so a core reset can
-never stop the clock that must end it (design review R6).
+through two-flop synchronizers (u_core_reset_sync, u_cfg_reset_sync), which scan_mode bypasses. The core's
+synchronizer is clocked by clk_core, but the mux's own flops are released by their own synchronizers on clk_wide
+and clk_narrow, so clk_core starts without the core and a core reset can never stop the clock that must end it
+(design review R6). After power-up with both clocks running, the core reset ends five clk_wide cycles after the
+reset pins rise.
 
-A reset of the core domain alone returns the core registers to their reset values, stops the data path and
-restarts it. m_axis_tvalid is low throughout, s_axis samples are ignored until the core reset has been released
-(two clk_core edges after rst_core_n rises), and core register accesses answer SLVERR meanwhile. The clk_cfg domain
-keeps running.
+.. list-table:: What each reset does
+   :header-rows: 1
 
-A reset of the clk_cfg domain alone returns the local registers (IRQ_ENABLE, IRQ_STATUS) to their reset values, and
-the AXI4-Lite port accepts nothing while it lasts. The data path, the core registers and the sample clock are not
-affected, and m_axis continues sample for sample.
+   * - reset
+     - clk_core domain
+     - clk_cfg domain
+     - clock mux and RATE
+   * - rst_core_n alone
+     - core registers to their reset values, the data path restarts
+     - runs, core accesses refused
+     - unchanged, clk_core keeps running
+   * - rst_cfg_n alone
+     - runs, m_axis continues sample for sample
+     - IRQ_ENABLE and IRQ_STATUS to 0, the port takes nothing
+     - unchanged
+   * - both together
+     - as rst_core_n alone
+     - as rst_cfg_n alone
+     - RATE to WIDE, clk_core from clk_wide
+   * - hold from a stopped clock
+     - as rst_core_n alone
+     - runs, core accesses refused
+     - as in section Clock mux
+
+In a core reset, m_axis_tvalid is low and s_axis is ignored until the core's synchronizer releases, two clk_core
+edges after rst_core_n rises. Core register accesses are refused with SLVERR at once while the crossing sees the
+core in reset. It sees the release through a two-flop synchronizer, so an access taken up to three clk_cfg cycles
+after the release can still be refused. If a rate switch completes while the core is in reset, the core needs no
+restart request and gets none. A switch that completes just after the release restarts the data path once more.
+
+A clk_cfg reset leaves the crossing idle. If the core still holds an acknowledge from an access cut short by the
+reset, the crossing waits for it to drop before it takes the next access, so an old answer can never be taken for a
+new one.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Core registers are read and written through a handshake from clk_cfg to clk_core and back. A transfer that gets no
-answer within 64 clk_cfg cycles, because the core is in reset or its clock has stopped, ends with SLVERR, so the
-AXI4-Lite port never hangs. A transfer answered with SLVERR has no later effect, and OKAY means that the core applied
-the write. After a time-out the request and its data are held, marked cancelled, and further core accesses are
-refused with SLVERR until the core has acknowledged and discarded the cancelled transfer (second round, case 4).
-Lock states, the separation flag and output saturation come back to clk_cfg through synchronizers.
+Core registers are reached through nbic_cdc, which checks the address, the access and the range in clk_cfg and
+refuses a bad access without crossing. It holds a good access (register select, write flag and data) in clk_cfg
+flops and raises a request level. The core sees the request through a two-flop synchronizer, applies the write or
+captures the read value, and raises an acknowledge that also says whether it applied the access. clk_cfg sees the
+acknowledge through its own synchronizer, answers, and drops the request, and the core then drops its acknowledge.
+An access is answered seven clk_cfg cycles after the address handshake in the unit testbench.
+
+An access still unanswered 52 clk_cfg cycles after the crossing took it is marked cancelled. The cancel bit sits
+beside the request and passes the same synchronizer, and from then on the core discards the access. The crossing
+waits eight more cycles. An acknowledge in that window carries the core's own verdict, applied (OKAY) or discarded
+(SLVERR), and the window covers the round trip of the cancel bit into clk_core and of the acknowledge back, so a
+core that resumes just before the time-out still gets a consistent answer. With no acknowledge by then the answer
+is SLVERR and IRQ_STATUS[11] is set. The cancelled access stays held until the core acknowledges and discards it,
+and further core accesses are refused at once until the handshake has closed (second round, case 4).
+
+A request frozen in the core's synchronizer when clk_core stops would be acted on with a stale cancel bit when the
+clock returns. Such a state cannot outlast the time-out, because a clock that has been absent for the detector's 16
+clk_cfg cycles holds the core in reset, and the reset clears the synchronizer. What remains is a write that meets
+a core reset. It may be applied just before the reset and answered OKAY, and the reset then returns the register
+to its reset value.
+
+The core side drives the configuration of the data path from registers and pulses restart_request for a write to
+DELAY or TRACKER_ENABLE and for a completed rate switch, and freq_write[k] for a write to FREQ_k. The lock states
+and the separation flag come back to clk_cfg as levels through synchronizers. Output saturation comes back as a
+toggle that changes at most once in eight clk_core cycles, so clk_cfg sees every change. The interrupt events are
+taken from these after the synchronizers, are ignored for three clk_cfg cycles after a clk_cfg reset, and a core
+reset clearing the toggle raises no saturation event.
 
 Scan
 ----
 
-Every flop but the clock mux's is a scan flop. There are eight chains: seven of clk_core flops and one of clk_cfg
+Every flop outside the converter-clock domains of u_clock_mux is a scan flop, with an asynchronous reset or none.
+The 24 flops on clk_wide and clk_narrow stay out of the chains: for each clock the enable flop, the three-bit
+divider, the two synchronizers of the request and the other enable, and the two reset synchronizers. The mux's
+clk_cfg logic is scanned with the clk_cfg chain. There are eight chains: seven of clk_core flops and one of clk_cfg
 flops, so no chain crosses between trees, and no chain ends on a synchronizer's first stage. In shift mode
 (scan_mode = 1, scan_en = 1) the clock gates pass the clock, every macro is disabled and both trees run from
-clk_scan. The scan ports stand in the RTL, with scan_out tied low until the chains are stitched.
+clk_scan. Every reset synchronizer then passes its reset pin straight through and the hold from a stopped clock is
+ignored, so the tester controls both resets. The scan ports stand in the RTL, with scan_out tied low until the
+chains are stitched.
 
 Size
 ----

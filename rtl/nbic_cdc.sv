@@ -42,12 +42,12 @@ module nbic_cdc #(
   input  logic                     saturation
 );
 
-  localparam logic [9:0]  DELAY_MIN           = 10'd320;
+  localparam logic [9:0]  DELAY_MIN           = 10'd313;
   localparam logic [9:0]  DELAY_RESET         = 10'd512;
-  localparam logic [4:0]  FLL_KP_RESET        = 5'd8;
-  localparam logic [4:0]  FLL_KI_RESET        = 5'd5;
+  localparam logic [4:0]  FLL_KP_RESET        = 5'd5;
+  localparam logic [4:0]  FLL_KI_RESET        = 5'd3;
   localparam logic [3:0]  NLMS_STEP_RESET     = 4'd3;
-  localparam logic [15:0] LOCK_THRESHOLD_RESET = 16'd1024;
+  localparam logic [15:0] LOCK_THRESHOLD_RESET = 16'd2048;
   localparam logic signed [31:0] SEPARATION   = 32'sd18454938;
   localparam logic [5:0]  CANCEL_AT           = 6'd51;
   localparam logic [5:0]  TIMEOUT_AT          = 6'd59;

@@ -235,16 +235,16 @@ module cdc_tb;
     // Reset values
     read_expect(12'h100, 32'd512);
     read_expect(12'h104, 32'd0);
-    read_expect(12'h108, 32'h0000_0508);
+    read_expect(12'h108, 32'h0000_0305);
     read_expect(12'h10C, 32'd3);
-    read_expect(12'h110, 32'd1024);
+    read_expect(12'h110, 32'd2048);
     read_expect(12'h114, 32'd0);
     read_expect(12'h200, 32'd0);
     read_expect(12'h220, 32'd0);
     read_expect(12'h204, 32'h0000_1234);
     read_expect(12'h224, 32'hFFFF_FF00);
-    check(delay_length == 10'd512 && fll_kp == 5'd8 && fll_ki == 5'd5 && nlms_mu == 4'd3 &&
-          lock_threshold == 16'd1024 && tracker_enable == '0 && freq == '0, "configuration reset values");
+    check(delay_length == 10'd512 && fll_kp == 5'd5 && fll_ki == 5'd3 && nlms_mu == 4'd3 &&
+          lock_threshold == 16'd2048 && tracker_enable == '0 && freq == '0, "configuration reset values");
 
     // Writes, restarts and frequency pulses
     baseline = restarts;
@@ -269,7 +269,7 @@ module cdc_tb;
     read_expect(12'h220, 32'h2000_0000);
 
     // Refusals
-    write_refused(12'h100, 32'd319);
+    write_refused(12'h100, 32'd312);
     write_refused(12'h10C, 32'd0);
     write_refused(12'h114, 32'd1);
     write_refused(12'h204, 32'd1);
@@ -280,7 +280,7 @@ module cdc_tb;
     read_refused(12'h300);
     read_expect(12'h100, 32'd700);
     read_expect(12'h10C, 32'd15);
-    write_ok(12'h100, 32'd320);
+    write_ok(12'h100, 32'd313);
     write_ok(12'h100, 32'd1023);
     read_expect(12'h100, 32'd1023);
 
@@ -427,7 +427,7 @@ module cdc_tb;
     request = 1'b0;
     @(posedge clk_cfg);
     access(1'b0, 12'h110, 32'd0, error, value, cycles);
-    check(!error && (value == 32'd77 || value == 32'd1024),
+    check(!error && (value == 32'd77 || value == 32'd2048),
           $sformatf("read after clk_cfg reset: error %0d, value %08h", error, value));
     write_ok(12'h110, 32'd55);
     read_expect(12'h110, 32'd55);
@@ -445,7 +445,7 @@ module cdc_tb;
     check(error || lock_threshold == 16'd88, "OKAY without the write");
     wait (core_rst_n);
     access(1'b0, 12'h110, 32'd0, error, value, cycles);
-    check(error || value == 32'd1024 || value == 32'd88, "access after the core reset");
+    check(error || value == 32'd2048 || value == 32'd88, "access after the core reset");
     cfg_cycles(4);
     read_expect(12'h100, 32'd512);
 

@@ -212,7 +212,7 @@ module xprop_tb;
     axi_write(12'h010, 32'h0000_0FFF);
     axi_write(12'h200, 32'd700_000_000);
     axi_write(12'h220, 32'd1_400_000_000);
-    axi_write(12'h100, 32'd320);
+    axi_write(12'h100, 32'd313);
     axi_write(12'h104, 32'd3);
     repeat (200) @(posedge clk_cfg);
     axi_read(12'h114, data);
