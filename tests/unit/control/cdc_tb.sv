@@ -433,6 +433,7 @@ module cdc_tb;
     read_expect(12'h110, 32'd55);
 
     // Core reset in mid-transfer, and an access in the first cycle after it
+    applies_before = applies;
     fork
       access(1'b1, 12'h110, 32'd88, error, value, cycles);
       begin
@@ -442,7 +443,7 @@ module cdc_tb;
         core_reset_pin = 1'b1;
       end
     join
-    check(error || lock_threshold == 16'd88, "OKAY without the write");
+    check(applies == applies_before + !error, "answer against what the core applied across a core reset");
     wait (core_rst_n);
     access(1'b0, 12'h110, 32'd0, error, value, cycles);
     check(error || value == 32'd2048 || value == 32'd88, "access after the core reset");

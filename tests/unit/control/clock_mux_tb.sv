@@ -332,6 +332,19 @@ module clock_mux_tb;
     check(!rate_request && !source && core_ready, "both resets did not return to WIDE");
     check_period(7.143, "clk_core from clk_wide after both resets");
 
+    // Shift: both trees from clk_scan, the reset pins straight through
+    scan_mode = 1'b1;
+    check_period(40.0, "clk_core from clk_scan");
+    check(clk_cfg_tree === clk_scan, "clk_cfg tree from clk_scan");
+    rst_core_n = 1'b0;
+    #1;
+    check(!core_reset_n && !core_rst_n, "core reset not passed straight in shift");
+    rst_core_n = 1'b1;
+    #1;
+    check(core_reset_n && core_rst_n, "core reset release not passed straight in shift");
+    scan_mode = 1'b0;
+    cfg_cycles(10);
+
     $display("longest switch between running clocks: %0d clk_cfg cycles", running_switch_max);
     $display("longest switch: %0d clk_cfg cycles", switch_cycles_max);
     if (errors == 0) $display("PASS clock_mux_tb");
