@@ -30,11 +30,13 @@ MODELS = [PDK / "sg13g2_stdcell/verilog/sg13g2_stdcell.v", PDK / "sg13g2_stdcell
 
 
 def build(bench, trackers):
-    directory = BUILD / f"{bench}_{trackers}"
+    directory = BUILD / (f"{bench}_{trackers}" if trackers else bench)
     sources = [str(ROOT / "rtl" / f"{name}.sv") for name in RTL] + [str(path) for path in MODELS]
     command = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-DFUNCTIONAL", "--assert", "-O2", f"-GTRACKERS={trackers}", "--top-module", bench,
+               "-DFUNCTIONAL", "--assert", "-O2", "--top-module", bench,
                "--Mdir", str(directory), "-o", bench, str(HERE / f"{bench}.sv")] + sources
+    if trackers:
+        command.append(f"-GTRACKERS={trackers}")
     log = directory.with_suffix(".build.log")
     directory.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as handle:
@@ -43,14 +45,16 @@ def build(bench, trackers):
     return directory / bench
 
 
-def run_case(binary, case, corrupt):
+def run_case(binary, case, corrupt, expected="output0.hex"):
     directory = BUILD / "cases" / case
     if corrupt:
-        lines = (directory / "output.hex").read_text().splitlines()
+        path = directory / expected
+        lines = path.read_text().splitlines()
         index = len(lines) // 2
-        lines[index] = f"{int(lines[index], 16) ^ 0x1:09x}"
-        (directory / "output.hex").write_text("\n".join(lines) + "\n")
-    plusargs = (directory / "plusargs").read_text().split()
+        lines[index] = f"{int(lines[index], 16) ^ 0x1:0{len(lines[index])}x}"
+        path.write_text("\n".join(lines) + "\n")
+    plusargs_file = directory / "plusargs"
+    plusargs = plusargs_file.read_text().split() if plusargs_file.exists() else []
     result = subprocess.run([str(binary), f"+case={directory}"] + plusargs, capture_output=True, text=True,
                             timeout=600)
     (directory / "run.log").write_text(result.stdout + result.stderr)
@@ -61,16 +65,28 @@ def run_case(binary, case, corrupt):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--trackers", type=int, default=2)
     parser.add_argument("--corrupt", action="store_true")
-    parser.add_argument("cases", nargs="*", default=sorted(vectors.CASES))
+    parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
+    args.stages = not args.cases or "stages" in args.cases
+    args.cases = [case for case in args.cases if case != "stages"] if args.cases else sorted(vectors.CASES)
 
-    binary = build("tb_datapath", args.trackers)
     failures = 0
+    if args.stages:
+        vectors.generate_stages(BUILD / "cases" / "stages")
+        passed, summary = run_case(build("tb_stages", None), "stages", args.corrupt, "up_output.hex")
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'} stages")
+        for line in summary:
+            print(f"    {line}")
+
+    binaries = {}
     for case in args.cases:
-        vectors.generate(case, vectors.CASES[case], BUILD / "cases" / case, args.trackers)
-        passed, summary = run_case(binary, case, args.corrupt)
+        trackers = vectors.trackers_of(case)
+        if trackers not in binaries:
+            binaries[trackers] = build("tb_datapath", trackers)
+        vectors.generate(case, BUILD / "cases" / case)
+        passed, summary = run_case(binaries[trackers], case, args.corrupt)
         failures += not passed
         print(f"{'PASS' if passed else 'FAIL'} {case}")
         for line in summary:

@@ -13,7 +13,8 @@ module tb_datapath;
   localparam int FLL_LATENCY = 7;
   localparam int START       = 6;
   localparam int MAX_LENGTH  = 1 << 15;
-  localparam int MAX_FRAMES  = 512;
+  localparam int MAX_FRAMES  = 256;
+  localparam int RUNS        = 2;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -21,18 +22,22 @@ module tb_datapath;
   always #3.5715 clk = ~clk;
 
   // Stimulus and expected values
-  logic [31:0] input_words [MAX_LENGTH];
-  logic [35:0] output_words [MAX_LENGTH];
+  logic [31:0] input_words [RUNS * MAX_LENGTH];
+  logic [35:0] output_words [RUNS * MAX_LENGTH];
 
-  int unsigned delay;
-  int unsigned enable_mask;
-  int unsigned length;
-  int unsigned frames;
+  int unsigned runs;
+  int unsigned delay [RUNS];
+  int unsigned enable_mask [RUNS];
+  int unsigned length [RUNS];
+  int unsigned frames [RUNS];
+  int unsigned freq_word [RUNS][TRACKERS];
   int unsigned write_time;
   int unsigned write_tracker;
   int unsigned write_freq;
-  int unsigned freq_word [TRACKERS];
+  int unsigned restart_cycle;
   string       directory;
+  int unsigned run;
+  int unsigned first [RUNS];
   int          errors = 0;
   int          checked = 0;
   int          cycle = 0;
@@ -115,18 +120,28 @@ module tb_datapath;
     logic [5:0]  hist_address;
     logic [31:0] hist_write_data;
     logic [63:0] hist_read_data;
-    logic [31:0] decimated_words [MAX_FRAMES];
-    logic [31:0] estimate_words [MAX_FRAMES];
-    logic [31:0] correction_words [MAX_FRAMES];
+    logic [31:0] decimated_words [RUNS * MAX_FRAMES];
+    logic [31:0] estimate_words [RUNS * MAX_FRAMES];
+    logic [31:0] correction_words [RUNS * MAX_FRAMES];
+    int          base;
+    int unsigned known;
 
     initial begin
       #0.5;
-      if (enable_mask[k]) begin
-        $readmemh({directory, $sformatf("/decimated%0d.hex", k)}, decimated_words, 0, frames - 1);
-        $readmemh({directory, $sformatf("/estimate%0d.hex", k)}, estimate_words, 0, frames - 1);
-        $readmemh({directory, $sformatf("/correction%0d.hex", k)}, correction_words, 0, frames - 1);
+      for (int r = 0; r < runs; r++) begin
+        if (enable_mask[r][k]) begin
+          $readmemh({directory, $sformatf("/decimated%0d_%0d.hex", r, k)}, decimated_words, r * MAX_FRAMES,
+                    r * MAX_FRAMES + frames[r] - 1);
+          $readmemh({directory, $sformatf("/estimate%0d_%0d.hex", r, k)}, estimate_words, r * MAX_FRAMES,
+                    r * MAX_FRAMES + frames[r] - 1);
+          $readmemh({directory, $sformatf("/correction%0d_%0d.hex", r, k)}, correction_words, r * MAX_FRAMES,
+                    r * MAX_FRAMES + frames[r] - 1);
+        end
       end
     end
+
+    assign base  = run * MAX_FRAMES;
+    assign known = frames[run];
 
     nbic_tracker #(.INDEX(k), .TRACKERS(TRACKERS)) u_tracker (
       .clk             (clk),
@@ -174,13 +189,13 @@ module tb_datapath;
         fll_frame <= 0;
         answer    <= '0;
       end else if (dec_valid) begin
-        if (fll_frame < frames) begin
-          if ({dec_q, dec_i} !== decimated_words[fll_frame]) begin
+        if (fll_frame < known) begin
+          if ({dec_q, dec_i} !== decimated_words[base + fll_frame]) begin
             $display("ERROR tracker %0d: d_%0d = %h, model %h", k, fll_frame, {dec_q, dec_i},
-                     decimated_words[fll_frame]);
+                     decimated_words[base + fll_frame]);
             errors++;
           end
-          if ({prev_q, prev_i} !== (fll_frame == 0 ? 32'd0 : decimated_words[fll_frame - 1])) begin
+          if ({prev_q, prev_i} !== (fll_frame == 0 ? 32'd0 : decimated_words[base + fll_frame - 1])) begin
             $display("ERROR tracker %0d: previous sample at n = %0d is %h", k, fll_frame, {prev_q, prev_i});
             errors++;
           end
@@ -196,7 +211,7 @@ module tb_datapath;
       if (!rst_n || restart)
         phi <= '0;
       else if (answer[FLL_LATENCY - 1])
-        phi <= fll_frame - 1 < frames ? correction_words[fll_frame - 1] : phi;
+        phi <= fll_frame - 1 < known ? correction_words[base + fll_frame - 1] : phi;
     end
 
     // Estimator stand-in: 33 reads from one cycle after est_start, the estimate written 43 cycles after it
@@ -226,7 +241,7 @@ module tb_datapath;
         hist_request    <= (next_step >= 1 && next_step <= 33) || next_step == 43;
         hist_write      <= next_step == 43;
         hist_address    <= next_step == 43 ? 6'(pass + 1) : 6'(pass - (next_step - 1));
-        hist_write_data <= pass + 1 < frames ? estimate_words[pass + 1] : 32'd0;
+        hist_write_data <= pass + 1 < known ? estimate_words[base + pass + 1] : 32'd0;
         if (est_start) begin
           if (est_index != 6'(pass) || est_count != 6'(pass < 33 ? pass : 33)) begin
             $display("ERROR tracker %0d: est_index %0d est_count %0d at pass %0d", k, est_index, est_count, pass);
@@ -240,14 +255,14 @@ module tb_datapath;
 
     // Read data, two cycles after each request
     always_ff @(posedge clk) begin
-      if (rst_n && !restart && step >= 3 && step <= 35 && pass < frames) begin
-        if (step - 3 <= pass && hist_read_data[31:0] !== decimated_words[pass - (step - 3)]) begin
+      if (rst_n && !restart && step >= 3 && step <= 35 && pass < known) begin
+        if (step - 3 <= pass && hist_read_data[31:0] !== decimated_words[base + pass - (step - 3)]) begin
           $display("ERROR tracker %0d: pass %0d read %0d gives d = %h", k, pass, step - 3, hist_read_data[31:0]);
           errors++;
         end
-        if (step == 3 && pass >= 1 && hist_read_data[63:32] !== estimate_words[pass]) begin
+        if (step == 3 && pass >= 1 && hist_read_data[63:32] !== estimate_words[base + pass]) begin
           $display("ERROR tracker %0d: pass %0d reads y = %h, model %h", k, pass, hist_read_data[63:32],
-                   estimate_words[pass]);
+                   estimate_words[base + pass]);
           errors++;
         end
       end
@@ -271,41 +286,55 @@ module tb_datapath;
   // Configuration
   initial begin
     if (!$value$plusargs("case=%s", directory)) $fatal(1, "no +case");
-    if (!$value$plusargs("delay=%d", delay)) delay = 512;
-    if (!$value$plusargs("enable=%d", enable_mask)) enable_mask = (1 << TRACKERS) - 1;
-    if (!$value$plusargs("length=%d", length)) $fatal(1, "no +length");
-    if (!$value$plusargs("decimated=%d", frames)) frames = 0;
+    if (!$value$plusargs("runs=%d", runs)) runs = 1;
     if (!$value$plusargs("write_time=%d", write_time)) write_time = 0;
     if (!$value$plusargs("write_tracker=%d", write_tracker)) write_tracker = 0;
     if (!$value$plusargs("write_freq=%d", write_freq)) write_freq = 0;
-    foreach (freq_word[k]) begin
-      string name;
-      name = $sformatf("freq%0d=%%d", k);
-      if (!$value$plusargs(name, freq_word[k])) freq_word[k] = 0;
+    for (int r = 0; r < runs; r++) begin
+      if (!$value$plusargs($sformatf("delay%0d=%%d", r), delay[r])) $fatal(1, "no delay");
+      if (!$value$plusargs($sformatf("enable%0d=%%d", r), enable_mask[r])) $fatal(1, "no enable");
+      if (!$value$plusargs($sformatf("length%0d=%%d", r), length[r])) $fatal(1, "no length");
+      if (!$value$plusargs($sformatf("decimated%0d=%%d", r), frames[r])) frames[r] = 0;
+      for (int k = 0; k < TRACKERS; k++)
+        if (!$value$plusargs($sformatf("freq%0d_%0d=%%d", r, k), freq_word[r][k])) freq_word[r][k] = 0;
+      $readmemh({directory, $sformatf("/input%0d.hex", r)}, input_words, r * MAX_LENGTH,
+                r * MAX_LENGTH + length[r] - 1);
+      $readmemh({directory, $sformatf("/output%0d.hex", r)}, output_words, r * MAX_LENGTH,
+                r * MAX_LENGTH + length[r] - 1);
     end
-    $readmemh({directory, "/input.hex"}, input_words, 0, length - 1);
-    $readmemh({directory, "/output.hex"}, output_words, 0, length - 1);
+    restart_cycle = runs > 1 ? START + length[0] : 0;
   end
 
-  assign delay_length    = 10'(delay);
-  assign tracker_enable  = TRACKERS'(enable_mask);
-  assign restart_request = 1'b0;
+  // Run r starts in cycle first[r]; a second run follows a restart request in its first cycle
+  assign first[0] = START;
+  assign first[1] = restart_cycle;
+  assign run      = restart_cycle != 0 && cycle > restart_cycle ? 1 : 0;
 
-  // Stream in: sample t is presented in cycle START + t, a FREQ write in the cycle its bus time names
   always_ff @(posedge clk) begin
+    delay_length    <= 10'(delay[cycle >= restart_cycle && restart_cycle != 0 ? 1 : 0]);
+    tracker_enable  <= TRACKERS'(enable_mask[cycle >= restart_cycle && restart_cycle != 0 ? 1 : 0]);
+    restart_request <= restart_cycle != 0 && cycle == restart_cycle;
+  end
+
+  // Stream in: sample t of run r is presented in cycle first[r] + t, a FREQ write in the cycle of its bus time
+  always_ff @(posedge clk) begin
+    int r;
+    int t;
     cycle <= cycle + 1;
-    if (cycle >= START && cycle - START < length) begin
-      s_axis_tvalid <= input_words[cycle - START][24];
-      s_axis_tdata  <= {{4{input_words[cycle - START][23]}}, input_words[cycle - START][23:12],
-                        {4{input_words[cycle - START][11]}}, input_words[cycle - START][11:0]};
+    r = restart_cycle != 0 && cycle >= restart_cycle ? 1 : 0;
+    t = cycle - first[r];
+    if (cycle >= START && t >= 0 && t < int'(length[r])) begin
+      s_axis_tvalid <= input_words[r * MAX_LENGTH + t][24];
+      s_axis_tdata  <= {{4{input_words[r * MAX_LENGTH + t][23]}}, input_words[r * MAX_LENGTH + t][23:12],
+                        {4{input_words[r * MAX_LENGTH + t][11]}}, input_words[r * MAX_LENGTH + t][11:0]};
     end else begin
       s_axis_tvalid <= 1'b0;
       s_axis_tdata  <= '0;
     end
     for (int k = 0; k < TRACKERS; k++) begin
       freq_write[k] <= write_time != 0 && k == write_tracker && cycle == START + write_time + 2;
-      if (cycle == 0)
-        freq[32*k +: 32] <= freq_word[k];
+      if (cycle == 0 || cycle == restart_cycle)
+        freq[32*k +: 32] <= freq_word[r][k];
       else if (write_time != 0 && k == write_tracker && cycle == START + write_time + 2)
         freq[32*k +: 32] <= write_freq;
     end
@@ -316,25 +345,30 @@ module tb_datapath;
     #1 rst_n = 1'b1;
   end
 
-  // Stream out: the output for sample t appears in cycle START + t + D + LATENCY
+  // Stream out: the output for sample t of run r appears in cycle first[r] + t + D + LATENCY. The first run's
+  // outputs stop two cycles after the restart request, and nothing is valid until the second run's sample 0.
   always_ff @(posedge clk) begin
+    int r;
     int sample;
-    sample = cycle - START - int'(delay) - LATENCY - 1;
-    if (rst_n) begin
-      if (sample >= 0 && sample < int'(length)) begin
-        if ({m_axis_tvalid, m_axis_tdata} !== output_words[sample][32:0]) begin
-          if (errors < 20)
-            $display("ERROR sample %0d: m_axis %b %h, model %b %h", sample, m_axis_tvalid, m_axis_tdata,
-                     output_words[sample][32], output_words[sample][31:0]);
-          errors++;
-        end
-        checked++;
-      end else if (sample < 0 && m_axis_tvalid) begin
-        $display("ERROR m_axis valid %0d cycles before sample 0 can leave", -sample);
+    int finish;
+    r      = restart_cycle != 0 && cycle > restart_cycle + 2 ? 1 : 0;
+    sample = cycle - first[r] - int'(delay[r]) - LATENCY - 1;
+    finish = first[runs - 1] + length[runs - 1] + delay[runs - 1] + LATENCY + 1;
+    if (rst_n && sample >= 0 && sample < int'(length[r])) begin
+      if ({saturation, m_axis_tvalid, m_axis_tdata} !== output_words[r * MAX_LENGTH + sample][33:0]) begin
+        if (errors < 20)
+          $display("ERROR run %0d sample %0d: saturation %b m_axis %b %h, model %b %b %h", r, sample, saturation,
+                   m_axis_tvalid, m_axis_tdata, output_words[r * MAX_LENGTH + sample][33],
+                   output_words[r * MAX_LENGTH + sample][32], output_words[r * MAX_LENGTH + sample][31:0]);
         errors++;
       end
+      checked++;
+    end else if (rst_n && m_axis_tvalid) begin
+      if (errors < 20)
+        $display("ERROR m_axis valid in cycle %0d, outside run %0d's outputs", cycle - 1, r);
+      errors++;
     end
-    if (sample == int'(length)) begin
+    if (cycle == finish) begin
       $display("FIGURE checked %0d", checked);
       if (errors == 0)
         $display("BENCH PASS");
