@@ -53,11 +53,20 @@ module nbic_estimator #(
     end
   end
 
+  // Per-tracker state
+  logic [TRACKERS-1:0] bank;
+  logic [TRACKERS-1:0] written;
+  logic [5:0]          exponent [TRACKERS];
+  logic [5:0]          power_exponent;
+
   // Pass counter and pass registers
   logic [5:0] pass_cycle;
   logic [1:0] pass_tracker;
   logic [5:0] pass_index;
   logic [5:0] pass_count;
+  logic       pass_bank;
+  logic       pass_written;
+  logic       pass_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,10 +87,16 @@ module nbic_estimator #(
       pass_tracker <= '0;
       pass_index <= '0;
       pass_count <= '0;
+      pass_bank <= 1'b0;
+      pass_written <= 1'b0;
+      pass_first <= 1'b0;
     end else if (start) begin
       pass_tracker <= start_tracker;
       pass_index <= est_index[start_tracker*6 +: 6];
       pass_count <= est_count[start_tracker*6 +: 6];
+      pass_bank <= bank[start_tracker];
+      pass_written <= written[start_tracker];
+      pass_first <= est_count[start_tracker*6 +: 6] == '0;
     end
   end
 
@@ -91,12 +106,7 @@ module nbic_estimator #(
   assign reading = pass_cycle >= 6'd1 && pass_cycle <= 6'(READ_LAST);
   assign writing = pass_cycle == 6'(WRITE_CYCLE);
 
-  // Per-tracker state
-  logic [TRACKERS-1:0] bank;
-  logic [TRACKERS-1:0] written;
-  logic [5:0]          exponent [TRACKERS];
-  logic [5:0]          power_exponent;
-
+  // Per-tracker state updates
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank <= '0;
@@ -166,29 +176,25 @@ module nbic_estimator #(
 
   // Read data, masked beyond the words written
   logic [63:0]        word;
-  logic [5:0]         data_tap;
+  logic               word_enable;
+  logic [5:0]         next_tap;
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
   logic signed [15:0] estimate_i;
   logic signed [15:0] estimate_q;
 
-  assign word = hist_read_data[pass_tracker*64 +: 64];
-  assign data_tap = pass_cycle - 6'(DATA_FIRST);
+  assign next_tap = pass_cycle - 6'(DATA_FIRST - 1);
 
-  always_comb begin
-    x_i = word[15:0];
-    x_q = word[31:16];
-    if (data_tap > pass_count) begin
-      x_i = '0;
-      x_q = '0;
-    end
-    estimate_i = word[47:32];
-    estimate_q = word[63:48];
-    if (pass_count == '0) begin
-      estimate_i = '0;
-      estimate_q = '0;
-    end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) word_enable <= 1'b0;
+    else word_enable <= next_tap <= pass_count;
   end
+
+  assign word = hist_read_data[pass_tracker*64 +: 64];
+  assign x_i = word_enable ? word[15:0] : '0;
+  assign x_q = word_enable ? word[31:16] : '0;
+  assign estimate_i = pass_first ? '0 : word[47:32];
+  assign estimate_q = pass_first ? '0 : word[63:48];
 
   // Error
   logic signed [15:0] error_i;
@@ -276,9 +282,9 @@ module nbic_estimator #(
       coefficient_write_address <= '0;
     end else begin
       coefficient_read <= !restart && pass_cycle >= 6'(UPDATE_FIRST) && update_tap < 6'd32;
-      coefficient_read_address <= {pass_tracker, bank[pass_tracker], update_tap[4:0]};
+      coefficient_read_address <= {pass_tracker, pass_bank, update_tap[4:0]};
       coefficient_write <= !restart && pass_cycle >= 6'(ADD_FIRST) && add_tap < 6'd32;
-      coefficient_write_address <= {pass_tracker, ~bank[pass_tracker], add_tap[4:0]};
+      coefficient_write_address <= {pass_tracker, ~pass_bank, add_tap[4:0]};
     end
   end
 
@@ -297,7 +303,7 @@ module nbic_estimator #(
     coefficient_captured <= coefficient_data;
   end
 
-  // Update lane: e conj(x_(j+1)), rounding, shift, saturation into w_j
+  // Update lane: e conj(x_(j+1)), rounded and shifted, then added to w_j with saturation
   logic signed [33:0] update_real;
   logic signed [33:0] update_imag;
   logic signed [33:0] delta_i;
@@ -305,16 +311,17 @@ module nbic_estimator #(
   logic signed [15:0] old_i;
   logic signed [15:0] old_q;
 
+  assign update_real = 34'(product[0]) + 34'(product[1]) + update_rounding;
+  assign update_imag = 34'(product[2]) - 34'(product[3]) + update_rounding;
+
   always_ff @(posedge clk) begin
-    update_real <= 34'(product[0]) + 34'(product[1]) + update_rounding;
-    update_imag <= 34'(product[2]) - 34'(product[3]) + update_rounding;
+    delta_i <= update_real >>> update_shift;
+    delta_q <= update_imag >>> update_shift;
   end
 
   // A tracker's first pass since the restart reads its coefficients as 0
-  assign old_i = written[pass_tracker] ? coefficient_captured[15:0] : '0;
-  assign old_q = written[pass_tracker] ? coefficient_captured[31:16] : '0;
-  assign delta_i = update_real >>> update_shift;
-  assign delta_q = update_imag >>> update_shift;
+  assign old_i = pass_written ? coefficient_captured[15:0] : '0;
+  assign old_q = pass_written ? coefficient_captured[31:16] : '0;
 
   always_ff @(posedge clk) begin
     coefficient_i <= saturate16(40'(old_i) + 40'(delta_i));

@@ -37,16 +37,23 @@ module nbic_fll #(
   logic signed [15:0] previous_i;
   logic signed [15:0] previous_q;
 
+  // One-hot AND-OR selection keeps the multipliers' first stage short
   always_comb begin
     update = |dec_valid;
     update_tracker = '0;
+    sample_i = '0;
+    sample_q = '0;
+    previous_i = '0;
+    previous_q = '0;
     for (int t = 0; t < TRACKERS; t++) begin
-      if (dec_valid[t]) update_tracker = 2'(t);
+      if (dec_valid[t]) begin
+        update_tracker = 2'(t);
+        sample_i = sample_i | dec_i[t*16 +: 16];
+        sample_q = sample_q | dec_q[t*16 +: 16];
+        previous_i = previous_i | prev_i[t*16 +: 16];
+        previous_q = previous_q | prev_q[t*16 +: 16];
+      end
     end
-    sample_i = dec_i[update_tracker*16 +: 16];
-    sample_q = dec_q[update_tracker*16 +: 16];
-    previous_i = prev_i[update_tracker*16 +: 16];
-    previous_q = prev_q[update_tracker*16 +: 16];
   end
 
   // Pending FREQ writes, taken by the next update of that tracker
