@@ -179,9 +179,12 @@ the updated ones to the other, and the next pass of that tracker reads from the 
 write therefore never meet on one address, which the memory's missing collision logic requires. Before a
 tracker's first pass since the restart, its coefficients read as 0, and after every restart they start again from 0.
 
-The estimator works on one tap per cycle in three pipelined lanes. The update lane forms e conj(x_(j+1)), rounds,
-shifts and saturates it into w_j, the filter lane multiplies the updated w_j by x_j into an exact accumulator, and
-the power lane sums |x_j|^2 and takes its leading one. Every multiplier has two stages and a registered product.
+The estimator works on one tap per cycle in two pipelined lanes. The update lane forms e conj(x_(j+1)), rounds,
+shifts and saturates it into w_j, and the filter lane multiplies the updated w_j by x_j into an exact accumulator.
+Every multiplier has two stages and a registered product. The power P is kept per tracker as an exact running sum,
+P(n) = P(n-1) + |d_n|^2 - |d_(n-32)|^2, whose two squares the lanes' multipliers form in cycles where they are
+otherwise idle, so P needs no multipliers of its own.
+
 Counting from the cycle S in which the tracker raises est_start (E0 cycles after its decimation instant), the
 pass uses the tracker's history port as follows:
 
@@ -198,10 +201,8 @@ pass uses the tracker's history port as follows:
      - coefficient w_j read from the tracker's current bank
    * - 8 + j, j = 0 to 31
      - updated w_j written to the other bank
-   * - 38
-     - power exponent s stored for the tracker's next pass
    * - 43
-     - y_(n+1) written to the upper half of word n + 1
+     - y_(n+1) written to the upper half of word n + 1, P stored for the tracker's next pass
 
 Each lane is busy for at most 33 consecutive cycles of a pass, so passes of different trackers may start 42 cycles
 apart even though one pass takes 44 cycles from est_start to its write. The tail of one pass then overlaps the

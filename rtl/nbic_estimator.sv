@@ -1,8 +1,9 @@
 // Shared NLMS estimator. Each tracker's est_start begins a pass that reads d_n back to d_(n-32) from that
 // tracker's history memory, updates the 32 complex coefficients with the newest error and predicts y_(n+1) with
-// the updated ones. The pass runs one tap per cycle through three lanes (update, filter, power), all timed from
-// the pass counter, and writes y_(n+1) back 43 cycles after est_start. Coefficients are double-buffered per
-// tracker in one two-port memory, so a pass reads one bank and writes the other.
+// the updated ones. The pass runs one tap per cycle through an update lane and a filter lane, all timed from the
+// pass counter, and writes y_(n+1) back 43 cycles after est_start. Coefficients are double-buffered per tracker
+// in one two-port memory, so a pass reads one bank and writes the other. The regressor power is kept as a running
+// sum per tracker, which the lanes' multipliers update from |d_n|^2 and |d_(n-32)|^2 in their idle cycles.
 
 module nbic_estimator #(
   parameter int TRACKERS = 2
@@ -23,15 +24,15 @@ module nbic_estimator #(
   output logic [TRACKERS*32-1:0] hist_write_data
 );
 
-  localparam int MULTIPLIERS = 10;
+  localparam int MULTIPLIERS = 8;
   localparam int READ_LAST = 32;
   localparam int DATA_FIRST = 3;
   localparam int UPDATE_FIRST = 4;
   localparam int SUM_FIRST = 6;
   localparam int ADD_FIRST = 7;
   localparam int FILTER_FIRST = 10;
-  localparam int POWER_FIRST = 6;
-  localparam int EXPONENT_CYCLE = 38;
+  localparam int NEWEST_CYCLE = 3;
+  localparam int OLDEST_CYCLE = 40;
   localparam int BANK_CYCLE = 39;
   localparam int WRITE_CYCLE = 42;
 
@@ -56,8 +57,8 @@ module nbic_estimator #(
   // Per-tracker state
   logic [TRACKERS-1:0] bank;
   logic [TRACKERS-1:0] written;
-  logic [5:0]          exponent [TRACKERS];
-  logic [5:0]          power_exponent;
+  logic [36:0]         power_sum [TRACKERS];
+  logic [36:0]         power_next;
 
   // Pass counter and pass registers
   logic [5:0] pass_cycle;
@@ -111,13 +112,13 @@ module nbic_estimator #(
     if (!rst_n) begin
       bank <= '0;
       written <= '0;
-      for (int t = 0; t < TRACKERS; t++) exponent[t] <= '0;
+      for (int t = 0; t < TRACKERS; t++) power_sum[t] <= '0;
     end else if (restart) begin
       bank <= '0;
       written <= '0;
-      for (int t = 0; t < TRACKERS; t++) exponent[t] <= '0;
+      for (int t = 0; t < TRACKERS; t++) power_sum[t] <= '0;
     end else begin
-      if (pass_cycle == 6'(EXPONENT_CYCLE)) exponent[pass_tracker] <= power_exponent;
+      if (writing) power_sum[pass_tracker] <= power_next;
       if (pass_cycle == 6'(BANK_CYCLE)) begin
         bank[pass_tracker] <= ~bank[pass_tracker];
         written[pass_tracker] <= 1'b1;
@@ -125,12 +126,20 @@ module nbic_estimator #(
     end
   end
 
-  // Step shift and rounding constant
+  // Step shift from the power exponent, and rounding constant
+  logic [5:0]         exponent;
   logic [5:0]         update_shift;
   logic signed [33:0] update_rounding;
   logic [6:0]         shift_sum;
 
-  assign shift_sum = 7'(exponent[pass_tracker]) + 7'(nlms_mu);
+  always_comb begin
+    exponent = '0;
+    for (int b = 0; b < 37; b++) begin
+      if (power_sum[pass_tracker][b]) exponent = 6'(b);
+    end
+  end
+
+  assign shift_sum = 7'(exponent) + 7'(nlms_mu);
 
   always_ff @(posedge clk) begin
     if (pass_cycle == 6'd1) begin
@@ -220,7 +229,7 @@ module nbic_estimator #(
     end
   end
 
-  // Two-stage multipliers: update 0-3, filter 4-7, power 8-9
+  // Two-stage multipliers: update 0-3, filter 4-7, squares for the power in idle cycles
   logic signed [15:0] multiplier_a [MULTIPLIERS];
   logic signed [15:0] multiplier_b [MULTIPLIERS];
   logic signed [24:0] partial_low [MULTIPLIERS];
@@ -229,27 +238,36 @@ module nbic_estimator #(
   logic signed [15:0] coefficient_i;
   logic signed [15:0] coefficient_q;
 
+  logic square_newest;
+  logic square_oldest;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_newest <= 1'b0;
+      square_oldest <= 1'b0;
+    end else begin
+      square_newest <= pass_cycle == 6'(NEWEST_CYCLE - 1);
+      square_oldest <= pass_cycle == 6'(OLDEST_CYCLE - 1);
+    end
+  end
+
   always_comb begin
-    multiplier_a[0] = error_i;
+    multiplier_a[0] = square_newest ? x_i : error_i;
     multiplier_b[0] = x_i;
-    multiplier_a[1] = error_q;
+    multiplier_a[1] = square_newest ? x_q : error_q;
     multiplier_b[1] = x_q;
     multiplier_a[2] = error_q;
     multiplier_b[2] = x_i;
     multiplier_a[3] = error_i;
     multiplier_b[3] = x_q;
-    multiplier_a[4] = coefficient_i;
+    multiplier_a[4] = square_oldest ? delay_i[4] : coefficient_i;
     multiplier_b[4] = delay_i[4];
-    multiplier_a[5] = coefficient_q;
+    multiplier_a[5] = square_oldest ? delay_q[4] : coefficient_q;
     multiplier_b[5] = delay_q[4];
     multiplier_a[6] = coefficient_i;
     multiplier_b[6] = delay_q[4];
     multiplier_a[7] = coefficient_q;
     multiplier_b[7] = delay_i[4];
-    multiplier_a[8] = delay_i[0];
-    multiplier_b[8] = delay_i[0];
-    multiplier_a[9] = delay_q[0];
-    multiplier_b[9] = delay_q[0];
   end
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
@@ -350,22 +368,14 @@ module nbic_estimator #(
   assign rounded_imag = 24'((filter_imag + 38'sd8192) >>> 14);
   assign estimate_word = {saturate16(40'(rounded_imag)), saturate16(40'(rounded_real))};
 
-  // Power lane and its leading one
-  logic signed [37:0] power;
-  logic signed [37:0] power_base;
-
-  assign power_base = pass_cycle == 6'(POWER_FIRST) ? '0 : power;
+  // Running power: P(n) = P(n-1) + |d_n|^2 - |d_(n-32)|^2, squares from cycles 3 and 40
+  logic [32:0] newest_power;
 
   always_ff @(posedge clk) begin
-    power <= power_base + 38'(product[8]) + 38'(product[9]);
+    if (pass_cycle == 6'(NEWEST_CYCLE + 2)) newest_power <= 33'(product[0]) + 33'(product[1]);
   end
 
-  always_comb begin
-    power_exponent = '0;
-    for (int b = 0; b < 38; b++) begin
-      if (power[b]) power_exponent = 6'(b);
-    end
-  end
+  assign power_next = power_sum[pass_tracker] + 37'(newest_power) - 37'(product[4]) - 37'(product[5]);
 
   // Pass spacing and memory collisions
   always_ff @(posedge clk) begin
