@@ -39,16 +39,14 @@ module nbic_cic_decimator (
     end
   end
 
-  // Combs, one stage a cycle after the decimation instant
+  // Combs, one stage a cycle after the decimation instant. A restart clears the delays; comb1 and comb2 are
+  // rewritten before they are next used.
   always_ff @(posedge first_comb_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_delay <= '0;
       comb1        <= '0;
-    end else if (clear) begin
-      sample_delay <= '0;
-      comb1        <= '0;
     end else begin
-      sample_delay <= integrator3;
+      sample_delay <= clear ? '0 : integrator3;
       comb1        <= integrator3 - sample_delay;
     end
   end
@@ -57,11 +55,8 @@ module nbic_cic_decimator (
     if (!rst_n) begin
       comb1_delay <= '0;
       comb2       <= '0;
-    end else if (clear) begin
-      comb1_delay <= '0;
-      comb2       <= '0;
     end else begin
-      comb1_delay <= comb1;
+      comb1_delay <= clear ? '0 : comb1;
       comb2       <= comb1 - comb1_delay;
     end
   end
