@@ -232,7 +232,8 @@ OKAY and starts no switch. Reads of RATE return the requested rate, and CLOCK_ST
 CLOCK_STATUS[1] rises with the response to an accepted RATE write and falls when the switch is complete, which
 also sets IRQ_STATUS[10]. A switch between running clocks takes at most 24 clk_cfg cycles after the response, and
 at most 48 when the source being left has stopped. This switch time is the minimum spacing of two accepted RATE
-writes. A clock counts as absent (CLOCK_STATUS[2] or [3] low) once it has not run for 16 clk_cfg cycles.
+writes. A clock is reported absent (CLOCK_STATUS[2] or [3] low) 16 to 20 clk_cfg cycles after it stops, and
+present again within 6 cycles of its return.
 
 Core registers
 --------------

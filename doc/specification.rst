@@ -526,7 +526,7 @@ leaving such a source, the detector's report clears its enable through a reset s
 enable stays cleared until the clock runs again. For example, in WIDE software writes NARROW and clk_wide stops
 before it has seen the request. About 16 clk_cfg cycles later clk_wide is reported absent and the core is held in
 reset. The wide enable is cleared, the narrow enable rises, and the core leaves reset on clk_narrow with its
-registers at their reset values (second round, case 2). The switch then takes at most 48 clk_cfg cycles, 24 in the
+registers at their reset values (second round, case 2). The switch then takes at most 48 clk_cfg cycles, 25 in the
 unit testbench.
 
 Resets

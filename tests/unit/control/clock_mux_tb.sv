@@ -43,6 +43,7 @@ module clock_mux_tb;
   real last_edge = 0.0;
   real last_rise = 0.0;
   bit hold_seen = 1'b0;
+  bit shift_test = 1'b0;
   real core_period = 0.0;
   int core_edges = 0;
 
@@ -110,7 +111,7 @@ module clock_mux_tb;
 
   // Every clk_core phase must be at least the wide clock's high time
   always @(clk_core) begin
-    if ($realtime > 0.0 && !scan_mode) begin
+    if ($realtime > 0.0 && !shift_test) begin
       if ($realtime - last_edge < MIN_PHASE) begin
         $display("ERROR %0t: clk_core phase of %0.3f ns", $realtime, $realtime - last_edge);
         errors++;
@@ -241,7 +242,14 @@ module clock_mux_tb;
     // A switch toward a stopped clock is refused
     wait (clk_wide == 1'b0);
     wide_run = 1'b0;
-    cfg_cycles(24);
+    cycles = 0;
+    while (present[0] && cycles < 40) begin
+      @(posedge clk_cfg);
+      cycles++;
+    end
+    $display("clk_wide reported absent %0d clk_cfg cycles after it stopped", cycles);
+    check(cycles >= 16 && cycles <= 20, "absent report time");
+    cfg_cycles(4);
     check(present == 2'b10 && rate_allowed == 2'b10, "clk_wide reported absent");
     write_rate(1'b0, accepted);
     check(!accepted, "write toward a stopped clock accepted");
@@ -249,8 +257,13 @@ module clock_mux_tb;
     check(!switching && source && core_ready, "stopped target left the mux alone");
     check_period(8.929, "clk_core still from clk_narrow");
     wide_run = 1'b1;
-    cfg_cycles(8);
-    check(present == 2'b11, "clk_wide back");
+    cycles = 0;
+    while (!present[0] && cycles < 40) begin
+      @(posedge clk_cfg);
+      cycles++;
+    end
+    $display("clk_wide reported present %0d clk_cfg cycles after it returned", cycles);
+    check(cycles <= 6, "present report time");
     switch_to(1'b0);
 
     // The source being left stops high before its enable could fall
@@ -332,7 +345,9 @@ module clock_mux_tb;
     check(!rate_request && !source && core_ready, "both resets did not return to WIDE");
     check_period(7.143, "clk_core from clk_wide after both resets");
 
-    // Shift: both trees from clk_scan, the reset pins straight through
+    // Shift: both trees from clk_scan, the reset pins straight through. The scan mux is not glitch-free, so the
+    // phase check rests while scan_mode changes.
+    shift_test = 1'b1;
     scan_mode = 1'b1;
     check_period(40.0, "clk_core from clk_scan");
     check(clk_cfg_tree === clk_scan, "clk_cfg tree from clk_scan");
@@ -344,6 +359,7 @@ module clock_mux_tb;
     check(core_reset_n && core_rst_n, "core reset release not passed straight in shift");
     scan_mode = 1'b0;
     cfg_cycles(10);
+    shift_test = 1'b0;
 
     $display("longest switch between running clocks: %0d clk_cfg cycles", running_switch_max);
     $display("longest switch: %0d clk_cfg cycles", switch_cycles_max);
