@@ -55,6 +55,7 @@ module cdc_tb;
   int timeouts = 0;
   int applies = 0;
   int applies_before;
+  logic apply_before_edge = 1'b0;
 
   always #(CFG_HALF) clk_cfg = !clk_cfg;
 
@@ -123,15 +124,18 @@ module cdc_tb;
   );
 
   // Event counters
-  always @(posedge clk_core) begin
+  always @(negedge clk_core) begin
     if (core_rst_n === 1'b1) begin
       if (restart_request) restarts++;
-      if (dut.apply) applies++;
       for (int k = 0; k < TRACKERS; k++) if (freq_write[k]) freq_writes[k]++;
     end
   end
 
-  always @(posedge clk_cfg) begin
+  // An access counts as applied at the clk_core edge that takes it, so one whose clock stops first does not count
+  always @(negedge clk_core) apply_before_edge = dut.apply;
+  always @(posedge clk_core) if (core_rst_n === 1'b1 && apply_before_edge) applies++;
+
+  always @(negedge clk_cfg) begin
     if (cfg_rst_n === 1'b1) begin
       lock_gains += $countones(lock_gained);
       lock_losses += $countones(lock_lost);
@@ -331,7 +335,7 @@ module cdc_tb;
     @(negedge clk_core);
     saturation = 1'b0;
     cfg_cycles(8);
-    check(saturations == baseline + 1, "saturation baseline the core reset");
+    check(saturations == baseline + 1, "saturation before the core reset");
     check(dut.saturation_toggle == 1'b1 || dut.saturation_toggle == 1'b0, "toggle known");
     core_reset_pin = 1'b0;
     cfg_cycles(6);

@@ -107,7 +107,7 @@ module clock_mux_tb;
     else             restart_ack <= restart_seen;
   end
 
-  always @(posedge clk_core) if (core_rst_n && restart_seen && !restart_ack) restarts++;
+  always @(negedge clk_core) if (core_rst_n && restart_seen && !restart_ack) restarts++;
 
   // Every clk_core phase must be at least the wide clock's high time
   always @(clk_core) begin

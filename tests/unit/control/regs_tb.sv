@@ -84,6 +84,7 @@ module regs_tb;
   int restarts = 0;
   int applies = 0;
   int applies_before;
+  logic apply_before_edge = 1'b0;
   int restarts_before;
 
   initial begin
@@ -218,13 +219,16 @@ module regs_tb;
     .saturation       (saturation)
   );
 
-  always @(posedge clk_core) begin
+  // An access counts as applied at the clk_core edge that takes it, so one whose clock stops first does not count
+  always @(negedge clk_core) begin
+    apply_before_edge = u_cdc.apply;
     if (core_rst_n === 1'b1 && restart_request) restarts++;
-    if (core_rst_n === 1'b1 && u_cdc.apply) applies++;
   end
 
+  always @(posedge clk_core) if (core_rst_n === 1'b1 && apply_before_edge) applies++;
+
   // AXI4-Lite protocol rules seen at the port
-  always @(posedge clk_cfg) begin
+  always @(negedge clk_cfg) begin
     if (cfg_rst_n === 1'b1) begin
       if (awready !== wready) begin
         $display("ERROR %0t: AWREADY and WREADY apart", $realtime);
@@ -437,7 +441,7 @@ module regs_tb;
         end
         begin
           repeat (30) begin
-            @(posedge clk_cfg);
+            @(negedge clk_cfg);
             if (u_regs.irq_clear[8] && saturation_event) clear_met_event = 1'b1;
           end
         end
