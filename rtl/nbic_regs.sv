@@ -1,7 +1,7 @@
 // AXI4-Lite slave with the local registers and the interrupt.
 // The slave takes one transfer at a time, a write before a read presented in the same cycle, and answers local
 // registers itself. Every other address goes to the configuration crossing, which checks it and answers for the
-// core. All outputs come from flops.
+// core. The AXI4-Lite outputs and irq come from flops.
 
 module nbic_regs #(
   parameter int TRACKERS = 2
