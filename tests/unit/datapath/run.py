@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Build and run the data path unit testbenches with Verilator (from the repository root).
 
-    python3 tests/unit/datapath/run.py              every case
+    python3 tests/unit/datapath/run.py              every case, with stand-ins and with the real estimator and FLL
     python3 tests/unit/datapath/run.py --corrupt    one expected output word flipped: the bench must fail
 """
 
@@ -19,6 +19,7 @@ PDK = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "lib
 sys.path.insert(0, str(HERE))
 import vectors  # noqa: E402
 
+SHARED = ["nbic_estimator", "nbic_fll"]
 RTL = ["nbic_saturate", "nbic_sine_rom", "nbic_nco", "nbic_mixer", "nbic_cic_decimator", "nbic_cic_interpolator",
        "nbic_frequency_replay", "nbic_up_mixer", "nbic_tracker", "nbic_input", "nbic_delay_line", "nbic_canceller",
        "nbic_clock_gate", "nbic_sram_1p_64x64", "nbic_sram_2p_256x32"]
@@ -29,14 +30,15 @@ MODELS = [PDK / "sg13g2_stdcell/verilog/sg13g2_stdcell.v", PDK / "sg13g2_stdcell
           PDK / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 
-def build(bench, trackers):
-    directory = BUILD / (f"{bench}_{trackers}" if trackers else bench)
-    sources = [str(ROOT / "rtl" / f"{name}.sv") for name in RTL] + [str(path) for path in MODELS]
+def build(bench, trackers, shared=False):
+    directory = BUILD / (f"{bench}_{trackers}{'_shared' if shared else ''}" if trackers else bench)
+    names = RTL + SHARED if shared else RTL
+    sources = [str(ROOT / "rtl" / f"{name}.sv") for name in names] + [str(path) for path in MODELS]
     command = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-DFUNCTIONAL", "--assert", "-O2", "--top-module", bench,
                "--Mdir", str(directory), "-o", bench, str(HERE / f"{bench}.sv")] + sources
     if trackers:
-        command.append(f"-GTRACKERS={trackers}")
+        command += [f"-GTRACKERS={trackers}", f"-GSHARED_UNITS={int(shared)}"]
     log = directory.with_suffix(".build.log")
     directory.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as handle:
@@ -82,15 +84,16 @@ def main():
 
     binaries = {}
     for case in args.cases:
-        trackers = vectors.trackers_of(case)
-        if trackers not in binaries:
-            binaries[trackers] = build("tb_datapath", trackers)
         vectors.generate(case, BUILD / "cases" / case)
-        passed, summary = run_case(binaries[trackers], case, args.corrupt)
-        failures += not passed
-        print(f"{'PASS' if passed else 'FAIL'} {case}")
-        for line in summary:
-            print(f"    {line}")
+        for shared in (False, True):
+            key = (vectors.trackers_of(case), shared)
+            if key not in binaries:
+                binaries[key] = build("tb_datapath", *key)
+            passed, summary = run_case(binaries[key], case, args.corrupt and not shared)
+            failures += not passed
+            print(f"{'PASS' if passed else 'FAIL'} {case}{' (estimator and FLL)' if shared else ''}")
+            for line in summary:
+                print(f"    {line}")
     sys.exit(1 if failures else 0)
 
 

@@ -1,12 +1,15 @@
 // Data path testbench: input, delay line, trackers and canceller against the reference model's vectors.
-// The estimator and FLL are stand-ins that keep the shared units' slots and replay the model's estimates and
-// corrections, after checking what the trackers hand them.
+// With SHARED_UNITS = 0 the estimator and FLL are stand-ins that keep the shared units' slots and replay the
+// model's estimates and corrections. With SHARED_UNITS = 1 the real nbic_estimator and nbic_fll serve the
+// trackers, and the stand-ins only check their slots and answers. Either way the trackers' decimated samples,
+// the history reads and m_axis are checked against the model.
 
 `timescale 1ns / 1ps
 
 module tb_datapath;
 
-  parameter int TRACKERS = 2;
+  parameter int TRACKERS     = 2;
+  parameter bit SHARED_UNITS = 0;
 
   localparam int TAG_BITS    = 7 / TRACKERS;
   localparam int LATENCY     = 8;
@@ -68,6 +71,23 @@ module tb_datapath;
   logic [TRACKERS*12-1:0] est_i;
   logic [TRACKERS*12-1:0] est_q;
 
+  // Tracker ports toward the shared units
+  logic [TRACKERS-1:0]    dec_valid;
+  logic [TRACKERS*16-1:0] dec_i;
+  logic [TRACKERS*16-1:0] dec_q;
+  logic [TRACKERS*16-1:0] prev_i;
+  logic [TRACKERS*16-1:0] prev_q;
+  logic [TRACKERS-1:0]    phi_valid;
+  logic [TRACKERS*32-1:0] phi;
+  logic [TRACKERS-1:0]    est_start;
+  logic [TRACKERS*6-1:0]  est_index;
+  logic [TRACKERS*6-1:0]  est_count;
+  logic [TRACKERS-1:0]    hist_request;
+  logic [TRACKERS-1:0]    hist_write;
+  logic [TRACKERS*6-1:0]  hist_address;
+  logic [TRACKERS*32-1:0] hist_write_data;
+  logic [TRACKERS*64-1:0] hist_read_data;
+
   nbic_input u_input (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -104,22 +124,53 @@ module tb_datapath;
     assign phase_tags[6:TRACKERS*TAG_BITS] = '0;
   end
 
+  if (SHARED_UNITS) begin : g_shared
+    nbic_estimator #(.TRACKERS(TRACKERS)) u_estimator (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (1'b0),
+      .scan_mode       (1'b0),
+      .restart         (restart),
+      .nlms_mu         (4'd3),
+      .est_start       (est_start),
+      .est_index       (est_index),
+      .est_count       (est_count),
+      .hist_read_data  (hist_read_data),
+      .hist_request    (hist_request),
+      .hist_write      (hist_write),
+      .hist_address    (hist_address),
+      .hist_write_data (hist_write_data)
+    );
+
+    nbic_fll #(.TRACKERS(TRACKERS)) u_fll (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (1'b0),
+      .scan_mode      (1'b0),
+      .restart        (restart),
+      .dec_valid      (dec_valid),
+      .dec_i          (dec_i),
+      .dec_q          (dec_q),
+      .prev_i         (prev_i),
+      .prev_q         (prev_q),
+      .fll_kp         (5'd5),
+      .fll_ki         (5'd3),
+      .lock_threshold (16'd2048),
+      .freq_write     (freq_write),
+      .phi_valid      (phi_valid),
+      .phi            (phi),
+      .locked         (),
+      .fll_correction ()
+    );
+  end
+
   for (genvar k = 0; k < TRACKERS; k++) begin : g_tracker
-    logic        dec_valid;
-    logic [15:0] dec_i;
-    logic [15:0] dec_q;
-    logic [15:0] prev_i;
-    logic [15:0] prev_q;
-    logic        phi_valid;
-    logic [31:0] phi;
-    logic        est_start;
-    logic [5:0]  est_index;
-    logic [5:0]  est_count;
-    logic        hist_request;
-    logic        hist_write;
-    logic [5:0]  hist_address;
-    logic [31:0] hist_write_data;
-    logic [63:0] hist_read_data;
+    logic        model_phi_valid;
+    logic [31:0] model_phi;
+    logic        model_request;
+    logic        model_write;
+    logic [5:0]  model_address;
+    logic [31:0] model_write_data;
     logic [31:0] decimated_words [RUNS * MAX_FRAMES];
     logic [31:0] estimate_words [RUNS * MAX_FRAMES];
     logic [31:0] correction_words [RUNS * MAX_FRAMES];
@@ -133,7 +184,7 @@ module tb_datapath;
           $readmemh({directory, $sformatf("/decimated%0d_%0d.hex", r, k)}, decimated_words, r * MAX_FRAMES,
                     r * MAX_FRAMES + frames[r] - 1);
           $readmemh({directory, $sformatf("/estimate%0d_%0d.hex", r, k)}, estimate_words, r * MAX_FRAMES,
-                    r * MAX_FRAMES + frames[r] - 1);
+                    r * MAX_FRAMES + frames[r]);
           $readmemh({directory, $sformatf("/correction%0d_%0d.hex", r, k)}, correction_words, r * MAX_FRAMES,
                     r * MAX_FRAMES + frames[r] - 1);
         end
@@ -157,21 +208,21 @@ module tb_datapath;
       .freq            (freq[32*k +: 32]),
       .freq_write      (freq_write[k]),
       .delay_length    (delay_length),
-      .dec_valid       (dec_valid),
-      .dec_i           (dec_i),
-      .dec_q           (dec_q),
-      .prev_i          (prev_i),
-      .prev_q          (prev_q),
-      .phi_valid       (phi_valid),
-      .phi             (phi),
-      .est_start       (est_start),
-      .est_index       (est_index),
-      .est_count       (est_count),
-      .hist_request    (hist_request),
-      .hist_write      (hist_write),
-      .hist_address    (hist_address),
-      .hist_write_data (hist_write_data),
-      .hist_read_data  (hist_read_data),
+      .dec_valid       (dec_valid[k]),
+      .dec_i           (dec_i[16*k +: 16]),
+      .dec_q           (dec_q[16*k +: 16]),
+      .prev_i          (prev_i[16*k +: 16]),
+      .prev_q          (prev_q[16*k +: 16]),
+      .phi_valid       (phi_valid[k]),
+      .phi             (phi[32*k +: 32]),
+      .est_start       (est_start[k]),
+      .est_index       (est_index[6*k +: 6]),
+      .est_count       (est_count[6*k +: 6]),
+      .hist_request    (hist_request[k]),
+      .hist_write      (hist_write[k]),
+      .hist_address    (hist_address[6*k +: 6]),
+      .hist_write_data (hist_write_data[32*k +: 32]),
+      .hist_read_data  (hist_read_data[64*k +: 64]),
       .phase_tag       (phase_tags[TAG_BITS*k +: TAG_BITS]),
       .delayed_filled  (filled),
       .delayed_tag     (delayed_tags[TAG_BITS*k +: TAG_BITS]),
@@ -184,19 +235,21 @@ module tb_datapath;
     logic [FLL_LATENCY:1] answer;
 
     always_ff @(posedge clk) begin
-      answer <= {answer[FLL_LATENCY-1:1], dec_valid};
+      answer <= {answer[FLL_LATENCY-1:1], dec_valid[k]};
       if (!rst_n || restart) begin
         fll_frame <= 0;
         answer    <= '0;
-      end else if (dec_valid) begin
+      end else if (dec_valid[k]) begin
         if (fll_frame < known) begin
-          if ({dec_q, dec_i} !== decimated_words[base + fll_frame]) begin
-            $display("ERROR tracker %0d: d_%0d = %h, model %h", k, fll_frame, {dec_q, dec_i},
-                     decimated_words[base + fll_frame]);
+          if ({dec_q[16*k +: 16], dec_i[16*k +: 16]} !== decimated_words[base + fll_frame]) begin
+            $display("ERROR tracker %0d: d_%0d = %h, model %h", k, fll_frame,
+                     {dec_q[16*k +: 16], dec_i[16*k +: 16]}, decimated_words[base + fll_frame]);
             errors++;
           end
-          if ({prev_q, prev_i} !== (fll_frame == 0 ? 32'd0 : decimated_words[base + fll_frame - 1])) begin
-            $display("ERROR tracker %0d: previous sample at n = %0d is %h", k, fll_frame, {prev_q, prev_i});
+          if ({prev_q[16*k +: 16], prev_i[16*k +: 16]} !==
+              (fll_frame == 0 ? 32'd0 : decimated_words[base + fll_frame - 1])) begin
+            $display("ERROR tracker %0d: previous sample at n = %0d is %h", k, fll_frame,
+                     {prev_q[16*k +: 16], prev_i[16*k +: 16]});
             errors++;
           end
           checked++;
@@ -205,13 +258,13 @@ module tb_datapath;
       end
     end
 
-    assign phi_valid = answer[FLL_LATENCY];
+    assign model_phi_valid = answer[FLL_LATENCY];
 
     always_ff @(posedge clk) begin
       if (!rst_n || restart)
-        phi <= '0;
+        model_phi <= '0;
       else if (answer[FLL_LATENCY - 1])
-        phi <= fll_frame - 1 < known ? correction_words[base + fll_frame - 1] : phi;
+        model_phi <= fll_frame - 1 < known ? correction_words[base + fll_frame - 1] : model_phi;
     end
 
     // Estimator stand-in: 33 reads from one cycle after est_start, the estimate written 43 cycles after it
@@ -220,7 +273,7 @@ module tb_datapath;
     int unsigned next_step;
 
     always_comb begin
-      if (est_start)
+      if (est_start[k])
         next_step = 1;
       else if (step != 0 && step < 43)
         next_step = step + 1;
@@ -230,21 +283,22 @@ module tb_datapath;
 
     always_ff @(posedge clk) begin
       if (!rst_n || restart) begin
-        pass            <= 0;
-        step            <= 0;
-        hist_request    <= 1'b0;
-        hist_write      <= 1'b0;
-        hist_address    <= '0;
-        hist_write_data <= '0;
+        pass             <= 0;
+        step             <= 0;
+        model_request    <= 1'b0;
+        model_write      <= 1'b0;
+        model_address    <= '0;
+        model_write_data <= '0;
       end else begin
-        step            <= next_step;
-        hist_request    <= (next_step >= 1 && next_step <= 33) || next_step == 43;
-        hist_write      <= next_step == 43;
-        hist_address    <= next_step == 43 ? 6'(pass + 1) : 6'(pass - (next_step - 1));
-        hist_write_data <= pass + 1 < known ? estimate_words[base + pass + 1] : 32'd0;
-        if (est_start) begin
-          if (est_index != 6'(pass) || est_count != 6'(pass < 33 ? pass : 33)) begin
-            $display("ERROR tracker %0d: est_index %0d est_count %0d at pass %0d", k, est_index, est_count, pass);
+        step             <= next_step;
+        model_request    <= (next_step >= 1 && next_step <= 33) || next_step == 43;
+        model_write      <= next_step == 43;
+        model_address    <= next_step == 43 ? 6'(pass + 1) : 6'(pass - (next_step - 1));
+        model_write_data <= pass + 1 <= known ? estimate_words[base + pass + 1] : 32'd0;
+        if (est_start[k]) begin
+          if (est_index[6*k +: 6] != 6'(pass) || est_count[6*k +: 6] != 6'(pass < 33 ? pass : 33)) begin
+            $display("ERROR tracker %0d: est_index %0d est_count %0d at pass %0d", k, est_index[6*k +: 6],
+                     est_count[6*k +: 6], pass);
             errors++;
           end
         end
@@ -253,16 +307,47 @@ module tb_datapath;
       end
     end
 
+    if (SHARED_UNITS) begin : g_check
+      // The shared units must keep the stand-ins' slots and give the model's corrections and estimates
+      always_ff @(posedge clk) begin
+        if (rst_n && !restart && pass < known) begin
+          if (hist_request[k] !== model_request || hist_write[k] !== model_write ||
+              (model_request && hist_address[6*k +: 6] !== model_address) ||
+              (model_write && hist_write_data[32*k +: 32] !== model_write_data)) begin
+            if (errors < 20)
+              $display("ERROR tracker %0d: estimator access %b %b %0d %h, expected %b %b %0d %h", k,
+                       hist_request[k], hist_write[k], hist_address[6*k +: 6], hist_write_data[32*k +: 32],
+                       model_request, model_write, model_address, model_write_data);
+            errors++;
+          end
+          if (phi_valid[k] !== model_phi_valid || (model_phi_valid && phi[32*k +: 32] !== model_phi)) begin
+            if (errors < 20)
+              $display("ERROR tracker %0d: FLL answer %b %h, expected %b %h", k, phi_valid[k],
+                       phi[32*k +: 32], model_phi_valid, model_phi);
+            errors++;
+          end
+        end
+      end
+    end else begin : g_stand_in
+      assign phi_valid[k]                 = model_phi_valid;
+      assign phi[32*k +: 32]              = model_phi;
+      assign hist_request[k]              = model_request;
+      assign hist_write[k]                = model_write;
+      assign hist_address[6*k +: 6]       = model_address;
+      assign hist_write_data[32*k +: 32]  = model_write_data;
+    end
+
     // Read data, two cycles after each request
     always_ff @(posedge clk) begin
       if (rst_n && !restart && step >= 3 && step <= 35 && pass < known) begin
-        if (step - 3 <= pass && hist_read_data[31:0] !== decimated_words[base + pass - (step - 3)]) begin
-          $display("ERROR tracker %0d: pass %0d read %0d gives d = %h", k, pass, step - 3, hist_read_data[31:0]);
+        if (step - 3 <= pass && hist_read_data[64*k +: 32] !== decimated_words[base + pass - (step - 3)]) begin
+          $display("ERROR tracker %0d: pass %0d read %0d gives d = %h", k, pass, step - 3,
+                   hist_read_data[64*k +: 32]);
           errors++;
         end
-        if (step == 3 && pass >= 1 && hist_read_data[63:32] !== estimate_words[base + pass]) begin
-          $display("ERROR tracker %0d: pass %0d reads y = %h, model %h", k, pass, hist_read_data[63:32],
-                   estimate_words[base + pass]);
+        if (step == 3 && pass >= 1 && hist_read_data[64*k + 32 +: 32] !== estimate_words[base + pass]) begin
+          $display("ERROR tracker %0d: pass %0d reads y = %h, model %h", k, pass,
+                   hist_read_data[64*k + 32 +: 32], estimate_words[base + pass]);
           errors++;
         end
       end
