@@ -389,16 +389,17 @@ module nbic_tracker #(
     .sine      (replay_sine)
   );
 
-  nbic_up_mixer u_up_mixer (
-    .clk            (tracker_clk),
-    .rst_n          (rst_n),
-    .clear          (restart),
-    .interpolated_i (interpolated_i),
-    .interpolated_q (interpolated_q),
-    .cosine         (replay_cosine),
-    .sine           (replay_sine),
-    .estimate_i     (est_i),
-    .estimate_q     (est_q)
+  nbic_mixer #(.INPUT_WIDTH(14), .SHIFT(13), .UP(1'b1)) u_up_mixer (
+    .clk      (tracker_clk),
+    .rst_n    (rst_n),
+    .clear    (restart),
+    .live     (1'b1),
+    .sample_i (interpolated_i),
+    .sample_q (interpolated_q),
+    .cosine   (replay_cosine),
+    .sine     (replay_sine),
+    .mixed_i  (est_i),
+    .mixed_q  (est_q)
   );
 
   // Invariants

@@ -21,7 +21,7 @@ import vectors  # noqa: E402
 
 SHARED = ["nbic_estimator", "nbic_fll"]
 RTL = ["nbic_saturate", "nbic_sine_rom", "nbic_nco", "nbic_mixer", "nbic_cic_decimator", "nbic_cic_interpolator",
-       "nbic_frequency_replay", "nbic_up_mixer", "nbic_tracker", "nbic_input", "nbic_delay_line", "nbic_canceller",
+       "nbic_frequency_replay", "nbic_tracker", "nbic_input", "nbic_delay_line", "nbic_canceller",
        "nbic_clock_gate", "nbic_sram_1p_64x64", "nbic_sram_2p_256x32"]
 MODELS = [PDK / "sg13g2_stdcell/verilog/sg13g2_stdcell.v", PDK / "sg13g2_stdcell/verilog/sg13g2_udp.v",
           PDK / "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",

@@ -111,16 +111,17 @@ module tb_stages;
     .sine      (up_sine)
   );
 
-  nbic_up_mixer u_up_mixer (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .clear          (down_clear),
-    .interpolated_i (interpolated_i),
-    .interpolated_q (interpolated_q),
-    .cosine         (up_cosine),
-    .sine           (up_sine),
-    .estimate_i     (est_i),
-    .estimate_q     (est_q)
+  nbic_mixer #(.INPUT_WIDTH(14), .SHIFT(13), .UP(1'b1)) u_up_mixer (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (down_clear),
+    .live     (1'b1),
+    .sample_i (interpolated_i),
+    .sample_q (interpolated_q),
+    .cosine   (up_cosine),
+    .sine     (up_sine),
+    .mixed_i  (est_i),
+    .mixed_q  (est_q)
   );
 
   initial begin
