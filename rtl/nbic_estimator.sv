@@ -27,13 +27,12 @@ module nbic_estimator #(
   localparam int MULTIPLIERS = 8;
   localparam int READ_LAST = 32;
   localparam int DATA_FIRST = 3;
-  localparam int UPDATE_FIRST = 4;
-  localparam int SUM_FIRST = 6;
-  localparam int ADD_FIRST = 7;
-  localparam int FILTER_FIRST = 10;
-  localparam int NEWEST_CYCLE = 3;
-  localparam int OLDEST_CYCLE = 40;
-  localparam int BANK_CYCLE = 39;
+  localparam int UPDATE_FIRST = 5;
+  localparam int ADD_FIRST = 8;
+  localparam int FILTER_FIRST = 11;
+  localparam int NEWEST_CYCLE = 4;
+  localparam int OLDEST_CYCLE = 41;
+  localparam int BANK_CYCLE = 41;
   localparam int WRITE_CYCLE = 42;
 
   function automatic logic signed [15:0] saturate16(input logic signed [39:0] value);
@@ -59,6 +58,8 @@ module nbic_estimator #(
   logic [TRACKERS-1:0] written;
   logic [36:0]         power_sum [TRACKERS];
   logic [36:0]         power_next;
+  logic                power_update;
+  logic [1:0]          power_tracker;
 
   // Pass counter and pass registers
   logic [5:0] pass_cycle;
@@ -118,7 +119,7 @@ module nbic_estimator #(
       written <= '0;
       for (int t = 0; t < TRACKERS; t++) power_sum[t] <= '0;
     end else begin
-      if (writing) power_sum[pass_tracker] <= power_next;
+      if (power_update) power_sum[power_tracker] <= power_next;
       if (pass_cycle == 6'(BANK_CYCLE)) begin
         bank[pass_tracker] <= ~bank[pass_tracker];
         written[pass_tracker] <= 1'b1;
@@ -216,14 +217,14 @@ module nbic_estimator #(
     end
   end
 
-  // Regressor delay to the filter lane
-  logic signed [15:0] delay_i [5];
-  logic signed [15:0] delay_q [5];
+  // Regressor register and its delay to the filter lane
+  logic signed [15:0] delay_i [6];
+  logic signed [15:0] delay_q [6];
 
   always_ff @(posedge clk) begin
     delay_i[0] <= x_i;
     delay_q[0] <= x_q;
-    for (int k = 1; k < 5; k++) begin
+    for (int k = 1; k < 6; k++) begin
       delay_i[k] <= delay_i[k-1];
       delay_q[k] <= delay_q[k-1];
     end
@@ -252,22 +253,22 @@ module nbic_estimator #(
   end
 
   always_comb begin
-    multiplier_a[0] = square_newest ? x_i : error_i;
-    multiplier_b[0] = x_i;
-    multiplier_a[1] = square_newest ? x_q : error_q;
-    multiplier_b[1] = x_q;
+    multiplier_a[0] = square_newest ? delay_i[0] : error_i;
+    multiplier_b[0] = delay_i[0];
+    multiplier_a[1] = square_newest ? delay_q[0] : error_q;
+    multiplier_b[1] = delay_q[0];
     multiplier_a[2] = error_q;
-    multiplier_b[2] = x_i;
+    multiplier_b[2] = delay_i[0];
     multiplier_a[3] = error_i;
-    multiplier_b[3] = x_q;
-    multiplier_a[4] = square_oldest ? delay_i[4] : coefficient_i;
-    multiplier_b[4] = delay_i[4];
-    multiplier_a[5] = square_oldest ? delay_q[4] : coefficient_q;
-    multiplier_b[5] = delay_q[4];
+    multiplier_b[3] = delay_q[0];
+    multiplier_a[4] = square_oldest ? delay_i[5] : coefficient_i;
+    multiplier_b[4] = delay_i[5];
+    multiplier_a[5] = square_oldest ? delay_q[5] : coefficient_q;
+    multiplier_b[5] = delay_q[5];
     multiplier_a[6] = coefficient_i;
-    multiplier_b[6] = delay_q[4];
+    multiplier_b[6] = delay_q[5];
     multiplier_a[7] = coefficient_q;
-    multiplier_b[7] = delay_i[4];
+    multiplier_b[7] = delay_i[5];
   end
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
@@ -348,34 +349,46 @@ module nbic_estimator #(
 
   assign coefficient_word = {coefficient_q, coefficient_i};
 
-  // Filter lane: exact sum of w_j x_j
+  // Filter lane: exact sum of w_j x_j. The sum starts from the rounding constant 2^13, and the last tap's
+  // sum goes straight to the estimate, so y(n+1) is ready in the cycle after the last product.
   logic signed [37:0] filter_real;
   logic signed [37:0] filter_imag;
   logic signed [37:0] filter_real_base;
   logic signed [37:0] filter_imag_base;
-  logic signed [23:0] rounded_real;
-  logic signed [23:0] rounded_imag;
+  logic signed [37:0] filter_real_next;
+  logic signed [37:0] filter_imag_next;
 
-  assign filter_real_base = pass_cycle == 6'(FILTER_FIRST) ? '0 : filter_real;
-  assign filter_imag_base = pass_cycle == 6'(FILTER_FIRST) ? '0 : filter_imag;
+  assign filter_real_base = pass_cycle == 6'(FILTER_FIRST) ? 38'sd8192 : filter_real;
+  assign filter_imag_base = pass_cycle == 6'(FILTER_FIRST) ? 38'sd8192 : filter_imag;
+  assign filter_real_next = filter_real_base + 38'(product[4]) - 38'(product[5]);
+  assign filter_imag_next = filter_imag_base + 38'(product[6]) + 38'(product[7]);
 
   always_ff @(posedge clk) begin
-    filter_real <= filter_real_base + 38'(product[4]) - 38'(product[5]);
-    filter_imag <= filter_imag_base + 38'(product[6]) + 38'(product[7]);
+    filter_real <= filter_real_next;
+    filter_imag <= filter_imag_next;
   end
 
-  assign rounded_real = 24'((filter_real + 38'sd8192) >>> 14);
-  assign rounded_imag = 24'((filter_imag + 38'sd8192) >>> 14);
-  assign estimate_word = {saturate16(40'(rounded_imag)), saturate16(40'(rounded_real))};
+  assign estimate_word = {saturate16(40'(filter_imag_next >>> 14)), saturate16(40'(filter_real_next >>> 14))};
 
-  // Running power: P(n) = P(n-1) + |d_n|^2 - |d_(n-32)|^2, squares from cycles 3 and 40
+  // Running power: P(n) = P(n-1) + |d_n|^2 - |d_(n-32)|^2, squared in cycles 4 and 41 and stored in cycle 43,
+  // after the next pass may have started, so the tracker is kept aside
   logic [32:0] newest_power;
 
   always_ff @(posedge clk) begin
     if (pass_cycle == 6'(NEWEST_CYCLE + 2)) newest_power <= 33'(product[0]) + 33'(product[1]);
   end
 
-  assign power_next = power_sum[pass_tracker] + 37'(newest_power) - 37'(product[4]) - 37'(product[5]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_update <= 1'b0;
+      power_tracker <= '0;
+    end else begin
+      power_update <= !restart && writing;
+      power_tracker <= pass_tracker;
+    end
+  end
+
+  assign power_next = power_sum[power_tracker] + 37'(newest_power) - 37'(product[4]) - 37'(product[5]);
 
   // Pass spacing and memory collisions
   always_ff @(posedge clk) begin

@@ -393,7 +393,7 @@ module tb_datapath;
   // Run r starts in cycle first[r]; a second run follows a restart request in its first cycle
   assign first[0] = START;
   assign first[1] = restart_cycle;
-  assign run      = restart_cycle != 0 && cycle > restart_cycle ? 1 : 0;
+  assign run      = restart_cycle != 0 && cycle > restart_cycle + 1 ? 1 : 0;
 
   always_ff @(posedge clk) begin
     delay_length    <= 10'(delay[cycle >= restart_cycle && restart_cycle != 0 ? 1 : 0]);

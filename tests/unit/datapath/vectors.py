@@ -69,6 +69,11 @@ CASES = {
                                nco=[23.4e6, 35.0e6], seed=15),
                           dict(fs=WIDE, delay=313, length=6_000, enable=0b11, tones=TWO_TONES,
                                nco=[23.4e6, 35.0e6], gaps=0.1, seed=16)],
+    # a TRACKER_ENABLE write in traffic: tracker 0 alone, then tracker 1 alone
+    "restart_switch_trackers": [dict(fs=WIDE, delay=900, length=4_000, enable=0b01, tones=TWO_TONES,
+                                     nco=[23.4e6, 35.0e6], seed=19),
+                                dict(fs=WIDE, delay=450, length=5_000, enable=0b10, tones=TWO_TONES,
+                                     nco=[23.4e6, 35.0e6], seed=20)],
     # one and three trackers
     "one_tracker": [dict(trackers=1, fs=NARROW, delay=400, length=8_000, enable=0b1,
                          tones=[(1024, -20.0e6, None)], nco=[-20.0e6], seed=17)],
