@@ -197,12 +197,12 @@ pass uses the tracker's history port as follows:
      - d_n must already be in the history memory (a write in cycle 0 is read back correctly)
    * - 1 + j, j = 0 to 32
      - read request for word n - j, so the data arrive in cycle 3 + j
-   * - 5 + j, j = 0 to 31
+   * - 6 + j, j = 0 to 31
      - coefficient w_j read from the tracker's current bank
-   * - 8 + j, j = 0 to 31
+   * - 9 + j, j = 0 to 31
      - updated w_j written to the other bank
    * - 43
-     - y_(n+1) written to the upper half of word n + 1, P stored for the tracker's next pass
+     - y_(n+1) written to the upper half of word n + 1, and P stored for the tracker's next pass
 
 Each lane is busy for at most 33 consecutive cycles of a pass, so passes of different trackers may start 42 cycles
 apart even though one pass takes 44 cycles from est_start to its write. The tail of one pass then overlaps the

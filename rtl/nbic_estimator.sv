@@ -392,7 +392,9 @@ module nbic_estimator #(
 
   // Pass spacing and memory collisions
   always_ff @(posedge clk) begin
-    if (rst_n && start) assert (pass_cycle == '0 || pass_cycle == 6'(WRITE_CYCLE)) else $error("estimator passes overlap");
+    if (rst_n && start) begin
+      assert (pass_cycle == '0 || pass_cycle == 6'(WRITE_CYCLE)) else $error("estimator passes overlap");
+    end
     if (rst_n) assert ((est_start & (est_start - 1'b1)) == '0) else $error("two est_start pulses in one cycle");
     if (rst_n && coefficient_read && coefficient_write) begin
       assert (coefficient_read_address != coefficient_write_address) else $error("coefficient read meets write");

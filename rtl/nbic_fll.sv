@@ -1,7 +1,8 @@
 // Shared frequency-locked loop. A tracker's dec_valid hands over d_n and d_(n-1); seven cycles later the FLL
-// raises that tracker's phi_valid with the new correction. The path forms the cross product and the power,
-// normalizes the cross product by the power's leading one, and runs the PI filter and the lock counter on the
-// tracker's own state. A FREQ_k write is taken by tracker k's next update, which outputs 0 and clears its state.
+// raises that tracker's phi_valid with the new correction. The path registers the samples, forms the cross
+// product and the power, normalizes the cross product by the power's leading one, and runs the PI filter and the
+// lock counter on the tracker's own state. A FREQ_k write is taken by tracker k's next update, which outputs 0
+// and clears that tracker's state.
 
 module nbic_fll #(
   parameter int TRACKERS = 2
@@ -29,7 +30,7 @@ module nbic_fll #(
   localparam int STAGES = 6;
   localparam int GAIN_OFF = 24;
 
-  // Input selection
+  // Input selection, one-hot AND-OR
   logic               update;
   logic [1:0]         update_tracker;
   logic signed [15:0] sample_i;
@@ -37,7 +38,6 @@ module nbic_fll #(
   logic signed [15:0] previous_i;
   logic signed [15:0] previous_q;
 
-  // One-hot AND-OR selection keeps the multipliers' first stage short
   always_comb begin
     update = |dec_valid;
     update_tracker = '0;
@@ -93,6 +93,19 @@ module nbic_fll #(
     end
   end
 
+  // Operand registers
+  logic signed [15:0] operand_i;
+  logic signed [15:0] operand_q;
+  logic signed [15:0] operand_previous_i;
+  logic signed [15:0] operand_previous_q;
+
+  always_ff @(posedge clk) begin
+    operand_i <= sample_i;
+    operand_q <= sample_q;
+    operand_previous_i <= previous_i;
+    operand_previous_q <= previous_q;
+  end
+
   // Two-stage multipliers: cross terms 0-1, power 2-3
   logic signed [15:0] multiplier_a [4];
   logic signed [15:0] multiplier_b [4];
@@ -101,14 +114,14 @@ module nbic_fll #(
   logic signed [31:0] product [4];
 
   always_comb begin
-    multiplier_a[0] = sample_q;
-    multiplier_b[0] = previous_i;
-    multiplier_a[1] = sample_i;
-    multiplier_b[1] = previous_q;
-    multiplier_a[2] = sample_i;
-    multiplier_b[2] = sample_i;
-    multiplier_a[3] = sample_q;
-    multiplier_b[3] = sample_q;
+    multiplier_a[0] = operand_q;
+    multiplier_b[0] = operand_previous_i;
+    multiplier_a[1] = operand_i;
+    multiplier_b[1] = operand_previous_q;
+    multiplier_a[2] = operand_i;
+    multiplier_b[2] = operand_i;
+    multiplier_a[3] = operand_q;
+    multiplier_b[3] = operand_q;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_multiplier
@@ -119,19 +132,13 @@ module nbic_fll #(
     end
   end
 
-  // Discriminator and power
-  logic signed [32:0] discriminator;
+  // Cross product, power and its leading one
   logic [31:0]        power;
-
-  always_ff @(posedge clk) begin
-    discriminator <= 33'(product[0]) - 33'(product[1]);
-    power <= 32'(product[2]) + 32'(product[3]);
-  end
-
-  // Leading one
-  logic [4:0]         exponent;
   logic [4:0]         exponent_next;
-  logic signed [32:0] discriminator_held;
+  logic [4:0]         exponent;
+  logic signed [32:0] discriminator;
+
+  assign power = 32'(product[2]) + 32'(product[3]);
 
   always_comb begin
     exponent_next = '0;
@@ -141,15 +148,15 @@ module nbic_fll #(
   end
 
   always_ff @(posedge clk) begin
+    discriminator <= 33'(product[0]) - 33'(product[1]);
     exponent <= exponent_next;
-    discriminator_held <= discriminator;
   end
 
   // Normalized error: (q << 14) >>> r covers both shift directions, and q = 0 whenever p = 0
   logic signed [46:0] scaled;
   logic signed [15:0] error;
 
-  assign scaled = $signed({discriminator_held, 14'b0}) >>> exponent;
+  assign scaled = $signed({discriminator, 14'b0}) >>> exponent;
 
   always_ff @(posedge clk) begin
     if (scaled > 47'sd32767) error <= 16'sh7fff;
@@ -157,45 +164,22 @@ module nbic_fll #(
     else error <= scaled[15:0];
   end
 
-  // Loop filter: integral stage
-  logic signed [31:0] accumulator [TRACKERS];
-  logic signed [31:0] accumulator_next;
-  logic signed [39:0] integral_sum;
+  // Gain terms
+  logic signed [38:0] integral;
   logic signed [38:0] proportional;
-  logic [1:0]         filter_tracker;
-
-  assign filter_tracker = stage_tracker[4];
-  assign integral_sum = 40'(accumulator[filter_tracker]) + (fll_ki < 5'(GAIN_OFF) ? 40'(error) <<< fll_ki : '0);
-
-  always_comb begin
-    if (integral_sum > 40'sh007fffffff) accumulator_next = 32'sh7fffffff;
-    else if (integral_sum < -40'sh0080000000) accumulator_next = 32'sh80000000;
-    else accumulator_next = integral_sum[31:0];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int t = 0; t < TRACKERS; t++) accumulator[t] <= '0;
-    end else if (restart) begin
-      for (int t = 0; t < TRACKERS; t++) accumulator[t] <= '0;
-    end else if (stage_valid[4]) begin
-      accumulator[filter_tracker] <= stage_clear[4] ? '0 : accumulator_next;
-    end
-  end
-
-  logic signed [31:0] integral_new;
 
   always_ff @(posedge clk) begin
-    integral_new <= stage_clear[4] ? '0 : accumulator_next;
+    integral <= stage_clear[4] || fll_ki >= 5'(GAIN_OFF) ? '0 : 39'(error) <<< fll_ki;
     proportional <= stage_clear[4] || fll_kp >= 5'(GAIN_OFF) ? '0 : 39'(error) <<< fll_kp;
   end
 
   // Lock detection, 16 samples in a row against the current state
-  logic [3:0] run_length [TRACKERS];
-  logic       small_error;
-
+  logic [3:0]  run_length [TRACKERS];
   logic [16:0] magnitude;
+  logic        small_error;
+  logic [1:0]  lock_tracker;
 
+  assign lock_tracker = stage_tracker[4];
   assign magnitude = error < 0 ? -17'(error) : 17'(error);
   assign small_error = magnitude < {1'b0, lock_threshold};
 
@@ -208,42 +192,72 @@ module nbic_fll #(
       for (int t = 0; t < TRACKERS; t++) run_length[t] <= '0;
     end else if (stage_valid[4]) begin
       if (stage_clear[4]) begin
-        locked[filter_tracker] <= 1'b0;
-        run_length[filter_tracker] <= '0;
-      end else if (small_error == locked[filter_tracker]) begin
-        run_length[filter_tracker] <= '0;
-      end else if (run_length[filter_tracker] == 4'd15) begin
-        locked[filter_tracker] <= small_error;
-        run_length[filter_tracker] <= '0;
+        locked[lock_tracker] <= 1'b0;
+        run_length[lock_tracker] <= '0;
+      end else if (small_error == locked[lock_tracker]) begin
+        run_length[lock_tracker] <= '0;
+      end else if (run_length[lock_tracker] == 4'd15) begin
+        locked[lock_tracker] <= small_error;
+        run_length[lock_tracker] <= '0;
       end else begin
-        run_length[filter_tracker] <= run_length[filter_tracker] + 4'd1;
+        run_length[lock_tracker] <= run_length[lock_tracker] + 4'd1;
       end
     end
   end
 
-  // Loop filter: proportional stage and outputs
-  logic signed [39:0] phi_sum;
+  // Loop filter. phi = sat32(sat32(acc + I) + P) is formed from three sums in parallel: when acc + I
+  // saturates, phi is the saturation bound plus P.
+  localparam logic signed [40:0] HIGH = 41'sh000_7fff_ffff;
+  localparam logic signed [40:0] LOW = -41'sh000_8000_0000;
+
+  logic signed [31:0] accumulator [TRACKERS];
+  logic [1:0]         filter_tracker;
+  logic signed [40:0] integral_sum;
+  logic signed [40:0] both_sum;
+  logic signed [40:0] high_sum;
+  logic signed [40:0] low_sum;
+  logic signed [40:0] phi_sum;
+  logic signed [31:0] accumulator_next;
   logic signed [31:0] phi_next;
 
-  assign phi_sum = 40'(integral_new) + 40'(proportional);
+  assign filter_tracker = stage_tracker[5];
+  assign integral_sum = 41'(accumulator[filter_tracker]) + 41'(integral);
+  assign both_sum = integral_sum + 41'(proportional);
+  assign high_sum = HIGH + 41'(proportional);
+  assign low_sum = LOW + 41'(proportional);
 
   always_comb begin
-    if (phi_sum > 40'sh007fffffff) phi_next = 32'sh7fffffff;
-    else if (phi_sum < -40'sh0080000000) phi_next = 32'sh80000000;
+    if (integral_sum > HIGH) begin
+      accumulator_next = 32'sh7fff_ffff;
+      phi_sum = high_sum;
+    end else if (integral_sum < LOW) begin
+      accumulator_next = 32'sh8000_0000;
+      phi_sum = low_sum;
+    end else begin
+      accumulator_next = integral_sum[31:0];
+      phi_sum = both_sum;
+    end
+    if (phi_sum > HIGH) phi_next = 32'sh7fff_ffff;
+    else if (phi_sum < LOW) phi_next = 32'sh8000_0000;
     else phi_next = phi_sum[31:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int t = 0; t < TRACKERS; t++) accumulator[t] <= '0;
       phi_valid <= '0;
       phi <= '0;
     end else if (restart) begin
+      for (int t = 0; t < TRACKERS; t++) accumulator[t] <= '0;
       phi_valid <= '0;
       phi <= '0;
     end else begin
       for (int t = 0; t < TRACKERS; t++) begin
-        phi_valid[t] <= stage_valid[5] && stage_tracker[5] == 2'(t);
-        if (stage_valid[5] && stage_tracker[5] == 2'(t)) phi[t*32 +: 32] <= phi_next;
+        phi_valid[t] <= stage_valid[5] && filter_tracker == 2'(t);
+        if (stage_valid[5] && filter_tracker == 2'(t)) begin
+          accumulator[t] <= stage_clear[5] ? '0 : accumulator_next;
+          phi[t*32 +: 32] <= stage_clear[5] ? '0 : phi_next;
+        end
       end
     end
   end

@@ -1,4 +1,4 @@
-// Estimator unit testbench: passes from the reference model against the RTL, with the history port checked slot by slot
+// Estimator unit testbench: model passes against the RTL, with the history port checked slot by slot
 
 `timescale 1ns/1ps
 
