@@ -35,10 +35,10 @@ module nbic_estimator #(
   localparam int BANK_CYCLE = 41;
   localparam int WRITE_CYCLE = 42;
 
+  // Saturation by the sign bits, which needs no carry chain
   function automatic logic signed [15:0] saturate16(input logic signed [39:0] value);
-    if (value > 40'sd32767) return 16'sh7fff;
-    if (value < -40'sd32768) return 16'sh8000;
-    return value[15:0];
+    if (value[39:15] == {25{value[39]}}) return value[15:0];
+    return value[39] ? 16'sh8000 : 16'sh7fff;
   endfunction
 
   // Pass start
@@ -358,8 +358,15 @@ module nbic_estimator #(
   logic signed [37:0] filter_real_next;
   logic signed [37:0] filter_imag_next;
 
-  assign filter_real_base = pass_cycle == 6'(FILTER_FIRST) ? 38'sd8192 : filter_real;
-  assign filter_imag_base = pass_cycle == 6'(FILTER_FIRST) ? 38'sd8192 : filter_imag;
+  logic filter_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) filter_first <= 1'b0;
+    else filter_first <= pass_cycle == 6'(FILTER_FIRST - 1);
+  end
+
+  assign filter_real_base = filter_first ? 38'sd8192 : filter_real;
+  assign filter_imag_base = filter_first ? 38'sd8192 : filter_imag;
   assign filter_real_next = filter_real_base + 38'(product[4]) - 38'(product[5]);
   assign filter_imag_next = filter_imag_base + 38'(product[6]) + 38'(product[7]);
 

@@ -30,6 +30,12 @@ module nbic_fll #(
   localparam int STAGES = 6;
   localparam int GAIN_OFF = 24;
 
+  // Saturation by the sign bits, which needs no carry chain
+  function automatic logic signed [31:0] saturate32(input logic signed [40:0] value);
+    if (value[40:31] == {10{value[40]}}) return value[31:0];
+    return value[40] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+  endfunction
+
   // Input selection, one-hot AND-OR
   logic               update;
   logic [1:0]         update_tracker;
@@ -159,9 +165,8 @@ module nbic_fll #(
   assign scaled = $signed({discriminator, 14'b0}) >>> exponent;
 
   always_ff @(posedge clk) begin
-    if (scaled > 47'sd32767) error <= 16'sh7fff;
-    else if (scaled < -47'sd32768) error <= 16'sh8000;
-    else error <= scaled[15:0];
+    if (scaled[46:15] == {32{scaled[46]}}) error <= scaled[15:0];
+    else error <= scaled[46] ? 16'sh8000 : 16'sh7fff;
   end
 
   // Gain terms
@@ -216,30 +221,22 @@ module nbic_fll #(
   logic signed [40:0] both_sum;
   logic signed [40:0] high_sum;
   logic signed [40:0] low_sum;
-  logic signed [40:0] phi_sum;
+  logic               integral_saturates;
   logic signed [31:0] accumulator_next;
   logic signed [31:0] phi_next;
 
   assign filter_tracker = stage_tracker[5];
   assign integral_sum = 41'(accumulator[filter_tracker]) + 41'(integral);
-  assign both_sum = integral_sum + 41'(proportional);
+  assign both_sum = 41'(accumulator[filter_tracker]) + 41'(integral) + 41'(proportional);
   assign high_sum = HIGH + 41'(proportional);
   assign low_sum = LOW + 41'(proportional);
+  assign integral_saturates = integral_sum[40:31] != {10{integral_sum[40]}};
+  assign accumulator_next = saturate32(integral_sum);
 
   always_comb begin
-    if (integral_sum > HIGH) begin
-      accumulator_next = 32'sh7fff_ffff;
-      phi_sum = high_sum;
-    end else if (integral_sum < LOW) begin
-      accumulator_next = 32'sh8000_0000;
-      phi_sum = low_sum;
-    end else begin
-      accumulator_next = integral_sum[31:0];
-      phi_sum = both_sum;
-    end
-    if (phi_sum > HIGH) phi_next = 32'sh7fff_ffff;
-    else if (phi_sum < LOW) phi_next = 32'sh8000_0000;
-    else phi_next = phi_sum[31:0];
+    if (!integral_saturates) phi_next = saturate32(both_sum);
+    else if (integral_sum[40]) phi_next = saturate32(low_sum);
+    else phi_next = saturate32(high_sum);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
