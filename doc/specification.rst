@@ -228,9 +228,10 @@ The loop filter is proportional and integral, with gains that are powers of two 
     acc_n = sat32(acc_(n-1) + (e_f << ki)),   phi_k = sat32(acc_n + (e_f << kp))
 
 A gain field of 24 or more turns its term off. The new phi_k applies to the tracker's NCO from sample tau_n + F
-on, F = 20. Of these 20 cycles, the mixer, the integrators and the combs take the first, and the FLL's own path, from
-the register that holds d_n to the NCO's frequency register, takes 7. The limit for that path is 12 cycles. The
-loop cannot take more pipelining, and the schedule gives it none.
+on, F = 20. Of these 20 cycles, the mixer, the integrators and the combs take the first 8, up to the register that
+holds d_n. From there the FLL takes 7 cycles and the tracker 5 more to load FREQ_k + phi_k into the NCO's frequency
+register, 12 in all, which is exactly the limit. The loop cannot take more pipelining, and the schedule gives it
+none.
 
 A tracker is locked once |e_f| < LOCK_THRESHOLD at 16 decimated samples in a row, and unlocked once
 |e_f| >= LOCK_THRESHOLD at 16 in a row. A change of lock state raises an interrupt status bit.

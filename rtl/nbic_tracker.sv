@@ -402,6 +402,17 @@ module nbic_tracker #(
     .mixed_q  (est_q)
   );
 
+  // Assertion history
+  logic [FLL_LATENCY-1:0] dec_event_history;
+  logic [TAG_BITS-1:0] replay_tag_history [4];
+
+  always_ff @(posedge clk) begin
+    dec_event_history <= {dec_event_history[FLL_LATENCY-2:0], dec_event};
+    replay_tag_history[0] <= replay_phase[31 -: TAG_BITS];
+    for (int stage = 1; stage < 4; stage++)
+      replay_tag_history[stage] <= replay_tag_history[stage - 1];
+  end
+
   // Invariants
   always_ff @(posedge clk) begin
     if (hist_request)
@@ -411,12 +422,12 @@ module nbic_tracker #(
       assert (delay_length >= 10'(LEAST_DELAY))
         else $error("delay length %0d below the least delay %0d", delay_length, LEAST_DELAY);
     if (phi_valid)
-      assert ($past(dec_event, FLL_LATENCY))
+      assert (dec_event_history[FLL_LATENCY-1])
         else $error("FLL answer not %0d cycles after the decimated sample", FLL_LATENCY);
     if (enable && delayed_filled)
-      assert (delayed_tag == $past(replay_phase[31 -: TAG_BITS], 4))
+      assert (delayed_tag == replay_tag_history[3])
         else $error("replayed phase %0h does not match the tag %0h of the delayed sample",
-                    $past(replay_phase[31 -: TAG_BITS], 4), delayed_tag);
+                    replay_tag_history[3], delayed_tag);
   end
 
 endmodule
