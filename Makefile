@@ -1,0 +1,90 @@
+# callao_nbic implementation flow on IHP SG13G2
+
+TRACKERS ?= 2
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+VARIANT := trackers$(TRACKERS)
+BUILD := build/flow/$(VARIANT)
+WORK_HOME := $(abspath build/orfs)
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/callao_nbic/$(VARIANT)
+REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/callao_nbic/$(VARIANT)
+LOGS := $(WORK_HOME)/logs/ihp-sg13g2/callao_nbic/$(VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) TRACKERS=$(TRACKERS) \
+	RTL_FILES="$(RTL_FILES)"
+STAMP = $(PYTHON) flow/stamp.py
+OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: synth floorplan place ci-flow place-report check-floorplan check-floorplan-selftest clean-flow FORCE
+
+synth: $(BUILD)/synth.done
+floorplan: $(BUILD)/floorplan.done
+place: $(BUILD)/place.done
+
+# Each stage reruns when the content of its inputs changes: the .hash stamp is rewritten only then.
+
+# Synthesis
+$(BUILD)/synth.hash: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) flow/config.mk --value TRACKERS=$(TRACKERS) --value "RTL=$(RTL_FILES)"
+
+$(BUILD)/synth.done: $(BUILD)/synth.hash
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json and rtl/*.sv are both missing"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) flow/synth_cells.py $(REPORTS)/synth_stat.txt | tee $(BUILD)/synth_cells.txt
+	touch $@
+
+# Floorplan: outline, pins, macros, clock mux, rows, scan flops, power grid
+FLOORPLAN_SCRIPTS := $(addprefix flow/,outline.py make_tracks.tcl fastroute.tcl keep_clock_mux.tcl pins.tcl \
+	macros.tcl clock_mux.tcl tapcell.tcl scan.tcl pdn.tcl floorplan_plan.tcl)
+
+$(BUILD)/floorplan.hash: $(BUILD)/synth.done FORCE
+	@$(STAMP) $@ $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) flow/config.mk
+
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.hash
+	$(PYTHON) flow/outline.py $(REPORTS)/synth_stat.txt > $(BUILD)/outline.sh
+	. ./$(BUILD)/outline.sh && $(ORFS) do-floorplan CORE_AREA="$$CORE_AREA" DIE_AREA="$$DIE_AREA"
+	touch $@
+
+# Placement
+$(BUILD)/global_place.hash: $(BUILD)/floorplan.done FORCE
+	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) flow/config.mk
+
+$(BUILD)/global_place.done: $(BUILD)/global_place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(BUILD)/place.hash: $(BUILD)/global_place.done FORCE
+	@$(STAMP) $@ $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) flow/config.mk
+
+$(BUILD)/place.done: $(BUILD)/place.hash
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Timing of each mode at placement
+place-report: $(BUILD)/place.done
+	NBIC_DB=$(RESULTS)/3_place.odb NBIC_REPORTS=$(BUILD)/place_timing \
+		$(OPENROAD) flow/report_modes.tcl 2>&1 | tee $(BUILD)/place_timing.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/global_place.done
+	$(OPENROAD) -python scripts/check_floorplan.py --db $(RESULTS)/3_3_place_gp.odb --trackers $(TRACKERS) \
+		--config flow/config.mk --outline $(BUILD)/outline.sh
+
+check-floorplan-selftest:
+	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan
+
+# CI: synthesis through global placement, then the floorplan check and the constraints check
+ci-flow: $(BUILD)/global_place.done
+	$(MAKE) --no-print-directory check-floorplan
+	NBIC_DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/check_constraints.tcl
+
+clean-flow:
+	rm -rf $(BUILD) $(WORK_HOME)/*/ihp-sg13g2/callao_nbic/$(VARIANT)
+
+FORCE:
