@@ -31,9 +31,18 @@ module nbic_fll #(
   localparam int GAIN_OFF = 24;
 
   // Saturation by the sign bits, which needs no carry chain
-  function automatic logic signed [31:0] saturate32(input logic signed [40:0] value);
-    if (value[40:31] == {10{value[40]}}) return value[31:0];
-    return value[40] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+  function automatic logic signed [31:0] saturate32(input logic signed [37:0] value);
+    if (value[37:31] == {7{value[37]}}) return value[31:0];
+    return value[37] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+  endfunction
+
+  // A gain term beyond 2^33 saturates every sum it enters just as it would unclamped
+  function automatic logic signed [34:0] gain_term(input logic signed [15:0] value, input logic [4:0] shift);
+    logic signed [38:0] shifted;
+    if (shift >= 5'(GAIN_OFF)) return '0;
+    shifted = 39'(value) <<< shift;
+    if (shifted[38:33] == {6{shifted[38]}}) return shifted[34:0];
+    return shifted[38] ? -35'sh2_0000_0000 : 35'sh2_0000_0000;
   endfunction
 
   // Input selection, one-hot AND-OR
@@ -158,24 +167,44 @@ module nbic_fll #(
     exponent <= exponent_next;
   end
 
-  // Normalized error: (q << 14) >>> r covers both shift directions, and q = 0 whenever p = 0
+  // Normalized error and gain terms: (q << 14) >>> r covers both shift directions, and q = 0 whenever p = 0
   logic signed [46:0] scaled;
+  logic signed [15:0] error_next;
   logic signed [15:0] error;
+  logic signed [34:0] integral;
+  logic signed [34:0] proportional;
 
   assign scaled = $signed({discriminator, 14'b0}) >>> exponent;
 
-  always_ff @(posedge clk) begin
-    if (scaled[46:15] == {32{scaled[46]}}) error <= scaled[15:0];
-    else error <= scaled[46] ? 16'sh8000 : 16'sh7fff;
+  always_comb begin
+    if (scaled[46:15] == {32{scaled[46]}}) error_next = scaled[15:0];
+    else error_next = scaled[46] ? 16'sh8000 : 16'sh7fff;
   end
 
-  // Gain terms
-  logic signed [38:0] integral;
-  logic signed [38:0] proportional;
-
   always_ff @(posedge clk) begin
-    integral <= stage_clear[4] || fll_ki >= 5'(GAIN_OFF) ? '0 : 39'(error) <<< fll_ki;
-    proportional <= stage_clear[4] || fll_kp >= 5'(GAIN_OFF) ? '0 : 39'(error) <<< fll_kp;
+    error <= error_next;
+    integral <= gain_term(error_next, fll_ki);
+    proportional <= gain_term(error_next, fll_kp);
+  end
+
+  // Sums that do not depend on the accumulator
+  localparam logic signed [37:0] HIGH = 38'sh0_7fff_ffff;
+  localparam logic signed [37:0] LOW = -38'sh0_8000_0000;
+
+  logic signed [34:0] integral_held;
+  logic signed [35:0] both_terms;
+  logic signed [31:0] phi_high;
+  logic signed [31:0] phi_low;
+  logic signed [31:0] accumulator_held;
+  logic signed [31:0] accumulator [TRACKERS];
+
+  // The accumulator is read a cycle before it is written, which holds because a tracker updates once a frame
+  always_ff @(posedge clk) begin
+    accumulator_held <= accumulator[stage_tracker[4]];
+    integral_held <= integral;
+    both_terms <= 36'(integral) + 36'(proportional);
+    phi_high <= saturate32(HIGH + 38'(proportional));
+    phi_low <= saturate32(LOW + 38'(proportional));
   end
 
   // Lock detection, 16 samples in a row against the current state
@@ -210,33 +239,23 @@ module nbic_fll #(
     end
   end
 
-  // Loop filter. phi = sat32(sat32(acc + I) + P) is formed from three sums in parallel: when acc + I
-  // saturates, phi is the saturation bound plus P.
-  localparam logic signed [40:0] HIGH = 41'sh000_7fff_ffff;
-  localparam logic signed [40:0] LOW = -41'sh000_8000_0000;
-
-  logic signed [31:0] accumulator [TRACKERS];
+  // Loop filter. phi = sat32(sat32(acc + I) + P) comes from two sums in parallel: when acc + I saturates,
+  // phi is the saturation bound plus P, formed a cycle earlier.
   logic [1:0]         filter_tracker;
-  logic signed [40:0] integral_sum;
-  logic signed [40:0] both_sum;
-  logic signed [40:0] high_sum;
-  logic signed [40:0] low_sum;
-  logic               integral_saturates;
+  logic signed [37:0] integral_sum;
+  logic signed [37:0] both_sum;
   logic signed [31:0] accumulator_next;
   logic signed [31:0] phi_next;
 
   assign filter_tracker = stage_tracker[5];
-  assign integral_sum = 41'(accumulator[filter_tracker]) + 41'(integral);
-  assign both_sum = 41'(accumulator[filter_tracker]) + 41'(integral) + 41'(proportional);
-  assign high_sum = HIGH + 41'(proportional);
-  assign low_sum = LOW + 41'(proportional);
-  assign integral_saturates = integral_sum[40:31] != {10{integral_sum[40]}};
+  assign integral_sum = 38'(accumulator_held) + 38'(integral_held);
+  assign both_sum = 38'(accumulator_held) + 38'(both_terms);
   assign accumulator_next = saturate32(integral_sum);
 
   always_comb begin
-    if (!integral_saturates) phi_next = saturate32(both_sum);
-    else if (integral_sum[40]) phi_next = saturate32(low_sum);
-    else phi_next = saturate32(high_sum);
+    if (integral_sum[37:31] == {7{integral_sum[37]}}) phi_next = saturate32(both_sum);
+    else if (integral_sum[37]) phi_next = phi_low;
+    else phi_next = phi_high;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -261,9 +280,12 @@ module nbic_fll #(
 
   assign fll_correction = phi;
 
-  // One update at a time
+  // One update at a time, and a tracker's updates at least two cycles apart
   always_ff @(posedge clk) begin
     if (rst_n) assert ((dec_valid & (dec_valid - 1'b1)) == '0) else $error("two trackers update the FLL at once");
+    if (rst_n && stage_valid[4] && stage_valid[5]) begin
+      assert (stage_tracker[4] != stage_tracker[5]) else $error("a tracker updates the FLL in consecutive cycles");
+    end
   end
 
 endmodule
