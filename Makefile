@@ -1,6 +1,7 @@
 # callao_nbic implementation flow on IHP SG13G2
 
-TRACKERS ?= 2
+# One tracker comes nearest the planned 33,000 logic cells (52,151 against 73,452 with two)
+TRACKERS ?= 1
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -20,8 +21,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	RTL_FILES="$(RTL_FILES)"
 STAMP = $(PYTHON) flow/stamp.py
 OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
+OPENROAD_PYTHON = openroad -no_splash -exit -python
 
-.PHONY: synth floorplan place ci-flow place-report check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan place ci-flow place-report mux-gating check-floorplan check-floorplan-selftest clean-flow FORCE
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
@@ -31,7 +33,7 @@ place: $(BUILD)/place.done
 
 # Synthesis
 $(BUILD)/synth.hash: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) flow/config.mk --value TRACKERS=$(TRACKERS) --value "RTL=$(RTL_FILES)"
+	@$(STAMP) $@ $(RTL_FILES) constraints/flow.sdc flow/config.mk flow/synth.mk --value TRACKERS=$(TRACKERS) --value "RTL=$(RTL_FILES)"
 
 $(BUILD)/synth.done: $(BUILD)/synth.hash
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json and rtl/*.sv are both missing"; exit 1; }
@@ -44,7 +46,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/,outline.py make_tracks.tcl fastroute.tcl 
 	macros.tcl clock_mux.tcl tapcell.tcl scan.tcl pdn.tcl floorplan_plan.tcl)
 
 $(BUILD)/floorplan.hash: $(BUILD)/synth.done FORCE
-	@$(STAMP) $@ $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) flow/config.mk
+	@$(STAMP) $@ $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) flow/config.mk flow/floorplan.mk
 
 $(BUILD)/floorplan.done: $(BUILD)/floorplan.hash
 	$(PYTHON) flow/outline.py $(REPORTS)/synth_stat.txt > $(BUILD)/outline.sh
@@ -53,14 +55,14 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.hash
 
 # Placement
 $(BUILD)/global_place.hash: $(BUILD)/floorplan.done FORCE
-	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) flow/config.mk
+	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/connect_supplies.tcl $(CONSTRAINTS) flow/config.mk flow/place.mk
 
 $(BUILD)/global_place.done: $(BUILD)/global_place.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(BUILD)/place.hash: $(BUILD)/global_place.done FORCE
-	@$(STAMP) $@ $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) flow/config.mk
+	@$(STAMP) $@ $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/connect_supplies.tcl $(CONSTRAINTS) flow/config.mk flow/place.mk
 
 $(BUILD)/place.done: $(BUILD)/place.hash
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -68,21 +70,29 @@ $(BUILD)/place.done: $(BUILD)/place.hash
 
 # Timing of each mode at placement
 place-report: $(BUILD)/place.done
-	NBIC_DB=$(RESULTS)/3_place.odb NBIC_REPORTS=$(BUILD)/place_timing \
-		$(OPENROAD) flow/report_modes.tcl 2>&1 | tee $(BUILD)/place_timing.log
+	for mode in wide narrow shift; do for corner in slow fast; do \
+		NBIC_DB=$(RESULTS)/3_place.odb NBIC_REPORTS=$(BUILD)/place_timing NBIC_MODE=$$mode NBIC_CORNER=$$corner \
+			openroad -no_splash -exit -threads 1 flow/report_modes.tcl > $(BUILD)/place_timing.$$mode.$$corner.log 2>&1 & \
+	done; done; wait
+	grep -h "^TIMING" $(BUILD)/place_timing.*.log | tee $(BUILD)/place_timing.txt
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/global_place.done
-	$(OPENROAD) -python scripts/check_floorplan.py --db $(RESULTS)/3_3_place_gp.odb --trackers $(TRACKERS) \
-		--config flow/config.mk --outline $(BUILD)/outline.sh
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
+		--placed $(RESULTS)/3_3_place_gp.odb
 
+# Each case must fail with the miss that its expected.txt names
 check-floorplan-selftest:
-	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan
+	for case in tests/cases/floorplan/*/; do $(OPENROAD_PYTHON) scripts/check_floorplan.py --case $$case || exit 1; done
 
 # CI: synthesis through global placement, then the floorplan check and the constraints check
 ci-flow: $(BUILD)/global_place.done
 	$(MAKE) --no-print-directory check-floorplan
-	NBIC_DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/check_constraints.tcl
+	flow/check_constraints.sh $(RESULTS)/3_3_place_gp.odb $(BUILD)/ci
+
+# Clock-gating checks of the clock mux's gates, both enables free (slow and fast)
+mux-gating: $(BUILD)/place.done
+	NBIC_DB=$(RESULTS)/3_place.odb NBIC_PLACED=1 $(OPENROAD) flow/report_mux_gating.tcl 2>&1 | tee $(BUILD)/mux_gating.log
 
 clean-flow:
 	rm -rf $(BUILD) $(WORK_HOME)/*/ihp-sg13g2/callao_nbic/$(VARIANT)

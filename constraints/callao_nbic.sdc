@@ -5,11 +5,18 @@ if {![info exists sdc_mode] || $sdc_mode ni {wide narrow shift flow}} {
     error "callao_nbic.sdc: set sdc_mode to wide, narrow, shift or flow before sourcing"
 }
 
-# Source clocks
+# Source clocks; the converter clocks run the mux's own flops in every mode
 create_clock -name clk_wide -period 7.143 [get_ports clk_wide]
 create_clock -name clk_narrow -period 8.929 [get_ports clk_narrow]
-create_clock -name clk_cfg -period 14.286 [get_ports clk_cfg]
-create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+if {$sdc_mode eq "shift"} {
+    create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+    # In shift the cfg scan mux passes clk_scan, so clk_cfg reaches nothing; it is held rather than left as an unclocked input.
+    set_case_analysis 0 [get_ports clk_cfg]
+} else {
+    create_clock -name clk_cfg -period 14.286 [get_ports clk_cfg]
+    # The tester holds clk_scan low outside shift.
+    set_case_analysis 0 [get_ports clk_scan]
+}
 
 # Test control
 if {$sdc_mode eq "shift"} {
@@ -50,8 +57,11 @@ create_generated_clock -name clk_core -combinational -source [get_ports $core_so
 # Uncertainty, 3% of each period for setup
 set_clock_uncertainty -setup 0.2143 [get_clocks clk_wide]
 set_clock_uncertainty -setup 0.2679 [get_clocks clk_narrow]
-set_clock_uncertainty -setup 0.4286 [get_clocks clk_cfg]
-set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
+if {$sdc_mode eq "shift"} {
+    set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
+} else {
+    set_clock_uncertainty -setup 0.4286 [get_clocks clk_cfg]
+}
 set_clock_uncertainty -setup [dict get {clk_wide 0.2143 clk_narrow 0.2679 clk_scan 1.2} $core_source] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -65,8 +75,7 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # Drivers and loads
-set clock_ports [get_ports {clk_wide clk_narrow clk_cfg clk_scan}]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_wide clk_narrow clk_cfg clk_scan}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 set_load 0.050 [get_ports {m_axis_tdata[*] m_axis_tvalid}]
@@ -101,19 +110,28 @@ set_output_delay {*}$cfg_outside -max $axil_budget $axil_output
 set_output_delay {*}$cfg_outside -min 0.0 $axil_output
 
 # Resets
-set core_reset [get_ports rst_core_n]
-set cfg_reset [get_ports rst_cfg_n]
+set resets [get_ports {rst_core_n rst_cfg_n}]
 if {$sdc_mode eq "shift"} {
     # In shift the reset synchronizers are bypassed, so the tester times both resets like any other input.
-    set_input_delay {*}$core_outside -max 20.0 $core_reset
-    set_input_delay {*}$core_outside -min 0.0 $core_reset
-    set_input_delay {*}$cfg_outside -max 20.0 $cfg_reset
-    set_input_delay {*}$cfg_outside -min 0.0 $cfg_reset
+    set_input_delay {*}$core_outside -max 20.0 [get_ports rst_core_n]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
+    set_input_delay {*}$cfg_outside -max 20.0 [get_ports rst_cfg_n]
+    set_input_delay {*}$cfg_outside -min 0.0 [get_ports rst_cfg_n]
 } else {
-    # Both resets assert asynchronously and are released through synchronizers; bound the assertion to one wide period.
-    set_max_delay 7.143 -ignore_clock_latency -from [list $core_reset $cfg_reset]
-    # The synchronizers take care of release, so there is no hold relation to a clock.
-    set_false_path -hold -from [list $core_reset $cfg_reset]
+    set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
+    set_input_delay {*}$cfg_outside 0.0 [get_ports rst_cfg_n]
+}
+
+# The resets assert asynchronously and reach the converter clocks' flops directly in every mode. They get one wide period
+# after their own budget, which in shift is 20 ns into the tester's cycle.
+set_max_delay [expr {$sdc_mode eq "shift" ? 27.143 : 7.143}] -ignore_clock_latency -from $resets -to [get_clocks {clk_wide clk_narrow}]
+# Reset release into the converter clock domains goes through their own synchronizers, so there is no hold relation.
+set_false_path -hold -from $resets -to [get_clocks {clk_wide clk_narrow}]
+if {$sdc_mode ne "shift"} {
+    # Functional modes: the resets reach the core and configuration flops only through synchronizers; assertion is bounded.
+    set_max_delay 7.143 -ignore_clock_latency -from $resets -to [get_clocks {clk_core clk_cfg}]
+    # Functional modes: release is synchronized in each domain, so there is no hold relation.
+    set_false_path -hold -from $resets -to [get_clocks {clk_core clk_cfg}]
 }
 
 # South edge, scan ports against the tester's clock
@@ -128,7 +146,11 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$core_outside -min 0.0 $core_outputs
     set_output_delay {*}$cfg_outside -max 20.0 [get_ports {scan_out[7]}]
     set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
-} elseif {$sdc_mode eq "flow"} {
+} else {
+    # Outside shift the scan inputs reach only scan inputs of flops that take their data inputs, so they are timed loosely.
+    set_input_delay {*}$core_outside 0.0 [get_ports {scan_in[*]}]
+}
+if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
     # scan_en changes at the tester's 40 ns period, so it is given five core cycles.
@@ -137,18 +159,33 @@ if {$sdc_mode eq "shift"} {
     set_multicycle_path 4 -hold -from [get_ports scan_en]
 }
 
-# Clock-domain crossings, each bounded by the faster clock's period
+# Clock-domain crossings, each through a two-stage synchronizer (or a handshake over one), bounded by the
+# faster clock's period so that a word of a handshake never arrives a cycle late
+proc bound_crossing {from to bound} {
+    # Crossing between asynchronous clocks: the synchronizer takes the setup risk, the bound keeps the path short.
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    # Crossing between asynchronous clocks: no hold relation between them.
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# Mux handshake between the converter clocks
+bound_crossing clk_wide clk_narrow 7.143
+bound_crossing clk_narrow clk_wide 7.143
+
 if {$sdc_mode eq "shift"} {
-    set crossings {
-        clk_wide clk_narrow 7.143
-        clk_narrow clk_wide 7.143
-    }
+    # Shift: the clock-present detectors and the rate sequence run on clk_scan through the cfg scan mux.
+    bound_crossing clk_wide clk_scan 7.143
+    bound_crossing clk_narrow clk_scan 8.929
+    bound_crossing clk_scan clk_wide 7.143
+    bound_crossing clk_scan clk_narrow 8.929
 } else {
-    set crossings [list \
-        clk_cfg clk_core [expr {$core_source eq "clk_wide" ? 7.143 : 8.929}] \
-        clk_core clk_cfg [expr {$core_source eq "clk_wide" ? 7.143 : 8.929}] \
-        clk_cfg clk_wide 7.143 \
-        clk_cfg clk_narrow 8.929 \
-        clk_wide clk_narrow 7.143 \
-        clk_narrow clk_wide 7.143]
+    set core_period [dict get {clk_wide 7.143 clk_narrow 8.929} $core_source]
+    # Clock-present detectors, enable status and rate request between the converter clocks and clk_cfg
+    bound_crossing clk_wide clk_cfg 7.143
+    bound_crossing clk_narrow clk_cfg 8.929
+    bound_crossing clk_cfg clk_wide 7.143
+    bound_crossing clk_cfg clk_narrow 8.929
+    # Configuration handshake and core reset hold between clk_cfg and clk_core
+    bound_crossing clk_cfg clk_core $core_period
+    bound_crossing clk_core clk_cfg $core_period
 }

@@ -1,0 +1,2 @@
+# Supplies of the cells that placement and repair added
+global_connect
