@@ -181,7 +181,8 @@ tracker's first pass since the restart, its coefficients read as 0, and after ev
 
 The estimator works on one tap per cycle in two pipelined lanes. The update lane forms e conj(x_(j+1)), rounds,
 shifts and saturates it into w_j, and the filter lane multiplies the updated w_j by x_j into an exact accumulator.
-Every multiplier has two stages and a registered product. The power P is kept per tracker as an exact running sum,
+Every multiplier has two stages, and the second stage also adds or subtracts the two products that make one real or
+imaginary part, so the lanes take registered parts. The power P is kept per tracker as an exact running sum,
 P(n) = P(n-1) + |d_n|^2 - |d_(n-32)|^2, whose two squares the lanes' multipliers form in cycles where they are
 otherwise idle, so P needs no multipliers of its own.
 

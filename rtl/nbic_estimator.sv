@@ -24,7 +24,7 @@ module nbic_estimator #(
   output logic [TRACKERS*32-1:0] hist_write_data
 );
 
-  localparam int MULTIPLIERS = 8;
+  localparam int PAIRS = 4;
   localparam int READ_LAST = 32;
   localparam int DATA_FIRST = 3;
   localparam int UPDATE_FIRST = 5;
@@ -230,17 +230,20 @@ module nbic_estimator #(
     end
   end
 
-  // Two-stage multipliers: update 0-3, filter 4-7, squares for the power in idle cycles
-  logic signed [15:0] multiplier_a [MULTIPLIERS];
-  logic signed [15:0] multiplier_b [MULTIPLIERS];
-  logic signed [24:0] partial_low [MULTIPLIERS];
-  logic signed [23:0] partial_high [MULTIPLIERS];
-  logic signed [31:0] product [MULTIPLIERS];
+  // Two-stage multipliers in pairs, whose second stage adds or subtracts the pair's products: update real and
+  // imaginary (0, 1), filter real and imaginary (2, 3). Pairs 0 and 3 square the power's samples when idle.
+  localparam logic [PAIRS-1:0] PAIR_SUBTRACT = 4'b0110;
+
+  logic signed [15:0] multiplier_a [2*PAIRS];
+  logic signed [15:0] multiplier_b [2*PAIRS];
+  logic signed [24:0] partial_low [2*PAIRS];
+  logic signed [23:0] partial_high [2*PAIRS];
+  logic signed [32:0] product [2*PAIRS];
+  logic signed [32:0] pair_sum [PAIRS];
   logic signed [15:0] coefficient_i;
   logic signed [15:0] coefficient_q;
-
-  logic square_newest;
-  logic square_oldest;
+  logic               square_newest;
+  logic               square_oldest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,21 +264,29 @@ module nbic_estimator #(
     multiplier_b[2] = delay_i[0];
     multiplier_a[3] = error_i;
     multiplier_b[3] = delay_q[0];
-    multiplier_a[4] = square_oldest ? delay_i[5] : coefficient_i;
+    multiplier_a[4] = coefficient_i;
     multiplier_b[4] = delay_i[5];
-    multiplier_a[5] = square_oldest ? delay_q[5] : coefficient_q;
+    multiplier_a[5] = coefficient_q;
     multiplier_b[5] = delay_q[5];
-    multiplier_a[6] = coefficient_i;
+    multiplier_a[6] = square_oldest ? delay_q[5] : coefficient_i;
     multiplier_b[6] = delay_q[5];
-    multiplier_a[7] = coefficient_q;
+    multiplier_a[7] = square_oldest ? delay_i[5] : coefficient_q;
     multiplier_b[7] = delay_i[5];
   end
 
-  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
+  for (genvar m = 0; m < 2 * PAIRS; m++) begin : g_multiplier
     always_ff @(posedge clk) begin
       partial_low[m] <= multiplier_a[m] * $signed({1'b0, multiplier_b[m][7:0]});
       partial_high[m] <= multiplier_a[m] * $signed(multiplier_b[m][15:8]);
-      product[m] <= (partial_high[m] <<< 8) + partial_low[m];
+    end
+
+    assign product[m] = (partial_high[m] <<< 8) + partial_low[m];
+  end
+
+  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    always_ff @(posedge clk) begin
+      if (PAIR_SUBTRACT[k]) pair_sum[k] <= product[2*k] - product[2*k+1];
+      else pair_sum[k] <= product[2*k] + product[2*k+1];
     end
   end
 
@@ -325,17 +336,25 @@ module nbic_estimator #(
   // Update lane: e conj(x_(j+1)), rounded and shifted, then added to w_j with saturation
   logic signed [33:0] update_real;
   logic signed [33:0] update_imag;
-  logic signed [33:0] delta_i;
-  logic signed [33:0] delta_q;
+  logic signed [33:0] shifted_real;
+  logic signed [33:0] shifted_imag;
+  logic signed [17:0] delta_i;
+  logic signed [17:0] delta_q;
   logic signed [15:0] old_i;
   logic signed [15:0] old_q;
 
-  assign update_real = 34'(product[0]) + 34'(product[1]) + update_rounding;
-  assign update_imag = 34'(product[2]) - 34'(product[3]) + update_rounding;
+  assign update_real = 34'(pair_sum[0]) + update_rounding;
+  assign update_imag = 34'(pair_sum[1]) + update_rounding;
 
+  assign shifted_real = update_real >>> update_shift;
+  assign shifted_imag = update_imag >>> update_shift;
+
+  // A step beyond 2^17 saturates w_j whatever its value, so the add needs only 18 bits
   always_ff @(posedge clk) begin
-    delta_i <= update_real >>> update_shift;
-    delta_q <= update_imag >>> update_shift;
+    if (shifted_real[33:17] == {17{shifted_real[33]}}) delta_i <= shifted_real[17:0];
+    else delta_i <= shifted_real[33] ? -18'sd131071 : 18'sd131071;
+    if (shifted_imag[33:17] == {17{shifted_imag[33]}}) delta_q <= shifted_imag[17:0];
+    else delta_q <= shifted_imag[33] ? -18'sd131071 : 18'sd131071;
   end
 
   // A tracker's first pass since the restart reads its coefficients as 0
@@ -367,8 +386,8 @@ module nbic_estimator #(
 
   assign filter_real_base = filter_first ? 38'sd8192 : filter_real;
   assign filter_imag_base = filter_first ? 38'sd8192 : filter_imag;
-  assign filter_real_next = filter_real_base + 38'(product[4]) - 38'(product[5]);
-  assign filter_imag_next = filter_imag_base + 38'(product[6]) + 38'(product[7]);
+  assign filter_real_next = filter_real_base + 38'(pair_sum[2]);
+  assign filter_imag_next = filter_imag_base + 38'(pair_sum[3]);
 
   always_ff @(posedge clk) begin
     filter_real <= filter_real_next;
@@ -382,7 +401,7 @@ module nbic_estimator #(
   logic [32:0] newest_power;
 
   always_ff @(posedge clk) begin
-    if (pass_cycle == 6'(NEWEST_CYCLE + 2)) newest_power <= 33'(product[0]) + 33'(product[1]);
+    if (pass_cycle == 6'(NEWEST_CYCLE + 2)) newest_power <= pair_sum[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -395,7 +414,7 @@ module nbic_estimator #(
     end
   end
 
-  assign power_next = power_sum[power_tracker] + 37'(newest_power) - 37'(product[4]) - 37'(product[5]);
+  assign power_next = power_sum[power_tracker] + 37'(newest_power) - 37'(pair_sum[3]);
 
   // Pass spacing and memory collisions
   always_ff @(posedge clk) begin

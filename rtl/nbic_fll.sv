@@ -121,12 +121,14 @@ module nbic_fll #(
     operand_previous_q <= previous_q;
   end
 
-  // Two-stage multipliers: cross terms 0-1, power 2-3
+  // Two-stage multipliers whose second stage forms q = d_n.Q d_(n-1).I - d_n.I d_(n-1).Q and p = |d_n|^2
   logic signed [15:0] multiplier_a [4];
   logic signed [15:0] multiplier_b [4];
   logic signed [24:0] partial_low [4];
   logic signed [23:0] partial_high [4];
-  logic signed [31:0] product [4];
+  logic signed [32:0] product [4];
+  logic signed [32:0] discriminator;
+  logic [31:0]        power;
 
   always_comb begin
     multiplier_a[0] = operand_q;
@@ -143,17 +145,20 @@ module nbic_fll #(
     always_ff @(posedge clk) begin
       partial_low[m] <= multiplier_a[m] * $signed({1'b0, multiplier_b[m][7:0]});
       partial_high[m] <= multiplier_a[m] * $signed(multiplier_b[m][15:8]);
-      product[m] <= (partial_high[m] <<< 8) + partial_low[m];
     end
+
+    assign product[m] = (partial_high[m] <<< 8) + partial_low[m];
   end
 
-  // Cross product, power and its leading one
-  logic [31:0]        power;
+  always_ff @(posedge clk) begin
+    discriminator <= product[0] - product[1];
+    power <= 32'(product[2] + product[3]);
+  end
+
+  // Leading one of the power
   logic [4:0]         exponent_next;
   logic [4:0]         exponent;
-  logic signed [32:0] discriminator;
-
-  assign power = 32'(product[2]) + 32'(product[3]);
+  logic signed [32:0] discriminator_held;
 
   always_comb begin
     exponent_next = '0;
@@ -163,7 +168,7 @@ module nbic_fll #(
   end
 
   always_ff @(posedge clk) begin
-    discriminator <= 33'(product[0]) - 33'(product[1]);
+    discriminator_held <= discriminator;
     exponent <= exponent_next;
   end
 
@@ -174,7 +179,7 @@ module nbic_fll #(
   logic signed [34:0] integral;
   logic signed [34:0] proportional;
 
-  assign scaled = $signed({discriminator, 14'b0}) >>> exponent;
+  assign scaled = $signed({discriminator_held, 14'b0}) >>> exponent;
 
   always_comb begin
     if (scaled[46:15] == {32{scaled[46]}}) error_next = scaled[15:0];
@@ -187,22 +192,30 @@ module nbic_fll #(
     proportional <= gain_term(error_next, fll_kp);
   end
 
-  // Sums that do not depend on the accumulator
+  // First half of the loop filter's sums: the low 16 bits with the accumulator, the high bits without it, and
+  // the saturation bounds plus P. The accumulator is read a cycle before it is written, which holds because a
+  // tracker updates once a frame.
   localparam logic signed [37:0] HIGH = 38'sh0_7fff_ffff;
   localparam logic signed [37:0] LOW = -38'sh0_8000_0000;
 
-  logic signed [34:0] integral_held;
-  logic signed [35:0] both_terms;
+  logic signed [31:0] accumulator [TRACKERS];
+  logic signed [31:0] accumulator_read;
+  logic signed [15:0] accumulator_high;
+  logic [16:0]        integral_low;
+  logic [17:0]        both_low;
+  logic signed [18:0] integral_high;
+  logic signed [19:0] both_high;
   logic signed [31:0] phi_high;
   logic signed [31:0] phi_low;
-  logic signed [31:0] accumulator_held;
-  logic signed [31:0] accumulator [TRACKERS];
 
-  // The accumulator is read a cycle before it is written, which holds because a tracker updates once a frame
+  assign accumulator_read = accumulator[stage_tracker[4]];
+
   always_ff @(posedge clk) begin
-    accumulator_held <= accumulator[stage_tracker[4]];
-    integral_held <= integral;
-    both_terms <= 36'(integral) + 36'(proportional);
+    accumulator_high <= accumulator_read[31:16];
+    integral_low <= 17'(accumulator_read[15:0]) + 17'(integral[15:0]);
+    both_low <= 18'(accumulator_read[15:0]) + 18'(integral[15:0]) + 18'(proportional[15:0]);
+    integral_high <= integral[34:16];
+    both_high <= 20'($signed(integral[34:16])) + 20'($signed(proportional[34:16]));
     phi_high <= saturate32(HIGH + 38'(proportional));
     phi_low <= saturate32(LOW + 38'(proportional));
   end
@@ -248,8 +261,8 @@ module nbic_fll #(
   logic signed [31:0] phi_next;
 
   assign filter_tracker = stage_tracker[5];
-  assign integral_sum = 38'(accumulator_held) + 38'(integral_held);
-  assign both_sum = 38'(accumulator_held) + 38'(both_terms);
+  assign integral_sum = {22'(accumulator_high) + 22'(integral_high) + 22'(integral_low[16]), integral_low[15:0]};
+  assign both_sum = {22'(accumulator_high) + 22'(both_high) + 22'(both_low[17:16]), both_low[15:0]};
   assign accumulator_next = saturate32(integral_sum);
 
   always_comb begin
