@@ -127,10 +127,9 @@ module nbic_estimator #(
     end
   end
 
-  // Step shift from the power exponent, and rounding constant
+  // Step shift from the power exponent
   logic [5:0]         exponent;
   logic [5:0]         update_shift;
-  logic signed [33:0] update_rounding;
   logic [6:0]         shift_sum;
 
   always_comb begin
@@ -147,9 +146,6 @@ module nbic_estimator #(
       if (shift_sum <= 7'd14) update_shift <= '0;
       else if (shift_sum >= 7'd47) update_shift <= 6'd33;
       else update_shift <= 6'(shift_sum - 7'd14);
-    end
-    if (pass_cycle == 6'd2) begin
-      update_rounding <= update_shift == '0 ? '0 : 34'sd1 <<< (update_shift - 6'd1);
     end
   end
 
@@ -333,28 +329,32 @@ module nbic_estimator #(
     coefficient_captured <= coefficient_data;
   end
 
-  // Update lane: e conj(x_(j+1)), rounded and shifted, then added to w_j with saturation
-  logic signed [33:0] update_real;
-  logic signed [33:0] update_imag;
-  logic signed [33:0] shifted_real;
-  logic signed [33:0] shifted_imag;
+  // Update lane: e conj(x_(j+1)) shifted, then added to w_j with its rounding bit and saturated.
+  // rnd(v, sh) equals (v >>> sh) plus bit sh - 1 of v, so the rounding costs no add before the shift.
+  logic signed [32:0] shifted_real;
+  logic signed [32:0] shifted_imag;
+  logic               rounding_real;
+  logic               rounding_imag;
   logic signed [17:0] delta_i;
   logic signed [17:0] delta_q;
+  logic               carry_i;
+  logic               carry_q;
   logic signed [15:0] old_i;
   logic signed [15:0] old_q;
 
-  assign update_real = 34'(pair_sum[0]) + update_rounding;
-  assign update_imag = 34'(pair_sum[1]) + update_rounding;
-
-  assign shifted_real = update_real >>> update_shift;
-  assign shifted_imag = update_imag >>> update_shift;
+  assign shifted_real = pair_sum[0] >>> update_shift;
+  assign shifted_imag = pair_sum[1] >>> update_shift;
+  assign rounding_real = update_shift != '0 && pair_sum[0][update_shift - 6'd1];
+  assign rounding_imag = update_shift != '0 && pair_sum[1][update_shift - 6'd1];
 
   // A step beyond 2^17 saturates w_j whatever its value, so the add needs only 18 bits
   always_ff @(posedge clk) begin
-    if (shifted_real[33:17] == {17{shifted_real[33]}}) delta_i <= shifted_real[17:0];
-    else delta_i <= shifted_real[33] ? -18'sd131071 : 18'sd131071;
-    if (shifted_imag[33:17] == {17{shifted_imag[33]}}) delta_q <= shifted_imag[17:0];
-    else delta_q <= shifted_imag[33] ? -18'sd131071 : 18'sd131071;
+    if (shifted_real[32:17] == {16{shifted_real[32]}}) delta_i <= shifted_real[17:0];
+    else delta_i <= shifted_real[32] ? -18'sd131071 : 18'sd131071;
+    if (shifted_imag[32:17] == {16{shifted_imag[32]}}) delta_q <= shifted_imag[17:0];
+    else delta_q <= shifted_imag[32] ? -18'sd131071 : 18'sd131071;
+    carry_i <= rounding_real;
+    carry_q <= rounding_imag;
   end
 
   // A tracker's first pass since the restart reads its coefficients as 0
@@ -362,8 +362,8 @@ module nbic_estimator #(
   assign old_q = pass_written ? coefficient_captured[31:16] : '0;
 
   always_ff @(posedge clk) begin
-    coefficient_i <= saturate16(40'(old_i) + 40'(delta_i));
-    coefficient_q <= saturate16(40'(old_q) + 40'(delta_q));
+    coefficient_i <= saturate16(40'(old_i) + 40'(delta_i) + 40'(carry_i));
+    coefficient_q <= saturate16(40'(old_q) + 40'(delta_q) + 40'(carry_q));
   end
 
   assign coefficient_word = {coefficient_q, coefficient_i};
