@@ -260,8 +260,10 @@ input sample z is the third comb's output at one sample per frame and 0 elsewher
 
 The interpolator's gain is 128^2 = 2^14, so j3 carries the baseband amplitude times 2^18 and u carries it times 4.
 Inserting g3_n 385 samples before tau_n centres the interpolated estimate on sample tau_n - 192.5, where d_n is
-centred, so the estimate path has no net delay in sample time. The estimates y_0 and y_1 are always 0, since no
-coefficient has been written before them, so their insertion before sample 0 changes nothing.
+centred, so the estimate path has no net delay in sample time. The estimates of the first frames are
+inserted before sample 0 in sample time (y_0 to y_3 for tracker 0), but in real time the interpolator runs D cycles
+behind the input, so every one of them enters after the restart and counts. y_0 and y_1 are always 0, since no
+coefficient has been written before them.
 
 In hardware the combs run once a frame on the estimate that slot H3 has read, and leave g3 in a holding register.
 The integrators run D cycles behind the input bus, so sample t reaches them in bus cycle t + D, and g3_m enters in
