@@ -1,0 +1,986 @@
+// Top-level testbench of callao_nbic
+
+module callao_nbic_tb;
+  import nbic_tb_pkg::*;
+
+  // Clocks
+  real wide_period = 7.143;
+  real narrow_period = 8.929;
+  real cfg_period = 14.286;
+  real scan_period = 40.0;
+  bit  wide_running = 1'b1;
+  bit  narrow_running = 1'b1;
+
+  logic clk_wide = 1'b0;
+  logic clk_narrow = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic clk_scan = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_cfg_n = 1'b1;
+
+  // Ports
+  logic [31:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic [11:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic        irq;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  logic [7:0]  scan_out;
+
+  callao_nbic dut (.*);
+
+  nbic_axil_master axil (
+    .clk(clk_cfg),
+    .port_reset_n(rst_cfg_n),
+    .awaddr(s_axil_awaddr),
+    .awvalid(s_axil_awvalid),
+    .awready(s_axil_awready),
+    .wdata(s_axil_wdata),
+    .wstrb(s_axil_wstrb),
+    .wvalid(s_axil_wvalid),
+    .wready(s_axil_wready),
+    .bresp(s_axil_bresp),
+    .bvalid(s_axil_bvalid),
+    .bready(s_axil_bready),
+    .araddr(s_axil_araddr),
+    .arvalid(s_axil_arvalid),
+    .arready(s_axil_arready),
+    .rdata(s_axil_rdata),
+    .rresp(s_axil_rresp),
+    .rvalid(s_axil_rvalid),
+    .rready(s_axil_rready)
+  );
+
+  nbic_stream_bench stream (
+    .clk_wide,
+    .clk_narrow,
+    .rst_core_n,
+    .s_axis_tdata,
+    .s_axis_tvalid,
+    .m_axis_tdata,
+    .m_axis_tvalid
+  );
+
+  // Clock generators, each high time a whole number of picoseconds
+  function automatic real high_time(input real period);
+    return $floor(period * 500.0) / 1000.0;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", wide_period));
+    #0.411;
+    forever begin
+      clk_wide = wide_running;
+      #(high_time(wide_period));
+      clk_wide = 1'b0;
+      #(wide_period - high_time(wide_period));
+    end
+  end
+
+  initial begin
+    #1.733;
+    forever begin
+      clk_narrow = narrow_running;
+      #(high_time(narrow_period));
+      clk_narrow = 1'b0;
+      #(narrow_period - high_time(narrow_period));
+    end
+  end
+
+  initial begin
+    #0.9;
+    forever begin
+      clk_cfg = 1'b1;
+      #(high_time(cfg_period));
+      clk_cfg = 1'b0;
+      #(cfg_period - high_time(cfg_period));
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever begin
+      clk_scan = 1'b1;
+      #(high_time(scan_period));
+      clk_scan = 1'b0;
+      #(scan_period - high_time(scan_period));
+    end
+  end
+
+  int cfg_cycle = 0;
+  always @(negedge clk_cfg) cfg_cycle++;
+
+  // Register state that the bench keeps
+  int current_rate = 0;
+  int delay_now = DEFAULT_DELAY;
+  logic [31:0] irq_enable_bound = 32'd0;
+  bit checks_on = 1'b0;
+  bit irq_must_hold = 1'b0;
+
+  always @(negedge rst_cfg_n) irq_enable_bound = 32'd0;
+
+  // irq is low while every source is disabled and in the clk_cfg reset
+  always @(posedge clk_cfg) begin
+    if (checks_on) begin
+      if (irq !== 1'b0 && (irq_enable_bound & IRQ_USED) == 32'd0)
+        fail("irq high while every interrupt is disabled");
+      if (irq !== 1'b0 && !rst_cfg_n)
+        fail("irq high during rst_cfg_n");
+      if (irq !== 1'b1 && irq_must_hold)
+        fail("irq fell while a clearing write met a new event");
+    end
+  end
+
+  // Register access
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected = OKAY,
+                                input logic [3:0] strobes = 4'hF);
+    logic [1:0] response;
+    logic [31:0] enable_before;
+    @(negedge clk_cfg);
+    enable_before = irq_enable_bound;
+    if (address == IRQ_ENABLE) irq_enable_bound |= data;
+    axil.write(address, data, strobes, response);
+    if (response !== expected)
+      fail($sformatf("write of 0x%08h to 0x%03h answered %s, expected %s", data, address, response_name(response),
+                     response_name(expected)));
+    check_answer_time(address);
+    if (address == IRQ_ENABLE) irq_enable_bound = response == OKAY ? data : enable_before;
+    if (address == DELAY && response == OKAY) delay_now = data;
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    @(negedge clk_cfg);
+    axil.read(address, data, response);
+    if (response !== expected)
+      fail($sformatf("read of 0x%03h answered %s, expected %s", address, response_name(response), response_name(expected)));
+    check_answer_time(address);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, data, value, mask));
+  endtask
+
+  // Local registers answer within four clk_cfg cycles, core ones within the crossing's time-out
+  task automatic check_answer_time(input logic [11:0] address);
+    if (address < 12'h100 && axil.answer_cycles > LOCAL_ANSWER)
+      fail($sformatf("access to 0x%03h answered after %0d clk_cfg cycles", address, axil.answer_cycles));
+    if (address >= 12'h100 && axil.after_handshake > CORE_TIMEOUT)
+      fail($sformatf("access to 0x%03h answered %0d clk_cfg cycles after it was taken", address, axil.after_handshake));
+  endtask
+
+  task automatic clear_interrupts();
+    write_register(IRQ_STATUS, IRQ_USED);
+  endtask
+
+  // Resets
+
+  task automatic power_up();
+    #0.2;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (4) @(negedge clk_cfg);
+    stream.enabled = 1'b1;
+    checks_on = 1'b1;
+    repeat (4) @(negedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b1;
+    repeat (8) @(negedge clk_cfg);
+    @(negedge stream.core_clock);
+    #1;
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    expect_register(CLOCK_STATUS, 32'h1C);
+    stream.new_epoch(DEFAULT_DELAY, -1);
+    stream.check_epoch_from_now(stream.epoch);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int started;
+    started = cfg_cycle;
+    do begin
+      read_register(CLOCK_STATUS, status);
+      if (cfg_cycle - started > 40) begin
+        fail("the core did not become ready after its reset");
+        return;
+      end
+    end while (!status[CORE_READY]);
+  endtask
+
+  // The core reset alone, in mid-traffic: the output stops at once, core accesses answer SLVERR,
+  // and after the release the third cycle's sample is sample 0. An access is made in the first
+  // clk_cfg cycle after the release.
+  task automatic core_reset_alone(input int gaps);
+    logic [31:0] value;
+    logic [1:0] first_response;
+    @(negedge stream.core_clock);
+    #1;
+    rst_core_n = 1'b0;
+    stream.check_quiet();
+    stream.ignore_then(0, IGNORED);
+
+    write_register(LOCK_THRESHOLD, 32'h0ABC, SLVERR);
+    read_register(DELAY, value, SLVERR);
+    expect_register(CLOCK_STATUS, current_rate, (1 << CORE_READY) | (1 << ACTIVE_NARROW));
+    write_register(IRQ_STATUS, 1 << TIMED_OUT);
+
+    @(negedge stream.core_clock);
+    #1;
+    rst_core_n = 1'b1;
+    delay_now = DEFAULT_DELAY;
+    stream.new_epoch(DEFAULT_DELAY, -1);
+    stream.check_epoch_from_now(stream.epoch);
+    stream.gap_every = gaps;
+    stream.ignore_then(2, TRAFFIC);
+    @(negedge clk_cfg);
+    axil.write(LOCK_THRESHOLD, 32'h0300, 4'hF, first_response);
+    if (first_response !== OKAY && first_response !== SLVERR)
+      fail("no answer to the access in the first clk_cfg cycle after the core reset");
+
+    // Recovered, with every core register at its reset value
+    repeat (RECOVERY) @(negedge clk_cfg);
+    expect_register(LOCK_THRESHOLD, first_response == OKAY ? 32'h0300 : LOCK_THRESHOLD_RESET);
+    write_register(LOCK_THRESHOLD, LOCK_THRESHOLD_RESET);
+    expect_register(DELAY, DEFAULT_DELAY);
+    expect_register(TRACKER_ENABLE, 0);
+    expect_register(FLL_GAIN, FLL_GAIN_RESET);
+    expect_register(NLMS_STEP, NLMS_STEP_RESET);
+    for (int k = 0; k < TRACKERS; k++) begin
+      expect_register(freq_address(k), 0);
+      expect_register(correction_address(k), 0);
+    end
+    expect_register(CLOCK_STATUS, (1 << CORE_READY) | current_rate, (1 << CORE_READY) | (1 << ACTIVE_NARROW));
+    expect_register(RATE, current_rate);
+  endtask
+
+  // The clk_cfg reset alone: the port takes nothing while it lasts, a read presented during it is
+  // taken after it, local registers return to reset, and the stream goes on sample for sample.
+  task automatic cfg_reset_alone();
+    logic [31:0] value;
+    logic [1:0] response;
+    write_register(IRQ_ENABLE, 1 << TIMED_OUT);
+    @(negedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b0;
+    fork
+      begin
+        @(negedge clk_cfg);
+        axil.read(IRQ_ENABLE, value, response);
+      end
+      begin
+        repeat (12) @(negedge clk_cfg);
+        #1;
+        rst_cfg_n = 1'b1;
+      end
+    join
+    if (response !== OKAY || value !== 32'd0)
+      fail($sformatf("IRQ_ENABLE read across the clk_cfg reset gave %s 0x%08h, expected OKAY 0", response_name(response), value));
+    expect_register(IRQ_STATUS, 0, IRQ_USED);
+    expect_register(RATE, current_rate);
+    expect_register(CLOCK_STATUS, 32'h1C | current_rate);
+    expect_register(DELAY, delay_now);
+  endtask
+
+  // A core write under way when rst_cfg_n asserts may be applied or not, and the port recovers
+  task automatic cfg_reset_in_transfer();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [1:0] response;
+    int released;
+    read_register(LOCK_THRESHOLD, previous);
+    @(negedge clk_cfg);
+    fork
+      axil.write(LOCK_THRESHOLD, 32'h0555, 4'hF, response);
+      begin
+        do @(posedge clk_cfg); while (!(s_axil_awvalid && s_axil_awready));
+        @(negedge clk_cfg);
+        #1;
+        rst_cfg_n = 1'b0;
+      end
+    join
+    repeat (8) @(negedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b1;
+    released = cfg_cycle;
+    do begin
+      @(negedge clk_cfg);
+      axil.read(LOCK_THRESHOLD, value, response);
+    end while (response !== OKAY && cfg_cycle - released < CORE_TIMEOUT + RECOVERY + 8);
+    if (response !== OKAY)
+      fail("core reads still refused long after a clk_cfg reset that cut a transfer");
+    else if (value !== previous && value !== 32'h0555)
+      fail($sformatf("LOCK_THRESHOLD reads 0x%08h after a cut write", value));
+    write_register(LOCK_THRESHOLD, 32'h0400);
+    expect_register(LOCK_THRESHOLD, 32'h0400);
+  endtask
+
+  // Rate switch, with the input idle: the old epoch may still leave the delay line meanwhile
+  task automatic switch_rate(input int target, input bit back_to_back = 1'b0);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0] response;
+    int started;
+    stream.check_switch();
+    write_register(RATE, target);
+    started = cfg_cycle;
+
+    // The second write is presented in the cycle after the first one's response
+    if (back_to_back) begin
+      axil.write(RATE, 1 - target, 4'hF, response);
+      if (response !== SLVERR)
+        fail($sformatf("second RATE write during a switch answered %s", response_name(response)));
+    end
+
+    // A core read during the switch is answered, and the switch completes either way
+    @(negedge clk_cfg);
+    axil.read(DELAY, value, response);
+    if (response === OKAY && value !== delay_now)
+      fail($sformatf("DELAY read during a rate switch gave 0x%08h", value));
+    wait_switched(target, started, SWITCH_TIME + LOCAL_ANSWER);
+  endtask
+
+  task automatic wait_switched(input int target, input int started, input int most);
+    logic [31:0] status;
+    do begin
+      read_register(CLOCK_STATUS, status);
+      if (cfg_cycle - started > most) begin
+        fail($sformatf("rate switch to %0d not complete after %0d clk_cfg cycles (CLOCK_STATUS 0x%02h)", target,
+                       cfg_cycle - started, status));
+        return;
+      end
+    end while (status[SWITCHING] || status[ACTIVE_NARROW] != target[0] || !status[CORE_READY]);
+    expect_register(RATE, target);
+    expect_register(IRQ_STATUS, 1 << SWITCHED, 1 << SWITCHED);
+    write_register(IRQ_STATUS, 1 << SWITCHED);
+    stream.set_view(target[0]);
+    current_rate = target;
+    stream.new_epoch(delay_now, -1);
+    stream.check_epoch_from_now(stream.epoch);
+  endtask
+
+  // Stop the clock being switched to or from at the moment the RATE write is taken
+  task automatic switch_and_stop(input int target, input bit stop_wide);
+    logic [1:0] response;
+    @(negedge clk_cfg);
+    fork
+      axil.write(RATE, target, 4'hF, response);
+      begin
+        do @(posedge clk_cfg); while (!(s_axil_awvalid && s_axil_awready));
+        if (stop_wide) wide_running = 1'b0;
+        else narrow_running = 1'b0;
+      end
+    join
+    if (response !== OKAY) fail($sformatf("RATE write of %0d answered %s", target, response_name(response)));
+  endtask
+
+  // DELAY written in traffic: the restart falls between the write and its answer, so the
+  // checker finds sample 0 at the output and then compares every sample.
+  task automatic delay_in_traffic(input int delay);
+    int from;
+    int to;
+    stream.new_epoch(delay, -1, 1'b1);
+    stream.check_prefix();
+    from = stream.cycle;
+    write_register(DELAY, delay);
+    to = stream.cycle;
+    stream.wait_cycles(16);
+    stream.check_find(stream.epoch, from, to);
+    stream.wait_cycles(delay + PIPELINE + 600);
+  endtask
+
+  // Segments from the case file
+
+  task automatic start_segment(input string name);
+    int number;
+    bit restarted;
+    bit configured;
+    number = stream.segment(name);
+    note({"segment ", name});
+    if (stream.segment_rate[number] != current_rate)
+      fail($sformatf("segment %s needs rate %0d", name, stream.segment_rate[number]));
+    stream.check_prefix();
+    restarted = 1'b0;
+    configured = 1'b0;
+    for (int i = 0; i < stream.segment_writes[number]; i++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      address = stream.write_address[stream.segment_write_first[number] + i];
+      data = stream.write_data[stream.segment_write_first[number] + i];
+      if (address == DELAY || address == TRACKER_ENABLE) begin
+        // Frequencies and loop settings take effect at a frame boundary, so they settle first
+        if (configured && !restarted) stream.wait_cycles(2 * FRAME);
+        if (!restarted) stream.new_epoch(stream.segment_delay[number], number);
+        restarted = 1'b1;
+      end else begin
+        configured = 1'b1;
+      end
+      write_register(address, data);
+    end
+    if (!restarted) fail($sformatf("segment %s has no restarting write", name));
+
+    // Events of the old stream and of the restart are cleared once they have crossed
+    repeat (8) @(negedge clk_cfg);
+    clear_interrupts();
+    expect_register(CORE_STATUS, 0, 1 << 16);
+    stream.check_epoch_from_now(stream.epoch);
+    stream.play(number);
+  endtask
+
+  task automatic finish_segment(input string name);
+    int number;
+    number = stream.segment(name);
+    stream.wait_played();
+    for (int k = 0; k < stream.segment_tones[number]; k++) begin
+      real figure;
+      figure = stream.suppression_db(k);
+      $display("segment %s, tone %0d: suppression %0.1f dB over %0d outputs", name, k, figure, stream.correlated);
+      if (stream.correlated < stream.window_to[number] - stream.window_from[number])
+        fail($sformatf("segment %s: only %0d outputs correlated", name, stream.correlated));
+      if (figure < 20.0) fail($sformatf("segment %s, tone %0d: suppression %0.1f dB is below 20 dB", name, k, figure));
+    end
+    for (int i = 0; i < stream.segment_reads[number]; i++) begin
+      int entry;
+      entry = stream.segment_read_first[number] + i;
+      expect_register(stream.read_address[entry], stream.read_value[entry], stream.read_mask[entry]);
+    end
+  endtask
+
+  function automatic int output_cycle(input int sample);
+    return stream.first_cycle[stream.check_epoch] + sample + stream.epoch_delay[stream.check_epoch] + PIPELINE;
+  endfunction
+
+  task automatic wait_output(input int sample);
+    while (stream.cycle < output_cycle(sample)) @(negedge stream.core_clock);
+  endtask
+
+  task automatic traffic_for(input int cycles, input int gaps);
+    stream.traffic(gaps);
+    stream.wait_cycles(cycles);
+    stream.stop();
+    stream.drain(delay_now);
+  endtask
+
+  // Restart with the input idle and the trackers off, so that later traffic passes unchanged
+  task automatic restart_passthrough();
+    stream.check_prefix();
+    stream.new_epoch(delay_now, -1);
+    write_register(TRACKER_ENABLE, 0);
+    stream.wait_cycles(16);
+    stream.check_epoch_from_now(stream.epoch);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int number;
+    power_up();
+    start_segment("workload");
+    number = stream.segment("workload");
+    stream.count_from = stream.mark(number, "steady_from");
+    stream.count_to = stream.mark(number, "steady_to");
+    stream.counting = 1'b1;
+    finish_segment("workload");
+    stream.counting = 1'b0;
+    if (stream.counted_cycles != stream.count_to - stream.count_from)
+      fail($sformatf("throughput counted over %0d cycles", stream.counted_cycles));
+    $display("FIGURE samples_per_cycle %0.4f", real'(stream.counted_outputs) / real'(stream.counted_cycles));
+  endtask
+
+  task automatic run_tone(input int rate);
+    power_up();
+    if (rate == 1) switch_rate(1);
+    start_segment("tone");
+    finish_segment("tone");
+    if (rate == 1) $display("FIGURE suppression_narrow_db %0.2f", stream.suppression_db(0));
+    else $display("FIGURE suppression_wide_db %0.2f", stream.suppression_db(0));
+  endtask
+
+  task automatic run_resets();
+    int number;
+    power_up();
+
+    note("Core reset alone, with both trackers working");
+    start_segment("before_core_reset");
+    stream.wait_played();
+    core_reset_alone(7);
+    traffic_for(1_500, 7);
+
+    note("clk_cfg reset alone, the data path compared sample for sample throughout");
+    start_segment("cfg_reset");
+    number = stream.segment("cfg_reset");
+    stream.wait_sample(stream.mark(number, "cfg_reset"));
+    cfg_reset_alone();
+    finish_segment("cfg_reset");
+
+    note("clk_cfg reset with a core write under way");
+    cfg_reset_in_transfer();
+  endtask
+
+  task automatic run_rate();
+    int number;
+    logic [31:0] value;
+    power_up();
+
+    note("To NARROW in traffic: back-to-back RATE writes, the second refused");
+    restart_passthrough();
+    stream.traffic(5);
+    stream.wait_cycles(1_500);
+    stream.stop();
+    switch_rate(1, 1'b1);
+
+    note("NARROW workload with rst_cfg_n pulsed: the sample clock stays");
+    start_segment("narrow");
+    number = stream.segment("narrow");
+    stream.wait_sample(stream.mark(number, "cfg_reset"));
+    cfg_reset_alone();
+    finish_segment("narrow");
+
+    note("Core reset alone in NARROW");
+    restart_passthrough();
+    stream.traffic(0);
+    stream.wait_cycles(500);
+    core_reset_alone(0);
+    traffic_for(1_500, 0);
+
+    note("Back to WIDE, then a switch toward a stopped clk_narrow");
+    switch_rate(0);
+    stream.traffic(0);
+    stream.wait_cycles(200);
+    narrow_running = 1'b0;
+    repeat (24) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h14);
+    write_register(RATE, 1, SLVERR);
+    expect_register(RATE, 0);
+    delay_in_traffic(700);
+    narrow_running = 1'b1;
+    repeat (24) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h1C);
+    expect_register(IRQ_STATUS, 0, 1 << SWITCHED);
+    stream.stop();
+    stream.drain(delay_now);
+
+    note("The source being left stops as the switch begins");
+    stream.check_switch();
+    switch_and_stop(1, 1'b1);
+    wait_switched(1, cfg_cycle, 16 + SWITCH_TIME + 2 * LOCAL_ANSWER);
+    traffic_for(1_000, 3);
+    wide_running = 1'b1;
+    repeat (24) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h1D);
+
+    note("The target stops as the switch begins; a request back to the running clock is taken");
+    stream.check_switch();
+    switch_and_stop(0, 1'b1);
+    repeat (24) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, (1 << SWITCHING) | (1 << NARROW_PRESENT), 32'h0E);
+    write_register(RATE, 1);
+    wait_switched(1, cfg_cycle, SWITCH_TIME + 2 * LOCAL_ANSWER);
+    traffic_for(1_000, 0);
+    wide_running = 1'b1;
+    repeat (24) @(negedge clk_cfg);
+
+    note("Both resets together return the rate to WIDE");
+    @(negedge clk_cfg);
+    #1;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    stream.check_quiet();
+    irq_enable_bound = 32'd0;
+    stream.set_view(1'b0);
+    current_rate = 0;
+    delay_now = DEFAULT_DELAY;
+    repeat (8) @(negedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b1;
+    repeat (8) @(negedge clk_cfg);
+    @(negedge stream.core_clock);
+    #1;
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    expect_register(RATE, 0);
+    expect_register(CLOCK_STATUS, 32'h1C);
+    restart_passthrough();
+    traffic_for(1_000, 4);
+    $display("shortest time between output changes: %0.3f ns", stream.shortest_change);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [11:0] unused [$] = '{12'h014, 12'h018, 12'h0FC, 12'h102, 12'h118, 12'h1FC, 12'h208, 12'h21C,
+                                12'h240, 12'h244, 12'h260, 12'h300, 12'hFFC};
+    power_up();
+
+    note("Reset values");
+    expect_register(ID, ID_VALUE);
+    expect_register(RATE, 0);
+    expect_register(CLOCK_STATUS, 32'h1C);
+    expect_register(IRQ_STATUS, 0);
+    expect_register(IRQ_ENABLE, 0);
+    expect_register(DELAY, DEFAULT_DELAY);
+    expect_register(TRACKER_ENABLE, 0);
+    expect_register(FLL_GAIN, FLL_GAIN_RESET);
+    expect_register(NLMS_STEP, NLMS_STEP_RESET);
+    expect_register(LOCK_THRESHOLD, LOCK_THRESHOLD_RESET);
+    expect_register(CORE_STATUS, 0);
+    for (int k = 0; k < TRACKERS; k++) begin
+      expect_register(freq_address(k), 0);
+      expect_register(correction_address(k), 0);
+    end
+
+    note("Ranges");
+    write_register(DELAY, MIN_DELAY);
+    expect_register(DELAY, MIN_DELAY);
+    write_register(DELAY, MAX_DELAY);
+    expect_register(DELAY, MAX_DELAY);
+    write_register(DELAY, MIN_DELAY - 1, SLVERR);
+    write_register(DELAY, MAX_DELAY + 1, SLVERR);
+    write_register(DELAY, 0, SLVERR);
+    write_register(DELAY, 32'h8000_0200, SLVERR);
+    expect_register(DELAY, MAX_DELAY);
+    write_register(DELAY, DEFAULT_DELAY);
+    write_register(TRACKER_ENABLE, 2);
+    expect_register(TRACKER_ENABLE, 2);
+    write_register(TRACKER_ENABLE, 1 << TRACKERS, SLVERR);
+    expect_register(TRACKER_ENABLE, 2);
+    write_register(TRACKER_ENABLE, 0);
+    write_register(FLL_GAIN, 32'h1F1F);
+    expect_register(FLL_GAIN, 32'h1F1F);
+    write_register(FLL_GAIN, 32'h0001_0000, SLVERR);
+    expect_register(FLL_GAIN, 32'h1F1F);
+    write_register(FLL_GAIN, FLL_GAIN_RESET);
+    write_register(NLMS_STEP, 1);
+    expect_register(NLMS_STEP, 1);
+    write_register(NLMS_STEP, 15);
+    expect_register(NLMS_STEP, 15);
+    write_register(NLMS_STEP, 0, SLVERR);
+    write_register(NLMS_STEP, 16, SLVERR);
+    expect_register(NLMS_STEP, 15);
+    write_register(NLMS_STEP, NLMS_STEP_RESET);
+    write_register(LOCK_THRESHOLD, 32'hFFFF);
+    expect_register(LOCK_THRESHOLD, 32'hFFFF);
+    write_register(LOCK_THRESHOLD, 32'h1_0000, SLVERR);
+    expect_register(LOCK_THRESHOLD, 32'hFFFF);
+    write_register(freq_address(0), 32'hFFFF_FFFF);
+    expect_register(freq_address(0), 32'hFFFF_FFFF);
+    write_register(freq_address(1), 32'h8000_0001);
+    expect_register(freq_address(1), 32'h8000_0001);
+    write_register(IRQ_ENABLE, IRQ_USED);
+    expect_register(IRQ_ENABLE, IRQ_USED);
+    write_register(IRQ_ENABLE, 32'h1000, SLVERR);
+    expect_register(IRQ_ENABLE, IRQ_USED);
+    write_register(IRQ_ENABLE, 0);
+    write_register(RATE, 2, SLVERR);
+    write_register(RATE, 32'hFFFF_FFFE, SLVERR);
+
+    note("A write of the rate in force starts no switch");
+    write_register(RATE, 0);
+    expect_register(CLOCK_STATUS, 32'h1C);
+    expect_register(IRQ_STATUS, 0);
+
+    note("Read-only registers");
+    write_register(ID, 0, SLVERR);
+    write_register(CLOCK_STATUS, 0, SLVERR);
+    write_register(CORE_STATUS, 32'h0001_0103, SLVERR);
+    write_register(correction_address(0), 32'h1234, SLVERR);
+    write_register(correction_address(1), 32'h1234, SLVERR);
+    expect_register(ID, ID_VALUE);
+    expect_register(CORE_STATUS, 0);
+    expect_register(correction_address(0), 0);
+
+    note("Strobes other than 1111");
+    write_register(FLL_GAIN, 32'h0303, SLVERR, 4'h7);
+    write_register(FLL_GAIN, 32'h0303, SLVERR, 4'h0);
+    write_register(IRQ_ENABLE, 32'h0001, SLVERR, 4'h1);
+    expect_register(FLL_GAIN, FLL_GAIN_RESET);
+    expect_register(IRQ_ENABLE, 0);
+
+    note("Addresses that hold no register, trackers beyond TRACKERS among them");
+    foreach (unused[i]) begin
+      read_register(unused[i], value, SLVERR);
+      write_register(unused[i], 32'h1, SLVERR);
+    end
+
+    note("Write and read together: the write goes first");
+    axil.write_and_read(LOCK_THRESHOLD, 32'h1357, LOCK_THRESHOLD, write_response, read_response, value);
+    if (write_response !== OKAY || read_response !== OKAY || value !== 32'h1357)
+      fail($sformatf("core write and read together gave %s, %s, 0x%08h", response_name(write_response),
+                     response_name(read_response), value));
+    irq_enable_bound |= 32'h31;
+    axil.write_and_read(IRQ_ENABLE, 32'h31, IRQ_ENABLE, write_response, read_response, value);
+    if (write_response !== OKAY || read_response !== OKAY || value !== 32'h31)
+      fail($sformatf("local write and read together gave %s, %s, 0x%08h", response_name(write_response),
+                     response_name(read_response), value));
+    write_register(IRQ_ENABLE, 0);
+
+    note("Address and data apart");
+    axil.write_address_first(NLMS_STEP, 5, 3, write_response);
+    if (write_response !== OKAY) fail("write with the address ahead of the data refused");
+    expect_register(NLMS_STEP, 5);
+
+    note("Responses held until taken");
+    axil.response_stall = 3;
+    write_register(LOCK_THRESHOLD, 32'h2222);
+    expect_register(LOCK_THRESHOLD, 32'h2222);
+    expect_register(ID, ID_VALUE);
+    axil.response_stall = 0;
+
+    note("Accesses during the core reset are refused and have no later effect");
+    @(negedge clk_cfg);
+    #1;
+    rst_core_n = 1'b0;
+    stream.check_quiet();
+    repeat (4) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h0C);
+    write_register(DELAY, 700, SLVERR);
+    read_register(DELAY, value, SLVERR);
+    write_register(IRQ_STATUS, 1 << TIMED_OUT);
+    @(negedge stream.core_clock);
+    #1;
+    rst_core_n = 1'b1;
+    repeat (RECOVERY + 4) @(negedge clk_cfg);
+    expect_register(DELAY, DEFAULT_DELAY);
+    expect_register(LOCK_THRESHOLD, LOCK_THRESHOLD_RESET);
+    stream.new_epoch(DEFAULT_DELAY, -1);
+    stream.check_epoch_from_now(stream.epoch);
+
+    // The write times out, is counted and is never applied, and the crossing recovers once the
+    // clock runs again
+    note("Core clock stopped just as a core write is taken");
+    write_register(LOCK_THRESHOLD, 32'h2222);
+    write_register(IRQ_ENABLE, 1 << TIMED_OUT);
+    @(negedge clk_cfg);
+    fork
+      axil.write(LOCK_THRESHOLD, 32'h0777, 4'hF, write_response);
+      begin
+        do @(posedge clk_cfg); while (!(s_axil_awvalid && s_axil_awready));
+        wide_running = 1'b0;
+      end
+    join
+    if (write_response !== SLVERR) fail($sformatf("write with the core clock stopped answered %s", response_name(write_response)));
+    check_answer_time(LOCK_THRESHOLD);
+    check_irq(1'b1);
+    expect_register(IRQ_STATUS, 1 << TIMED_OUT);
+    read_register(LOCK_THRESHOLD, value, SLVERR);
+    repeat (24) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h08);
+    write_register(IRQ_ENABLE, 0);
+    check_irq(1'b0);
+    write_register(IRQ_ENABLE, 1 << TIMED_OUT);
+    check_irq(1'b1);
+    write_register(IRQ_STATUS, 1 << TIMED_OUT);
+    check_irq(1'b0);
+    expect_register(IRQ_STATUS, 0);
+    wide_running = 1'b1;
+    @(negedge clk_cfg);
+    axil.read(LOCK_THRESHOLD, value, read_response);
+    if (read_response === OKAY && value !== 32'h2222)
+      fail($sformatf("LOCK_THRESHOLD reads 0x%08h just after the clock returned", value));
+    repeat (RECOVERY) @(negedge clk_cfg);
+    expect_register(LOCK_THRESHOLD, 32'h2222);
+    write_register(LOCK_THRESHOLD, 32'h0400);
+    expect_register(LOCK_THRESHOLD, 32'h0400);
+    repeat (24) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h1C);
+    write_register(IRQ_ENABLE, 0);
+  endtask
+
+  task automatic check_irq(input logic expected);
+    repeat (2) @(negedge clk_cfg);
+    if (irq !== expected) fail($sformatf("irq is %b, expected %b", irq, expected));
+  endtask
+
+  task automatic run_delay();
+    power_up();
+
+    note("Lengths L and 1,023, each changed with the previous stream still in flight");
+    start_segment("at_minimum");
+    stream.wait_played();
+    start_segment("at_maximum");
+    stream.wait_played();
+    start_segment("back_to_minimum");
+    finish_segment("back_to_minimum");
+
+    note("Changes in continuous traffic, and a refused one that must not restart");
+    restart_passthrough();
+    stream.traffic(0);
+    stream.wait_cycles(600);
+    delay_in_traffic(MAX_DELAY);
+    write_register(DELAY, MIN_DELAY - 1, SLVERR);
+    stream.wait_cycles(200);
+    delay_in_traffic(MIN_DELAY);
+    delay_in_traffic(777);
+    stream.stop();
+    stream.drain(delay_now);
+  endtask
+
+  task automatic run_interrupt();
+    int number;
+    int instant;
+    int saturated_from;
+    int saturated_to;
+    power_up();
+    start_segment("full_scale");
+    number = stream.segment("full_scale");
+
+    note("Lock gained, masked and unmasked, cleared");
+    stream.wait_sample(2_400);
+    expect_register(IRQ_STATUS, 1 << LOCK_GAINED, (1 << LOCK_GAINED) | (1 << LOCK_LOST) | (1 << SATURATED));
+    write_register(IRQ_ENABLE, 1 << LOCK_GAINED);
+    check_irq(1'b1);
+    write_register(IRQ_ENABLE, 1 << LOCK_LOST);
+    check_irq(1'b0);
+    write_register(IRQ_ENABLE, 1 << LOCK_GAINED);
+    check_irq(1'b1);
+    write_register(IRQ_STATUS, 1 << LOCK_GAINED);
+    check_irq(1'b0);
+    expect_register(IRQ_STATUS, 0, 1 << LOCK_GAINED);
+    write_register(IRQ_ENABLE, 0);
+
+    note("A new frequency in traffic, applied at the next decimation instant, clears the lock");
+    stream.wait_sample(stream.segment_freq_sample[number]);
+    instant = stream.segment_freq_sample[number] + FRAME - 1;
+    instant -= instant % FRAME;
+    write_register(freq_address(stream.segment_freq_tracker[number]), stream.segment_freq_word[number]);
+    if (stream.cycle - stream.first_cycle[stream.check_epoch] >= instant)
+      fail("the FREQ write was answered after the decimation instant that should apply it");
+
+    note("Saturation: a clearing write that meets an event leaves the bit set");
+    write_register(IRQ_ENABLE, 1 << SATURATED);
+    saturated_from = stream.mark(number, "saturated_from");
+    saturated_to = stream.mark(number, "saturated_to");
+    wait_output(saturated_from + 20);
+    check_irq(1'b1);
+    irq_must_hold = 1'b1;
+    write_register(IRQ_STATUS, 1 << SATURATED);
+    repeat (2) @(negedge clk_cfg);
+    irq_must_hold = 1'b0;
+    if (stream.cycle >= output_cycle(saturated_to))
+      fail("the clearing write ended after the burst of saturated outputs");
+    expect_register(IRQ_STATUS, 1 << SATURATED, 1 << SATURATED);
+    write_register(IRQ_ENABLE, 0);
+    finish_segment("full_scale");
+  endtask
+
+  task automatic separation_flag(input logic [31:0] low, input logic [31:0] high, input logic flagged);
+    write_register(freq_address(0), low);
+    write_register(freq_address(1), high);
+    repeat (8) @(negedge clk_cfg);
+    expect_register(CORE_STATUS, flagged << 8, 1 << 8);
+    if (flagged) expect_register(IRQ_STATUS, 1 << SEPARATION, 1 << SEPARATION);
+  endtask
+
+  task automatic run_separation();
+    logic [31:0] base;
+    power_up();
+
+    note("The flag follows the enabled pairs and the signed difference");
+    base = 32'h167D_CE43;
+    write_register(TRACKER_ENABLE, 1);
+    separation_flag(base, base + MINIMUM_SEPARATION - 1, 1'b0);
+    write_register(TRACKER_ENABLE, 3);
+    repeat (8) @(negedge clk_cfg);
+    expect_register(CORE_STATUS, 1 << 8, 1 << 8);
+    separation_flag(base, base + MINIMUM_SEPARATION, 1'b0);
+    write_register(IRQ_STATUS, 1 << SEPARATION);
+    expect_register(IRQ_STATUS, 0, 1 << SEPARATION);
+    separation_flag(base, base - MINIMUM_SEPARATION + 1, 1'b1);
+    separation_flag(base, base - MINIMUM_SEPARATION, 1'b0);
+    separation_flag(32'h7FFF_FFF0, 32'h8000_0010, 1'b1);
+    separation_flag(32'hFFFF_FFF0, 32'h0000_0010, 1'b1);
+    separation_flag(32'h0000_0000, 32'h8000_0000, 1'b0);
+
+    note("Two tones at the minimum separation, each suppressed");
+    start_segment("pair");
+    finish_segment("pair");
+  endtask
+
+  task automatic run_tone_edges();
+    power_up();
+    start_segment("edges_wide");
+    finish_segment("edges_wide");
+    switch_rate(1);
+    start_segment("edges_narrow");
+    finish_segment("edges_narrow");
+  endtask
+
+  task automatic run_levels();
+    power_up();
+    start_segment("levels_high");
+    finish_segment("levels_high");
+    start_segment("levels_low");
+    finish_segment("levels_low");
+  endtask
+
+  task automatic run_narrow_offset();
+    power_up();
+    switch_rate(1);
+    start_segment("offset_minimum");
+    finish_segment("offset_minimum");
+    start_segment("offset_maximum");
+    finish_segment("offset_maximum");
+    start_segment("full_scale_corner");
+    finish_segment("full_scale_corner");
+  endtask
+
+  // Run selection
+
+  string test = "workload";
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if (test != "registers") stream.load(test);
+    case (test)
+      "workload": run_workload();
+      "tone_wide": run_tone(0);
+      "tone_narrow": run_tone(1);
+      "resets": run_resets();
+      "rate": run_rate();
+      "registers": run_registers();
+      "delay": run_delay();
+      "interrupt": run_interrupt();
+      "separation": run_separation();
+      "tone_edges": run_tone_edges();
+      "levels": run_levels();
+      "narrow_offset": run_narrow_offset();
+      default: fail({"unknown test ", test});
+    endcase
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog: the longest run takes about 0.6 ms of simulated time
+  initial begin
+    #2_000_000;
+    $display("BENCH FAIL watchdog: the run did not finish");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+"""Stimulus and expected output of the top-level testbench, from the reference model.
+
+Run from the repository root: python3 tests/gen_cases.py
+"""
+
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import nbic_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+COMMAND = "python3 tests/gen_cases.py"
+
+TRACKERS = 2
+WIDE = 140e6
+NARROW = 112e6
+REFERENCE = 1024
+NOISE_RMS = REFERENCE / np.sqrt(1000)
+MINIMUM_SEPARATION = 18_454_938
+PIPELINE = 8
+
+# Registers
+DELAY = 0x100
+TRACKER_ENABLE = 0x104
+FLL_GAIN = 0x108
+NLMS_STEP = 0x10C
+LOCK_THRESHOLD = 0x110
+CORE_STATUS = 0x114
+IRQ_STATUS = 0x00C
+
+
+def freq_address(tracker):
+    return 0x200 + 0x20 * tracker
+
+
+def correction_address(tracker):
+    return 0x204 + 0x20 * tracker
+
+
+RESET = {DELAY: 512, TRACKER_ENABLE: 0, FLL_GAIN: 0x508, NLMS_STEP: 3, LOCK_THRESHOLD: 1024,
+         freq_address(0): 0, freq_address(1): 0}
+
+# The loop setting that the model's studies use for every tone level
+TRACKING = [(FLL_GAIN, 0x0305), (LOCK_THRESHOLD, 2048), (NLMS_STEP, 3)]
+FLL_OFF = [(FLL_GAIN, 0x1818), (LOCK_THRESHOLD, 2048), (NLMS_STEP, 3)]
+
+# Reads after a segment must hold from a little before its end until the bench has made them
+READ_BEFORE = 64
+READ_AFTER = 1536
+
+
+def word(i, q, junk):
+    """An s_axis word: 12-bit I and Q with junk in the sign-extension bits, which the block must not read."""
+    return (int(i) & 0xFFF) | ((int(junk) & 0xF) << 12) | ((int(q) & 0xFFF) << 16) | (((int(junk) >> 4) & 0xF) << 28)
+
+
+def extended(i, q):
+    return (int(i) & 0xFFFF) | ((int(q) & 0xFFFF) << 16)
+
+
+class Case:
+    """The segments of one bench run and the register state that carries from one to the next."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = np.random.default_rng(seed)
+        self.registers = dict(RESET)
+        self.lines = []
+        self.text = []
+
+    def reset_core(self):
+        self.registers = dict(RESET)
+
+    def config(self):
+        gain = self.registers[FLL_GAIN]
+        return model.Config(trackers=TRACKERS, delay=self.registers[DELAY], enable=self.registers[TRACKER_ENABLE],
+                            freq=[self.registers[freq_address(k)] for k in range(TRACKERS)] + [0],
+                            fll_kp=gain & 0x1F, fll_ki=(gain >> 8) & 0x1F, nlms_mu=self.registers[NLMS_STEP],
+                            lock_threshold=self.registers[LOCK_THRESHOLD])
+
+    def segment(self, name, signal, valid=None, writes=(), rate=0, tones=(), window=None, tail=0,
+                marks=None, freq_writes=(), reads=True, events_from=0):
+        """Append one segment: the writes that end in its restart, its samples and what to read after it.
+
+        tones are (amplitude, start frequency in Hz, drift in Hz over the segment, phase) as model.tone takes them,
+        and window the samples over which the bench correlates input and output with each.
+        """
+        fs = NARROW if rate else WIDE
+        for address, value in writes:
+            self.registers[address] = value
+        length = len(signal)
+        valid = np.ones(length, dtype=bool) if valid is None else np.asarray(valid, dtype=bool)
+        i, q = model.quantize(signal)
+
+        # The model runs on past the segment, so that the reads after it can be judged
+        extra = tail + READ_AFTER + 4 * model.DECIMATION
+        run_i = np.concatenate((i, np.zeros(extra, dtype=np.int64)))
+        run_q = np.concatenate((q, np.zeros(extra, dtype=np.int64)))
+        run_valid = np.concatenate((valid, np.zeros(extra, dtype=bool)))
+        cfg = self.config()
+        result = model.run(cfg, run_i, run_q, run_valid, freq_writes=freq_writes)
+        for sample, tracker, value in freq_writes:
+            self.registers[freq_address(tracker)] = value
+        count = length + tail
+
+        first = len(self.lines)
+        junk = self.random.integers(0, 256, count)
+        for t in range(count):
+            if run_valid[t]:
+                self.lines.append(f"1_{word(run_i[t], run_q[t], junk[t]):08x}_{extended(result.i[t], result.q[t]):08x}")
+            else:
+                self.lines.append(f"0_{word(0, 0, junk[t]):08x}_00000000")
+
+        self.text.append(f"segment {name} {first} {count} {self.registers[DELAY]} {rate}")
+        for address, value in writes:
+            self.text.append(f"write {address:03x} {value:08x}")
+        for amplitude, frequency, drift, phase in tones:
+            self.text.append(f"tone {frequency / fs!r} {drift / (length * fs)!r} {phase / (2 * np.pi)!r}")
+        if window is not None:
+            self.text.append(f"window {window.start} {window.stop}")
+            for index, (amplitude, frequency, drift, phase) in enumerate(tones):
+                reference = model.tone(length, amplitude, frequency, fs, drift, phase)
+                figure = model.suppression_db(reference, i, q, result.i[:length], result.q[:length], window)
+                self.text.append(f"# tone {index}: the model gives {figure:.1f} dB")
+        for sample, tracker, value in freq_writes:
+            self.text.append(f"freq {sample} {tracker} {value:08x}")
+        for mark, sample in (marks or {}).items():
+            self.text.append(f"mark {mark} {sample}")
+        if reads:
+            self._reads(result, count, valid, events_from)
+        return result
+
+    def _reads(self, result, end, valid, events_from):
+        """Register values that hold from just before the segment's end until the bench has read them.
+
+        A status bit whose value could still change while the bench reads it, or whose event lies close to
+        events_from, is left out of the mask.
+        """
+        start = end - READ_BEFORE
+        stop = end + READ_AFTER
+        status = 0
+        status_mask = 0x0001_0100
+        interrupts = 0
+        interrupt_mask = 0x933
+        for k in range(TRACKERS):
+            self.text.append(f"read {freq_address(k):03x} {self.registers[freq_address(k)]:08x} ffffffff")
+            trace = result.tracker[k]
+            if trace is None:
+                self.text.append(f"read {correction_address(k):03x} 00000000 ffffffff")
+                status_mask |= 1 << k
+                interrupt_mask &= ~(0x11 << k)
+                continue
+            instants = trace.phase + model.DECIMATION * np.arange(len(trace.phi))
+            reached = instants <= stop
+            phi = trace.phi[reached]
+            locked = trace.locked[reached]
+            instants = instants[reached]
+            settled = instants > start - 2 * model.DECIMATION
+            if len(set(phi[settled])) == 1:
+                self.text.append(f"read {correction_address(k):03x} {int(phi[-1]) & 0xFFFFFFFF:08x} ffffffff")
+            if len(set(locked[settled])) == 1:
+                status_mask |= 1 << k
+                status |= int(locked[-1]) << k
+
+            # Lock changes after events_from, none of them close to it or to the reads
+            before = np.concatenate(([False], locked[:-1]))
+            changed = locked != before
+            near = np.abs(instants - events_from) < 4 * model.DECIMATION
+            if np.any(changed & settled) or (events_from and np.any(changed & near)):
+                interrupt_mask &= ~(0x11 << k)
+            counted = (instants >= events_from) & ~settled
+            interrupts |= int(np.any(locked & ~before & counted)) << k
+            interrupts |= int(np.any(~locked & before & counted)) << (4 + k)
+
+        enable = self.registers[TRACKER_ENABLE]
+        if enable & 3 == 3:
+            difference = (self.registers[freq_address(1)] - self.registers[freq_address(0)]) & 0xFFFFFFFF
+            difference = difference - (1 << 32) if difference >= 1 << 31 else difference
+            status |= int(abs(difference) < MINIMUM_SEPARATION) << 8
+        status |= int(end >= self.registers[DELAY]) << 16
+        interrupts |= int(np.any(result.saturated[events_from:end])) << 8
+        self.text.append(f"read {CORE_STATUS:03x} {status:08x} {status_mask:08x}")
+        self.text.append(f"read {IRQ_STATUS:03x} {interrupts:08x} {interrupt_mask:08x}")
+
+    def write(self):
+        (CASES / f"{self.name}.hex").write_text(f"// {COMMAND}\n" + "\n".join(self.lines) + "\n")
+        (CASES / f"{self.name}.txt").write_text(f"# {COMMAND}\n" + "\n".join(self.text) + "\n")
+
+
+# Signals
+
+def tones_over_noise(case, length, fs, tones, noise_rms=NOISE_RMS):
+    signal = model.noise(length, noise_rms, int(case.random.integers(1 << 30)))
+    for amplitude, frequency, drift, phase in tones:
+        signal = signal + model.tone(length, amplitude, frequency, fs, drift, phase)
+    return signal
+
+
+def with_gaps(case, length, gapped, share=0.12):
+    """Valid flags: random gaps and two longer pauses over the first samples, then every cycle."""
+    valid = np.ones(length, dtype=bool)
+    valid[1:gapped] = case.random.random(gapped - 1) >= share
+    valid[gapped // 3:gapped // 3 + 40] = False
+    valid[2 * gapped // 3:2 * gapped // 3 + 150] = False
+    return valid
+
+
+def setup(delay, enable, frequencies, loop=TRACKING):
+    """Frequencies and loop setting, then the write that restarts the data path."""
+    writes = [(freq_address(k), model.freq_word(f, fs)) for k, (f, fs) in enumerate(frequencies)]
+    writes += loop
+    writes.append((DELAY, delay))
+    writes.append((TRACKER_ENABLE, enable))
+    return writes
+
+
+# Runs
+
+def workload():
+    case = Case("workload", 11)
+    length = 12_000
+    tones = [(REFERENCE, 12.3e6 + 2e3, 1e3, 0.0), (724, 23.4e6 - 5e3, -1e3, 1.0)]
+    case.segment("workload", tones_over_noise(case, length, WIDE, tones), with_gaps(case, length, 4_000),
+                 writes=setup(512, 0b11, [(12.3e6, WIDE), (23.4e6, WIDE)]), tones=tones, window=slice(8_000, 12_000),
+                 tail=1_200, marks={"steady_from": 4_000, "steady_to": length})
+    return case
+
+
+def tone_run(name, rate, fs):
+    case = Case(name, 12 + rate)
+    length = 50_000
+    tones = [(REFERENCE, 12.3e6, 1e3, 0.0)]
+    case.segment("tone", tones_over_noise(case, length, fs, tones), writes=setup(512, 0b01, [(12.3e6, fs)]),
+                 rate=rate, tones=tones, window=slice(length - 8_192, length), tail=1_200)
+    return case
+
+
+def resets():
+    case = Case("resets", 14)
+    tones = [(REFERENCE, 12.3e6 + 1e3, 0.0, 0.0), (REFERENCE, 23.4e6 - 1e3, 0.0, 2.0)]
+    writes = setup(512, 0b11, [(12.3e6, WIDE), (23.4e6, WIDE)])
+    case.segment("before_core_reset", tones_over_noise(case, 4_000, WIDE, tones), writes=writes, reads=False)
+    case.reset_core()
+    case.segment("cfg_reset", tones_over_noise(case, 6_000, WIDE, tones), writes=writes, tones=tones,
+                 window=slice(2_000, 6_000), tail=1_200, marks={"cfg_reset": 3_000}, events_from=3_000)
+    return case
+
+
+def rate():
+    case = Case("rate", 15)
+    tones = [(REFERENCE, 12.3e6 + 1e3, 0.0, 0.0), (REFERENCE, 23.4e6 - 1e3, 0.0, 2.0)]
+    case.segment("narrow", tones_over_noise(case, 6_000, NARROW, tones), with_gaps(case, 6_000, 1_500),
+                 writes=setup(512, 0b11, [(12.3e6, NARROW), (23.4e6, NARROW)]), rate=1, tones=tones,
+                 window=slice(2_000, 6_000), tail=1_200, marks={"cfg_reset": 3_000}, events_from=3_000)
+    return case
+
+
+def delay():
+    case = Case("delay", 16)
+    tones = [(REFERENCE, 23.4e6, 0.0, 0.0), (REFERENCE, 35e6, 0.0, 1.0)]
+    frequencies = [(23.4e6, WIDE), (35e6, WIDE)]
+    case.segment("at_minimum", tones_over_noise(case, 5_000, WIDE, tones), writes=setup(320, 0b11, frequencies),
+                 reads=False)
+    case.segment("at_maximum", tones_over_noise(case, 5_000, WIDE, tones), writes=[(DELAY, 1023)], reads=False)
+    case.segment("back_to_minimum", tones_over_noise(case, 4_000, WIDE, tones), writes=[(DELAY, 320)], tail=1_200)
+    return case
+
+
+def interrupt():
+    case = Case("interrupt", 17)
+    length = 9_000
+    flip = 6_000
+    amplitude = 2_000
+    signal = tones_over_noise(case, length, WIDE, [(amplitude, 12.3e6, 0.0, 0.0)], noise_rms=amplitude / np.sqrt(1000))
+    signal[flip:] -= 2 * model.tone(length, amplitude, 12.3e6, WIDE)[flip:]
+    moved = model.freq_word(12.3e6 + 1e3, WIDE)
+    write_at = 20 * model.DECIMATION + 24
+    result = case.segment("full_scale", signal, writes=setup(512, 0b01, [(12.3e6, WIDE)]), tail=1_200,
+                          freq_writes=[(write_at, 0, moved)], marks={"flip": flip})
+
+    # The estimate follows the flip within about 70 samples, which gives one burst of outputs that saturate
+    # in every cycle
+    start = flip + int(np.argmax(result.saturated[flip:length]))
+    stop = start
+    while stop < length and result.saturated[stop]:
+        stop += 1
+    if stop - start < 48:
+        raise SystemExit(f"interrupt: only {stop - start} saturated samples in a row after the flip")
+    case.text.append(f"mark saturated_from {start}")
+    case.text.append(f"mark saturated_to {stop}")
+    return case
+
+
+def separation():
+    case = Case("separation", 18)
+    low = 12.3e6
+    high = low + 0.55 * WIDE / 128 + 1e3
+    tones = [(REFERENCE, low, 0.0, 0.0), (REFERENCE, high, 0.0, 1.0)]
+    case.segment("pair", tones_over_noise(case, 10_000, WIDE, tones), writes=setup(512, 0b11, [(low, WIDE), (high, WIDE)]),
+                 tones=tones, window=slice(6_000, 10_000), tail=1_200)
+    return case
+
+
+def tone_edges():
+    case = Case("tone_edges", 19)
+    for name, rate, fs, far in (("edges_wide", 0, WIDE, 35e6), ("edges_narrow", 1, NARROW, 28e6)):
+        tones = [(REFERENCE, 23.4e6, 0.0, 0.0), (REFERENCE, far, 0.0, 1.0)]
+        case.segment(name, tones_over_noise(case, 10_000, fs, tones), writes=setup(512, 0b11, [(23.4e6, fs), (far, fs)]),
+                     rate=rate, tones=tones, window=slice(6_000, 10_000), tail=1_200)
+    return case
+
+
+def levels():
+    case = Case("levels", 20)
+    for name, high, low in (("levels_high", 0, -10), ("levels_low", -20, -30)):
+        tones = [(REFERENCE * 10 ** (high / 20), 12.3e6 + 20e3, 0.0, 0.0),
+                 (REFERENCE * 10 ** (low / 20), 23.4e6 + 20e3, 0.0, 1.0)]
+        case.segment(name, tones_over_noise(case, 12_000, WIDE, tones),
+                     writes=setup(512, 0b11, [(12.3e6, WIDE), (23.4e6, WIDE)]), tones=tones,
+                     window=slice(8_000, 12_000), tail=1_200)
+    return case
+
+
+def narrow_offset():
+    case = Case("narrow_offset", 21)
+    tones = [(REFERENCE, 12.3e6 + 3e3, 0.0, 0.0)]
+    signal = tones_over_noise(case, 10_000, NARROW, tones)
+    for name, length in (("offset_minimum", 320), ("offset_maximum", 1023)):
+        case.segment(name, signal, writes=setup(length, 0b01, [(12.3e6, NARROW)], loop=FLL_OFF), rate=1,
+                     tones=tones, window=slice(6_000, 10_000), tail=1_200)
+
+    # I = Q = 2047 while the NCO turns 45 degrees every 512 samples
+    full = np.full(4_096, 2047 + 2047j)
+    case.segment("full_scale_corner", full, writes=[(freq_address(0), 1 << 20), (DELAY, 512), (TRACKER_ENABLE, 0b01)],
+                 rate=1, tail=1_200)
+    return case
+
+
+RUNS = [workload, lambda: tone_run("tone_wide", 0, WIDE), lambda: tone_run("tone_narrow", 1, NARROW), resets, rate,
+        delay, interrupt, separation, tone_edges, levels, narrow_offset]
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    for build in RUNS:
+        case = build()
+        case.write()
+        print(f"{case.name}: {len(case.lines)} samples")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
