@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
 RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS := constraints/callao_nbic.sdc constraints/flow.sdc
 
 VARIANT := trackers$(TRACKERS)
 BUILD := build/flow/$(VARIANT)
@@ -16,14 +16,15 @@ RESULTS := $(WORK_HOME)/results/ihp-sg13g2/callao_nbic/$(VARIANT)
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/callao_nbic/$(VARIANT)
 LOGS := $(WORK_HOME)/logs/ihp-sg13g2/callao_nbic/$(VARIANT)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+# A lock keeps two builds of one variant from writing the same results at once.
+ORFS = flock $(BUILD)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) TRACKERS=$(TRACKERS) \
 	RTL_FILES="$(RTL_FILES)"
 STAMP = $(PYTHON) flow/stamp.py
 OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 OPENROAD_PYTHON = openroad -no_splash -exit -python
 
-.PHONY: synth floorplan place ci-flow place-report mux-gating check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan place ci-flow place-report mux-gating check-macros check-placement check-floorplan check-floorplan-selftest clean-flow FORCE
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
@@ -55,7 +56,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.hash
 
 # Placement
 $(BUILD)/global_place.hash: $(BUILD)/floorplan.done FORCE
-	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/connect_supplies.tcl $(CONSTRAINTS) flow/config.mk flow/place.mk
+	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/post_global_place.tcl flow/scan_chains.tcl flow/connect_supplies.tcl $(CONSTRAINTS) flow/config.mk flow/place.mk
 
 $(BUILD)/global_place.done: $(BUILD)/global_place.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -70,13 +71,22 @@ $(BUILD)/place.done: $(BUILD)/place.hash
 
 # Timing of each mode at placement
 place-report: $(BUILD)/place.done
-	for mode in wide narrow shift; do for corner in slow fast; do \
+	for mode in wide narrow shift; do (for corner in slow fast; do \
 		NBIC_DB=$(RESULTS)/3_place.odb NBIC_REPORTS=$(BUILD)/place_timing NBIC_MODE=$$mode NBIC_CORNER=$$corner \
-			openroad -no_splash -exit -threads 1 flow/report_modes.tcl > $(BUILD)/place_timing.$$mode.$$corner.log 2>&1 & \
-	done; done; wait
+			openroad -no_splash -exit -threads 1 flow/report_modes.tcl > $(BUILD)/place_timing.$$mode.$$corner.log 2>&1; \
+	done) & done; wait
 	grep -h "^TIMING" $(BUILD)/place_timing.*.log | tee $(BUILD)/place_timing.txt
 
+# Macro arrangement of any TRACKERS value, checked before placement
+check-macros: $(BUILD)/floorplan.done
+	NBIC_DB=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/check_macro_placement.tcl
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/2_floorplan.odb
+
 # Floorplan and scan targets on the placed design
+check-placement: $(BUILD)/place.done
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
+		--placed $(RESULTS)/3_place.odb --legal
+
 check-floorplan: $(BUILD)/global_place.done
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
 		--placed $(RESULTS)/3_3_place_gp.odb
@@ -92,7 +102,11 @@ ci-flow: $(BUILD)/global_place.done
 
 # Clock-gating checks of the clock mux's gates, both enables free (slow and fast)
 mux-gating: $(BUILD)/place.done
-	NBIC_DB=$(RESULTS)/3_place.odb NBIC_PLACED=1 $(OPENROAD) flow/report_mux_gating.tcl 2>&1 | tee $(BUILD)/mux_gating.log
+	for corner in slow fast; do \
+		NBIC_DB=$(RESULTS)/3_place.odb NBIC_PLACED=1 NBIC_CORNER=$$corner $(OPENROAD) flow/report_mux_gating.tcl \
+			> $(BUILD)/mux_gating.$$corner.log 2>&1 || status=1; \
+		grep -h "^GATING\|^mux gating" $(BUILD)/mux_gating.$$corner.log; \
+	done; exit $${status:-0}
 
 clean-flow:
 	rm -rf $(BUILD) $(WORK_HOME)/*/ihp-sg13g2/callao_nbic/$(VARIANT)

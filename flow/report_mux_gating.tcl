@@ -1,6 +1,7 @@
-# Clock-gating checks of the glitch-free mux's gates at the slow and fast corners
+# Clock-gating checks of the glitch-free mux's gates at one corner
 source flow/libraries.tcl
-read_corners {slow fast}
+set corner $::env(NBIC_CORNER)
+read_corners $corner
 read_db $::env(NBIC_DB)
 read_sdc constraints/mux_gating.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -14,13 +15,14 @@ foreach gate {u_wide_gate u_narrow_gate} {
     foreach {side check} {max setup min hold} {
         set paths [find_timing_paths -to $enable -path_delay $side -group_path_count 4]
         if {![llength $paths]} {
-            puts "GATING $gate $check: no clock-gating check found"
+            puts "GATING $corner $gate $check: no clock-gating check found"
             set failed 1
             continue
         }
         foreach path $paths {
             set slack [get_property $path slack]
-            puts [format "GATING %-13s %-5s slack %7.3f ns from %s" $gate $check $slack [get_full_name [get_property $path startpoint]]]
+            puts [format "GATING %-4s %-13s %-5s slack %7.3f ns from %s" $corner $gate $check $slack \
+                [get_full_name [get_property $path startpoint]]]
             if {$slack < 0} {
                 set failed 1
             }

@@ -35,6 +35,10 @@ PIN_EDGES = [
 ]
 CORNER_PINS = re.compile(r"^(clk_wide|clk_narrow|clk_cfg|clk_scan|rst_core_n)$")
 CORNER_REACH = 100.0
+CHAINS = 8
+CORE_MUX = "u_clock_mux.u_core_scan_mux"
+CFG_MUX = "u_clock_mux.u_cfg_scan_mux"
+FIRST_STAGE = re.compile(r"\.meta(\[\d+\])?\$|stages\[0\]")
 
 
 def plain(name):
@@ -187,16 +191,23 @@ def check_macros(check, layout, keepout):
             max(box[2] for _, box in north), min(box[1] for _, box in north) - keepout)
 
 
-def check_keepouts(check, layout, keepout):
+def check_keepouts(check, layout, keepout, legal):
     zones = [grow(layout.bbox(inst), keepout - 0.01) for inst in layout.macros]
     rows = [layout.box(row.getBBox()) for row in layout.block.getRows()]
     crowded_rows = sum(1 for row in rows if any(overlap(row, zone) > 0 for zone in zones))
     if crowded_rows:
         check.miss(f"{crowded_rows} rows reach into a macro's {keepout} um keep-out")
-    crowded_cells = [plain(inst.getName()) for inst in layout.cells
-                     if inst.isPlaced() and any(overlap(layout.bbox(inst), zone) > 0 for zone in zones)]
-    if crowded_cells:
-        check.miss(f"{len(crowded_cells)} cells inside a macro keep-out, for example {crowded_cells[0]}")
+    blockages = [layout.box(blockage.getBBox()) for blockage in layout.block.getBlockages() if not blockage.isSoft()]
+    for inst, zone in zip(layout.macros, zones):
+        if not any(overlap(zone, blockage) >= 0.99 * (zone[2] - zone[0]) * (zone[3] - zone[1]) for blockage in blockages):
+            check.miss(f"macro {plain(inst.getName())} has no placement blockage over its keep-out")
+
+    # Global placement leaves cells where it likes; only a legal placement is held to the keep-out.
+    if legal:
+        crowded_cells = [plain(inst.getName()) for inst in layout.cells
+                         if inst.isPlaced() and any(overlap(layout.bbox(inst), zone) > 0 for zone in zones)]
+        if crowded_cells:
+            check.miss(f"{len(crowded_cells)} cells inside a macro keep-out, for example {crowded_cells[0]}")
 
 
 def check_band_density(check, layout, band):
@@ -276,6 +287,79 @@ def check_scan(check, layout):
         check.miss(f"{len(plain_flops)} flops outside u_clock_mux are not scan flops, for example {plain_flops[0]}")
 
 
+def clock_tree(iterm):
+    """The scan mux at the root of a flop's clock, through buffers, inverters and clock gates."""
+    for _ in range(32):
+        net = iterm.getNet()
+        driver = net.getFirstOutput() if net else None
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if inst.getName() in (CORE_MUX, CFG_MUX):
+            return inst.getName()
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_slgcp"):
+            iterm = inst.findITerm("CLK")
+        elif re.match(r"sg13g2_(buf|inv)_", master):
+            iterm = inst.findITerm("A")
+        else:
+            return None
+    return None
+
+
+def reachable(net, depth=0):
+    """Scan inputs and ports that a net reaches, through the buffers and delay cells that repair adds."""
+    scan_inputs, ports = [], [bterm.getName() for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SCD":
+            scan_inputs.append(inst)
+        elif depth < 16 and re.match(r"sg13g2_(buf_|dlygate)", inst.getMaster().getName()):
+            output = inst.findITerm("X").getNet()
+            if output is not None:
+                more_inputs, more_ports = reachable(output, depth + 1)
+                scan_inputs += more_inputs
+                ports += more_ports
+    return scan_inputs, ports
+
+
+def check_chains(check, layout):
+    scan_flops = {inst.getName() for inst in layout.cells if SCAN_FLOP.match(inst.getMaster().getName())}
+    stitched = set()
+    for index in range(CHAINS):
+        scan_in = layout.block.findBTerm(f"scan_in[{index}]")
+        if scan_in is None or scan_in.getNet() is None:
+            check.miss(f"scan chain {index} has no scan_in port")
+            continue
+        net, members, roots, ended = scan_in.getNet(), [], set(), False
+        while net is not None and len(members) <= len(scan_flops):
+            scan_inputs, ports = reachable(net)
+            if f"scan_out[{index}]" in ports and not scan_inputs:
+                ended = True
+                break
+            if len(scan_inputs) != 1:
+                break
+            flop = scan_inputs[0]
+            members.append(flop)
+            roots.add(clock_tree(flop.findITerm("CLK")))
+            net = flop.findITerm("Q").getNet()
+        if not ended or not members:
+            check.miss(f"scan chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+            continue
+        wanted = CFG_MUX if index == CHAINS - 1 else CORE_MUX
+        if roots != {wanted}:
+            check.miss(f"scan chain {index} mixes clock trees or leaves {wanted}")
+        if FIRST_STAGE.search(plain(members[-1].getName())):
+            check.miss(f"scan chain {index} ends on the synchronizer stage {plain(members[-1].getName())}")
+        stitched.update(flop.getName() for flop in members)
+        check.figure(f"scan chain {index}: {len(members)} flops")
+    missing = scan_flops - stitched
+    if missing:
+        check.miss(f"{len(missing)} scan flops are on no chain, for example {plain(sorted(missing)[0])}")
+
+
 def check_supplies(check, layout):
     unconnected = []
     for inst in layout.insts:
@@ -312,13 +396,14 @@ def run(args):
 
     check_outline(check, placed)
     band = check_macros(check, placed, keepout)
-    check_keepouts(check, placed, keepout)
+    check_keepouts(check, placed, keepout, args.legal)
     if band and not args.case:
         check_band_density(check, placed, band)
     if not args.case:
         check_pins(check, placed)
         check_layers(check, placed, args.fastroute)
         check_scan(check, placed)
+        check_chains(check, placed)
         check_supplies(check, placed)
     return check
 
@@ -327,6 +412,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", help="database at the end of the floorplan")
     parser.add_argument("--placed", help="database after global or detailed placement")
+    parser.add_argument("--legal", action="store_true", help="the placed database is detail placed")
     parser.add_argument("--config", default="flow", help="folder of the flow's settings (*.mk)")
     parser.add_argument("--fastroute", default="flow/fastroute.tcl")
     parser.add_argument("--case", help="test case folder with floorplan.def and expected.txt; it must fail as expected")
