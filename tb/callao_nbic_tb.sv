@@ -136,7 +136,13 @@ module callao_nbic_tb;
   bit checks_on = 1'b0;
   bit irq_must_hold = 1'b0;
 
-  always @(negedge rst_cfg_n) irq_enable_bound = 32'd0;
+  // Set once a read of IRQ_STATUS shows an enabled bit: only the bench's own writes clear it
+  bit irq_pending = 1'b0;
+
+  always @(negedge rst_cfg_n) begin
+    irq_enable_bound = 32'd0;
+    irq_pending = 1'b0;
+  end
 
   // irq is low while every source is disabled and in the clk_cfg reset
   always @(posedge clk_cfg) begin
@@ -147,6 +153,8 @@ module callao_nbic_tb;
         fail("irq high during rst_cfg_n");
       if (irq !== 1'b1 && irq_must_hold)
         fail("irq fell while a clearing write met a new event");
+      if (irq !== 1'b1 && irq_pending)
+        fail("irq low while IRQ_STATUS holds an enabled bit");
     end
   end
 
@@ -159,6 +167,7 @@ module callao_nbic_tb;
     @(negedge clk_cfg);
     enable_before = irq_enable_bound;
     if (address == IRQ_ENABLE) irq_enable_bound |= data;
+    if (address == IRQ_ENABLE || address == IRQ_STATUS) irq_pending = 1'b0;
     axil.write(address, data, strobes, response);
     if (response !== expected)
       fail($sformatf("write of 0x%08h to 0x%03h answered %s, expected %s", data, address, response_name(response),
@@ -175,6 +184,10 @@ module callao_nbic_tb;
     if (response !== expected)
       fail($sformatf("read of 0x%03h answered %s, expected %s", address, response_name(response), response_name(expected)));
     check_answer_time(address);
+    if (address == IRQ_STATUS && response == OKAY && (data & irq_enable_bound & IRQ_USED) != 32'd0) begin
+      repeat (2) @(negedge clk_cfg);
+      irq_pending = 1'b1;
+    end
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = 32'hFFFFFFFF);
@@ -204,6 +217,7 @@ module callao_nbic_tb;
     rst_cfg_n = 1'b0;
     repeat (4) @(negedge clk_cfg);
     stream.enabled = 1'b1;
+    axil.checking = 1'b1;
     checks_on = 1'b1;
     repeat (4) @(negedge clk_cfg);
     #1;
@@ -488,9 +502,32 @@ module callao_nbic_tb;
   task automatic restart_passthrough();
     stream.check_prefix();
     stream.new_epoch(delay_now, -1);
+    write_register(DELAY, delay_now);
     write_register(TRACKER_ENABLE, 0);
     stream.wait_cycles(16);
     stream.check_epoch_from_now(stream.epoch);
+  endtask
+
+  // Restarts that land at every phase of the frame. Each burst of traffic starts the frames with
+  // both trackers on, and the write that turns them off lands later into the frame than the one
+  // before, before any of the burst leaves the delay line. A write lands on a clk_cfg edge, which
+  // is every other cycle in WIDE, so the burst's start alternates between the two parities.
+  task automatic restart_sweep(input int count);
+    for (int i = 0; i < count; i++) begin
+      stream.check_prefix();
+      stream.new_epoch(delay_now, -1);
+      write_register(TRACKER_ENABLE, 3);
+      stream.wait_cycles(16 + i % 2);
+      stream.check_epoch_from_now(stream.epoch);
+      stream.traffic(0);
+      stream.wait_cycles(40 + i / 2);
+      stream.stop();
+      stream.check_prefix();
+      stream.new_epoch(delay_now, -1);
+      write_register(TRACKER_ENABLE, 0);
+      stream.wait_cycles(16);
+      stream.check_epoch_from_now(stream.epoch);
+    end
   endtask
 
   // Runs
@@ -546,11 +583,15 @@ module callao_nbic_tb;
     power_up();
 
     note("To NARROW in traffic: back-to-back RATE writes, the second refused");
+    delay_now = 600;
     restart_passthrough();
+    write_register(LOCK_THRESHOLD, 32'h0123);
     stream.traffic(5);
     stream.wait_cycles(1_500);
     stream.stop();
     switch_rate(1, 1'b1);
+    expect_register(DELAY, 600);
+    expect_register(LOCK_THRESHOLD, 32'h0123);
 
     note("NARROW workload with rst_cfg_n pulsed: the sample clock stays");
     start_segment("narrow");
@@ -558,6 +599,9 @@ module callao_nbic_tb;
     stream.wait_sample(stream.mark(number, "cfg_reset"));
     cfg_reset_alone();
     finish_segment("narrow");
+
+    note("Restarts at every phase of the frame, in NARROW");
+    restart_sweep(2 * FRAME);
 
     note("Core reset alone in NARROW");
     restart_passthrough();
@@ -583,10 +627,12 @@ module callao_nbic_tb;
     stream.stop();
     stream.drain(delay_now);
 
+    // The core is held in reset until the new clock runs, so the delay is written again
     note("The source being left stops as the switch begins");
     stream.check_switch();
     switch_and_stop(1, 1'b1);
     wait_switched(1, cfg_cycle, 16 + SWITCH_TIME + 2 * LOCAL_ANSWER);
+    restart_passthrough();
     traffic_for(1_000, 3);
     wide_running = 1'b1;
     repeat (24) @(negedge clk_cfg);
@@ -599,6 +645,7 @@ module callao_nbic_tb;
     expect_register(CLOCK_STATUS, (1 << SWITCHING) | (1 << NARROW_PRESENT), 32'h0E);
     write_register(RATE, 1);
     wait_switched(1, cfg_cycle, SWITCH_TIME + 2 * LOCAL_ANSWER);
+    restart_passthrough();
     traffic_for(1_000, 0);
     wide_running = 1'b1;
     repeat (24) @(negedge clk_cfg);
@@ -825,6 +872,9 @@ module callao_nbic_tb;
     stream.wait_played();
     start_segment("back_to_minimum");
     finish_segment("back_to_minimum");
+
+    note("Restarts at every phase of the frame");
+    restart_sweep(2 * FRAME);
 
     note("Changes in continuous traffic, and a refused one that must not restart");
     restart_passthrough();

@@ -36,6 +36,9 @@ module nbic_axil_master
   // Set when rst_cfg_n ended the last transfer before its response
   bit aborted = 1'b0;
 
+  // Protocol checks start once the reset has acted
+  bit checking = 1'b0;
+
   // Transfers taken and not yet answered
   int writes_open = 0;
   int reads_open = 0;
@@ -62,7 +65,7 @@ module nbic_axil_master
   end
 
   // Protocol checks, on the values that each rising edge samples
-  always @(posedge clk) begin
+  always @(posedge clk) if (checking) begin
     logic address_taken;
     logic data_taken;
     logic read_taken;
