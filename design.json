@@ -38,7 +38,7 @@
     "files": ["tb/nbic_tb_pkg.sv", "tb/nbic_axil_master.sv", "tb/nbic_stream_bench.sv", "tb/callao_nbic_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": ["+test=workload", "+test=tone_wide", "+test=tone_narrow", "+test=resets", "+test=rate",
                  "+test=registers", "+test=delay", "+test=interrupt", "+test=separation", "+test=tone_edges",
                  "+test=levels", "+test=narrow_offset"]
