@@ -84,9 +84,7 @@ module nbic_stream_bench
   bit cut = 1'b0;
   int find_from = 0;
   int find_to = 0;
-  int switch_from = 0;
-  int outputs_seen = 0;
-  int mismatches = 0;
+  int switch_matched = 0;
 
   // Throughput over the outputs of samples count_from to count_to - 1
   int count_from = 0;
@@ -148,6 +146,7 @@ module nbic_stream_bench
     string word;
     int number;
     int tone;
+    int value;
     logic [31:0] address;
     logic [31:0] data;
     for (int i = 0; i < MOST_SAMPLES; i++) samples[i] = 68'd0;
@@ -199,8 +198,8 @@ module nbic_stream_bench
         code = $fscanf(file, "%d %d %h", segment_freq_sample[number], segment_freq_tracker[number], data);
         segment_freq_word[number] = data;
       end else if (word == "mark") begin
-        code = $fscanf(file, "%s %d", word, tone);
-        marks[{segment_name[number], ".", word}] = tone;
+        code = $fscanf(file, "%s %d", word, value);
+        marks[{segment_name[number], ".", word}] = value;
       end else begin
         fail({"unknown word in the case file: ", word});
         break;
@@ -283,7 +282,7 @@ module nbic_stream_bench
     repeat (count) @(negedge core_clock);
   endtask
 
-  // Drain: enough idle cycles for the longest delay to empty
+  // Idle until every sample in flight has left
   task automatic drain(input int delay);
     wait_cycles(delay + PIPELINE + 4);
   endtask
@@ -306,7 +305,7 @@ module nbic_stream_bench
     checking = EXACT;
   endtask
 
-  // After a restart somewhere between two cycles of uncertain
+  // After a restart that fell somewhere between two cycles
   task automatic check_find(input int number, input int from, input int to);
     check_epoch = number;
     find_from = from;
@@ -315,7 +314,7 @@ module nbic_stream_bench
   endtask
 
   task automatic check_switch();
-    switch_from = cycle - epoch_delay[check_epoch] - PIPELINE - 2;
+    switch_matched = cycle - epoch_delay[check_epoch] - PIPELINE - 2;
     checking = SWITCH;
   endtask
 
@@ -363,7 +362,6 @@ module nbic_stream_bench
   endfunction
 
   function automatic void mismatch(input string text);
-    mismatches++;
     fail($sformatf("cycle %0d: %s (m_axis_tvalid %b, m_axis_tdata 0x%08h)", cycle, text, m_axis_tvalid, m_axis_tdata));
   endfunction
 
@@ -401,11 +399,11 @@ module nbic_stream_bench
     logic [31:0] data;
     int slot;
 
-    if (!m_axis_tvalid && m_axis_tdata != 32'd0) mismatch("tdata not 0 while tvalid is low");
+    if (m_axis_tvalid !== 1'b1 && m_axis_tdata !== 32'd0) mismatch("tdata not 0 while tvalid is low");
 
     case (checking)
       QUIET: begin
-        if (m_axis_tvalid) mismatch("output valid where none is allowed");
+        if (m_axis_tvalid !== 1'b0) mismatch("output valid where none is allowed");
       end
 
       EXACT: begin
@@ -461,7 +459,6 @@ module nbic_stream_bench
         if (m_axis_tvalid) counted_outputs++;
       end
     end
-    if (m_axis_tvalid) outputs_seen++;
   endfunction
 
   // Input of one cycle
@@ -519,17 +516,16 @@ module nbic_stream_bench
 
   // While the clock source changes, the bench samples at both converter clocks: an output must
   // be 0 while invalid, and a valid one must be a sample of the old epoch, in order.
-  int switch_matched = 0;
 
   function automatic void check_switch_sample();
     bit found;
     if (checking != SWITCH) return;
-    if (!m_axis_tvalid) begin
-      if (m_axis_tdata != 32'd0) mismatch("tdata not 0 while tvalid is low, during a rate switch");
+    if (m_axis_tvalid !== 1'b1) begin
+      if (m_axis_tvalid !== 1'b0 || m_axis_tdata !== 32'd0) mismatch("output unknown, or tdata not 0 while tvalid is low, during a rate switch");
       return;
     end
     found = 1'b0;
-    for (int c = (switch_matched > switch_from ? switch_matched : switch_from); c <= cycle && !found; c++) begin
+    for (int c = switch_matched; c <= cycle && !found; c++) begin
       int slot;
       slot = c % HISTORY;
       if (driven_valid[slot] && driven_epoch[slot] == check_epoch && driven_expected[slot] == m_axis_tdata) begin
