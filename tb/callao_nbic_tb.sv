@@ -134,7 +134,6 @@ module callao_nbic_tb;
   int delay_now = DEFAULT_DELAY;
   logic [31:0] irq_enable_bound = 32'd0;
   bit checks_on = 1'b0;
-  bit irq_must_hold = 1'b0;
 
   // Set once a read of IRQ_STATUS shows an enabled bit: only the bench's own writes clear it
   bit irq_pending = 1'b0;
@@ -151,8 +150,6 @@ module callao_nbic_tb;
         fail("irq high while every interrupt is disabled");
       if (irq !== 1'b0 && !rst_cfg_n)
         fail("irq high during rst_cfg_n");
-      if (irq !== 1'b1 && irq_must_hold)
-        fail("irq fell while a clearing write met a new event");
       if (irq !== 1'b1 && irq_pending)
         fail("irq low while IRQ_STATUS holds an enabled bit");
     end
@@ -173,7 +170,12 @@ module callao_nbic_tb;
       fail($sformatf("write of 0x%08h to 0x%03h answered %s, expected %s", data, address, response_name(response),
                      response_name(expected)));
     check_answer_time(address);
-    if (address == IRQ_ENABLE) irq_enable_bound = response == OKAY ? data : enable_before;
+
+    // irq follows IRQ_ENABLE a cycle later
+    if (address == IRQ_ENABLE) begin
+      @(negedge clk_cfg);
+      irq_enable_bound = response == OKAY ? data : enable_before;
+    end
     if (address == DELAY && response == OKAY) delay_now = data;
   endtask
 
@@ -197,10 +199,11 @@ module callao_nbic_tb;
       fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, data, value, mask));
   endtask
 
-  // Local registers answer within four clk_cfg cycles, core ones within the crossing's time-out
+  // Local registers answer within four clk_cfg cycles of the address handshake, core ones within
+  // the crossing's time-out
   task automatic check_answer_time(input logic [11:0] address);
-    if (address < 12'h100 && axil.answer_cycles > LOCAL_ANSWER)
-      fail($sformatf("access to 0x%03h answered after %0d clk_cfg cycles", address, axil.answer_cycles));
+    if (address < 12'h100 && axil.after_handshake > LOCAL_ANSWER)
+      fail($sformatf("access to 0x%03h answered %0d clk_cfg cycles after it was taken", address, axil.after_handshake));
     if (address >= 12'h100 && axil.after_handshake > CORE_TIMEOUT)
       fail($sformatf("access to 0x%03h answered %0d clk_cfg cycles after it was taken", address, axil.after_handshake));
   endtask
@@ -246,8 +249,9 @@ module callao_nbic_tb;
   endtask
 
   // The core reset alone, in mid-traffic: the output stops at once, core accesses answer SLVERR,
-  // and after the release the third cycle's sample is sample 0. An access is made in the first
-  // clk_cfg cycle after the release.
+  // and an access is made in the first clk_cfg cycle after the release. rst_core_n rises in the
+  // middle of a cycle, which counts as the first after it. The core is released two clk_core
+  // edges later, so that cycle's sample and the next are ignored and the third is sample 0.
   task automatic core_reset_alone(input int gaps);
     logic [31:0] value;
     logic [1:0] first_response;
@@ -269,7 +273,7 @@ module callao_nbic_tb;
     stream.new_epoch(DEFAULT_DELAY, -1);
     stream.check_epoch_from_now(stream.epoch);
     stream.gap_every = gaps;
-    stream.ignore_then(2, TRAFFIC);
+    stream.ignore_then(1, TRAFFIC);
     @(negedge clk_cfg);
     axil.write(LOCK_THRESHOLD, 32'h0300, 4'hF, first_response);
     if (first_response !== OKAY && first_response !== SLVERR)
@@ -354,13 +358,12 @@ module callao_nbic_tb;
 
   // Rate switch, with the input idle: the old epoch may still leave the delay line meanwhile
   task automatic switch_rate(input int target, input bit back_to_back = 1'b0);
-    logic [31:0] status;
     logic [31:0] value;
     logic [1:0] response;
-    int started;
+    int answered;
     stream.check_switch();
     write_register(RATE, target);
-    started = cfg_cycle;
+    answered = cfg_cycle;
 
     // The second write is presented in the cycle after the first one's response
     if (back_to_back) begin
@@ -368,25 +371,32 @@ module callao_nbic_tb;
       if (response !== SLVERR)
         fail($sformatf("second RATE write during a switch answered %s", response_name(response)));
     end
+    expect_register(CLOCK_STATUS, 1 << SWITCHING, 1 << SWITCHING);
 
     // A core read during the switch is answered, and the switch completes either way
     @(negedge clk_cfg);
     axil.read(DELAY, value, response);
     if (response === OKAY && value !== delay_now)
       fail($sformatf("DELAY read during a rate switch gave 0x%08h", value));
-    wait_switched(target, started, SWITCH_TIME + LOCAL_ANSWER);
+    wait_switched(target, answered, SWITCH_TIME);
   endtask
 
-  task automatic wait_switched(input int target, input int started, input int most);
+  // Poll until the switch is complete: no read presented later than most cycles after the RATE
+  // write's response may still find it in progress
+  task automatic wait_switched(input int target, input int answered, input int most);
     logic [31:0] status;
+    bit done;
     do begin
+      int presented;
+      presented = cfg_cycle + 1;
       read_register(CLOCK_STATUS, status);
-      if (cfg_cycle - started > most) begin
-        fail($sformatf("rate switch to %0d not complete after %0d clk_cfg cycles (CLOCK_STATUS 0x%02h)", target,
-                       cfg_cycle - started, status));
+      done = !status[SWITCHING] && status[ACTIVE_NARROW] == target[0] && status[CORE_READY];
+      if (!done && presented - answered >= most) begin
+        fail($sformatf("rate switch to %0d not complete %0d clk_cfg cycles after the RATE write (CLOCK_STATUS 0x%02h)",
+                       target, presented - answered, status));
         return;
       end
-    end while (status[SWITCHING] || status[ACTIVE_NARROW] != target[0] || !status[CORE_READY]);
+    end while (!done);
     expect_register(RATE, target);
     expect_register(IRQ_STATUS, 1 << SWITCHED, 1 << SWITCHED);
     write_register(IRQ_STATUS, 1 << SWITCHED);
@@ -579,6 +589,7 @@ module callao_nbic_tb;
 
   task automatic run_rate();
     int number;
+    int stopped;
     logic [31:0] value;
     power_up();
 
@@ -615,23 +626,28 @@ module callao_nbic_tb;
     stream.traffic(0);
     stream.wait_cycles(200);
     narrow_running = 1'b0;
-    repeat (24) @(negedge clk_cfg);
+    stopped = cfg_cycle;
+    while (cfg_cycle - stopped < ABSENT_FROM - 3) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h1C);
+    while (cfg_cycle - stopped < ABSENT_BY) @(negedge clk_cfg);
     expect_register(CLOCK_STATUS, 32'h14);
     write_register(RATE, 1, SLVERR);
     expect_register(RATE, 0);
     delay_in_traffic(700);
     narrow_running = 1'b1;
-    repeat (24) @(negedge clk_cfg);
+    repeat (PRESENT_BY - 1) @(negedge clk_cfg);
     expect_register(CLOCK_STATUS, 32'h1C);
     expect_register(IRQ_STATUS, 0, 1 << SWITCHED);
     stream.stop();
     stream.drain(delay_now);
 
-    // The core is held in reset until the new clock runs, so the delay is written again
+    // The core is held in reset until the new clock runs, so its registers return to reset
     note("The source being left stops as the switch begins");
     stream.check_switch();
     switch_and_stop(1, 1'b1);
-    wait_switched(1, cfg_cycle, 16 + SWITCH_TIME + 2 * LOCAL_ANSWER);
+    wait_switched(1, cfg_cycle, SWITCH_FROM_STOPPED);
+    expect_register(DELAY, DEFAULT_DELAY);
+    delay_now = DEFAULT_DELAY;
     restart_passthrough();
     traffic_for(1_000, 3);
     wide_running = 1'b1;
@@ -644,7 +660,8 @@ module callao_nbic_tb;
     repeat (24) @(negedge clk_cfg);
     expect_register(CLOCK_STATUS, (1 << SWITCHING) | (1 << NARROW_PRESENT), 32'h0E);
     write_register(RATE, 1);
-    wait_switched(1, cfg_cycle, SWITCH_TIME + 2 * LOCAL_ANSWER);
+    wait_switched(1, cfg_cycle, SWITCH_FROM_STOPPED);
+    expect_register(DELAY, DEFAULT_DELAY);
     restart_passthrough();
     traffic_for(1_000, 0);
     wide_running = 1'b1;
@@ -700,6 +717,7 @@ module callao_nbic_tb;
       expect_register(correction_address(k), 0);
     end
 
+    // A range applies to a register's field, and writes to unused bits are ignored
     note("Ranges");
     write_register(DELAY, MIN_DELAY);
     expect_register(DELAY, MIN_DELAY);
@@ -708,18 +726,21 @@ module callao_nbic_tb;
     write_register(DELAY, MIN_DELAY - 1, SLVERR);
     write_register(DELAY, MAX_DELAY + 1, SLVERR);
     write_register(DELAY, 0, SLVERR);
-    write_register(DELAY, 32'h8000_0200, SLVERR);
     expect_register(DELAY, MAX_DELAY);
+    write_register(DELAY, 32'h8000_0140);
+    expect_register(DELAY, 32'h140);
     write_register(DELAY, DEFAULT_DELAY);
     write_register(TRACKER_ENABLE, 2);
     expect_register(TRACKER_ENABLE, 2);
-    write_register(TRACKER_ENABLE, 1 << TRACKERS, SLVERR);
-    expect_register(TRACKER_ENABLE, 2);
+    write_register(TRACKER_ENABLE, 1 << TRACKERS);
+    expect_register(TRACKER_ENABLE, 0);
+    write_register(TRACKER_ENABLE, 32'hFFFF_FFF1);
+    expect_register(TRACKER_ENABLE, 1);
     write_register(TRACKER_ENABLE, 0);
     write_register(FLL_GAIN, 32'h1F1F);
     expect_register(FLL_GAIN, 32'h1F1F);
-    write_register(FLL_GAIN, 32'h0001_0000, SLVERR);
-    expect_register(FLL_GAIN, 32'h1F1F);
+    write_register(FLL_GAIN, 32'hFFFF_E0E0);
+    expect_register(FLL_GAIN, 0);
     write_register(FLL_GAIN, FLL_GAIN_RESET);
     write_register(NLMS_STEP, 1);
     expect_register(NLMS_STEP, 1);
@@ -728,25 +749,36 @@ module callao_nbic_tb;
     write_register(NLMS_STEP, 0, SLVERR);
     write_register(NLMS_STEP, 16, SLVERR);
     expect_register(NLMS_STEP, 15);
+    write_register(NLMS_STEP, 32'hFFFF_FFF2);
+    expect_register(NLMS_STEP, 2);
     write_register(NLMS_STEP, NLMS_STEP_RESET);
     write_register(LOCK_THRESHOLD, 32'hFFFF);
     expect_register(LOCK_THRESHOLD, 32'hFFFF);
-    write_register(LOCK_THRESHOLD, 32'h1_0000, SLVERR);
-    expect_register(LOCK_THRESHOLD, 32'hFFFF);
+    write_register(LOCK_THRESHOLD, 32'h1_0005);
+    expect_register(LOCK_THRESHOLD, 5);
+    write_register(LOCK_THRESHOLD, 0);
+    expect_register(LOCK_THRESHOLD, 0);
     write_register(freq_address(0), 32'hFFFF_FFFF);
     expect_register(freq_address(0), 32'hFFFF_FFFF);
     write_register(freq_address(1), 32'h8000_0001);
     expect_register(freq_address(1), 32'h8000_0001);
     write_register(IRQ_ENABLE, IRQ_USED);
     expect_register(IRQ_ENABLE, IRQ_USED);
-    write_register(IRQ_ENABLE, 32'h1000, SLVERR);
-    expect_register(IRQ_ENABLE, IRQ_USED);
+    write_register(IRQ_ENABLE, 32'hFFFF_F000);
+    expect_register(IRQ_ENABLE, 0);
+
+    // The enables of tracker 2 may or may not be kept, the bits between never
+    write_register(IRQ_ENABLE, 32'hFFFF_FFFF);
+    read_register(IRQ_ENABLE, value);
+    if ((value & IRQ_USED) != IRQ_USED || (value & ~(IRQ_USED | 32'h44)) != 32'd0)
+      fail($sformatf("IRQ_ENABLE reads 0x%08h after a write of all ones", value));
     write_register(IRQ_ENABLE, 0);
-    write_register(RATE, 2, SLVERR);
-    write_register(RATE, 32'hFFFF_FFFE, SLVERR);
 
     note("A write of the rate in force starts no switch");
     write_register(RATE, 0);
+    write_register(RATE, 2);
+    write_register(RATE, 32'hFFFF_FFFE);
+    expect_register(RATE, 0);
     expect_register(CLOCK_STATUS, 32'h1C);
     expect_register(IRQ_STATUS, 0);
 
@@ -784,6 +816,12 @@ module callao_nbic_tb;
       fail($sformatf("local write and read together gave %s, %s, 0x%08h", response_name(write_response),
                      response_name(read_response), value));
     write_register(IRQ_ENABLE, 0);
+
+    // With the write's address waiting for its data, the read waits too
+    axil.write_and_read(LOCK_THRESHOLD, 32'h2468, LOCK_THRESHOLD, write_response, read_response, value, 3);
+    if (write_response !== OKAY || read_response !== OKAY || value !== 32'h2468)
+      fail($sformatf("write with late data and read together gave %s, %s, 0x%08h", response_name(write_response),
+                     response_name(read_response), value));
 
     note("Address and data apart");
     axil.write_address_first(NLMS_STEP, 5, 3, write_response);
@@ -843,17 +881,20 @@ module callao_nbic_tb;
     write_register(IRQ_STATUS, 1 << TIMED_OUT);
     check_irq(1'b0);
     expect_register(IRQ_STATUS, 0);
+
+    // The core was held in reset while its clock was absent, so its registers are back at reset
     wide_running = 1'b1;
+    repeat (PRESENT_BY - 1) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h0C, 32'h0C);
     @(negedge clk_cfg);
     axil.read(LOCK_THRESHOLD, value, read_response);
-    if (read_response === OKAY && value !== 32'h2222)
+    if (read_response === OKAY && value !== LOCK_THRESHOLD_RESET)
       fail($sformatf("LOCK_THRESHOLD reads 0x%08h just after the clock returned", value));
     repeat (RECOVERY) @(negedge clk_cfg);
-    expect_register(LOCK_THRESHOLD, 32'h2222);
+    expect_register(CLOCK_STATUS, 32'h1C);
+    expect_register(LOCK_THRESHOLD, LOCK_THRESHOLD_RESET);
     write_register(LOCK_THRESHOLD, 32'h0400);
     expect_register(LOCK_THRESHOLD, 32'h0400);
-    repeat (24) @(negedge clk_cfg);
-    expect_register(CLOCK_STATUS, 32'h1C);
     write_register(IRQ_ENABLE, 0);
   endtask
 
@@ -920,18 +961,19 @@ module callao_nbic_tb;
     if (stream.cycle - stream.first_cycle[stream.check_epoch] >= instant)
       fail("the FREQ write was answered after the decimation instant that should apply it");
 
-    note("Saturation: a clearing write that meets an event leaves the bit set");
+    // Saturation comes to clk_cfg as a toggle that changes at most once in eight core cycles, so no
+    // write from the port can be made to meet an event in one cycle. The clearing write lands early
+    // in a burst of saturated outputs, and the rest of the burst must set the bit again.
+    note("Saturation: events after a clearing write set the bit again");
     write_register(IRQ_ENABLE, 1 << SATURATED);
     saturated_from = stream.mark(number, "saturated_from");
     saturated_to = stream.mark(number, "saturated_to");
-    wait_output(saturated_from + 20);
+    wait_output(saturated_from + 8);
     check_irq(1'b1);
-    irq_must_hold = 1'b1;
     write_register(IRQ_STATUS, 1 << SATURATED);
-    repeat (2) @(negedge clk_cfg);
-    irq_must_hold = 1'b0;
-    if (stream.cycle >= output_cycle(saturated_to))
-      fail("the clearing write ended after the burst of saturated outputs");
+    if (stream.cycle + 24 >= output_cycle(saturated_to))
+      fail("the clearing write ended too late in the burst of saturated outputs");
+    wait_output(saturated_to);
     expect_register(IRQ_STATUS, 1 << SATURATED, 1 << SATURATED);
     write_register(IRQ_ENABLE, 0);
     finish_segment("full_scale");

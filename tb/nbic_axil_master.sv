@@ -219,10 +219,11 @@ module nbic_axil_master
     after_handshake = answer_cycles - taken;
   endtask
 
-  // A write and a read presented in the same cycle
+  // A write and a read presented in the same cycle, the write data after data_lead cycles
   task automatic write_and_read(input logic [11:0] write_address, input logic [31:0] data,
                                 input logic [11:0] read_address, output logic [1:0] write_response,
-                                output logic [1:0] read_response, output logic [31:0] read_data);
+                                output logic [1:0] read_response, output logic [31:0] read_data,
+                                input int data_lead = 0);
     bit write_taken;
     bit write_done;
     bit read_taken;
@@ -234,7 +235,7 @@ module nbic_axil_master
     wdata = data;
     wstrb = 4'hF;
     awvalid = 1'b1;
-    wvalid = 1'b1;
+    wvalid = data_lead == 0;
     araddr = read_address;
     arvalid = 1'b1;
     write_taken = 1'b0;
@@ -264,6 +265,7 @@ module nbic_axil_master
         rready = 1'b0;
         return;
       end
+      if (waited + 1 == data_lead) wvalid = 1'b1;
       if (take_write) begin
         write_taken = 1'b1;
         awvalid = 1'b0;

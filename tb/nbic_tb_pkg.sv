@@ -6,7 +6,7 @@ package nbic_tb_pkg;
 
   // Stream timing
   localparam int PIPELINE = 8;
-  localparam int MIN_DELAY = 320;
+  localparam int MIN_DELAY = 313;
   localparam int MAX_DELAY = 1023;
   localparam int DEFAULT_DELAY = 512;
   localparam int FRAME = 128;
@@ -39,9 +39,9 @@ package nbic_tb_pkg;
   endfunction
 
   localparam logic [31:0] ID_VALUE = 32'h4E424943;
-  localparam logic [31:0] FLL_GAIN_RESET = 32'h00000508;
+  localparam logic [31:0] FLL_GAIN_RESET = 32'h00000305;
   localparam logic [31:0] NLMS_STEP_RESET = 32'd3;
-  localparam logic [31:0] LOCK_THRESHOLD_RESET = 32'd1024;
+  localparam logic [31:0] LOCK_THRESHOLD_RESET = 32'd2048;
 
   // CLOCK_STATUS bits
   localparam int ACTIVE_NARROW = 0;
@@ -65,11 +65,16 @@ package nbic_tb_pkg;
   typedef enum int {IDLE, PLAY, TRAFFIC, IGNORED} source_t;
   typedef enum int {EXACT, PREFIX, QUIET, FIND, SWITCH} check_t;
 
-  // Crossing limits in clk_cfg cycles
+  // Limits in clk_cfg cycles: answers after the address handshake, switches after the RATE
+  // write's response, and the clock-present report after a clock stops or returns
   localparam int LOCAL_ANSWER = 4;
   localparam int CORE_TIMEOUT = 64;
   localparam int RECOVERY = 16;
-  localparam int SWITCH_TIME = 64;
+  localparam int SWITCH_TIME = 24;
+  localparam int SWITCH_FROM_STOPPED = 48;
+  localparam int ABSENT_FROM = 16;
+  localparam int ABSENT_BY = 20;
+  localparam int PRESENT_BY = 6;
 
   // Error reporting
   int errors = 0;

@@ -23,7 +23,7 @@ NARROW = 112e6
 REFERENCE = 1024
 NOISE_RMS = REFERENCE / np.sqrt(1000)
 MINIMUM_SEPARATION = 18_454_938
-PIPELINE = 8
+LEAST_DELAY = 313
 
 # Registers
 DELAY = 0x100
@@ -43,10 +43,10 @@ def correction_address(tracker):
     return 0x204 + 0x20 * tracker
 
 
-RESET = {DELAY: 512, TRACKER_ENABLE: 0, FLL_GAIN: 0x508, NLMS_STEP: 3, LOCK_THRESHOLD: 1024,
+RESET = {DELAY: 512, TRACKER_ENABLE: 0, FLL_GAIN: 0x305, NLMS_STEP: 3, LOCK_THRESHOLD: 2048,
          freq_address(0): 0, freq_address(1): 0}
 
-# The loop setting that the model's studies use for every tone level
+# The reset loop setting, written out, and the same with the FLL off
 TRACKING = [(FLL_GAIN, 0x0305), (LOCK_THRESHOLD, 2048), (NLMS_STEP, 3)]
 FLL_OFF = [(FLL_GAIN, 0x1818), (LOCK_THRESHOLD, 2048), (NLMS_STEP, 3)]
 
@@ -265,10 +265,10 @@ def delay():
     case = Case("delay", 16)
     tones = [(REFERENCE, 23.4e6, 0.0, 0.0), (REFERENCE, 35e6, 0.0, 1.0)]
     frequencies = [(23.4e6, WIDE), (35e6, WIDE)]
-    case.segment("at_minimum", tones_over_noise(case, 5_000, WIDE, tones), writes=setup(320, 0b11, frequencies),
+    case.segment("at_minimum", tones_over_noise(case, 5_000, WIDE, tones), writes=setup(LEAST_DELAY, 0b11, frequencies),
                  reads=False)
     case.segment("at_maximum", tones_over_noise(case, 5_000, WIDE, tones), writes=[(DELAY, 1023)], reads=False)
-    case.segment("back_to_minimum", tones_over_noise(case, 4_000, WIDE, tones), writes=[(DELAY, 320)], tail=1_200)
+    case.segment("back_to_minimum", tones_over_noise(case, 4_000, WIDE, tones), writes=[(DELAY, LEAST_DELAY)], tail=1_200)
     return case
 
 
@@ -331,7 +331,7 @@ def narrow_offset():
     case = Case("narrow_offset", 21)
     tones = [(REFERENCE, 12.3e6 + 3e3, 0.0, 0.0)]
     signal = tones_over_noise(case, 10_000, NARROW, tones)
-    for name, length in (("offset_minimum", 320), ("offset_maximum", 1023)):
+    for name, length in (("offset_minimum", LEAST_DELAY), ("offset_maximum", 1023)):
         case.segment(name, signal, writes=setup(length, 0b01, [(12.3e6, NARROW)], loop=FLL_OFF), rate=1,
                      tones=tones, window=slice(6_000, 10_000), tail=1_200)
 
