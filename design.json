@@ -35,7 +35,8 @@
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "callao_nbic_tb",
-    "files": ["tb/nbic_tb_pkg.sv", "tb/nbic_axil_master.sv", "tb/nbic_stream_bench.sv", "tb/callao_nbic_tb.sv"],
+    "files": ["tb/nbic_tb_pkg.sv", "tb/nbic_clock_source.sv", "tb/nbic_axil_master.sv", "tb/nbic_stream_bench.sv",
+              "tb/callao_nbic_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 5,

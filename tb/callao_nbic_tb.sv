@@ -11,10 +11,10 @@ module callao_nbic_tb;
   bit  wide_running = 1'b1;
   bit  narrow_running = 1'b1;
 
-  logic clk_wide = 1'b0;
-  logic clk_narrow = 1'b0;
-  logic clk_cfg = 1'b0;
-  logic clk_scan = 1'b0;
+  logic clk_wide;
+  logic clk_narrow;
+  logic clk_cfg;
+  logic clk_scan;
   logic rst_core_n = 1'b1;
   logic rst_cfg_n = 1'b1;
 
@@ -80,51 +80,13 @@ module callao_nbic_tb;
     .m_axis_tvalid
   );
 
-  // Clock generators, each high time a whole number of picoseconds
-  function automatic real high_time(input real period);
-    return $floor(period * 500.0) / 1000.0;
-  endfunction
+  // Clocks, with offsets that keep their edges apart
+  initial void'($value$plusargs("period_ns=%f", wide_period));
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", wide_period));
-    #0.411;
-    forever begin
-      clk_wide = wide_running;
-      #(high_time(wide_period));
-      clk_wide = 1'b0;
-      #(wide_period - high_time(wide_period));
-    end
-  end
-
-  initial begin
-    #1.733;
-    forever begin
-      clk_narrow = narrow_running;
-      #(high_time(narrow_period));
-      clk_narrow = 1'b0;
-      #(narrow_period - high_time(narrow_period));
-    end
-  end
-
-  initial begin
-    #0.9;
-    forever begin
-      clk_cfg = 1'b1;
-      #(high_time(cfg_period));
-      clk_cfg = 1'b0;
-      #(cfg_period - high_time(cfg_period));
-    end
-  end
-
-  initial begin
-    #2.3;
-    forever begin
-      clk_scan = 1'b1;
-      #(high_time(scan_period));
-      clk_scan = 1'b0;
-      #(scan_period - high_time(scan_period));
-    end
-  end
+  nbic_clock_source #(.OFFSET_NS(0.411)) u_wide_clock (.period_ns(wide_period), .running(wide_running), .clock(clk_wide));
+  nbic_clock_source #(.OFFSET_NS(1.733)) u_narrow_clock (.period_ns(narrow_period), .running(narrow_running), .clock(clk_narrow));
+  nbic_clock_source #(.OFFSET_NS(0.9)) u_cfg_clock (.period_ns(cfg_period), .running(1'b1), .clock(clk_cfg));
+  nbic_clock_source #(.OFFSET_NS(2.3)) u_scan_clock (.period_ns(scan_period), .running(1'b1), .clock(clk_scan));
 
   int cfg_cycle = 0;
   always @(negedge clk_cfg) cfg_cycle++;
