@@ -233,6 +233,7 @@ def workload():
 
 
 def tone_run(name, rate, fs):
+    """The window ends with sample 49,999, 50,000 cycles after the tone starts. The output latency is left out."""
     case = Case(name, 12 + rate)
     length = 50_000
     tones = [(REFERENCE, 12.3e6, 1e3, 0.0)]
