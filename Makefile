@@ -24,7 +24,7 @@ STAMP = $(PYTHON) flow/stamp.py
 OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 OPENROAD_PYTHON = openroad -no_splash -exit -python
 
-.PHONY: synth floorplan place ci-flow place-report mux-gating check-macros check-placement check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan place ci-flow place-report mux-gating layout-image check-macros check-placement check-floorplan check-floorplan-selftest clean-flow FORCE
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
@@ -76,6 +76,12 @@ place-report: $(BUILD)/place.done
 			openroad -no_splash -exit -threads 1 flow/report_modes.tcl > $(BUILD)/place_timing.$$mode.$$corner.log 2>&1; \
 	done) & done; wait
 	grep -h "^TIMING" $(BUILD)/place_timing.*.log | tee $(BUILD)/place_timing.txt
+
+# Layout picture of the placed design
+layout-image: $(BUILD)/place.done
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(BUILD)/3_place.def" > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl > /dev/null
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/3_place.def $(BUILD)/3_place.png
 
 # Macro arrangement of any TRACKERS value, checked before placement
 check-macros: $(BUILD)/floorplan.done

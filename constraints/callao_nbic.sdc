@@ -147,11 +147,8 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$cfg_outside -max 20.0 [get_ports {scan_out[7]}]
     set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 } else {
-    # Outside shift the tester neither drives nor reads the chains, so the ports only get a full cycle on their own tree.
-    set_input_delay {*}$core_outside 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-    set_input_delay {*}$cfg_outside 0.0 [get_ports {scan_in[7]}]
-    set_output_delay {*}$core_outside 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-    set_output_delay {*}$cfg_outside 0.0 [get_ports {scan_out[7]}]
+    # Outside shift the tester holds the scan inputs low; the scan outputs are gated low by scan_mode.
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]

@@ -58,13 +58,24 @@ proc port_net {name} {
     return $bterm
 }
 
-proc new_buffer {name input output near} {
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $output
-    $buffer setLocation {*}[$near getLocation]
-    $buffer setPlacementStatus PLACED
-    return $buffer
+proc new_cell {master name pins near} {
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    foreach {pin net} $pins {
+        [$cell findITerm $pin] connect $net
+    }
+    $cell setLocation {*}[$near getLocation]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# An input port's net, behind the input buffer where the flow put one
+proc buffered_input {name} {
+    set net [[port_net $name] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    return $net
 }
 
 # Scan flops of each tree
@@ -90,12 +101,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [snake_order [dict get $flops cfg]]
 
-# scan_en, behind its input buffer where the flow put one
-set scan_en_net [[port_net scan_en] getNet]
-set loads [$scan_en_net getITerms]
-if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set scan_en_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
-}
+set scan_en_net [buffered_input scan_en]
+set scan_mode_net [buffered_input scan_mode]
 
 set index -1
 foreach members $chains {
@@ -115,7 +122,7 @@ foreach members $chains {
         $scan_in connect $input_net
     }
     set chain_net [odb::dbNet_create $block "scan_chain_${index}_in"]
-    new_buffer "scan_in_buffer_$index" $input_net $chain_net [lindex $members 0]
+    new_cell sg13g2_buf_2 "scan_in_buffer_$index" [list A $input_net X $chain_net] [lindex $members 0]
 
     foreach flop $members {
         [$flop findITerm SCE] connect $scan_en_net
@@ -127,7 +134,8 @@ foreach members $chains {
         }
     }
 
-    # The last flop drives the output port through a buffer, in place of the tie cell that held it low
+    # The last flop drives the output port through a gate that scan_mode opens, in place of the tie cell that held
+    # it low. The port then stays low outside shift, where the tester doesn't read it and nothing times it.
     set scan_out [port_net "scan_out\[$index\]"]
     set old_net [$scan_out getNet]
     if {$old_net ne "NULL"} {
@@ -141,6 +149,6 @@ foreach members $chains {
         set old_net [odb::dbNet_create $block "scan_out\[$index\]"]
         $scan_out connect $old_net
     }
-    new_buffer "scan_out_buffer_$index" $chain_net $old_net [lindex $members end]
+    new_cell sg13g2_and2_2 "scan_out_gate_$index" [list A $chain_net B $scan_mode_net X $old_net] [lindex $members end]
     utl::info FLW 953 "scan chain $index: [llength $members] flops"
 }

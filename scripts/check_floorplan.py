@@ -308,7 +308,7 @@ def clock_tree(iterm):
 
 
 def reachable(net, depth=0):
-    """Scan inputs and ports that a net reaches, through the buffers and delay cells that repair adds."""
+    """Scan inputs and ports that a net reaches, through repair's buffers and delay cells and the scan_out gates."""
     scan_inputs, ports = [], [bterm.getName() for bterm in net.getBTerms()]
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
@@ -316,7 +316,8 @@ def reachable(net, depth=0):
         inst = iterm.getInst()
         if iterm.getMTerm().getName() == "SCD":
             scan_inputs.append(inst)
-        elif depth < 16 and re.match(r"sg13g2_(buf_|dlygate)", inst.getMaster().getName()):
+        elif depth < 16 and (re.match(r"sg13g2_(buf_|dlygate)", inst.getMaster().getName())
+                             or (inst.getName().startswith("scan_out_gate_") and iterm.getMTerm().getName() == "A")):
             output = inst.findITerm("X").getNet()
             if output is not None:
                 more_inputs, more_ports = reachable(output, depth + 1)
