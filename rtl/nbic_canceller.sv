@@ -29,6 +29,7 @@ module nbic_canceller #(
   logic signed [11:0] output_q;
   logic               saturated_i;
   logic               saturated_q;
+  logic               output_valid;
 
   // Sum of estimates
   always_comb begin
@@ -73,15 +74,17 @@ module nbic_canceller #(
   );
 
   // Output register, tdata 0 while not valid
+  assign output_valid = sample_valid & ~restart;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tdata  <= '0;
       saturation    <= 1'b0;
     end else begin
-      m_axis_tvalid <= sample_valid & ~restart;
-      m_axis_tdata  <= sample_valid ? {{4{output_q[11]}}, output_q, {4{output_i[11]}}, output_i} : '0;
-      saturation    <= sample_valid & (saturated_i | saturated_q);
+      m_axis_tvalid <= output_valid;
+      m_axis_tdata  <= output_valid ? {{4{output_q[11]}}, output_q, {4{output_i[11]}}, output_i} : '0;
+      saturation    <= output_valid & (saturated_i | saturated_q);
     end
   end
 

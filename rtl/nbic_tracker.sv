@@ -96,7 +96,7 @@ module nbic_tracker #(
   logic                      frequency_set;
   logic                      holding_read;
   logic [1:0]                holding_delay;
-  logic [2:0]                holding_valid;
+  logic [1:0]                holding_valid;
   logic [5:0]                holding_address;
   logic                      insert;
   logic [9:0]                replay_wait;
@@ -127,11 +127,21 @@ module nbic_tracker #(
   logic [63:0]               ram_write_data;
   logic [63:0]               ram_write_mask;
   logic [63:0]               ram_read_data;
+  logic                      enable_aligned;
+
+  // A change of the enable always comes with a restart one cycle later. The gate follows the enable in that same
+  // cycle, so that the last edge before the restart still reaches the tracker and no pulse is held over it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      enable_aligned <= 1'b0;
+    else
+      enable_aligned <= enable;
+  end
 
   // Clock gates
   nbic_clock_gate u_cg_tracker (
     .clk         (clk),
-    .enable      (enable | restart),
+    .enable      (enable_aligned | restart),
     .test_enable (scan_en),
     .gated_clk   (tracker_clk)
   );
@@ -231,7 +241,7 @@ module nbic_tracker #(
       holding_valid   <= '0;
     end else begin
       holding_address <= decimated_index + 6'(frames_ahead);
-      holding_valid   <= {holding_valid[1:0], estimate_number > 7'sd0};
+      holding_valid   <= {holding_valid[0], estimate_number > 7'sd0};
     end
   end
 
@@ -353,8 +363,22 @@ module nbic_tracker #(
       hist_read_data <= ram_read_data;
   end
 
-  assign estimate_i = holding_valid[2] ? $signed(hist_read_data[47:32]) : 16'sd0;
-  assign estimate_q = holding_valid[2] ? $signed(hist_read_data[63:48]) : 16'sd0;
+  // The valid flag gates 32 bits of the estimate, so each byte takes its own copy, kept apart in synthesis
+  logic [3:0] estimate_valid;
+
+  for (genvar k = 0; k < 4; k++) begin : g_estimate_valid
+    (* keep *) always_ff @(posedge tracker_clk or negedge rst_n) begin
+      if (!rst_n) estimate_valid[k] <= 1'b0;
+      else estimate_valid[k] <= holding_valid[1];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      estimate_i[b] = hist_read_data[32 + b] & estimate_valid[b / 8];
+      estimate_q[b] = hist_read_data[48 + b] & estimate_valid[2 + b / 8];
+    end
+  end
 
   // Interpolation
   nbic_cic_interpolator u_interpolator_i (
@@ -418,13 +442,13 @@ module nbic_tracker #(
     if (hist_request)
       assert (!dec_event && !holding_read)
         else $error("history port: estimator access meets slot H0 or H3");
-    if (running && enable)
+    if (running && enable_aligned)
       assert (delay_length >= 10'(LEAST_DELAY))
         else $error("delay length %0d below the least delay %0d", delay_length, LEAST_DELAY);
     if (phi_valid)
       assert (dec_event_history[FLL_LATENCY-1])
         else $error("FLL answer not %0d cycles after the decimated sample", FLL_LATENCY);
-    if (enable && delayed_filled)
+    if (enable_aligned && delayed_filled)
       assert (delayed_tag == replay_tag_history[3])
         else $error("replayed phase %0h does not match the tag %0h of the delayed sample",
                     replay_tag_history[3], delayed_tag);
