@@ -1,7 +1,7 @@
 // callao-nbic top level: narrowband interference canceller of one receive beam
 
 module callao_nbic #(
-  parameter int TRACKERS = 2
+  parameter int TRACKERS = 1
 ) (
   input  logic        clk_wide,
   input  logic        clk_narrow,
