@@ -98,7 +98,7 @@ module nbic_tracker #(
   logic [1:0]                holding_delay;
   logic [1:0]                holding_valid;
   logic [5:0]                holding_address;
-  logic                      insert;
+  logic [1:0]                insert;
   logic [9:0]                replay_wait;
   logic                      replay_running;
 
@@ -245,12 +245,15 @@ module nbic_tracker #(
     end
   end
 
-  // Interpolator insertion, in the cycle before sample tau_m - 385 reaches the interpolator
-  always_ff @(posedge tracker_clk or negedge rst_n) begin
-    if (!rst_n)
-      insert <= 1'b0;
-    else
-      insert <= running_copy && frame_copy == INSERT_FRAME_BASE + delay_length[6:0];
+  // Interpolator insertion, in the cycle before sample tau_m - 385 reaches the interpolator. Each interpolator
+  // takes its own copy of the flag, kept apart in synthesis.
+  for (genvar k = 0; k < 2; k++) begin : g_insert
+    (* keep *) always_ff @(posedge tracker_clk or negedge rst_n) begin
+      if (!rst_n)
+        insert[k] <= 1'b0;
+      else
+        insert[k] <= running_copy && frame_copy == INSERT_FRAME_BASE + delay_length[6:0];
+    end
   end
 
   // Replay starts when sample 0 is D cycles old
@@ -386,7 +389,7 @@ module nbic_tracker #(
     .holding_clk  (holding_clk),
     .rst_n        (rst_n),
     .clear        (restart),
-    .insert       (insert),
+    .insert       (insert[0]),
     .estimate     (estimate_i),
     .interpolated (interpolated_i)
   );
@@ -396,7 +399,7 @@ module nbic_tracker #(
     .holding_clk  (holding_clk),
     .rst_n        (rst_n),
     .clear        (restart),
-    .insert       (insert),
+    .insert       (insert[1]),
     .estimate     (estimate_q),
     .interpolated (interpolated_q)
   );
