@@ -29,12 +29,7 @@ module nbic_fll #(
 
   localparam int STAGES = 6;
   localparam int GAIN_OFF = 24;
-
-  // Saturation by the sign bits, which needs no carry chain
-  function automatic logic signed [31:0] saturate32(input logic signed [37:0] value);
-    if (value[37:31] == {7{value[37]}}) return value[31:0];
-    return value[37] ? 32'sh8000_0000 : 32'sh7fff_ffff;
-  endfunction
+  localparam int SPLIT = 24;
 
   // A gain term beyond 2^33 saturates every sum it enters just as it would unclamped
   function automatic logic signed [34:0] gain_term(input logic signed [15:0] value, input logic [4:0] shift);
@@ -108,20 +103,10 @@ module nbic_fll #(
     end
   end
 
-  // Operand registers
-  logic signed [15:0] operand_i;
-  logic signed [15:0] operand_q;
-  logic signed [15:0] operand_previous_i;
-  logic signed [15:0] operand_previous_q;
-
-  always_ff @(posedge clk) begin
-    operand_i <= sample_i;
-    operand_q <= sample_q;
-    operand_previous_i <= previous_i;
-    operand_previous_q <= previous_q;
-  end
-
-  // Two-stage multipliers whose second stage forms q = d_n.Q d_(n-1).I - d_n.I d_(n-1).Q and p = |d_n|^2
+  // Two-stage multipliers whose second stage forms q = d_n.Q d_(n-1).I - d_n.I d_(n-1).Q and p = |d_n|^2.
+  // The first stage forms a b_low and a b_high, each as the sum of two 8-bit slices of a times b's byte, and
+  // every slice has its own operand registers, so each register drives one small array. The copies carry
+  // keep, because synthesis would otherwise merge them.
   logic signed [15:0] multiplier_a [4];
   logic signed [15:0] multiplier_b [4];
   logic signed [24:0] partial_low [4];
@@ -131,20 +116,35 @@ module nbic_fll #(
   logic [31:0]        power;
 
   always_comb begin
-    multiplier_a[0] = operand_q;
-    multiplier_b[0] = operand_previous_i;
-    multiplier_a[1] = operand_i;
-    multiplier_b[1] = operand_previous_q;
-    multiplier_a[2] = operand_i;
-    multiplier_b[2] = operand_i;
-    multiplier_a[3] = operand_q;
-    multiplier_b[3] = operand_q;
+    multiplier_a[0] = sample_q;
+    multiplier_b[0] = previous_i;
+    multiplier_a[1] = sample_i;
+    multiplier_b[1] = previous_q;
+    multiplier_a[2] = sample_i;
+    multiplier_b[2] = sample_i;
+    multiplier_a[3] = sample_q;
+    multiplier_b[3] = sample_q;
   end
 
+  // Slice s takes the low (s[1] = 0) or high byte of a and the low (s[0] = 0) or high byte of b
   for (genvar m = 0; m < 4; m++) begin : g_multiplier
+    logic signed [15:0] factor_a [4];
+    logic signed [8:0]  factor_b [4];
+
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      logic [7:0] part_a;
+      logic [7:0] part_b;
+
+      (* keep *) always_ff @(posedge clk) part_a <= s[1] ? multiplier_a[m][15:8] : multiplier_a[m][7:0];
+      (* keep *) always_ff @(posedge clk) part_b <= s[0] ? multiplier_b[m][15:8] : multiplier_b[m][7:0];
+
+      assign factor_a[s] = s[1] ? $signed({part_a, 8'b0}) : $signed({8'b0, part_a});
+      assign factor_b[s] = s[0] ? 9'($signed(part_b)) : $signed({1'b0, part_b});
+    end
+
     always_ff @(posedge clk) begin
-      partial_low[m] <= multiplier_a[m] * $signed({1'b0, multiplier_b[m][7:0]});
-      partial_high[m] <= multiplier_a[m] * $signed(multiplier_b[m][15:8]);
+      partial_low[m] <= factor_a[0] * factor_b[0] + factor_a[2] * factor_b[2];
+      partial_high[m] <= factor_a[1] * factor_b[1] + factor_a[3] * factor_b[3];
     end
 
     assign product[m] = (partial_high[m] <<< 8) + partial_low[m];
@@ -155,69 +155,94 @@ module nbic_fll #(
     power <= 32'(product[2] + product[3]);
   end
 
-  // Leading one of the power
+  // Leading ones of the power and of the cross product. The gains are static, so each gain term's shift
+  // r + 23 - k comes out of the search for r itself, and the next stage shifts q once for each term.
   logic [4:0]         exponent_next;
+  logic [5:0]         spread_next;
+  logic [5:0]         integral_shift_next;
+  logic [5:0]         proportional_shift_next;
   logic [4:0]         exponent;
+  logic [5:0]         spread;
+  logic [5:0]         integral_shift;
+  logic [5:0]         proportional_shift;
   logic signed [32:0] discriminator_held;
 
   always_comb begin
     exponent_next = '0;
+    spread_next = '0;
+    integral_shift_next = 6'(GAIN_OFF - 1) - 6'(fll_ki);
+    proportional_shift_next = 6'(GAIN_OFF - 1) - 6'(fll_kp);
     for (int b = 0; b < 32; b++) begin
-      if (power[b]) exponent_next = 5'(b);
+      if (power[b]) begin
+        exponent_next = 5'(b);
+        integral_shift_next = 6'(b + GAIN_OFF - 1) - 6'(fll_ki);
+        proportional_shift_next = 6'(b + GAIN_OFF - 1) - 6'(fll_kp);
+      end
+      if (discriminator[b] != discriminator[32]) spread_next = 6'(b + 1);
     end
   end
 
   always_ff @(posedge clk) begin
     discriminator_held <= discriminator;
     exponent <= exponent_next;
+    spread <= spread_next;
+    integral_shift <= integral_shift_next;
+    proportional_shift <= proportional_shift_next;
   end
 
-  // Normalized error and gain terms: (q << 14) >>> r covers both shift directions, and q = 0 whenever p = 0
+  // Normalized error e = sat16((q << 14) >>> r), which covers both shift directions, and q = 0 whenever p = 0.
+  // e does not saturate exactly when q fits in r + 2 bits. A gain term e << k is then
+  // ((q << (14 + k)) >>> r) with its low k bits cleared, and otherwise the term of the saturated e.
   logic signed [46:0] scaled;
+  logic               error_fits;
+  logic               negative;
   logic signed [15:0] error_next;
   logic signed [15:0] error;
   logic signed [34:0] integral;
   logic signed [34:0] proportional;
 
-  assign scaled = $signed({discriminator_held, 14'b0}) >>> exponent;
+  function automatic logic signed [34:0] shifted_term(input logic signed [32:0] value, input logic [5:0] shift,
+                                                      input logic [4:0] gain, input logic fits);
+    logic signed [69:0] aligned;
+    logic signed [38:0] term;
+    if (gain >= 5'(GAIN_OFF)) return '0;
+    if (!fits) return gain_term(value[32] ? 16'sh8000 : 16'sh7fff, gain);
+    aligned = $signed({value, 37'b0}) >>> shift;
+    term = aligned[38:0] & ~((39'd1 << gain) - 39'd1);
+    if (term[38:33] != {6{term[38]}}) return term[38] ? -35'sh2_0000_0000 : 35'sh2_0000_0000;
+    return term[34:0];
+  endfunction
 
-  always_comb begin
-    if (scaled[46:15] == {32{scaled[46]}}) error_next = scaled[15:0];
-    else error_next = scaled[46] ? 16'sh8000 : 16'sh7fff;
-  end
+  assign scaled = $signed({discriminator_held, 14'b0}) >>> exponent;
+  assign error_fits = spread <= 6'(exponent) + 6'd1;
+  assign negative = discriminator_held[32];
+  assign error_next = error_fits ? scaled[15:0] : (negative ? 16'sh8000 : 16'sh7fff);
 
   always_ff @(posedge clk) begin
     error <= error_next;
-    integral <= gain_term(error_next, fll_ki);
-    proportional <= gain_term(error_next, fll_kp);
+    integral <= shifted_term(discriminator_held, integral_shift, fll_ki, error_fits);
+    proportional <= shifted_term(discriminator_held, proportional_shift, fll_kp, error_fits);
   end
 
-  // First half of the loop filter's sums: the low 16 bits with the accumulator, the high bits without it, and
-  // the saturation bounds plus P. The accumulator is read a cycle before it is written, which holds because a
-  // tracker updates once a frame.
-  localparam logic signed [37:0] HIGH = 38'sh0_7fff_ffff;
-  localparam logic signed [37:0] LOW = -38'sh0_8000_0000;
-
-  logic signed [31:0] accumulator [TRACKERS];
-  logic signed [31:0] accumulator_read;
-  logic signed [15:0] accumulator_high;
-  logic [16:0]        integral_low;
-  logic [17:0]        both_low;
-  logic signed [18:0] integral_high;
-  logic signed [19:0] both_high;
-  logic signed [31:0] phi_high;
-  logic signed [31:0] phi_low;
+  // First half of the loop filter's sums: the low SPLIT bits with the accumulator, the high bits without it.
+  // The accumulator is read a cycle before it is written, which holds because a tracker updates once a frame.
+  logic signed [31:0]       accumulator [TRACKERS];
+  logic signed [31:0]       accumulator_read;
+  logic signed [31-SPLIT:0] accumulator_high;
+  logic [SPLIT:0]           integral_low;
+  logic [SPLIT+1:0]         both_low;
+  logic signed [34-SPLIT:0] integral_high;
+  logic signed [35-SPLIT:0] both_high;
 
   assign accumulator_read = accumulator[stage_tracker[4]];
 
   always_ff @(posedge clk) begin
-    accumulator_high <= accumulator_read[31:16];
-    integral_low <= 17'(accumulator_read[15:0]) + 17'(integral[15:0]);
-    both_low <= 18'(accumulator_read[15:0]) + 18'(integral[15:0]) + 18'(proportional[15:0]);
-    integral_high <= integral[34:16];
-    both_high <= 20'($signed(integral[34:16])) + 20'($signed(proportional[34:16]));
-    phi_high <= saturate32(HIGH + 38'(proportional));
-    phi_low <= saturate32(LOW + 38'(proportional));
+    accumulator_high <= accumulator_read[31:SPLIT];
+    integral_low <= (SPLIT+1)'(accumulator_read[SPLIT-1:0]) + (SPLIT+1)'(integral[SPLIT-1:0]);
+    both_low <= (SPLIT+2)'(accumulator_read[SPLIT-1:0]) + (SPLIT+2)'(integral[SPLIT-1:0])
+                + (SPLIT+2)'(proportional[SPLIT-1:0]);
+    integral_high <= integral[34:SPLIT];
+    both_high <= (36-SPLIT)'($signed(integral[34:SPLIT])) + (36-SPLIT)'($signed(proportional[34:SPLIT]));
   end
 
   // Lock detection, 16 samples in a row against the current state
@@ -252,24 +277,46 @@ module nbic_fll #(
     end
   end
 
-  // Loop filter. phi = sat32(sat32(acc + I) + P) comes from two sums in parallel: when acc + I saturates,
-  // phi is the saturation bound plus P, formed a cycle earlier.
+  // Loop filter, phi = sat32(sat32(acc + I) + P). acc stays in range, so acc + I can only leave it when I has
+  // the sign of e, and P then has that sign or is 0: phi saturates the same way as acc + I, and is
+  // sat32(acc + I + P) otherwise. The new accumulator and phi are each one AND-OR, with the clear folded in.
+  localparam int TOP_WIDTH = 38 - SPLIT;
+
+  function automatic logic outside(input logic signed [37:0] value);
+    return value[37:31] != {7{value[37]}};
+  endfunction
+
   logic [1:0]         filter_tracker;
+  logic               filter_clear;
   logic signed [37:0] integral_sum;
   logic signed [37:0] both_sum;
+  logic               integral_inside;
+  logic               integral_above;
+  logic               integral_below;
+  logic               take_both;
+  logic               take_high;
+  logic               take_low;
   logic signed [31:0] accumulator_next;
   logic signed [31:0] phi_next;
 
   assign filter_tracker = stage_tracker[5];
-  assign integral_sum = {22'(accumulator_high) + 22'(integral_high) + 22'(integral_low[16]), integral_low[15:0]};
-  assign both_sum = {22'(accumulator_high) + 22'(both_high) + 22'(both_low[17:16]), both_low[15:0]};
-  assign accumulator_next = saturate32(integral_sum);
+  assign filter_clear = stage_clear[5];
+  assign integral_sum = {TOP_WIDTH'(accumulator_high) + TOP_WIDTH'(integral_high)
+                         + TOP_WIDTH'(integral_low[SPLIT]), integral_low[SPLIT-1:0]};
+  assign both_sum = {TOP_WIDTH'(accumulator_high) + TOP_WIDTH'(both_high)
+                     + TOP_WIDTH'(both_low[SPLIT+1:SPLIT]), both_low[SPLIT-1:0]};
 
-  always_comb begin
-    if (integral_sum[37:31] == {7{integral_sum[37]}}) phi_next = saturate32(both_sum);
-    else if (integral_sum[37]) phi_next = phi_low;
-    else phi_next = phi_high;
-  end
+  assign integral_inside = !filter_clear && !outside(integral_sum);
+  assign integral_above = !filter_clear && outside(integral_sum) && !integral_sum[37];
+  assign integral_below = !filter_clear && outside(integral_sum) && integral_sum[37];
+  assign take_both = integral_inside && !outside(both_sum);
+  assign take_high = integral_above || (integral_inside && outside(both_sum) && !both_sum[37]);
+  assign take_low = integral_below || (integral_inside && outside(both_sum) && both_sum[37]);
+
+  assign accumulator_next = ({32{integral_inside}} & integral_sum[31:0]) | ({32{integral_above}} & 32'h7fff_ffff)
+                            | ({32{integral_below}} & 32'h8000_0000);
+  assign phi_next = ({32{take_both}} & both_sum[31:0]) | ({32{take_high}} & 32'h7fff_ffff)
+                    | ({32{take_low}} & 32'h8000_0000);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,8 +331,8 @@ module nbic_fll #(
       for (int t = 0; t < TRACKERS; t++) begin
         phi_valid[t] <= stage_valid[5] && filter_tracker == 2'(t);
         if (stage_valid[5] && filter_tracker == 2'(t)) begin
-          accumulator[t] <= stage_clear[5] ? '0 : accumulator_next;
-          phi[t*32 +: 32] <= stage_clear[5] ? '0 : phi_next;
+          accumulator[t] <= accumulator_next;
+          phi[t*32 +: 32] <= phi_next;
         end
       end
     end
