@@ -24,14 +24,13 @@ module nbic_estimator #(
   output logic [TRACKERS*32-1:0] hist_write_data
 );
 
-  localparam int PAIRS = 4;
   localparam int READ_LAST = 32;
   localparam int DATA_FIRST = 3;
   localparam int UPDATE_FIRST = 5;
   localparam int ADD_FIRST = 8;
   localparam int FILTER_FIRST = 11;
   localparam int NEWEST_CYCLE = 4;
-  localparam int OLDEST_CYCLE = 41;
+  localparam int OLDEST_CYCLE = 37;
   localparam int BANK_CYCLE = 41;
   localparam int WRITE_CYCLE = 42;
 
@@ -67,7 +66,7 @@ module nbic_estimator #(
   logic [5:0] pass_index;
   logic [5:0] pass_count;
   logic       pass_bank;
-  logic       pass_written;
+  logic [7:0] pass_written;
   logic       pass_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,15 +89,21 @@ module nbic_estimator #(
       pass_index <= '0;
       pass_count <= '0;
       pass_bank <= 1'b0;
-      pass_written <= 1'b0;
       pass_first <= 1'b0;
     end else if (start) begin
       pass_tracker <= start_tracker;
       pass_index <= est_index[start_tracker*6 +: 6];
       pass_count <= est_count[start_tracker*6 +: 6];
       pass_bank <= bank[start_tracker];
-      pass_written <= written[start_tracker];
       pass_first <= est_count[start_tracker*6 +: 6] == '0;
+    end
+  end
+
+  // One copy of the written flag per four bits of the coefficient word it selects, kept apart in synthesis
+  for (genvar k = 0; k < 8; k++) begin : g_written
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) pass_written[k] <= 1'b0;
+      else if (start) pass_written[k] <= written[start_tracker];
     end
   end
 
@@ -202,88 +207,114 @@ module nbic_estimator #(
   assign estimate_i = pass_first ? '0 : word[47:32];
   assign estimate_q = pass_first ? '0 : word[63:48];
 
-  // Error
+  // Error, registered as the exact difference and saturated on its way to the operand registers
+  logic signed [16:0] difference_i;
+  logic signed [16:0] difference_q;
   logic signed [15:0] error_i;
   logic signed [15:0] error_q;
 
   always_ff @(posedge clk) begin
     if (pass_cycle == 6'(DATA_FIRST)) begin
-      error_i <= saturate16(40'(x_i) - 40'(estimate_i));
-      error_q <= saturate16(40'(x_q) - 40'(estimate_q));
+      difference_i <= 17'(x_i) - 17'(estimate_i);
+      difference_q <= 17'(x_q) - 17'(estimate_q);
     end
   end
 
-  // Regressor register and its delay to the filter lane
-  logic signed [15:0] delay_i [6];
-  logic signed [15:0] delay_q [6];
+  assign error_i = saturate16(40'(difference_i));
+  assign error_q = saturate16(40'(difference_q));
 
-  always_ff @(posedge clk) begin
+  // Regressor delay towards the filter lane. Its first stage equals an operand register of the update lane and
+  // is kept apart from it.
+  logic signed [15:0] delay_i [5];
+  logic signed [15:0] delay_q [5];
+
+  (* keep *) always_ff @(posedge clk) begin
     delay_i[0] <= x_i;
     delay_q[0] <= x_q;
-    for (int k = 1; k < 6; k++) begin
+    for (int k = 1; k < 5; k++) begin
       delay_i[k] <= delay_i[k-1];
       delay_q[k] <= delay_q[k-1];
     end
   end
 
-  // Two-stage multipliers in pairs, whose second stage adds or subtracts the pair's products: update real and
-  // imaginary (0, 1), filter real and imaginary (2, 3). Pairs 0 and 3 square the power's samples when idle.
-  localparam logic [PAIRS-1:0] PAIR_SUBTRACT = 4'b0110;
-
-  logic signed [15:0] multiplier_a [2*PAIRS];
-  logic signed [15:0] multiplier_b [2*PAIRS];
-  logic signed [24:0] partial_low [2*PAIRS];
-  logic signed [23:0] partial_high [2*PAIRS];
-  logic signed [32:0] product [2*PAIRS];
-  logic signed [32:0] pair_sum [PAIRS];
-  logic signed [15:0] coefficient_i;
-  logic signed [15:0] coefficient_q;
-  logic               square_newest;
-  logic               square_oldest;
+  // Multipliers 0 to 3 serve the update lane, in pairs whose second stage adds (real) or subtracts (imaginary)
+  // the pair's products. Pair 0 squares the power's samples when idle, d_n in cycle 4 and d_(n-32) in cycle
+  // 37. Multipliers 4 to 7 serve the filter lane, which multiplies by -x_j.Q for its real part's subtraction
+  // and adds their first stage straight into its sum. A multiplier's first stage forms a b_low and a b_high,
+  // each as the sum of two 8-bit slices of a times b's byte, and every slice has its own operand registers,
+  // so each register drives one small array. The copies carry keep, because synthesis would otherwise merge
+  // them.
+  logic signed [15:0] multiplier_a [8];
+  logic signed [16:0] multiplier_b [8];
+  logic signed [24:0] partial_low [8];
+  logic signed [24:0] partial_high [8];
+  logic signed [37:0] product [8];
+  logic signed [32:0] pair_sum [2];
+  logic signed [15:0] coefficient_next_i;
+  logic signed [15:0] coefficient_next_q;
+  logic               load_newest;
+  logic               load_oldest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_newest <= 1'b0;
-      square_oldest <= 1'b0;
+      load_newest <= 1'b0;
+      load_oldest <= 1'b0;
     end else begin
-      square_newest <= pass_cycle == 6'(NEWEST_CYCLE - 1);
-      square_oldest <= pass_cycle == 6'(OLDEST_CYCLE - 1);
+      load_newest <= pass_cycle == 6'(NEWEST_CYCLE - 2);
+      load_oldest <= pass_cycle == 6'(OLDEST_CYCLE - 2);
     end
   end
 
   always_comb begin
-    multiplier_a[0] = square_newest ? delay_i[0] : error_i;
-    multiplier_b[0] = delay_i[0];
-    multiplier_a[1] = square_newest ? delay_q[0] : error_q;
-    multiplier_b[1] = delay_q[0];
+    multiplier_a[0] = load_newest ? x_i : load_oldest ? delay_i[0] : error_i;
+    multiplier_b[0] = 17'(load_oldest ? delay_i[0] : x_i);
+    multiplier_a[1] = load_newest ? x_q : load_oldest ? delay_q[0] : error_q;
+    multiplier_b[1] = 17'(load_oldest ? delay_q[0] : x_q);
     multiplier_a[2] = error_q;
-    multiplier_b[2] = delay_i[0];
+    multiplier_b[2] = 17'(x_i);
     multiplier_a[3] = error_i;
-    multiplier_b[3] = delay_q[0];
-    multiplier_a[4] = coefficient_i;
-    multiplier_b[4] = delay_i[5];
-    multiplier_a[5] = coefficient_q;
-    multiplier_b[5] = delay_q[5];
-    multiplier_a[6] = square_oldest ? delay_q[5] : coefficient_i;
-    multiplier_b[6] = delay_q[5];
-    multiplier_a[7] = square_oldest ? delay_i[5] : coefficient_q;
-    multiplier_b[7] = delay_i[5];
+    multiplier_b[3] = 17'(x_q);
+    multiplier_a[4] = coefficient_next_i;
+    multiplier_b[4] = 17'(delay_i[4]);
+    multiplier_a[5] = coefficient_next_q;
+    multiplier_b[5] = -17'(delay_q[4]);
+    multiplier_a[6] = coefficient_next_i;
+    multiplier_b[6] = 17'(delay_q[4]);
+    multiplier_a[7] = coefficient_next_q;
+    multiplier_b[7] = 17'(delay_i[4]);
   end
 
-  for (genvar m = 0; m < 2 * PAIRS; m++) begin : g_multiplier
-    always_ff @(posedge clk) begin
-      partial_low[m] <= multiplier_a[m] * $signed({1'b0, multiplier_b[m][7:0]});
-      partial_high[m] <= multiplier_a[m] * $signed(multiplier_b[m][15:8]);
+  // Slice s takes the low (s[1] = 0) or high byte of a and the low byte or the high nine bits of b
+  for (genvar m = 0; m < 8; m++) begin : g_multiplier
+    logic signed [15:0] factor_a [4];
+    logic signed [9:0]  factor_b [4];
+
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      localparam int B_WIDTH = s[0] ? 9 : 8;
+
+      logic [7:0]         part_a;
+      logic [B_WIDTH-1:0] part_b;
+
+      (* keep *) always_ff @(posedge clk) part_a <= s[1] ? multiplier_a[m][15:8] : multiplier_a[m][7:0];
+      (* keep *) always_ff @(posedge clk) begin
+        part_b <= s[0] ? B_WIDTH'(multiplier_b[m][16:8]) : B_WIDTH'(multiplier_b[m][7:0]);
+      end
+
+      assign factor_a[s] = s[1] ? $signed({part_a, 8'b0}) : $signed({8'b0, part_a});
+      assign factor_b[s] = s[0] ? 10'($signed(part_b)) : $signed({2'b0, part_b});
     end
 
-    assign product[m] = (partial_high[m] <<< 8) + partial_low[m];
+    always_ff @(posedge clk) begin
+      partial_low[m] <= factor_a[0] * factor_b[0] + factor_a[2] * factor_b[2];
+      partial_high[m] <= factor_a[1] * factor_b[1] + factor_a[3] * factor_b[3];
+    end
+
+    assign product[m] = (38'(partial_high[m]) <<< 8) + 38'(partial_low[m]);
   end
 
-  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
-    always_ff @(posedge clk) begin
-      if (PAIR_SUBTRACT[k]) pair_sum[k] <= product[2*k] - product[2*k+1];
-      else pair_sum[k] <= product[2*k] + product[2*k+1];
-    end
+  always_ff @(posedge clk) begin
+    pair_sum[0] <= 33'(product[0] + product[1]);
+    pair_sum[1] <= 33'(product[2] - product[3]);
   end
 
   // Coefficient memory
@@ -330,78 +361,115 @@ module nbic_estimator #(
   end
 
   // Update lane: e conj(x_(j+1)) shifted, then added to w_j with its rounding bit and saturated.
-  // rnd(v, sh) equals (v >>> sh) plus bit sh - 1 of v, so the rounding costs no add before the shift.
+  // rnd(v, sh) equals (v >>> sh) plus bit sh - 1 of v, so the rounding costs no add before the shift. The
+  // shift is fixed for the pass, so the rounding bit's position and the bits that must repeat the sign for
+  // the shifted value to fit 18 bits are decoded once, and neither waits for the shifter.
   logic signed [32:0] shifted_real;
   logic signed [32:0] shifted_imag;
-  logic               rounding_real;
-  logic               rounding_imag;
+  logic [32:0]        rounding_select;
+  logic [32:0]        overflow_mask;
+  logic               overflow_real;
+  logic               overflow_imag;
   logic signed [17:0] delta_i;
   logic signed [17:0] delta_q;
   logic               carry_i;
   logic               carry_q;
-  logic signed [15:0] old_i;
-  logic signed [15:0] old_q;
+  logic signed [15:0] updated_i;
+  logic signed [15:0] updated_q;
+  logic signed [15:0] fresh_i;
+  logic signed [15:0] fresh_q;
+  logic signed [15:0] coefficient_i;
+  logic signed [15:0] coefficient_q;
+
+  always_ff @(posedge clk) begin
+    if (pass_cycle == 6'd2) begin
+      for (int b = 0; b < 33; b++) begin
+        rounding_select[b] <= update_shift != '0 && 6'(b) == update_shift - 6'd1;
+        overflow_mask[b] <= 7'(b) >= 7'd17 + 7'(update_shift);
+      end
+    end
+  end
 
   assign shifted_real = pair_sum[0] >>> update_shift;
   assign shifted_imag = pair_sum[1] >>> update_shift;
-  assign rounding_real = update_shift != '0 && pair_sum[0][update_shift - 6'd1];
-  assign rounding_imag = update_shift != '0 && pair_sum[1][update_shift - 6'd1];
+  assign overflow_real = |((pair_sum[0] ^ {33{pair_sum[0][32]}}) & overflow_mask);
+  assign overflow_imag = |((pair_sum[1] ^ {33{pair_sum[1][32]}}) & overflow_mask);
 
   // A step beyond 2^17 saturates w_j whatever its value, so the add needs only 18 bits
   always_ff @(posedge clk) begin
-    if (shifted_real[32:17] == {16{shifted_real[32]}}) delta_i <= shifted_real[17:0];
-    else delta_i <= shifted_real[32] ? -18'sd131071 : 18'sd131071;
-    if (shifted_imag[32:17] == {16{shifted_imag[32]}}) delta_q <= shifted_imag[17:0];
-    else delta_q <= shifted_imag[32] ? -18'sd131071 : 18'sd131071;
-    carry_i <= rounding_real;
-    carry_q <= rounding_imag;
+    if (!overflow_real) delta_i <= shifted_real[17:0];
+    else delta_i <= pair_sum[0][32] ? -18'sd131071 : 18'sd131071;
+    if (!overflow_imag) delta_q <= shifted_imag[17:0];
+    else delta_q <= pair_sum[1][32] ? -18'sd131071 : 18'sd131071;
+    carry_i <= |(pair_sum[0] & rounding_select);
+    carry_q <= |(pair_sum[1] & rounding_select);
   end
 
-  // A tracker's first pass since the restart reads its coefficients as 0
-  assign old_i = pass_written ? coefficient_captured[15:0] : '0;
-  assign old_q = pass_written ? coefficient_captured[31:16] : '0;
+  // A tracker's first pass since the restart reads its coefficients as 0. The sums with and without the old
+  // coefficient are formed side by side, so the written flag selects at the end instead of gating the add.
+  assign updated_i = saturate16(40'($signed(coefficient_captured[15:0])) + 40'(delta_i) + 40'(carry_i));
+  assign updated_q = saturate16(40'($signed(coefficient_captured[31:16])) + 40'(delta_q) + 40'(carry_q));
+  assign fresh_i = saturate16(40'(delta_i) + 40'(carry_i));
+  assign fresh_q = saturate16(40'(delta_q) + 40'(carry_q));
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      coefficient_next_i[b] = pass_written[b / 4] ? updated_i[b] : fresh_i[b];
+      coefficient_next_q[b] = pass_written[4 + b / 4] ? updated_q[b] : fresh_q[b];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    coefficient_i <= saturate16(40'(old_i) + 40'(delta_i) + 40'(carry_i));
-    coefficient_q <= saturate16(40'(old_q) + 40'(delta_q) + 40'(carry_q));
+    coefficient_i <= coefficient_next_i;
+    coefficient_q <= coefficient_next_q;
   end
 
   assign coefficient_word = {coefficient_q, coefficient_i};
 
-  // Filter lane: exact sum of w_j x_j. The sum starts from the rounding constant 2^13, and the last tap's
-  // sum goes straight to the estimate, so y(n+1) is ready in the cycle after the last product.
-  logic signed [37:0] filter_real;
-  logic signed [37:0] filter_imag;
-  logic signed [37:0] filter_real_base;
-  logic signed [37:0] filter_imag_base;
-  logic signed [37:0] filter_real_next;
-  logic signed [37:0] filter_imag_next;
-
-  logic filter_first;
+  // Filter lane: exact sum of w_j x_j from the rounding constant 2^13. It adds the multipliers' first stage
+  // directly, so the last tap's sum is complete a cycle before the estimate is written.
+  logic signed [37:0] filter_sum [2];
+  logic               filter_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) filter_first <= 1'b0;
-    else filter_first <= pass_cycle == 6'(FILTER_FIRST - 1);
+    if (!rst_n) filter_start <= 1'b0;
+    else filter_start <= pass_cycle == 6'(FILTER_FIRST - 3);
   end
 
-  assign filter_real_base = filter_first ? 38'sd8192 : filter_real;
-  assign filter_imag_base = filter_first ? 38'sd8192 : filter_imag;
-  assign filter_real_next = filter_real_base + 38'(pair_sum[2]);
-  assign filter_imag_next = filter_imag_base + 38'(pair_sum[3]);
-
-  always_ff @(posedge clk) begin
-    filter_real <= filter_real_next;
-    filter_imag <= filter_imag_next;
+  for (genvar c = 0; c < 2; c++) begin : g_filter
+    always_ff @(posedge clk) begin
+      if (filter_start) filter_sum[c] <= 38'sd8192;
+      else filter_sum[c] <= filter_sum[c] + 38'(partial_low[4 + 2*c]) + (38'(partial_high[4 + 2*c]) <<< 8)
+                            + 38'(partial_low[5 + 2*c]) + (38'(partial_high[5 + 2*c]) <<< 8);
+    end
   end
 
-  assign estimate_word = {saturate16(40'(filter_imag_next >>> 14)), saturate16(40'(filter_real_next >>> 14))};
+  assign estimate_word = {saturate16(40'(filter_sum[1] >>> 14)), saturate16(40'(filter_sum[0] >>> 14))};
 
-  // Running power: P(n) = P(n-1) + |d_n|^2 - |d_(n-32)|^2, squared in cycles 4 and 41 and stored in cycle 43,
-  // after the next pass may have started, so the tracker is kept aside
+  // Running power: P(n) = P(n-1) + |d_n|^2 - |d_(n-32)|^2, squared in cycles 4 and 37 and stored in cycle 43,
+  // after the next pass may have started, so the tracker is kept aside. Both sums take two cycles, low half
+  // first, because the squares arrive early.
   logic [32:0] newest_power;
+  logic [32:0] oldest_power;
+  logic [19:0] power_partial_low;
+  logic [36:0] power_partial;
+  logic [19:0] power_next_low;
+  logic [17:0] power_next_high;
 
   always_ff @(posedge clk) begin
     if (pass_cycle == 6'(NEWEST_CYCLE + 2)) newest_power <= pair_sum[0];
+    if (pass_cycle == 6'(NEWEST_CYCLE + 3)) begin
+      power_partial_low <= 20'(power_sum[pass_tracker][18:0]) + 20'(newest_power[18:0]);
+    end
+    if (pass_cycle == 6'(NEWEST_CYCLE + 4)) begin
+      power_partial <= {power_sum[pass_tracker][36:19] + 18'(newest_power[32:19]) + 18'(power_partial_low[19]),
+                        power_partial_low[18:0]};
+    end
+    if (pass_cycle == 6'(OLDEST_CYCLE + 2)) oldest_power <= pair_sum[0];
+    if (pass_cycle == 6'(OLDEST_CYCLE + 3)) power_next_low <= 20'(power_partial[18:0]) - 20'(oldest_power[18:0]);
+    if (pass_cycle == 6'(OLDEST_CYCLE + 4)) begin
+      power_next_high <= power_partial[36:19] - 18'(oldest_power[32:19]) - 18'(power_next_low[19]);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -414,7 +482,7 @@ module nbic_estimator #(
     end
   end
 
-  assign power_next = power_sum[power_tracker] + 37'(newest_power) - 37'(pair_sum[3]);
+  assign power_next = {power_next_high, power_next_low[18:0]};
 
   // Pass spacing and memory collisions
   always_ff @(posedge clk) begin
