@@ -39,7 +39,7 @@
               "tb/callao_nbic_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 5,
+    "seconds": 6,
     "plusargs": ["+test=workload", "+test=tone_wide", "+test=tone_narrow", "+test=resets", "+test=rate",
                  "+test=registers", "+test=delay", "+test=interrupt", "+test=separation", "+test=tone_edges",
                  "+test=levels", "+test=narrow_offset"]

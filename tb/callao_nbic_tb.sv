@@ -443,10 +443,15 @@ module callao_nbic_tb;
     for (int k = 0; k < stream.segment_tones[number]; k++) begin
       real figure;
       figure = stream.suppression_db(k);
-      $display("segment %s, tone %0d: suppression %0.1f dB over %0d outputs", name, k, figure, stream.correlated);
+      $display("segment %s, tone %0d: suppression %0.2f dB over %0d outputs", name, k, figure, stream.correlated);
       if (stream.correlated < stream.window_to[number] - stream.window_from[number])
         fail($sformatf("segment %s: only %0d outputs correlated", name, stream.correlated));
-      if (figure < 20.0) fail($sformatf("segment %s, tone %0d: suppression %0.1f dB is below 20 dB", name, k, figure));
+      if (stream.tone_passes[number][k]) begin
+        if (figure > PASSING_CHANGE || figure < -PASSING_CHANGE)
+          fail($sformatf("segment %s, tone %0d: a tone that no tracker follows changed by %0.2f dB", name, k, -figure));
+      end else if (figure < MIN_SUPPRESSION) begin
+        fail($sformatf("segment %s, tone %0d: suppression %0.1f dB is below %0.0f dB", name, k, figure, MIN_SUPPRESSION));
+      end
     end
     for (int i = 0; i < stream.segment_reads[number]; i++) begin
       int entry;
@@ -481,14 +486,14 @@ module callao_nbic_tb;
   endtask
 
   // Restarts that land at every phase of the frame. Each burst of traffic starts the frames with
-  // both trackers on, and the write that turns them off lands later into the frame than the one
+  // every tracker on, and the write that turns them off lands later into the frame than the one
   // before, before any of the burst leaves the delay line. A write lands on a clk_cfg edge, which
   // is every other cycle in WIDE, so the burst's start alternates between the two parities.
   task automatic restart_sweep(input int count);
     for (int i = 0; i < count; i++) begin
       stream.check_prefix();
       stream.new_epoch(delay_now, -1);
-      write_register(TRACKER_ENABLE, 3);
+      write_register(TRACKER_ENABLE, ALL_TRACKERS);
       stream.wait_cycles(16 + i % 2);
       stream.check_epoch_from_now(stream.epoch);
       stream.traffic(0);
@@ -532,7 +537,7 @@ module callao_nbic_tb;
     int number;
     power_up();
 
-    note("Core reset alone, with both trackers working");
+    note("Core reset alone, with the tracker working");
     start_segment("before_core_reset");
     stream.wait_played();
     core_reset_alone(7);
@@ -659,7 +664,7 @@ module callao_nbic_tb;
     logic [1:0] write_response;
     logic [1:0] read_response;
     logic [11:0] unused [$] = '{12'h014, 12'h018, 12'h0FC, 12'h102, 12'h118, 12'h1FC, 12'h208, 12'h21C,
-                                12'h240, 12'h244, 12'h260, 12'h300, 12'hFFC};
+                                12'h260, 12'h300, 12'hFFC};
     power_up();
 
     note("Reset values");
@@ -693,11 +698,13 @@ module callao_nbic_tb;
     expect_register(DELAY, 32'h140);
     write_register(DELAY, DEFAULT_DELAY);
     write_register(TRACKER_ENABLE, 2);
-    expect_register(TRACKER_ENABLE, 2);
+    expect_register(TRACKER_ENABLE, 2 & ALL_TRACKERS);
     write_register(TRACKER_ENABLE, 1 << TRACKERS);
     expect_register(TRACKER_ENABLE, 0);
     write_register(TRACKER_ENABLE, 32'hFFFF_FFF1);
     expect_register(TRACKER_ENABLE, 1);
+    write_register(TRACKER_ENABLE, 32'hFFFF_FFFF);
+    expect_register(TRACKER_ENABLE, ALL_TRACKERS);
     write_register(TRACKER_ENABLE, 0);
     write_register(FLL_GAIN, 32'h1F1F);
     expect_register(FLL_GAIN, 32'h1F1F);
@@ -722,17 +729,17 @@ module callao_nbic_tb;
     expect_register(LOCK_THRESHOLD, 0);
     write_register(freq_address(0), 32'hFFFF_FFFF);
     expect_register(freq_address(0), 32'hFFFF_FFFF);
-    write_register(freq_address(1), 32'h8000_0001);
-    expect_register(freq_address(1), 32'h8000_0001);
+    write_register(freq_address(TRACKERS - 1), 32'h8000_0001);
+    expect_register(freq_address(TRACKERS - 1), 32'h8000_0001);
     write_register(IRQ_ENABLE, IRQ_USED);
     expect_register(IRQ_ENABLE, IRQ_USED);
     write_register(IRQ_ENABLE, 32'hFFFF_F000);
     expect_register(IRQ_ENABLE, 0);
 
-    // The enables of tracker 2 may or may not be kept, the bits between never
+    // The enables of absent trackers may or may not be kept, the bits between never
     write_register(IRQ_ENABLE, 32'hFFFF_FFFF);
     read_register(IRQ_ENABLE, value);
-    if ((value & IRQ_USED) != IRQ_USED || (value & ~(IRQ_USED | 32'h44)) != 32'd0)
+    if ((value & IRQ_USED) != IRQ_USED || (value & ~(IRQ_USED | IRQ_ABSENT)) != 32'd0)
       fail($sformatf("IRQ_ENABLE reads 0x%08h after a write of all ones", value));
     write_register(IRQ_ENABLE, 0);
 
@@ -748,8 +755,7 @@ module callao_nbic_tb;
     write_register(ID, 0, SLVERR);
     write_register(CLOCK_STATUS, 0, SLVERR);
     write_register(CORE_STATUS, 32'h0001_0103, SLVERR);
-    write_register(correction_address(0), 32'h1234, SLVERR);
-    write_register(correction_address(1), 32'h1234, SLVERR);
+    for (int k = 0; k < TRACKERS; k++) write_register(correction_address(k), 32'h1234, SLVERR);
     expect_register(ID, ID_VALUE);
     expect_register(CORE_STATUS, 0);
     expect_register(correction_address(0), 0);
@@ -761,7 +767,7 @@ module callao_nbic_tb;
     expect_register(FLL_GAIN, FLL_GAIN_RESET);
     expect_register(IRQ_ENABLE, 0);
 
-    note("Addresses that hold no register, trackers beyond TRACKERS among them");
+    note("Addresses that hold no register");
     foreach (unused[i]) begin
       read_register(unused[i], value, SLVERR);
       write_register(unused[i], 32'h1, SLVERR);
@@ -772,9 +778,9 @@ module callao_nbic_tb;
     if (write_response !== OKAY || read_response !== OKAY || value !== 32'h1357)
       fail($sformatf("core write and read together gave %s, %s, 0x%08h", response_name(write_response),
                      response_name(read_response), value));
-    irq_enable_bound |= 32'h31;
-    axil.write_and_read(IRQ_ENABLE, 32'h31, IRQ_ENABLE, write_response, read_response, value);
-    if (write_response !== OKAY || read_response !== OKAY || value !== 32'h31)
+    irq_enable_bound |= 32'h11;
+    axil.write_and_read(IRQ_ENABLE, 32'h11, IRQ_ENABLE, write_response, read_response, value);
+    if (write_response !== OKAY || read_response !== OKAY || value !== 32'h11)
       fail($sformatf("local write and read together gave %s, %s, 0x%08h", response_name(write_response),
                      response_name(read_response), value));
     write_register(IRQ_ENABLE, 0);
@@ -941,54 +947,71 @@ module callao_nbic_tb;
     finish_segment("full_scale");
   endtask
 
-  task automatic separation_flag(input logic [31:0] low, input logic [31:0] high, input logic flagged);
-    write_register(freq_address(0), low);
-    write_register(freq_address(1), high);
+  // With one tracker the design has no pair of enabled trackers, so the separation flag of a close
+  // pair (design review R1) cannot be raised at the top level. The run shows that no second tracker can
+  // be set up, that the flag stays low wherever FREQ_0 stands, and that tones at the minimum
+  // separation from the tracked one pass.
+  task automatic separation_low(input logic [31:0] frequency);
+    write_register(freq_address(0), frequency);
     repeat (8) @(negedge clk_cfg);
-    expect_register(CORE_STATUS, flagged << 8, 1 << 8);
-    if (flagged) expect_register(IRQ_STATUS, 1 << SEPARATION, 1 << SEPARATION);
+    expect_register(CORE_STATUS, 0, (1 << 8) | (32'h7 & ~ALL_TRACKERS));
+    expect_register(IRQ_STATUS, 0, (1 << SEPARATION) | IRQ_ABSENT);
   endtask
 
   task automatic run_separation();
-    logic [31:0] base;
+    logic [31:0] value;
     power_up();
+    write_register(IRQ_ENABLE, 1 << SEPARATION);
 
-    note("The flag follows the enabled pairs and the signed difference");
-    base = 32'h167D_CE43;
-    write_register(TRACKER_ENABLE, 1);
-    separation_flag(base, base + MINIMUM_SEPARATION - 1, 1'b0);
-    write_register(TRACKER_ENABLE, 3);
-    repeat (8) @(negedge clk_cfg);
-    expect_register(CORE_STATUS, 1 << 8, 1 << 8);
-    separation_flag(base, base + MINIMUM_SEPARATION, 1'b0);
-    write_register(IRQ_STATUS, 1 << SEPARATION);
-    expect_register(IRQ_STATUS, 0, 1 << SEPARATION);
-    separation_flag(base, base - MINIMUM_SEPARATION + 1, 1'b1);
-    separation_flag(base, base - MINIMUM_SEPARATION, 1'b0);
-    separation_flag(32'h7FFF_FFF0, 32'h8000_0010, 1'b1);
-    separation_flag(32'hFFFF_FFF0, 32'h0000_0010, 1'b1);
-    separation_flag(32'h0000_0000, 32'h8000_0000, 1'b0);
+    note("Enables and registers of absent trackers");
+    write_register(TRACKER_ENABLE, 32'hFFFF_FFFF);
+    expect_register(TRACKER_ENABLE, ALL_TRACKERS);
+    for (int k = TRACKERS; k < 3; k++) begin
+      write_register(TRACKER_ENABLE, 1 << k);
+      expect_register(TRACKER_ENABLE, 0);
+      write_register(freq_address(k), MINIMUM_SEPARATION - 1, SLVERR);
+      read_register(freq_address(k), value, SLVERR);
+      write_register(correction_address(k), 0, SLVERR);
+      read_register(correction_address(k), value, SLVERR);
+    end
 
-    note("Two tones at the minimum separation, each suppressed");
+    // Absent trackers would read as 0, so FREQ_0 near 0 is where a comparison with them would show
+    note("The flag stays low with every enable set");
+    write_register(TRACKER_ENABLE, 32'hFFFF_FFFF);
+    separation_low(32'h0000_0000);
+    separation_low(MINIMUM_SEPARATION - 1);
+    separation_low(-MINIMUM_SEPARATION + 1);
+    separation_low(32'h8000_0000);
+    separation_low(32'h167D_CE43);
+    check_irq(1'b0);
+
+    note("Tones at the minimum separation from the tracked one pass");
     start_segment("pair");
     finish_segment("pair");
+    check_irq(1'b0);
+    write_register(IRQ_ENABLE, 0);
   endtask
 
   task automatic run_tone_edges();
     power_up();
     start_segment("edges_wide");
     finish_segment("edges_wide");
+    start_segment("edges_wide_far");
+    finish_segment("edges_wide_far");
     switch_rate(1);
     start_segment("edges_narrow");
     finish_segment("edges_narrow");
+    start_segment("edges_narrow_far");
+    finish_segment("edges_narrow_far");
   endtask
 
   task automatic run_levels();
+    string level_names [4] = '{"level_0", "level_10", "level_20", "level_30"};
     power_up();
-    start_segment("levels_high");
-    finish_segment("levels_high");
-    start_segment("levels_low");
-    finish_segment("levels_low");
+    foreach (level_names[i]) begin
+      start_segment(level_names[i]);
+      finish_segment(level_names[i]);
+    end
   endtask
 
   task automatic run_narrow_offset();

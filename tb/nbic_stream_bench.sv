@@ -21,7 +21,7 @@ module nbic_stream_bench
   localparam int MOST_SAMPLES = 262144;
   localparam int MOST_SEGMENTS = 32;
   localparam int MOST_WRITES = 512;
-  localparam int MOST_TONES = 2;
+  localparam int MOST_TONES = 3;
 
   logic [67:0] samples [MOST_SAMPLES];
   int          segments = 0;
@@ -36,6 +36,7 @@ module nbic_stream_bench
   real         tone_frequency [MOST_SEGMENTS][MOST_TONES];
   real         tone_drift [MOST_SEGMENTS][MOST_TONES];
   real         tone_phase [MOST_SEGMENTS][MOST_TONES];
+  bit          tone_passes [MOST_SEGMENTS][MOST_TONES];
   int          window_from [MOST_SEGMENTS];
   int          window_to [MOST_SEGMENTS];
   logic [11:0] write_address [MOST_WRITES];
@@ -147,6 +148,7 @@ module nbic_stream_bench
     int number;
     int tone;
     int value;
+    bit counted;
     logic [31:0] address;
     logic [31:0] data;
     for (int i = 0; i < MOST_SAMPLES; i++) samples[i] = 68'd0;
@@ -159,6 +161,7 @@ module nbic_stream_bench
     segments = 0;
     writes = 0;
     number = -1;
+    counted = 1'b0;
     while (!$feof(file)) begin
       code = $fscanf(file, "%s", word);
       if (code != 1) break;
@@ -183,9 +186,15 @@ module nbic_stream_bench
         write_data[writes] = data;
         writes++;
         segment_writes[number]++;
-      end else if (word == "tone") begin
+      end else if (word == "trackers") begin
+        code = $fscanf(file, "%d", value);
+        counted = 1'b1;
+        if (value != TRACKERS) fail($sformatf("tests/cases/%s.txt was generated for %0d trackers, the design has %0d",
+                                              run, value, TRACKERS));
+      end else if (word == "tone" || word == "pass") begin
         tone = segment_tones[number];
         code = $fscanf(file, "%f %f %f", tone_frequency[number][tone], tone_drift[number][tone], tone_phase[number][tone]);
+        tone_passes[number][tone] = word == "pass";
         segment_tones[number]++;
       end else if (word == "window") begin
         code = $fscanf(file, "%d %d", window_from[number], window_to[number]);
@@ -207,6 +216,7 @@ module nbic_stream_bench
     end
     $fclose(file);
     if (segments == 0) fail({"no segment in tests/cases/", run, ".txt"});
+    if (!counted) fail({"no tracker count in tests/cases/", run, ".txt"});
   endtask
 
   function automatic int mark(input int number, input string name);

@@ -2,7 +2,9 @@
 
 package nbic_tb_pkg;
 
-  localparam int TRACKERS = 2;
+  // Tracker count of the design as built, which tests/gen_cases.py reads from here
+  localparam int TRACKERS = 1;
+  localparam logic [31:0] ALL_TRACKERS = (32'd1 << TRACKERS) - 32'd1;
 
   // Stream timing
   localparam int PIPELINE = 8;
@@ -57,9 +59,18 @@ package nbic_tb_pkg;
   localparam int SEPARATION = 9;
   localparam int SWITCHED = 10;
   localparam int TIMED_OUT = 11;
-  localparam logic [31:0] IRQ_USED = 32'h00000F33;
+  localparam logic [31:0] IRQ_USED = 32'h00000F00 | ALL_TRACKERS << LOCK_LOST | ALL_TRACKERS << LOCK_GAINED;
+
+  // Lock bits of trackers that the design does not have
+  localparam logic [31:0] IRQ_ABSENT = 32'h00000077 & ~IRQ_USED;
 
   localparam logic [31:0] MINIMUM_SEPARATION = 32'd18_454_938;
+
+  // Tone figures in dB: a tracked tone must be suppressed by at least the first, and a tone that no
+  // tracker follows may change by at most the second, which leaves room for the 0.2 dB that the
+  // model gives at the minimum separation from a tracked tone
+  localparam real MIN_SUPPRESSION = 20.0;
+  localparam real PASSING_CHANGE = 0.5;
 
   // Stream sources and checking modes
   typedef enum int {IDLE, PLAY, TRAFFIC, IGNORED} source_t;

@@ -5,6 +5,7 @@ Run from the repository root: python3 tests/gen_cases.py
 """
 
 import pathlib
+import re
 import sys
 
 import numpy as np
@@ -17,7 +18,15 @@ from model import nbic_model as model  # noqa: E402
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 tests/gen_cases.py"
 
-TRACKERS = 2
+
+def bench_trackers():
+    """The tracker count of the design as built, as the testbench package states it."""
+    text = (ROOT / "tb" / "nbic_tb_pkg.sv").read_text()
+    return int(re.search(r"localparam int TRACKERS = (\d+);", text).group(1))
+
+
+TRACKERS = bench_trackers()
+ALL_TRACKERS = (1 << TRACKERS) - 1
 WIDE = 140e6
 NARROW = 112e6
 REFERENCE = 1024
@@ -43,8 +52,8 @@ def correction_address(tracker):
     return 0x204 + 0x20 * tracker
 
 
-RESET = {DELAY: 512, TRACKER_ENABLE: 0, FLL_GAIN: 0x305, NLMS_STEP: 3, LOCK_THRESHOLD: 2048,
-         freq_address(0): 0, freq_address(1): 0}
+RESET = {DELAY: 512, TRACKER_ENABLE: 0, FLL_GAIN: 0x305, NLMS_STEP: 3, LOCK_THRESHOLD: 2048}
+RESET.update({freq_address(k): 0 for k in range(TRACKERS)})
 
 # The reset loop setting, written out, and the same with the FLL off
 TRACKING = [(FLL_GAIN, 0x0305), (LOCK_THRESHOLD, 2048), (NLMS_STEP, 3)]
@@ -72,7 +81,7 @@ class Case:
         self.random = np.random.default_rng(seed)
         self.registers = dict(RESET)
         self.lines = []
-        self.text = []
+        self.text = [f"trackers {TRACKERS}"]
 
     def reset_core(self):
         self.registers = dict(RESET)
@@ -80,16 +89,17 @@ class Case:
     def config(self):
         gain = self.registers[FLL_GAIN]
         return model.Config(trackers=TRACKERS, delay=self.registers[DELAY], enable=self.registers[TRACKER_ENABLE],
-                            freq=[self.registers[freq_address(k)] for k in range(TRACKERS)] + [0],
+                            freq=[self.registers[freq_address(k)] for k in range(TRACKERS)] + [0] * (3 - TRACKERS),
                             fll_kp=gain & 0x1F, fll_ki=(gain >> 8) & 0x1F, nlms_mu=self.registers[NLMS_STEP],
                             lock_threshold=self.registers[LOCK_THRESHOLD])
 
-    def segment(self, name, signal, valid=None, writes=(), rate=0, tones=(), window=None, tail=0,
+    def segment(self, name, signal, valid=None, writes=(), rate=0, tones=(), passing=(), window=None, tail=0,
                 marks=None, freq_writes=(), reads=True, events_from=0):
         """Append one segment: the writes that end in its restart, its samples and what to read after it.
 
         tones are (amplitude, start frequency in Hz, drift in Hz over the segment, phase) as model.tone takes them,
-        and window the samples over which the bench correlates input and output with each.
+        and window the samples over which the bench correlates input and output with each. The tones must be
+        suppressed, and those in passing, which no tracker is assigned, must leave unchanged.
         """
         fs = NARROW if rate else WIDE
         for address, value in writes:
@@ -120,14 +130,15 @@ class Case:
         self.text.append(f"segment {name} {first} {count} {self.registers[DELAY]} {rate}")
         for address, value in writes:
             self.text.append(f"write {address:03x} {value:08x}")
-        for amplitude, frequency, drift, phase in tones:
-            self.text.append(f"tone {frequency / fs!r} {drift / (length * fs)!r} {phase / (2 * np.pi)!r}")
+        kinds = [("tone", tone) for tone in tones] + [("pass", tone) for tone in passing]
+        for kind, (amplitude, frequency, drift, phase) in kinds:
+            self.text.append(f"{kind} {frequency / fs!r} {drift / (length * fs)!r} {phase / (2 * np.pi)!r}")
         if window is not None:
             self.text.append(f"window {window.start} {window.stop}")
-            for index, (amplitude, frequency, drift, phase) in enumerate(tones):
+            for index, (kind, (amplitude, frequency, drift, phase)) in enumerate(kinds):
                 reference = model.tone(length, amplitude, frequency, fs, drift, phase)
                 figure = model.suppression_db(reference, i, q, result.i[:length], result.q[:length], window)
-                self.text.append(f"# tone {index}: the model gives {figure:.1f} dB")
+                self.text.append(f"# tone {index}: the model gives {figure:.2f} dB")
         for sample, tracker, value in freq_writes:
             self.text.append(f"freq {sample} {tracker} {value:08x}")
         for mark, sample in (marks or {}).items():
@@ -147,7 +158,7 @@ class Case:
         status = 0
         status_mask = 0x0001_0100
         interrupts = 0
-        interrupt_mask = 0x933
+        interrupt_mask = 0x900 | ALL_TRACKERS | ALL_TRACKERS << 4
         for k in range(TRACKERS):
             self.text.append(f"read {freq_address(k):03x} {self.registers[freq_address(k)]:08x} ffffffff")
             trace = result.tracker[k]
@@ -178,11 +189,16 @@ class Case:
             interrupts |= int(np.any(locked & ~before & counted)) << k
             interrupts |= int(np.any(~locked & before & counted)) << (4 + k)
 
+        # With fewer than two trackers enabled no pair can be flagged, so no separation event either
         enable = self.registers[TRACKER_ENABLE]
-        if enable & 3 == 3:
-            difference = (self.registers[freq_address(1)] - self.registers[freq_address(0)]) & 0xFFFFFFFF
+        enabled = [k for k in range(TRACKERS) if enable >> k & 1]
+        pairs = [(j, k) for j in enabled for k in enabled if j < k]
+        for j, k in pairs:
+            difference = (self.registers[freq_address(k)] - self.registers[freq_address(j)]) & 0xFFFFFFFF
             difference = difference - (1 << 32) if difference >= 1 << 31 else difference
             status |= int(abs(difference) < MINIMUM_SEPARATION) << 8
+        if not pairs:
+            interrupt_mask |= 1 << 9
         status |= int(end >= self.registers[DELAY]) << 16
         interrupts |= int(np.any(result.saturated[events_from:end])) << 8
         self.text.append(f"read {CORE_STATUS:03x} {status:08x} {status_mask:08x}")
@@ -223,12 +239,14 @@ def setup(delay, enable, frequencies, loop=TRACKING):
 # Runs
 
 def workload():
+    """The tracker follows a drifting tone while a weaker one, assigned to no tracker, passes."""
     case = Case("workload", 11)
     length = 12_000
-    tones = [(REFERENCE, 12.3e6 + 2e3, 1e3, 0.0), (724, 23.4e6 - 5e3, -1e3, 1.0)]
-    case.segment("workload", tones_over_noise(case, length, WIDE, tones), with_gaps(case, length, 4_000),
-                 writes=setup(512, 0b11, [(12.3e6, WIDE), (23.4e6, WIDE)]), tones=tones, window=slice(8_000, 12_000),
-                 tail=1_200, marks={"steady_from": 4_000, "steady_to": length})
+    tones = [(REFERENCE, 12.3e6 + 2e3, 1e3, 0.0)]
+    passing = [(724, 23.4e6 - 5e3, -1e3, 1.0)]
+    case.segment("workload", tones_over_noise(case, length, WIDE, tones + passing), with_gaps(case, length, 4_000),
+                 writes=setup(512, 0b01, [(12.3e6, WIDE)]), tones=tones, passing=passing,
+                 window=slice(8_000, 12_000), tail=1_200, marks={"steady_from": 4_000, "steady_to": length})
     return case
 
 
@@ -244,20 +262,24 @@ def tone_run(name, rate, fs):
 
 def resets():
     case = Case("resets", 14)
-    tones = [(REFERENCE, 12.3e6 + 1e3, 0.0, 0.0), (REFERENCE, 23.4e6 - 1e3, 0.0, 2.0)]
-    writes = setup(512, 0b11, [(12.3e6, WIDE), (23.4e6, WIDE)])
-    case.segment("before_core_reset", tones_over_noise(case, 4_000, WIDE, tones), writes=writes, reads=False)
+    tones = [(REFERENCE, 12.3e6 + 1e3, 0.0, 0.0)]
+    passing = [(REFERENCE, 23.4e6 - 1e3, 0.0, 2.0)]
+    writes = setup(512, 0b01, [(12.3e6, WIDE)])
+    case.segment("before_core_reset", tones_over_noise(case, 4_000, WIDE, tones + passing), writes=writes,
+                 reads=False)
     case.reset_core()
-    case.segment("cfg_reset", tones_over_noise(case, 6_000, WIDE, tones), writes=writes, tones=tones,
-                 window=slice(2_000, 6_000), tail=1_200, marks={"cfg_reset": 3_000}, events_from=3_000)
+    case.segment("cfg_reset", tones_over_noise(case, 6_000, WIDE, tones + passing), writes=writes, tones=tones,
+                 passing=passing, window=slice(2_000, 6_000), tail=1_200, marks={"cfg_reset": 3_000},
+                 events_from=3_000)
     return case
 
 
 def rate():
     case = Case("rate", 15)
-    tones = [(REFERENCE, 12.3e6 + 1e3, 0.0, 0.0), (REFERENCE, 23.4e6 - 1e3, 0.0, 2.0)]
-    case.segment("narrow", tones_over_noise(case, 6_000, NARROW, tones), with_gaps(case, 6_000, 1_500),
-                 writes=setup(512, 0b11, [(12.3e6, NARROW), (23.4e6, NARROW)]), rate=1, tones=tones,
+    tones = [(REFERENCE, 12.3e6 + 1e3, 0.0, 0.0)]
+    passing = [(REFERENCE, 23.4e6 - 1e3, 0.0, 2.0)]
+    case.segment("narrow", tones_over_noise(case, 6_000, NARROW, tones + passing), with_gaps(case, 6_000, 1_500),
+                 writes=setup(512, 0b01, [(12.3e6, NARROW)]), rate=1, tones=tones, passing=passing,
                  window=slice(2_000, 6_000), tail=1_200, marks={"cfg_reset": 3_000}, events_from=3_000)
     return case
 
@@ -265,11 +287,11 @@ def rate():
 def delay():
     case = Case("delay", 16)
     tones = [(REFERENCE, 23.4e6, 0.0, 0.0), (REFERENCE, 35e6, 0.0, 1.0)]
-    frequencies = [(23.4e6, WIDE), (35e6, WIDE)]
-    case.segment("at_minimum", tones_over_noise(case, 5_000, WIDE, tones), writes=setup(LEAST_DELAY, 0b11, frequencies),
-                 reads=False)
+    writes = setup(LEAST_DELAY, 0b01, [(23.4e6, WIDE)])
+    case.segment("at_minimum", tones_over_noise(case, 5_000, WIDE, tones), writes=writes, reads=False)
     case.segment("at_maximum", tones_over_noise(case, 5_000, WIDE, tones), writes=[(DELAY, 1023)], reads=False)
-    case.segment("back_to_minimum", tones_over_noise(case, 4_000, WIDE, tones), writes=[(DELAY, LEAST_DELAY)], tail=1_200)
+    case.segment("back_to_minimum", tones_over_noise(case, 4_000, WIDE, tones), writes=[(DELAY, LEAST_DELAY)],
+                 tail=1_200)
     return case
 
 
@@ -299,32 +321,45 @@ def interrupt():
 
 
 def separation():
+    """The tracked tone has a neighbour at the minimum separation on each side, which must pass.
+
+    With one tracker no pair of enabled trackers exists, so the separation flag of a close pair cannot be
+    raised at the top level, and the reads expect it low throughout.
+    """
+    if TRACKERS != 1:
+        raise SystemExit("separation: the run is written for one tracker")
     case = Case("separation", 18)
     low = 12.3e6
-    high = low + 0.55 * WIDE / 128 + 1e3
-    tones = [(REFERENCE, low, 0.0, 0.0), (REFERENCE, high, 0.0, 1.0)]
-    case.segment("pair", tones_over_noise(case, 10_000, WIDE, tones), writes=setup(512, 0b11, [(low, WIDE), (high, WIDE)]),
-                 tones=tones, window=slice(6_000, 10_000), tail=1_200)
+    step = 0.55 * WIDE / model.DECIMATION
+    tones = [(REFERENCE, low, 0.0, 0.0)]
+    passing = [(REFERENCE, low + step, 0.0, 1.0), (REFERENCE, low - step, 0.0, 2.0)]
+    case.segment("pair", tones_over_noise(case, 10_000, WIDE, tones + passing),
+                 writes=setup(512, 0b111, [(low, WIDE)]), tones=tones, passing=passing,
+                 window=slice(6_000, 10_000), tail=1_200)
     return case
 
 
 def tone_edges():
+    """23.4 MHz and a tone near fs / 4 in each mode, the tracker on one of them while the other passes."""
     case = Case("tone_edges", 19)
-    for name, rate, fs, far in (("edges_wide", 0, WIDE, 35e6), ("edges_narrow", 1, NARROW, 28e6)):
-        tones = [(REFERENCE, 23.4e6, 0.0, 0.0), (REFERENCE, far, 0.0, 1.0)]
-        case.segment(name, tones_over_noise(case, 10_000, fs, tones), writes=setup(512, 0b11, [(23.4e6, fs), (far, fs)]),
-                     rate=rate, tones=tones, window=slice(6_000, 10_000), tail=1_200)
+    for mode, rate, fs, far in (("wide", 0, WIDE, 35e6), ("narrow", 1, NARROW, 28e6)):
+        for name, tracked, other in ((f"edges_{mode}", 23.4e6, far), (f"edges_{mode}_far", far, 23.4e6)):
+            tones = [(REFERENCE, tracked, 0.0, 0.0)]
+            passing = [(REFERENCE, other, 0.0, 1.0)]
+            case.segment(name, tones_over_noise(case, 8_000, fs, tones + passing),
+                         writes=setup(512, 0b01, [(tracked, fs)]), rate=rate, tones=tones, passing=passing,
+                         window=slice(4_000, 8_000), tail=1_200)
     return case
 
 
 def levels():
+    """Acquisition from 20 kHz at 0, -10, -20 and -30 dB with the reset loop setting."""
     case = Case("levels", 20)
-    for name, high, low in (("levels_high", 0, -10), ("levels_low", -20, -30)):
-        tones = [(REFERENCE * 10 ** (high / 20), 12.3e6 + 20e3, 0.0, 0.0),
-                 (REFERENCE * 10 ** (low / 20), 23.4e6 + 20e3, 0.0, 1.0)]
-        case.segment(name, tones_over_noise(case, 12_000, WIDE, tones),
-                     writes=setup(512, 0b11, [(12.3e6, WIDE), (23.4e6, WIDE)]), tones=tones,
-                     window=slice(8_000, 12_000), tail=1_200)
+    for level, length in ((0, 8_000), (10, 8_000), (20, 8_000), (30, 12_000)):
+        tones = [(REFERENCE * 10 ** (-level / 20), 12.3e6 + 20e3, 0.0, 0.0)]
+        case.segment(f"level_{level}", tones_over_noise(case, length, WIDE, tones),
+                     writes=setup(512, 0b01, [(12.3e6, WIDE)]), tones=tones, window=slice(length - 4_000, length),
+                     tail=1_200)
     return case
 
 
