@@ -5,6 +5,7 @@ TRACKERS ?= 1
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
 CONSTRAINTS := constraints/callao_nbic.sdc constraints/flow.sdc
@@ -63,7 +64,7 @@ $(BUILD)/global_place.done: $(BUILD)/global_place.hash
 	touch $@
 
 $(BUILD)/place.hash: $(BUILD)/global_place.done FORCE
-	@$(STAMP) $@ $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/connect_supplies.tcl $(CONSTRAINTS) flow/config.mk flow/place.mk
+	@$(STAMP) $@ $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/post_detail_place.tcl $(CONSTRAINTS) flow/config.mk flow/place.mk
 
 $(BUILD)/place.done: $(BUILD)/place.hash
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -118,3 +119,24 @@ clean-flow:
 	rm -rf $(BUILD) $(WORK_HOME)/*/ihp-sg13g2/callao_nbic/$(VARIANT)
 
 FORCE:
+
+# CI: the README's test command
+CI_OUT := build/ci
+SIGNOFF_CONFIG := signoff/callao_nbic.toml
+
+.PHONY: ci ci-function ci-units ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/function
+
+ci-units:
+	tests/unit/estimator/run
+	tests/unit/fll/run
+	tests/unit/control/run
+	scripts/xprop_sim
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(CI_OUT)/early
+
+ci: check-floorplan-selftest ci-function ci-units ci-early
+	@echo "ci: 5 passed, 0 failed"

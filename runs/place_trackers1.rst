@@ -21,21 +21,24 @@ TRACKERS   logic cells  flops   logic area um2
 3          94,834       8,720   1,223,407
 =========  ===========  ======  ==============
 
-The placed run below is of a later RTL (54,745 logic cells, 4,934 flops with one tracker).
+The placed runs below are of later RTL, which kept changing during the day.
 
 Floorplan
 ---------
 
 The outline comes from the synthesized area with every flop counted as its scan flop, at 53% and 1.5:1:
-a core of 1,897 x 1,266 um in a die 20.16 um (x) and 22.68 um (y) larger on each side, the nearest
-margins on the site and row grids. ``check_floorplan`` on the placed design::
+a core of 1,935 x 1,289 um (second run) in a die 20.16 um (x) and 22.68 um (y) larger on each side, the
+nearest margins on the site and row grids. ``make check-placement`` on the second placement::
 
-    figure: start utilization 53.8%
-    figure: delay-line channel 103.8 um
-    figure: estimator band 200.3 um
-    figure: estimator band density 51.1%
-    figure: scan chain 0: 590 flops   (chains 1 to 5 alike, chain 6 586, chain 7 on clk_cfg 259)
+    figure: start utilization 54.0%
+    figure: delay-line channel 105.7 um
+    figure: estimator band 205.1 um
+    figure: estimator band density 51.8%
+    figure: scan chain 0: 658 flops   (chains 1 to 6 alike, chain 7 on clk_cfg 259)
     check_floorplan: floorplan and scan targets met
+
+Global placement left the south-west corner west of the delay line (about 440 x 230 um) empty apart from
+the clock mux cells, so the rest of the core sits near 60%.
 
 With three trackers the core grows to 2,380 x 1,588 um; the coefficient memory and the third tracker
 memory share the row below the estimator band, and ``check_placement`` on the macros and fixed cells is
@@ -55,7 +58,8 @@ Metal4 in the half of the macro away from the pins; their Metal5 stripes now cov
 Timing at placement
 -------------------
 
-Ideal clocks, placement parasitics, 5% derates and 3% setup uncertainty (``make place-report``):
+Ideal clocks, placement parasitics, 5% derates and 3% setup uncertainty (``make place-report``). The
+first placement (RTL at 83c42f1, 54,745 logic cells) had no setup repair before the clock tree:
 
 ======  ======  =============  ============
 mode    corner  WNS ns         TNS ns
@@ -68,8 +72,7 @@ narrow  fast    -0.186 hold    -3.557
 shift   fast    +0.069 hold    0
 ======  ======  =============  ============
 
-Wide misses the milestone's -0.36 ns; narrow meets its -0.45 ns. Nearly every failing path is in the
-estimator's first multiplier stage, and the next ones in the FLL::
+Nearly every failing path was in the estimator's first multiplier stage, and the next ones in the FLL::
 
     PATH wide setup -0.812 u_estimator.error_i[2] -> u_estimator.partial_high[0][94]   (33 cell levels, 7.39 ns)
     PATH wide setup -0.696 u_estimator.partial_low[0][80] -> u_estimator.pair_sum[1][32]
@@ -77,11 +80,30 @@ estimator's first multiplier stage, and the next ones in the FLL::
     PATH wide setup -0.549 u_estimator.coefficient_i[7] -> u_estimator.partial_high[1][70]
     PATH wide setup -0.502 u_fll.proportional[1] -> u_fll.phi_high[16]               (ripple chain of nor2/nand2)
 
-Hold misses are all at SRAM data and address pins (``u_estimator.hist_write_data[24] ->
-g_tracker[0].u_tracker.u_history_ram.u_macro/A_DIN[56]``, -0.186 ns); the flow repairs hold after the
+Global placement's own repair is virtual, and with REMOVE_ABC_BUFFERS the floorplan does no repair, so
+nothing had sized these paths. A setup repair after detailed placement, against the flow constraints,
+took the same database from -0.812 to -0.062 ns in a trial (38 buffers, 156 cells sized up), and is now
+the last step of ``make place``. The second placement (RTL at 3ab93d0, 55,791 logic cells, 5,114 flops)
+with that step:
+
+======  ======  =============  ============
+mode    corner  WNS ns         TNS ns
+======  ======  =============  ============
+wide    slow    -0.016 setup   -0.018
+narrow  slow    +1.556 setup   0
+shift   slow    +1.772 setup   0
+wide    fast    -0.255 hold    -4.817
+narrow  fast    -0.255 hold    -4.817
+shift   fast    +0.069 hold    0
+======  ======  =============  ============
+
+The two remaining setup misses are ``u_estimator.g_multiplier[7].g_slice[0].part_b[6] ->
+u_estimator.partial_low[1][97]`` and ``g_multiplier[1].g_slice[0].part_b[2] -> partial_low[0][47]``.
+Hold misses are all at SRAM data and address pins (``g_tracker[0].u_tracker.u_decimator_q.decimated[3] ->
+g_tracker[0].u_tracker.u_history_ram.u_macro/A_DIN[19]``, -0.255 ns); the flow repairs hold after the
 clock tree. The clock mux analysis, with both enables free and real clock arrivals up to the enable flops,
-gives gating slack of +2.25 ns (setup, slow) and +0.30 ns (hold, fast) on ``u_wide_gate`` and +3.06 and
-+0.30 ns on ``u_narrow_gate``.
+gives gating slack of +2.43 ns (setup, slow) and +0.23 ns (hold, fast) on ``u_wide_gate`` and +3.28 and
++0.23 ns on ``u_narrow_gate``.
 
 Constraints
 -----------
