@@ -170,6 +170,10 @@ module callao_nbic_tb;
       fail($sformatf("access to 0x%03h answered %0d clk_cfg cycles after it was taken", address, axil.after_handshake));
   endtask
 
+  task automatic wait_write_taken();
+    do @(posedge clk_cfg); while (!(s_axil_awvalid && s_axil_awready));
+  endtask
+
   task automatic clear_interrupts();
     write_register(IRQ_STATUS, IRQ_USED);
   endtask
@@ -185,6 +189,13 @@ module callao_nbic_tb;
     axil.checking = 1'b1;
     checks_on = 1'b1;
     repeat (4) @(negedge clk_cfg);
+    release_both_resets();
+    stream.new_epoch(DEFAULT_DELAY, -1);
+    stream.check_epoch_from_now(stream.epoch);
+  endtask
+
+  // rst_cfg_n first, then rst_core_n between two core clock edges
+  task automatic release_both_resets();
     #1;
     rst_cfg_n = 1'b1;
     repeat (8) @(negedge clk_cfg);
@@ -193,8 +204,6 @@ module callao_nbic_tb;
     rst_core_n = 1'b1;
     wait_core_ready();
     expect_register(CLOCK_STATUS, 32'h1C);
-    stream.new_epoch(DEFAULT_DELAY, -1);
-    stream.check_epoch_from_now(stream.epoch);
   endtask
 
   task automatic wait_core_ready();
@@ -296,7 +305,7 @@ module callao_nbic_tb;
     fork
       axil.write(LOCK_THRESHOLD, 32'h0555, 4'hF, response);
       begin
-        do @(posedge clk_cfg); while (!(s_axil_awvalid && s_axil_awready));
+        wait_write_taken();
         @(negedge clk_cfg);
         #1;
         rst_cfg_n = 1'b0;
@@ -375,7 +384,7 @@ module callao_nbic_tb;
     fork
       axil.write(RATE, target, 4'hF, response);
       begin
-        do @(posedge clk_cfg); while (!(s_axil_awvalid && s_axil_awready));
+        wait_write_taken();
         if (stop_wide) wide_running = 1'b0;
         else narrow_running = 1'b0;
       end
@@ -427,18 +436,33 @@ module callao_nbic_tb;
       write_register(address, data);
     end
     if (!restarted) fail($sformatf("segment %s has no restarting write", name));
+    clear_after_restart();
+    stream.check_epoch_from_now(stream.epoch);
+    stream.play(number);
+  endtask
 
-    // Events of the old stream and of the restart are cleared once they have crossed
+  // Events of the old stream and of the restart are cleared once they have crossed
+  task automatic clear_after_restart();
     repeat (8) @(negedge clk_cfg);
     clear_interrupts();
     expect_register(CORE_STATUS, 0, 1 << 16);
-    stream.check_epoch_from_now(stream.epoch);
-    stream.play(number);
   endtask
 
   task automatic finish_segment(input string name);
     int number;
     number = stream.segment(name);
+
+    // Register reads at given samples while the segment plays
+    for (int i = 0; i < stream.segment_probes[number]; i++) begin
+      int entry;
+      entry = stream.segment_probe_first[number] + i;
+      if (stream.source != PLAY || stream.drive_index > stream.probe_sample[entry]) begin
+        fail($sformatf("segment %s: the read due at sample %0d came too late", name, stream.probe_sample[entry]));
+        continue;
+      end
+      stream.wait_sample(stream.probe_sample[entry]);
+      expect_register(stream.probe_address[entry], stream.probe_value[entry], stream.probe_mask[entry]);
+    end
     stream.wait_played();
     for (int k = 0; k < stream.segment_tones[number]; k++) begin
       real figure;
@@ -645,15 +669,8 @@ module callao_nbic_tb;
     current_rate = 0;
     delay_now = DEFAULT_DELAY;
     repeat (8) @(negedge clk_cfg);
-    #1;
-    rst_cfg_n = 1'b1;
-    repeat (8) @(negedge clk_cfg);
-    @(negedge stream.core_clock);
-    #1;
-    rst_core_n = 1'b1;
-    wait_core_ready();
+    release_both_resets();
     expect_register(RATE, 0);
-    expect_register(CLOCK_STATUS, 32'h1C);
     restart_passthrough();
     traffic_for(1_000, 4);
     $display("shortest time between output changes: %0.3f ns", stream.shortest_change);
@@ -796,6 +813,18 @@ module callao_nbic_tb;
     if (write_response !== OKAY) fail("write with the address ahead of the data refused");
     expect_register(NLMS_STEP, 5);
 
+    note("A write presented while a read waits for its response");
+    axil.read_then_write(LOCK_THRESHOLD, value, read_response, NLMS_STEP, 7, write_response);
+    if (read_response !== OKAY || value !== 32'h2468 || write_response !== OKAY)
+      fail($sformatf("core read with a waiting write gave %s 0x%08h, then %s", response_name(read_response), value,
+                     response_name(write_response)));
+    axil.read_then_write(ID, value, read_response, LOCK_THRESHOLD, 32'h1111, write_response);
+    if (read_response !== OKAY || value !== ID_VALUE || write_response !== OKAY)
+      fail($sformatf("local read with a waiting write gave %s 0x%08h, then %s", response_name(read_response), value,
+                     response_name(write_response)));
+    expect_register(NLMS_STEP, 7);
+    expect_register(LOCK_THRESHOLD, 32'h1111);
+
     note("Responses held until taken");
     axil.response_stall = 3;
     write_register(LOCK_THRESHOLD, 32'h2222);
@@ -831,7 +860,7 @@ module callao_nbic_tb;
     fork
       axil.write(LOCK_THRESHOLD, 32'h0777, 4'hF, write_response);
       begin
-        do @(posedge clk_cfg); while (!(s_axil_awvalid && s_axil_awready));
+        wait_write_taken();
         wide_running = 1'b0;
       end
     join
@@ -864,6 +893,42 @@ module callao_nbic_tb;
     write_register(LOCK_THRESHOLD, 32'h0400);
     expect_register(LOCK_THRESHOLD, 32'h0400);
     write_register(IRQ_ENABLE, 0);
+
+    note("Shift mode entered with both resets, in traffic");
+    scan_entry_in_traffic();
+  endtask
+
+  // In shift mode every reset synchronizer passes its pin straight through, so resets asserted as
+  // shift mode begins must hold both domains at once, although clk_scan now runs them. The tester
+  // releases the resets after leaving shift mode, as at power-up.
+  task automatic scan_entry_in_traffic();
+    restart_passthrough();
+    stream.traffic(0);
+    stream.wait_cycles(delay_now + PIPELINE + 64);
+    @(negedge clk_cfg);
+    stream.check_quiet();
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      #1;
+      if (m_axis_tvalid !== 1'b0 || m_axis_tdata !== 32'd0 || irq !== 1'b0 || s_axil_bvalid !== 1'b0 ||
+          s_axil_rvalid !== 1'b0 || s_axil_awready !== 1'b0 || s_axil_arready !== 1'b0)
+        fail("outputs not at their reset values in shift mode with both resets asserted");
+      @(negedge clk_scan);
+    end
+    stream.stop();
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    current_rate = 0;
+    delay_now = DEFAULT_DELAY;
+    repeat (4) @(negedge clk_cfg);
+    release_both_resets();
+    expect_register(DELAY, DEFAULT_DELAY);
+    stream.new_epoch(DEFAULT_DELAY, -1);
+    stream.check_epoch_from_now(stream.epoch);
+    traffic_for(1_000, 3);
   endtask
 
   task automatic check_irq(input logic expected);
@@ -872,6 +937,8 @@ module callao_nbic_tb;
   endtask
 
   task automatic run_delay();
+    int latency;
+    int number;
     power_up();
 
     note("Lengths L and 1,023, each changed with the previous stream still in flight");
@@ -894,8 +961,51 @@ module callao_nbic_tb;
     stream.wait_cycles(200);
     delay_in_traffic(MIN_DELAY);
     delay_in_traffic(777);
+
+    // Samples in flight in the tracker when the restart lands must not reach the new epoch
+    note("A restart in the middle of a tracked tone");
+    restart_passthrough();
+    stream.traffic(0);
+    stream.wait_cycles(100);
+    restart_latency(latency);
     stream.stop();
     stream.drain(delay_now);
+    start_segment("running");
+    stream.wait_sample(2_500);
+    number = stream.segment("restarted");
+    stream.check_prefix();
+    fork
+      write_register(DELAY, stream.segment_delay[number]);
+      begin
+        wait_write_taken();
+        stream.play_at(stream.cycle + latency, number);
+      end
+    join
+    clear_after_restart();
+    stream.check_epoch_from_now(stream.epoch);
+    finish_segment("restarted");
+  endtask
+
+  // The cycles from the handshake of a DELAY write in continuous traffic to the sample that becomes
+  // sample 0. The clocks keep their phases, so a later write restarts as far after its handshake.
+  task automatic restart_latency(output int latency);
+    int handshake;
+    int answered;
+    stream.new_epoch(delay_now, -1, 1'b1);
+    stream.check_prefix();
+    fork
+      write_register(DELAY, delay_now);
+      begin
+        wait_write_taken();
+        handshake = stream.cycle;
+      end
+    join
+    answered = stream.cycle;
+    stream.wait_cycles(16);
+    stream.check_find(stream.epoch, handshake, answered);
+    stream.wait_cycles(delay_now + PIPELINE + 16);
+    latency = stream.first_cycle[stream.epoch] - handshake;
+    note($sformatf("a DELAY write restarts %0d cycles after its handshake", latency));
   endtask
 
   task automatic run_interrupt();
@@ -928,6 +1038,16 @@ module callao_nbic_tb;
     write_register(freq_address(stream.segment_freq_tracker[number]), stream.segment_freq_word[number]);
     if (stream.cycle - stream.first_cycle[stream.check_epoch] >= instant)
       fail("the FREQ write was answered after the decimation instant that should apply it");
+
+    // Two saturated outputs in a row fall within one clk_cfg cycle, and each pair must still be seen
+    note("Saturation: pairs of saturated outputs, each seen");
+    expect_register(IRQ_STATUS, 0, 1 << SATURATED);
+    for (int pair = 0; pair < stream.mark(number, "spikes"); pair++) begin
+      wait_output(stream.mark(number, "spikes_from") + pair * stream.mark(number, "spikes_every") + 40);
+      expect_register(IRQ_STATUS, 1 << SATURATED, 1 << SATURATED);
+      write_register(IRQ_STATUS, 1 << SATURATED);
+      expect_register(IRQ_STATUS, 0, 1 << SATURATED);
+    end
 
     // Saturation comes to clk_cfg as a toggle that changes at most once in eight core cycles, so no
     // write from the port can be made to meet an event in one cycle. The clearing write lands early
@@ -1021,6 +1141,8 @@ module callao_nbic_tb;
     finish_segment("offset_minimum");
     start_segment("offset_maximum");
     finish_segment("offset_maximum");
+    start_segment("lock_then_step");
+    finish_segment("lock_then_step");
     start_segment("full_scale_corner");
     finish_segment("full_scale_corner");
   endtask

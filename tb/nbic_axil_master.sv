@@ -286,6 +286,45 @@ module nbic_axil_master
     rready = 1'b0;
   endtask
 
+  // A read, and a write presented in the cycle after the read is taken, which must wait for the read's response
+  task automatic read_then_write(input logic [11:0] read_address, output logic [31:0] read_data,
+                                 output logic [1:0] read_response, input logic [11:0] write_address,
+                                 input logic [31:0] data, output logic [1:0] write_response);
+    int waited;
+    logic [31:0] unused;
+    read_response = 2'bxx;
+    write_response = 2'bxx;
+    read_data = 32'hxxxxxxxx;
+    araddr = read_address;
+    arvalid = 1'b1;
+    waited = 0;
+    while (!arready && waited < GIVE_UP) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    arvalid = 1'b0;
+    awaddr = write_address;
+    wdata = data;
+    wstrb = 4'hF;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    waited = 0;
+    wait_response(1'b0, waited, read_response, read_data);
+    while (!(awready && wready) && waited < GIVE_UP) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    if (waited >= GIVE_UP) begin
+      fail("read with a waiting write not completed");
+      return;
+    end
+    wait_response(1'b1, waited, write_response, unused);
+  endtask
+
   // Write address alone for some cycles, then the data
   task automatic write_address_first(input logic [11:0] address, input logic [31:0] data, input int lead,
                                      output logic [1:0] response);

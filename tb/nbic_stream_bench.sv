@@ -48,6 +48,13 @@ module nbic_stream_bench
   logic [31:0] read_value [MOST_WRITES];
   logic [31:0] read_mask [MOST_WRITES];
   int          reads = 0;
+  int          segment_probes [MOST_SEGMENTS];
+  int          segment_probe_first [MOST_SEGMENTS];
+  int          probe_sample [MOST_WRITES];
+  logic [11:0] probe_address [MOST_WRITES];
+  logic [31:0] probe_value [MOST_WRITES];
+  logic [31:0] probe_mask [MOST_WRITES];
+  int          probes = 0;
   int          segment_freq_sample [MOST_SEGMENTS];
   int          segment_freq_tracker [MOST_SEGMENTS];
   logic [31:0] segment_freq_word [MOST_SEGMENTS];
@@ -79,6 +86,10 @@ module nbic_stream_bench
   int ignored_left = 0;
   source_t after_ignored = IDLE;
   bit enabled = 1'b0;
+
+  // A segment to start, in a new epoch, at a given cycle
+  int switch_cycle = -1;
+  int switch_segment = 0;
 
   // Checker state
   int check_epoch = 0;
@@ -160,6 +171,8 @@ module nbic_stream_bench
     end
     segments = 0;
     writes = 0;
+    reads = 0;
+    probes = 0;
     number = -1;
     counted = 1'b0;
     while (!$feof(file)) begin
@@ -179,6 +192,8 @@ module nbic_stream_bench
         window_to[number] = 0;
         segment_reads[number] = 0;
         segment_read_first[number] = reads;
+        segment_probes[number] = 0;
+        segment_probe_first[number] = probes;
         segment_freq_sample[number] = -1;
       end else if (word == "write") begin
         code = $fscanf(file, "%h %h", address, data);
@@ -203,6 +218,11 @@ module nbic_stream_bench
         read_address[reads] = address[11:0];
         reads++;
         segment_reads[number]++;
+      end else if (word == "probe") begin
+        code = $fscanf(file, "%d %h %h %h", probe_sample[probes], address, probe_value[probes], probe_mask[probes]);
+        probe_address[probes] = address[11:0];
+        probes++;
+        segment_probes[number]++;
       end else if (word == "freq") begin
         code = $fscanf(file, "%d %d %h", segment_freq_sample[number], segment_freq_tracker[number], data);
         segment_freq_word[number] = data;
@@ -264,6 +284,11 @@ module nbic_stream_bench
 
   task automatic stop();
     source = IDLE;
+  endtask
+
+  task automatic play_at(input int at, input int number);
+    switch_segment = number;
+    switch_cycle = at;
   endtask
 
   // Index of the sample that the driver presents next
@@ -521,6 +546,10 @@ module nbic_stream_bench
   always @(negedge core_clock) begin
     cycle++;
     if (enabled) check_output();
+    if (cycle == switch_cycle) begin
+      new_epoch(segment_delay[switch_segment], switch_segment);
+      play(switch_segment);
+    end
     drive_input();
   end
 

@@ -63,6 +63,11 @@ FLL_OFF = [(FLL_GAIN, 0x1818), (LOCK_THRESHOLD, 2048), (NLMS_STEP, 3)]
 READ_BEFORE = 64
 READ_AFTER = 1536
 
+# Lock probes: CORE_STATUS is read this many samples before and after each change of a lock state that has no
+# other change within twice the distance, for the first few changes of a segment
+PROBE_DISTANCE = 192
+PROBE_CHANGES = 3
+
 
 def word(i, q, junk):
     """An s_axis word: 12-bit I and Q with junk in the sign-extension bits, which the block must not read."""
@@ -94,12 +99,13 @@ class Case:
                             lock_threshold=self.registers[LOCK_THRESHOLD])
 
     def segment(self, name, signal, valid=None, writes=(), rate=0, tones=(), passing=(), window=None, tail=0,
-                marks=None, freq_writes=(), reads=True, events_from=0):
+                marks=None, freq_writes=(), reads=True, events_from=0, probes=None):
         """Append one segment: the writes that end in its restart, its samples and what to read after it.
 
         tones are (amplitude, start frequency in Hz, drift in Hz over the segment, phase) as model.tone takes them,
         and window the samples over which the bench correlates input and output with each. The tones must be
-        suppressed, and those in passing, which no tracker is assigned, must leave unchanged.
+        suppressed, and those in passing, which no tracker is assigned, must leave unchanged. With probes (by
+        default where there are reads), the bench reads the lock states while the segment plays.
         """
         fs = NARROW if rate else WIDE
         for address, value in writes:
@@ -143,9 +149,31 @@ class Case:
             self.text.append(f"freq {sample} {tracker} {value:08x}")
         for mark, sample in (marks or {}).items():
             self.text.append(f"mark {mark} {sample}")
+        if reads if probes is None else probes:
+            self._probes(result, length)
         if reads:
             self._reads(result, count, valid, events_from)
         return result
+
+    def _probes(self, result, length):
+        """CORE_STATUS reads on either side of the first lock changes, in order of their samples."""
+        found = []
+        for k, trace in enumerate(result.tracker):
+            if trace is None:
+                continue
+            instants = trace.phase + model.DECIMATION * np.arange(len(trace.locked))
+            before = np.concatenate(([False], trace.locked[:-1]))
+            changes = instants[trace.locked != before]
+            for instant in changes[:PROBE_CHANGES]:
+                others = changes[changes != instant]
+                if np.any(np.abs(others - instant) <= 2 * PROBE_DISTANCE):
+                    continue
+                state = bool(trace.locked[np.searchsorted(instants, instant)])
+                for sample, locked in ((instant - PROBE_DISTANCE, not state), (instant + PROBE_DISTANCE, state)):
+                    if 0 <= sample < length:
+                        found.append((sample, k, locked))
+        for sample, k, locked in sorted(found):
+            self.text.append(f"probe {sample} {CORE_STATUS:03x} {int(locked) << k:08x} {1 << k:08x}")
 
     def _reads(self, result, end, valid, events_from):
         """Register values that hold from just before the segment's end until the bench has read them.
@@ -270,7 +298,7 @@ def resets():
     case.reset_core()
     case.segment("cfg_reset", tones_over_noise(case, 6_000, WIDE, tones + passing), writes=writes, tones=tones,
                  passing=passing, window=slice(2_000, 6_000), tail=1_200, marks={"cfg_reset": 3_000},
-                 events_from=3_000)
+                 events_from=3_000, probes=False)
     return case
 
 
@@ -280,7 +308,7 @@ def rate():
     passing = [(REFERENCE, 23.4e6 - 1e3, 0.0, 2.0)]
     case.segment("narrow", tones_over_noise(case, 6_000, NARROW, tones + passing), with_gaps(case, 6_000, 1_500),
                  writes=setup(512, 0b01, [(12.3e6, NARROW)]), rate=1, tones=tones, passing=passing,
-                 window=slice(2_000, 6_000), tail=1_200, marks={"cfg_reset": 3_000}, events_from=3_000)
+                 window=slice(2_000, 6_000), tail=1_200, marks={"cfg_reset": 3_000}, events_from=3_000, probes=False)
     return case
 
 
@@ -292,6 +320,12 @@ def delay():
     case.segment("at_maximum", tones_over_noise(case, 5_000, WIDE, tones), writes=[(DELAY, 1023)], reads=False)
     case.segment("back_to_minimum", tones_over_noise(case, 4_000, WIDE, tones), writes=[(DELAY, LEAST_DELAY)],
                  tail=1_200)
+
+    # The bench cuts the first by a DELAY write and starts the second in the cycle that becomes sample 0
+    case.segment("running", tones_over_noise(case, 3_000, WIDE, tones), writes=setup(512, 0b01, [(23.4e6, WIDE)]),
+                 reads=False)
+    case.segment("restarted", tones_over_noise(case, 5_000, WIDE, tones), writes=[(DELAY, 700)], tones=tones[:1],
+                 passing=tones[1:], window=slice(3_000, 5_000), tail=1_200)
     return case
 
 
@@ -301,11 +335,25 @@ def interrupt():
     flip = 6_000
     amplitude = 2_000
     signal = tones_over_noise(case, length, WIDE, [(amplitude, 12.3e6, 0.0, 0.0)], noise_rms=amplitude / np.sqrt(1000))
-    signal[flip:] -= 2 * model.tone(length, amplitude, 12.3e6, WIDE)[flip:]
+    reference = model.tone(length, amplitude, 12.3e6, WIDE)
+    signal[flip:] -= 2 * reference[flip:]
+
+    # Pairs of samples against the estimate, each pair giving two saturated outputs in a row. The odd spacing
+    # moves them through both phases of clk_cfg against clk_core.
+    spikes = 3_300 + 301 * np.arange(8)
+    for spike in spikes:
+        signal[spike:spike + 2] -= 2 * reference[spike:spike + 2]
+
     moved = model.freq_word(12.3e6 + 1e3, WIDE)
     write_at = 20 * model.DECIMATION + 24
     result = case.segment("full_scale", signal, writes=setup(512, 0b01, [(12.3e6, WIDE)]), tail=1_200,
-                          freq_writes=[(write_at, 0, moved)], marks={"flip": flip})
+                          freq_writes=[(write_at, 0, moved)], probes=False,
+                          marks={"flip": flip, "spikes_from": spikes[0], "spikes_every": 301, "spikes": len(spikes)})
+    paired = np.zeros(length, dtype=bool)
+    paired[spikes] = True
+    paired[spikes + 1] = True
+    if np.any(result.saturated[:flip] != paired[:flip]):
+        raise SystemExit("interrupt: the outputs before the flip do not saturate in the pairs alone")
 
     # The estimate follows the flip within about 70 samples, which gives one burst of outputs that saturate
     # in every cycle
@@ -370,6 +418,19 @@ def narrow_offset():
     for name, length in (("offset_minimum", LEAST_DELAY), ("offset_maximum", 1023)):
         case.segment(name, signal, writes=setup(length, 0b01, [(12.3e6, NARROW)], loop=FLL_OFF), rate=1,
                      tones=tones, window=slice(6_000, 10_000), tail=1_200)
+
+    # The tone steps by 200 kHz just after the lock is gained, so the lock is lost again 16 samples later
+    # counted from the first decimated sample after the lock
+    step_at = 1_850
+    length = 5_000
+    frequency = np.where(np.arange(length) < step_at, 12.3e6, 12.5e6)
+    stepped = model.noise(length, NOISE_RMS, int(case.random.integers(1 << 30)))
+    stepped = stepped + REFERENCE * np.exp(2j * np.pi * np.cumsum(frequency) / NARROW)
+    result = case.segment("lock_then_step", stepped, writes=setup(512, 0b01, [(12.3e6, NARROW)], loop=FLL_OFF),
+                          rate=1, tail=1_200)
+    changes = np.flatnonzero(np.diff(result.tracker[0].locked.astype(int)))
+    if list(changes[:2] + 1) != [15, 31]:
+        raise SystemExit(f"lock_then_step: lock changes at decimated samples {changes[:2] + 1}, expected 15 and 31")
 
     # I = Q = 2047 while the NCO turns 45 degrees every 512 samples
     full = np.full(4_096, 2047 + 2047j)
