@@ -56,7 +56,9 @@ module nbic_estimator #(
   logic [TRACKERS-1:0] bank;
   logic [TRACKERS-1:0] written;
   logic [36:0]         power_sum [TRACKERS];
+  logic [5:0]          power_exponent [TRACKERS];
   logic [36:0]         power_next;
+  logic [5:0]          exponent_next;
   logic                power_update;
   logic [1:0]          power_tracker;
 
@@ -119,12 +121,17 @@ module nbic_estimator #(
       bank <= '0;
       written <= '0;
       for (int t = 0; t < TRACKERS; t++) power_sum[t] <= '0;
+      for (int t = 0; t < TRACKERS; t++) power_exponent[t] <= '0;
     end else if (restart) begin
       bank <= '0;
       written <= '0;
       for (int t = 0; t < TRACKERS; t++) power_sum[t] <= '0;
+      for (int t = 0; t < TRACKERS; t++) power_exponent[t] <= '0;
     end else begin
-      if (power_update) power_sum[power_tracker] <= power_next;
+      if (power_update) begin
+        power_sum[power_tracker] <= power_next;
+        power_exponent[power_tracker] <= exponent_next;
+      end
       if (pass_cycle == 6'(BANK_CYCLE)) begin
         bank[pass_tracker] <= ~bank[pass_tracker];
         written[pass_tracker] <= 1'b1;
@@ -132,19 +139,18 @@ module nbic_estimator #(
     end
   end
 
-  // Step shift from the power exponent
-  logic [5:0]         exponent;
+  // Step shift from the power exponent, which is stored with the power
   logic [5:0]         update_shift;
   logic [6:0]         shift_sum;
 
   always_comb begin
-    exponent = '0;
+    exponent_next = '0;
     for (int b = 0; b < 37; b++) begin
-      if (power_sum[pass_tracker][b]) exponent = 6'(b);
+      if (power_next[b]) exponent_next = 6'(b);
     end
   end
 
-  assign shift_sum = 7'(exponent) + 7'(nlms_mu);
+  assign shift_sum = 7'(power_exponent[pass_tracker]) + 7'(nlms_mu);
 
   always_ff @(posedge clk) begin
     if (pass_cycle == 6'd1) begin
@@ -240,10 +246,9 @@ module nbic_estimator #(
   // Multipliers 0 to 3 serve the update lane, in pairs whose second stage adds (real) or subtracts (imaginary)
   // the pair's products. Pair 0 squares the power's samples when idle, d_n in cycle 4 and d_(n-32) in cycle
   // 37. Multipliers 4 to 7 serve the filter lane, which multiplies by -x_j.Q for its real part's subtraction
-  // and adds their first stage straight into its sum. A multiplier's first stage forms a b_low and a b_high,
-  // each as the sum of two 8-bit slices of a times b's byte, and every slice has its own operand registers,
-  // so each register drives one small array. The copies carry keep, because synthesis would otherwise merge
-  // them.
+  // and adds their first stage straight into its sum. Each multiplier half has its own copy of a, loaded with
+  // what the multiplier takes next, so no register drives more than one half. The copies carry keep, because
+  // synthesis would otherwise merge them.
   logic signed [15:0] multiplier_a [8];
   logic signed [16:0] multiplier_b [8];
   logic signed [24:0] partial_low [8];
@@ -284,29 +289,18 @@ module nbic_estimator #(
     multiplier_b[7] = 17'(delay_i[4]);
   end
 
-  // Slice s takes the low (s[1] = 0) or high byte of a and the low byte or the high nine bits of b
   for (genvar m = 0; m < 8; m++) begin : g_multiplier
-    logic signed [15:0] factor_a [4];
-    logic signed [9:0]  factor_b [4];
+    logic signed [15:0] operand_low;
+    logic signed [15:0] operand_high;
+    logic signed [16:0] operand_b;
 
-    for (genvar s = 0; s < 4; s++) begin : g_slice
-      localparam int B_WIDTH = s[0] ? 9 : 8;
-
-      logic [7:0]         part_a;
-      logic [B_WIDTH-1:0] part_b;
-
-      (* keep *) always_ff @(posedge clk) part_a <= s[1] ? multiplier_a[m][15:8] : multiplier_a[m][7:0];
-      (* keep *) always_ff @(posedge clk) begin
-        part_b <= s[0] ? B_WIDTH'(multiplier_b[m][16:8]) : B_WIDTH'(multiplier_b[m][7:0]);
-      end
-
-      assign factor_a[s] = s[1] ? $signed({part_a, 8'b0}) : $signed({8'b0, part_a});
-      assign factor_b[s] = s[0] ? 10'($signed(part_b)) : $signed({2'b0, part_b});
-    end
+    (* keep *) always_ff @(posedge clk) operand_low <= multiplier_a[m];
+    (* keep *) always_ff @(posedge clk) operand_high <= multiplier_a[m];
+    (* keep *) always_ff @(posedge clk) operand_b <= multiplier_b[m];
 
     always_ff @(posedge clk) begin
-      partial_low[m] <= factor_a[0] * factor_b[0] + factor_a[2] * factor_b[2];
-      partial_high[m] <= factor_a[1] * factor_b[1] + factor_a[3] * factor_b[3];
+      partial_low[m] <= operand_low * $signed({1'b0, operand_b[7:0]});
+      partial_high[m] <= operand_high * $signed(operand_b[16:8]);
     end
 
     assign product[m] = (38'(partial_high[m]) <<< 8) + 38'(partial_low[m]);

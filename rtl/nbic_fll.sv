@@ -104,8 +104,7 @@ module nbic_fll #(
   end
 
   // Two-stage multipliers whose second stage forms q = d_n.Q d_(n-1).I - d_n.I d_(n-1).Q and p = |d_n|^2.
-  // The first stage forms a b_low and a b_high, each as the sum of two 8-bit slices of a times b's byte, and
-  // every slice has its own operand registers, so each register drives one small array. The copies carry
+  // Each multiplier half has its own copy of a, so no register drives more than one half. The copies carry
   // keep, because synthesis would otherwise merge them.
   logic signed [15:0] multiplier_a [4];
   logic signed [15:0] multiplier_b [4];
@@ -126,25 +125,18 @@ module nbic_fll #(
     multiplier_b[3] = sample_q;
   end
 
-  // Slice s takes the low (s[1] = 0) or high byte of a and the low (s[0] = 0) or high byte of b
   for (genvar m = 0; m < 4; m++) begin : g_multiplier
-    logic signed [15:0] factor_a [4];
-    logic signed [8:0]  factor_b [4];
+    logic signed [15:0] operand_low;
+    logic signed [15:0] operand_high;
+    logic signed [15:0] operand_b;
 
-    for (genvar s = 0; s < 4; s++) begin : g_slice
-      logic [7:0] part_a;
-      logic [7:0] part_b;
-
-      (* keep *) always_ff @(posedge clk) part_a <= s[1] ? multiplier_a[m][15:8] : multiplier_a[m][7:0];
-      (* keep *) always_ff @(posedge clk) part_b <= s[0] ? multiplier_b[m][15:8] : multiplier_b[m][7:0];
-
-      assign factor_a[s] = s[1] ? $signed({part_a, 8'b0}) : $signed({8'b0, part_a});
-      assign factor_b[s] = s[0] ? 9'($signed(part_b)) : $signed({1'b0, part_b});
-    end
+    (* keep *) always_ff @(posedge clk) operand_low <= multiplier_a[m];
+    (* keep *) always_ff @(posedge clk) operand_high <= multiplier_a[m];
+    (* keep *) always_ff @(posedge clk) operand_b <= multiplier_b[m];
 
     always_ff @(posedge clk) begin
-      partial_low[m] <= factor_a[0] * factor_b[0] + factor_a[2] * factor_b[2];
-      partial_high[m] <= factor_a[1] * factor_b[1] + factor_a[3] * factor_b[3];
+      partial_low[m] <= operand_low * $signed({1'b0, operand_b[7:0]});
+      partial_high[m] <= operand_high * $signed(operand_b[15:8]);
     end
 
     assign product[m] = (partial_high[m] <<< 8) + partial_low[m];
