@@ -3,7 +3,7 @@
 // the updated ones. The pass runs one tap per cycle through an update lane and a filter lane, all timed from the
 // pass counter, and writes y_(n+1) back 43 cycles after est_start. Coefficients are double-buffered per tracker
 // in one two-port memory, so a pass reads one bank and writes the other. The regressor power is kept as a running
-// sum per tracker, which the lanes' multipliers update from |d_n|^2 and |d_(n-32)|^2 in their idle cycles.
+// sum per tracker, which the update lane's multipliers update from |d_n|^2 and |d_(n-32)|^2 in their idle cycles.
 
 module nbic_estimator #(
   parameter int TRACKERS = 2
@@ -253,7 +253,7 @@ module nbic_estimator #(
   logic signed [16:0] multiplier_b [8];
   logic signed [24:0] partial_low [8];
   logic signed [24:0] partial_high [8];
-  logic signed [37:0] product [8];
+  logic signed [37:0] product [4];
   logic signed [32:0] pair_sum [2];
   logic signed [15:0] coefficient_next_i;
   logic signed [15:0] coefficient_next_q;
@@ -303,7 +303,9 @@ module nbic_estimator #(
       partial_high[m] <= operand_high * $signed(operand_b[16:8]);
     end
 
-    assign product[m] = (38'(partial_high[m]) <<< 8) + 38'(partial_low[m]);
+    if (m < 4) begin : g_product
+      assign product[m] = (38'(partial_high[m]) <<< 8) + 38'(partial_low[m]);
+    end
   end
 
   always_ff @(posedge clk) begin
