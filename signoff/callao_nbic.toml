@@ -35,3 +35,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into eight chains after placement; the RTL ties scan_out low"
+
+# Coverage
+[[coverage.exclude]]
+module = "nbic_regs"
+text = ["default: state <= IDLE;"]
+reason = "the transfer sequence uses six of its eight state codes, and no input leads to the other two"
+
+[[coverage.exclude]]
+module = "nbic_cdc"
+text = ["if (bundle_select == SELECT_FREQ + 4'(k)) begin"]
+reason = "with TRACKERS = 1 the only write that reaches the default arm is one to FREQ_0, because read-only and absent registers are refused before the crossing"

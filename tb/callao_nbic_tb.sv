@@ -894,6 +894,33 @@ module callao_nbic_tb;
     expect_register(LOCK_THRESHOLD, 32'h0400);
     write_register(IRQ_ENABLE, 0);
 
+    // The clock stops in each clk_cfg cycle of a core write, which may be applied or not, and the
+    // next write comes right behind its answer. That write must time out and never be applied.
+    note("Core clock stopped in each cycle of a core write, with the next write right behind it");
+    for (int stop = 0; stop < 10; stop++) begin
+      @(negedge clk_cfg);
+      fork
+        axil.write(LOCK_THRESHOLD, 32'h0555, 4'hF, write_response);
+        begin
+          wait_write_taken();
+          repeat (stop) @(posedge clk_cfg);
+          wide_running = 1'b0;
+        end
+      join
+      if (write_response !== OKAY && write_response !== SLVERR) fail("no answer to a write as the clock stopped");
+      check_answer_time(LOCK_THRESHOLD);
+      axil.write(LOCK_THRESHOLD, 32'h0666, 4'hF, write_response);
+      if (write_response !== SLVERR)
+        fail($sformatf("write after the clock stopped answered %s", response_name(write_response)));
+      check_answer_time(LOCK_THRESHOLD);
+      expect_register(IRQ_STATUS, 1 << TIMED_OUT, 1 << TIMED_OUT);
+      write_register(IRQ_STATUS, 1 << TIMED_OUT);
+      wide_running = 1'b1;
+      repeat (PRESENT_BY + RECOVERY) @(negedge clk_cfg);
+      expect_register(CLOCK_STATUS, 32'h1C);
+      expect_register(LOCK_THRESHOLD, LOCK_THRESHOLD_RESET);
+    end
+
     note("Shift mode entered with both resets, in traffic");
     scan_entry_in_traffic();
   endtask
