@@ -16,7 +16,8 @@ band.
 ## Targets and results
 
 Figures come from commit 3ab93d0 (RTL) with the flow of the commit that adds this table, placed with one tracker
-(`make place place-report`, six threads). Nothing has been routed yet, so every layout figure is a placement figure
+(`make place place-report`, six threads), and the bench figures from `signoff run --only lock,design,bench` at
+commit fb13545, where lock, design and bench pass. Nothing has been routed yet, so every layout figure is a placement figure
 with ideal clocks, and sign-off has run only its function checks and the early constraint checks.
 
 | target | limit | measured | run |
@@ -29,9 +30,9 @@ with ideal clocks, and sign-off has run only its function checks and the early c
 | utilization at start | 53% | 53.8% | runs/place_trackers1.rst |
 | estimator band density | at most 60% | 51.1% | runs/place_trackers1.rst |
 | static IR drop | 3% per rail | not measured | - |
-| tone suppression, WIDE, 50,000 cycles | at least 20 dB | 60.4 dB (RTL bench, run tone_wide) | bench at commit 942360d, two trackers |
-| tone suppression, NARROW | at least 20 dB | 58.1 dB (RTL bench, run tone_narrow) | bench at commit 942360d, two trackers |
-| throughput | 1 sample per cycle | 1.0 | bench run workload |
+| tone suppression, WIDE, 50,000 cycles | at least 20 dB | 60.37 dB | RTL bench run tone_wide, commit fb13545 |
+| tone suppression, NARROW | at least 20 dB | 58.08 dB | RTL bench run tone_narrow, commit fb13545 |
+| throughput | 1 sample per cycle | 1.0 | RTL bench run workload, commit fb13545 |
 | clk_core pulses over 200 rate toggles | none shorter than 3.571 ns | not run: needs the routed netlist | - |
 | size | about 33,000 cells | 55,791 logic cells, buffers aside | synthesis at commit 3ab93d0 |
 
