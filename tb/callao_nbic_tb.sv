@@ -392,19 +392,28 @@ module callao_nbic_tb;
     if (response !== OKAY) fail($sformatf("RATE write of %0d answered %s", target, response_name(response)));
   endtask
 
-  // DELAY written in traffic: the restart falls between the write and its answer, so the
-  // checker finds sample 0 at the output and then compares every sample.
+  // DELAY written in traffic: the restart falls between the write's handshake and its answer, so
+  // the checker finds sample 0 at the output and then compares every sample. The clocks keep their
+  // phases, so a later write restarts as many cycles after its handshake as this one did.
+  int restart_latency = 0;
+
   task automatic delay_in_traffic(input int delay);
-    int from;
-    int to;
+    int handshake;
+    int answered;
     stream.new_epoch(delay, -1, 1'b1);
     stream.check_prefix();
-    from = stream.cycle;
-    write_register(DELAY, delay);
-    to = stream.cycle;
+    fork
+      write_register(DELAY, delay);
+      begin
+        wait_write_taken();
+        handshake = stream.cycle;
+      end
+    join
+    answered = stream.cycle;
     stream.wait_cycles(16);
-    stream.check_find(stream.epoch, from, to);
+    stream.check_find(stream.epoch, handshake, answered);
     stream.wait_cycles(delay + PIPELINE + 600);
+    restart_latency = stream.first_cycle[stream.epoch] - handshake;
   endtask
 
   // Segments from the case file
@@ -964,7 +973,6 @@ module callao_nbic_tb;
   endtask
 
   task automatic run_delay();
-    int latency;
     int number;
     power_up();
 
@@ -988,15 +996,11 @@ module callao_nbic_tb;
     stream.wait_cycles(200);
     delay_in_traffic(MIN_DELAY);
     delay_in_traffic(777);
-
-    // Samples in flight in the tracker when the restart lands must not reach the new epoch
-    note("A restart in the middle of a tracked tone");
-    restart_passthrough();
-    stream.traffic(0);
-    stream.wait_cycles(100);
-    restart_latency(latency);
     stream.stop();
     stream.drain(delay_now);
+
+    // Samples in flight in the tracker when the restart lands must not reach the new epoch
+    note($sformatf("A restart in the middle of a tracked tone, %0d cycles after the write's handshake", restart_latency));
     start_segment("running");
     stream.wait_sample(2_500);
     number = stream.segment("restarted");
@@ -1005,34 +1009,12 @@ module callao_nbic_tb;
       write_register(DELAY, stream.segment_delay[number]);
       begin
         wait_write_taken();
-        stream.play_at(stream.cycle + latency, number);
+        stream.play_at(stream.cycle + restart_latency, number);
       end
     join
     clear_after_restart();
     stream.check_epoch_from_now(stream.epoch);
     finish_segment("restarted");
-  endtask
-
-  // The cycles from the handshake of a DELAY write in continuous traffic to the sample that becomes
-  // sample 0. The clocks keep their phases, so a later write restarts as far after its handshake.
-  task automatic restart_latency(output int latency);
-    int handshake;
-    int answered;
-    stream.new_epoch(delay_now, -1, 1'b1);
-    stream.check_prefix();
-    fork
-      write_register(DELAY, delay_now);
-      begin
-        wait_write_taken();
-        handshake = stream.cycle;
-      end
-    join
-    answered = stream.cycle;
-    stream.wait_cycles(16);
-    stream.check_find(stream.epoch, handshake, answered);
-    stream.wait_cycles(delay_now + PIPELINE + 16);
-    latency = stream.first_cycle[stream.epoch] - handshake;
-    note($sformatf("a DELAY write restarts %0d cycles after its handshake", latency));
   endtask
 
   task automatic run_interrupt();
