@@ -87,7 +87,8 @@ layout-image: $(BUILD)/place.done
 # Macro arrangement of any TRACKERS value, checked before placement
 check-macros: $(BUILD)/floorplan.done
 	NBIC_DB=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/check_macro_placement.tcl
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/2_floorplan.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/2_floorplan.odb \
+		--unplaced
 
 # Floorplan and scan targets on the placed design
 check-placement: $(BUILD)/place.done

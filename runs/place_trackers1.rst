@@ -40,9 +40,9 @@ nearest margins on the site and row grids. ``make check-placement`` on the secon
 Global placement left the south-west corner west of the delay line (about 440 x 230 um) empty apart from
 the clock mux cells, so the rest of the core sits near 60%.
 
-With three trackers the core grows to 2,380 x 1,588 um; the coefficient memory and the third tracker
-memory share the row below the estimator band, and ``check_placement`` on the macros and fixed cells is
-clean.
+With three trackers (``make check-macros TRACKERS=3``) the core grows to 2,401 x 1,599 um; the
+coefficient memory and the third tracker memory share the row below the estimator band, ``check_placement``
+on the macros and fixed cells is clean and the floorplan checks pass.
 
 Power grid
 ----------
@@ -128,5 +128,6 @@ Not run or open
 - Global routing and its overflow in the estimator band: a first attempt on the unbuffered clock nets was
   stopped; global placement reported a lowest routing congestion of 1.10.
 - Clock tree, routing and sign-off stages.
-- The CI target ``make ci-flow`` has been run stage by stage, not end to end on a clean tree; at four
-  threads synthesis takes about 8 minutes and global placement 5 to 7.
+- ``make ci-flow`` from an empty build folder took 1,459 s at four threads with other runs on the machine:
+  synthesis 14.5 minutes (Yosys and ABC, one thread), floorplan 1.5, global placement 7.6, checks under 1.
+  That is over the 20 minutes that CI aims at, and synthesis is most of it.

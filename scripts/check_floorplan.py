@@ -398,14 +398,15 @@ def run(args):
     check_outline(check, placed)
     band = check_macros(check, placed, keepout)
     check_keepouts(check, placed, keepout, args.legal)
-    if band and not args.case:
+    if band and not args.case and not args.unplaced:
         check_band_density(check, placed, band)
     if not args.case:
         check_pins(check, placed)
         check_layers(check, placed, args.fastroute)
         check_scan(check, placed)
-        check_chains(check, placed)
         check_supplies(check, placed)
+    if not args.case and not args.unplaced:
+        check_chains(check, placed)
     return check
 
 
@@ -414,6 +415,8 @@ def main():
     parser.add_argument("--floorplan", help="database at the end of the floorplan")
     parser.add_argument("--placed", help="database after global or detailed placement")
     parser.add_argument("--legal", action="store_true", help="the placed database is detail placed")
+    parser.add_argument("--unplaced", action="store_true",
+                        help="the database is a floorplan: no band density and no chains, which global placement brings")
     parser.add_argument("--config", default="flow", help="folder of the flow's settings (*.mk)")
     parser.add_argument("--fastroute", default="flow/fastroute.tcl")
     parser.add_argument("--case", help="test case folder with floorplan.def and expected.txt; it must fail as expected")
