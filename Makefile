@@ -128,7 +128,7 @@ SIGNOFF_CONFIG := signoff/callao_nbic.toml
 .PHONY: ci ci-function ci-units ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
 
 ci-units:
 	tests/unit/estimator/run

@@ -24,8 +24,9 @@ First round
      - serious
      - Minimum separation of 0.55 of the decimated rate; the core flags a closer pair in CORE_STATUS and
        IRQ_STATUS.
-     - Model study of suppression against separation; bench run with a pair at the minimum and a closer pair
-       that raises the flag.
+     - Model study of suppression against separation; the crossing's unit bench at two trackers for the flag.
+       With one tracker the top-level bench checks only that a tone at the minimum separation passes
+       unchanged, since no pair can be assigned.
    * - R2
      - The replay offset of D alone ignores the two paths' different pipeline latencies; one cycle costs 1.05 rad
        at 23.4 MHz and all of the suppression.

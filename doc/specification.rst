@@ -19,7 +19,7 @@ wideband signal. The prediction is interpolated by 128 in a third-order CIC filt
 the phase that mixed the same input sample down. The canceller subtracts the sum of the trackers' estimates from the
 delayed sample and saturates the result. A shared frequency-locked loop (FLL) keeps each NCO on its interferer.
 
-The number of trackers is the top-level parameter TRACKERS (1 to 3). It was set to 2 after the first synthesis
+The number of trackers is the top-level parameter TRACKERS (1 to 3). It was set to 1 after the first synthesis
 (section Size).
 
 .. list-table:: Units
@@ -625,4 +625,6 @@ Size
 ----
 
 The architecture estimates 38,000 cells with two trackers, 26,000 with one and 50,000 with three. TRACKERS is set
-to the value whose synthesized logic cell count, buffers aside, comes nearest 33,000.
+to the value whose synthesized logic cell count, buffers aside, comes nearest 33,000. The first synthesis gave
+52,151 logic cells with one tracker, 73,452 with two and 94,834 with three, so TRACKERS is 1 and the block has six
+SRAMs. The tracker, the estimator and the FLL each came out at about twice their estimates.
