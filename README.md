@@ -51,7 +51,9 @@ Open:
   so the block has six SRAMs, not seven.
 - With one tracker the minimum-separation flag of design review R1 cannot be raised at the top. It is covered by the
   model and by the unit benches of the crossing at two trackers.
-- Coverage and mutants have not yet run to completion on the one-tracker bench.
+- Coverage (99.2% of lines, 98.2% of branches, `signoff run --only coverage`) is not yet part of CI; mutants are
+  (27 of 30 and 19 of 20 caught).
+- The trial clock tree of design review R12, R14 and R15 has not been built.
 
 ## Using it
 
