@@ -4,9 +4,11 @@ source [file join [file dirname [info script]] floorplan_plan.tcl]
 set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_1p RM_IHPSG13_1P_64x64_c2_bm_bist
 
+# x on the site grid, y on the 5 nm manufacturing grid, which the router requires of every pin shape
 proc place_sram {inst x y orient} {
     set site 0.48
     set x [expr {$::core_x0 + round(($x - $::core_x0) / $site) * $site}]
+    set y [expr {round($y / 0.005) * 0.005}]
     $inst setOrient $orient
     $inst setLocation [microns $x] [microns $y]
     $inst setPlacementStatus FIRM
