@@ -5,7 +5,9 @@ read_corners $corner
 read_db $::env(NBIC_DB)
 read_sdc constraints/mux_gating.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-if {$::env(NBIC_PLACED)} {
+if {[info exists ::env(NBIC_SPEF)] && $::env(NBIC_SPEF) ne ""} {
+    read_spef $::env(NBIC_SPEF)
+} elseif {$::env(NBIC_PLACED)} {
     estimate_parasitics -placement
 }
 
