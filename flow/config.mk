@@ -21,3 +21,4 @@ include $(FLOW_DIR)/synth.mk
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
 include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
