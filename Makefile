@@ -1,4 +1,5 @@
 # callao_nbic implementation flow on IHP SG13G2
+SHELL := /bin/bash
 
 # One tracker comes nearest the planned 33,000 logic cells (52,151 against 73,452 with two)
 TRACKERS ?= 1
@@ -25,11 +26,16 @@ STAMP = $(PYTHON) flow/stamp.py
 OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 OPENROAD_PYTHON = openroad -no_splash -exit -python
 
-.PHONY: synth floorplan place ci-flow place-report mux-gating layout-image check-macros check-placement check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan place cts grt route final gds ci-flow place-report mux-gating layout-image check-macros check-placement check-floorplan check-floorplan-selftest clean-flow FORCE
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
 place: $(BUILD)/place.done
+cts: $(BUILD)/cts.done
+grt: $(BUILD)/grt.done
+route: $(BUILD)/route.done
+final: $(BUILD)/final.done
+gds: $(BUILD)/gds.done
 
 # Each stage reruns when the content of its inputs changes: the .hash stamp is rewritten only then.
 
@@ -70,6 +76,75 @@ $(BUILD)/place.done: $(BUILD)/place.hash
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# Clock tree: trunk, H-tree and drivers by script, the tree builder below the taps, then balancing and repair
+CTS_SCRIPTS := $(addprefix flow/,clock_tree.tcl balance_clock_tree.tcl post_cts.tcl floorplan_plan.tcl)
+
+$(BUILD)/cts.hash: $(BUILD)/place.done FORCE
+	@$(STAMP) $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS) $(CONSTRAINTS) flow/config.mk flow/cts.mk
+
+$(BUILD)/cts.done: $(BUILD)/cts.hash
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# Global routing, with repair on its parasitics and antenna repair
+$(BUILD)/grt.hash: $(BUILD)/cts.done FORCE
+	@$(STAMP) $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/fastroute.tcl flow/pre_global_route.tcl flow/config.mk flow/route.mk
+
+$(BUILD)/grt.done: $(BUILD)/grt.hash
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# Detailed routing and filler cells
+$(BUILD)/route.hash: $(BUILD)/grt.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/route.mk
+
+$(BUILD)/route.done: $(BUILD)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, extraction and the flow's own report
+$(BUILD)/final.hash: $(BUILD)/route.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk
+
+$(BUILD)/final.done: $(BUILD)/final.hash
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+$(BUILD)/gds.done: $(BUILD)/final.done
+	$(ORFS) do-gds
+	touch $@
+
+# clk_core insertion, skew and WIDE against NARROW: CLOCK_DB with placement parasitics, or with CLOCK_SPEF
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(if $(findstring 6_final,$(CLOCK_DB)),$(RESULTS)/6_final.spef)
+CLOCK_OUT ?= $(BUILD)/clock_tree
+clock-tree: FORCE
+	mkdir -p $(CLOCK_OUT)
+	for mode in wide narrow; do \
+		NBIC_DB=$(CLOCK_DB) NBIC_SPEF=$(CLOCK_SPEF) NBIC_MODE=$$mode NBIC_OUT=$(CLOCK_OUT)/$$mode.txt NBIC_CASE=$(CLOCK_CASE) \
+			openroad -no_splash -exit -threads 1 flow/clock_arrivals.tcl > $(CLOCK_OUT)/$$mode.log 2>&1 & \
+	done; wait
+	$(PYTHON) scripts/clock_tree_report.py $(CLOCK_OUT)/wide.txt $(CLOCK_OUT)/narrow.txt | tee $(CLOCK_OUT)/report.txt; \
+		exit $${PIPESTATUS[0]}
+
+# The report must fail on a tree with one heavy tap
+clock-tree-selftest:
+	! $(MAKE) --no-print-directory clock-tree CLOCK_DB=$(RESULTS)/4_cts.odb CLOCK_OUT=$(BUILD)/clock_tree_selftest \
+		CLOCK_CASE=$(abspath tests/cases/clock_tree/heavy_tap.tcl)
+	grep -q -E -f tests/cases/clock_tree/expected.txt $(BUILD)/clock_tree_selftest/report.txt
+
+# Scan shift flush through every chain, on the routed database by default; the self-test breaks copies of it
+SCAN_NETLIST ?= $(RESULTS)/6_final.odb
+scan-flush:
+	scripts/scan_flush $(SCAN_NETLIST)
+
+scan-flush-selftest:
+	scripts/scan_flush --selftest $(SCAN_NETLIST)
+
+# The trial tree on the clock tree stage's database
+clock-tree-trial:
+	$(MAKE) --no-print-directory clock-tree CLOCK_DB=$(RESULTS)/4_cts.odb CLOCK_OUT=$(BUILD)/clock_tree_trial
+
 # Timing of each mode at placement
 place-report: $(BUILD)/place.done
 	for mode in wide narrow shift; do (for corner in slow fast; do \
@@ -108,10 +183,13 @@ ci-flow: $(BUILD)/global_place.done
 	$(MAKE) --no-print-directory check-floorplan
 	flow/check_constraints.sh $(RESULTS)/3_3_place_gp.odb $(BUILD)/ci
 
-# Clock-gating checks of the clock mux's gates, both enables free (slow and fast)
-mux-gating: $(BUILD)/place.done
+# Clock-gating checks of the clock mux's gates, both enables free (slow and fast), on the placed database or, with
+# MUX_DB and MUX_SPEF, on the routed one
+MUX_DB ?= $(RESULTS)/3_place.odb
+MUX_SPEF ?=
+mux-gating: FORCE
 	for corner in slow fast; do \
-		NBIC_DB=$(RESULTS)/3_place.odb NBIC_PLACED=1 NBIC_CORNER=$$corner $(OPENROAD) flow/report_mux_gating.tcl \
+		NBIC_DB=$(MUX_DB) NBIC_SPEF=$(MUX_SPEF) NBIC_PLACED=1 NBIC_CORNER=$$corner $(OPENROAD) flow/report_mux_gating.tcl \
 			> $(BUILD)/mux_gating.$$corner.log 2>&1 || status=1; \
 		grep -h "^GATING\|^mux gating" $(BUILD)/mux_gating.$$corner.log; \
 	done; exit $${status:-0}
@@ -121,14 +199,27 @@ clean-flow:
 
 FORCE:
 
+# Sign-off: the flow to GDS from whatever stage changed, the full signoff run, then the project's own checks of the
+# routed design. Each check runs however the others end; the target fails if any of them failed.
+SIGNOFF_OUT := build/signoff/full
+.PHONY: signoff
+signoff: $(BUILD)/gds.done
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock-tree || status=1; \
+	$(MAKE) --no-print-directory mux-gating MUX_DB=$(RESULTS)/6_final.odb MUX_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	scripts/xprop_sim $(RESULTS)/6_final.v || status=1; \
+	scripts/scan_flush $(RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
 # CI: the README's test command
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/callao_nbic.toml
 
-.PHONY: ci ci-function ci-units ci-early
+.PHONY: ci ci-function ci-units ci-early clock-tree clock-tree-trial clock-tree-selftest scan-flush scan-flush-selftest
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_OUT)/function
 
 ci-units:
 	tests/unit/estimator/run
