@@ -42,7 +42,7 @@ proc snake_key {inst} {
 
 proc snake_order {insts} {
     set keyed [lmap inst $insts {list {*}[snake_key $inst] $inst}]
-    lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
 # A chain must not end on a synchronizer's first stage, whose output would then reach a port.

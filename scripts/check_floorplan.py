@@ -37,6 +37,8 @@ CORNER_PINS = re.compile(r"^(clk_wide|clk_narrow|clk_cfg|clk_scan|rst_core_n)$")
 CORNER_REACH = 100.0
 CHAINS = 8
 CORE_MUX = "u_clock_mux.u_core_scan_mux"
+# A chain in 60 um bands has flops a few microns apart; a wrong order makes its wiring a sizeable part of the block's
+MAX_MEAN_LINK = 30.0
 CFG_MUX = "u_clock_mux.u_cfg_scan_mux"
 FIRST_STAGE = re.compile(r"\.meta(\[\d+\])?\$|stages\[0\]")
 
@@ -355,7 +357,13 @@ def check_chains(check, layout):
         if FIRST_STAGE.search(plain(members[-1].getName())):
             check.miss(f"scan chain {index} ends on the synchronizer stage {plain(members[-1].getName())}")
         stitched.update(flop.getName() for flop in members)
-        check.figure(f"scan chain {index}: {len(members)} flops")
+        places = [flop.getLocation() for flop in members]
+        links = [abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(places, places[1:])]
+        mean_link = sum(links) / max(1, len(links)) / layout.dbu
+        check.figure(f"scan chain {index}: {len(members)} flops, mean link {mean_link:.1f} um")
+        if mean_link > MAX_MEAN_LINK:
+            check.miss(f"scan chain {index} has a mean link of {mean_link:.1f} um, over {MAX_MEAN_LINK} um: "
+                       f"it is not ordered by location")
     missing = scan_flops - stitched
     if missing:
         check.miss(f"{len(missing)} scan flops are on no chain, for example {plain(sorted(missing)[0])}")
