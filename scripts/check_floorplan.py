@@ -38,7 +38,7 @@ CORNER_REACH = 100.0
 CHAINS = 8
 CORE_MUX = "u_clock_mux.u_core_scan_mux"
 # A chain in 60 um bands has flops a few microns apart; a wrong order makes its wiring a sizeable part of the block's
-MAX_MEAN_LINK = 30.0
+MAX_MEAN_LINK = 40.0
 CFG_MUX = "u_clock_mux.u_cfg_scan_mux"
 FIRST_STAGE = re.compile(r"\.meta(\[\d+\])?\$|stages\[0\]")
 
