@@ -141,6 +141,14 @@ scan-flush:
 scan-flush-selftest:
 	scripts/scan_flush --selftest $(SCAN_NETLIST)
 
+# Rate select toggled 200 times on the routed netlist with SDF delays; the self-test swaps in a plain mux
+MUX_SIM_DB ?= $(RESULTS)/6_final.odb
+clock-mux-sim:
+	scripts/clock_mux_sim $(MUX_SIM_DB)
+
+clock-mux-sim-selftest:
+	scripts/clock_mux_sim --self-test build/clock_mux_sim/export/netlist.v build/clock_mux_sim/export/netlist.sdf
+
 # The trial tree on the clock tree stage's database
 clock-tree-trial:
 	$(MAKE) --no-print-directory clock-tree CLOCK_DB=$(RESULTS)/4_cts.odb CLOCK_OUT=$(BUILD)/clock_tree_trial
@@ -210,13 +218,14 @@ signoff: $(BUILD)/gds.done
 	$(MAKE) --no-print-directory mux-gating MUX_DB=$(RESULTS)/6_final.odb MUX_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	scripts/xprop_sim $(RESULTS)/6_final.v || status=1; \
 	scripts/scan_flush $(RESULTS)/6_final.odb || status=1; \
+	scripts/clock_mux_sim $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # CI: the README's test command
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/callao_nbic.toml
 
-.PHONY: ci ci-function ci-units ci-early clock-tree clock-tree-trial clock-tree-selftest scan-flush scan-flush-selftest
+.PHONY: ci ci-function ci-units ci-early clock-tree clock-tree-trial clock-tree-selftest scan-flush scan-flush-selftest clock-mux-sim clock-mux-sim-selftest
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_OUT)/function
