@@ -90,8 +90,10 @@ $(BUILD)/cts.done: $(BUILD)/cts.hash
 $(BUILD)/grt.hash: $(BUILD)/cts.done FORCE
 	@$(STAMP) $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/fastroute.tcl flow/pre_global_route.tcl flow/config.mk flow/route.mk
 
+# Hold was repaired after the tree. Hold repair on global-route parasitics legalized after every few buffers and
+# had not passed its first ten of 269 endpoints in 25 minutes, so this stage repairs setup only.
 $(BUILD)/grt.done: $(BUILD)/grt.hash
-	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=-1
 	touch $@
 
 # Detailed routing and filler cells
