@@ -163,11 +163,13 @@ place-report: $(BUILD)/place.done
 	done) & done; wait
 	grep -h "^TIMING" $(BUILD)/place_timing.*.log | tee $(BUILD)/place_timing.txt
 
-# Layout picture of the placed design
-layout-image: $(BUILD)/place.done
-	echo "read_db $(RESULTS)/3_place.odb; write_def $(BUILD)/3_place.def" > $(BUILD)/write_def.tcl
+# Layout picture for the README (runs/layout.png), of LAYOUT_DB: 800 x 550 with 64 colours
+LAYOUT_DB ?= $(RESULTS)/6_final.odb
+layout-image: FORCE
+	echo "read_db $(LAYOUT_DB); write_def $(BUILD)/layout.def" > $(BUILD)/write_def.tcl
 	$(OPENROAD) $(BUILD)/write_def.tcl > /dev/null
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/3_place.def $(BUILD)/3_place.png
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/layout.def $(BUILD)/layout.png
+	convert $(BUILD)/layout.png -resize 800x550 -colors 64 PNG8:runs/layout.png
 
 # Macro arrangement of any TRACKERS value, checked before placement
 check-macros: $(BUILD)/floorplan.done

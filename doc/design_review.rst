@@ -91,7 +91,9 @@ First round
        the 2.7 ns insertion and 0.6 ns skew limits.
      - serious
      - Each gate hangs on a tap net and drives a buf_16, replacing one tree level.
-     - Trial clock tree on the first placed design, reporting SRAM, ungated and gated arrivals in both modes.
+     - Trial clock tree on the first placed design, reporting SRAM, ungated and gated arrivals in both modes
+       (runs/clock_tree_trackers1.rst). The deepest gated register arrived at 2.774 ns against 2.792 ns for an
+       ungated one, so the gates cost no skew, but insertion was 2.909 ns against 2.7.
    * - R13
      - The 120 um band between the memory rows could not hold the estimator and the FLL (79% before the tree).
      - serious
@@ -102,7 +104,8 @@ First round
      - An early SRAM clock tap does not replace the hold delay: slack -0.58 ns on a history memory input.
      - moderate
      - Two delay cells budgeted on each of about 510 SRAM input pins, about 16,000 um2.
-     - Hold at slow and fast in all three modes on the first tree, SRAM pins counted.
+     - Hold at slow and fast in all three modes on the first tree, SRAM pins counted. On the trial tree the worst
+       SRAM input hold was -0.518 ns before repair, and the tree stage's repair took 456 hold buffers to +0.05 ns.
    * - R15
      - The converter clock ports drove the mux flops directly, which the clocks check rejects.
      - moderate

@@ -611,15 +611,65 @@ reset clearing the toggle raises no saturation event.
 Scan
 ----
 
-Every flop outside the converter-clock domains of u_clock_mux is a scan flop, with an asynchronous reset or none.
-The 24 flops on clk_wide and clk_narrow stay out of the chains: for each clock the enable flop, the three-bit
-divider, the two synchronizers of the request and the other enable, and the two reset synchronizers. The mux's
-clk_cfg logic is scanned with the clk_cfg chain. There are eight chains: seven of clk_core flops and one of clk_cfg
-flops, so no chain crosses between trees, and no chain ends on a synchronizer's first stage. In shift mode
+Every flop outside u_clock_mux is a scan flop, with an asynchronous reset or none. The mux's 60 flops stay out of
+the chains and keep their cells as synthesized: on each converter clock the enable flop, the three-bit divider, the
+two synchronizers of the request and the other enable and the two reset synchronizers, and on clk_cfg the handoff
+sequencer with its clock-present counters and the synchronizers that bring the converter clocks' state back. There
+are eight chains, seven of clk_core flops and one of clk_cfg flops, so no chain crosses between trees, and no chain
+ends on a synchronizer's first stage. In shift mode
 (scan_mode = 1, scan_en = 1) the clock gates pass the clock, every macro is disabled and both trees run from
 clk_scan. Every reset synchronizer then passes its reset pin straight through and the hold from a stopped clock is
 ignored, so the tester controls both resets. The scan ports stand in the RTL, with scan_out tied low until the
 chains are stitched.
+
+Floorplan
+---------
+
+The outline follows the first synthesis. Logic (715,882 um2), the scan flops' extra area (71,487 um2) and the six
+macros (531,822 um2) come to 1.32 mm2, so 53% utilization asks for a core of 2.49 mm2. At 1.5:1 that is
+1,932.48 x 1,288.98 um on the site and row grid, and the die adds about 20 um on each side (1,972.80 x 1,334.34 um).
+The architecture's plan is drawn on 1,830 x 1,220 um, so every planned coordinate is scaled by 1.056 in x and 1.057
+in y before the macros are placed.
+
+The four delay-line macros form two rows along the south edge, the lower row flipped so that the pins of both rows
+face the 100 um channel where the delay-line logic sits. The tracker's history macro sits in the north-west corner
+with its pins facing south, and the coefficient macro below the north row with its pins facing north into the
+estimator band. Each macro keeps a 10 um halo free of cells. Pins follow the edges of the architecture: the stream
+input on the west, the output on the east, AXI4-Lite on the north, scan on the south and the clocks and the core
+reset in the south-west corner, beside the clock mux cells.
+
+The power grid has Metal1 rails, Metal5 straps running east-west over the macros' Metal4 supply pins, and TopMetal1
+straps running north-south, which are the block's supply pins. TopMetal2 is left to the SoC, and signals use
+Metal2 to Metal5.
+
+Clock tree
+----------
+
+clk_core leaves the scan mux in the south-west corner and reaches about 4,600 registers, six clock gates and
+eleven SRAM clock pins. The tree above the taps is built by script and the tree builder fills in only the leaves.
+
+- Trunk. sg13g2_buf_16 buffers at most 700 um apart run north and then east from the scan mux to the centroid of the
+  ungated registers. The trunk and the H-tree carry a non-default rule of double width and double spacing.
+- H-tree. The ungated registers are halved three times into groups of equal count, across the longer side first.
+  Each half gets a buf_16 at its centroid, so there are eight regional taps of about 340 registers each.
+- Clock gates. Each gate is moved to the centroid of its gated registers and drives one buf_16 beside it. A gated
+  net of more than 320 registers is split further into taps of its own (the tracker's main gate has four). A gate's
+  clock pin hangs on the trunk through its own driver, two trunk buffers ahead of the centre and one more for each
+  level of gated taps, because the gate and its buffer take the place of two H-tree levels.
+- SRAMs. Each SRAM clock pin joins the region of its nearest tap through a driver of that region, which hangs on
+  the net above the tap.
+- Leaves. The tree builder gets only the taps, the gated nets and clk_cfg, and builds with buf_4 and buf_8 in
+  clusters of at most eight sinks within 60 um.
+
+The tree builder balances each listed net on its own, so the subtrees are then balanced by script. The latest
+subtree's mean arrival becomes the target, every earlier subtree gets buf_8 pads ahead of its root until it is
+within one pad of the target, and the SRAM subtrees are aimed one leaf level (about 0.15 ns) earlier than the
+registers. After the tree the constraints are read again, so that the port budgets count from the built tree, and
+setup and hold are repaired from there.
+
+The architecture plans 2.5 ns of insertion against a limit of 2.7 ns (port driver and muxes 0.7, trunk 0.45, H-tree
+0.45, leaves 0.65, clock gates 0.25), 0.6 ns of skew over registers and SRAM clock pins, and WIDE within 0.2 ns of
+NARROW. The measured figures and the runs that made them are in the README.
 
 Size
 ----

@@ -38,3 +38,33 @@ lines and what followed from it.
      - not run
      - 1,897 x 1,266
      - place_trackers1.rst
+   * - clock tree, third placement
+     - a20bb1c
+     - clock tree (placement parasitics)
+     - +0.001 (wide)
+     - not read
+     - +0.050
+     - not run
+     - not run
+     - 1,932 x 1,289
+     - clock_tree_trackers1.rst
+   * - global route, misordered scan chains
+     - 5d4a621
+     - global route, failed
+     - not read
+     - not read
+     - not read
+     - 1,066 gcells after 50 rounds
+     - not run
+     - 1,932 x 1,289
+     - route_trackers1.rst
+   * - global route, chains in band order
+     - 59ecdb3
+     - global route
+     - -0.392 (wide)
+     - not read
+     - not repaired
+     - 0
+     - not run
+     - 1,932 x 1,289
+     - route_trackers1.rst
