@@ -112,8 +112,12 @@ $(BUILD)/final.done: $(BUILD)/final.hash
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
 
+# The SRAMs' layouts join the GDS here, so that adding them reruns no earlier stage
+SRAM_GDS := $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
+
 $(BUILD)/gds.done: $(BUILD)/final.done
-	$(ORFS) do-gds
+	$(ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
 	touch $@
 
 # clk_core insertion, skew and WIDE against NARROW: CLOCK_DB with placement parasitics, or with CLOCK_SPEF
