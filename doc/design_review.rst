@@ -75,12 +75,15 @@ First round
      - serious
      - Falling-edge enable flops placed beside their gates, and a separate timing analysis with both enables
        free.
-     - Gating analysis at slow and fast; the 200-toggle netlist simulation with SDF delays.
+     - Gating analysis at slow and fast; the 200-toggle netlist simulation with SDF delays. On the routed design
+       the gating checks pass (+0.226 ns hold at fast).
    * - R10
      - Two RATE writes one clk_cfg cycle apart enabled both clocks and produced 8 to 250 ps gaps.
      - moderate
      - A RATE write during a switch is refused with SLVERR; the minimum spacing is specified.
-     - Bench run with back-to-back RATE writes; the 200-toggle netlist simulation.
+     - Bench run with back-to-back RATE writes; the 200-toggle netlist simulation. On the routed netlist no
+       switch made a phase shorter than steady running, but steady running itself is under the 3.571 ns floor
+       (low phases of 3.455 ns at a register), so the test is open.
    * - R11
      - The shift mode left the mux flops unclocked, since clk_wide and clk_narrow were not defined there.
      - moderate
@@ -111,6 +114,8 @@ First round
      - moderate
      - One buffer per converter clock drives its own synchronizer and enable flops.
      - Sign-off timing on the first routed database; a query of each clock port's loads on the trial tree.
+       The routed database's clocks check fails on the narrow buffer, which drives 12 flops (168.6 ps of clock
+       slew at typical against 150 ps).
    * - R16
      - A third tracker memory did not fit beside the coefficient memory.
      - minor

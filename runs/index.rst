@@ -68,3 +68,13 @@ lines and what followed from it.
      - not run
      - 1,932 x 1,289
      - route_trackers1.rst
+   * - first route to GDS and sign-off groups
+     - 59ecdb3
+     - GDS, sign-off
+     - -0.217 (wide)
+     - -4.0
+     - -0.104 (fast)
+     - 0
+     - 0 (router)
+     - 1,932 x 1,289
+     - route_trackers1.rst, signoff_trackers1.rst

@@ -50,3 +50,24 @@ effect was not measured apart from the scan fix.
 
 Setup at global routing read -0.920 ns before repair (global-route parasitics, which read worse than extraction),
 and -0.392 ns after it.
+
+Detailed routing
+----------------
+
+Detailed routing (eight threads) took 76 minutes and converged in six passes:
+
+=====  ==========
+pass   violations
+=====  ==========
+0      46,449
+1      20,461
+2      19,826
+3      812
+4      3
+5      0
+=====  ==========
+
+After the first pass, Metal2 spacing made up 40,097 of the violations, most of them a single net against itself
+in notches of 0.04 um beside cell pins (a separate run of the first pass alone, with its report). Passes 1 and 2
+barely moved them, and we had started a run with the platform's own tracks to compare; pass 3 cleared them, so that
+run was stopped unfinished and the project's tracks stay.
