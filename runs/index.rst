@@ -1,6 +1,8 @@
 Runs
 ====
 
+The RTL is frozen at commit 556040f: die 1,972.80 x 1,334.34 um, core 1,932.48 x 1,288.98 um from (20.16, 22.68).
+
 One row per flow run that decided something. Slack is the worst of the three modes at the slow corner (setup) and
 the fast corner (hold), in ns. Area is the core outline. The record of each run gives its commands, the tool's own
 lines and what followed from it.

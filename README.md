@@ -15,8 +15,8 @@ north-west corner, and the coefficient memory below the estimator band.
 
 ## Targets and results
 
-Layout figures come from RTL commit 556040f taken to GDS this session with the flow of commit 59ecdb3 and the GDS
-step of the commit after it (one tracker, eight threads), and judged by `signoff run` in parallel groups and by
+Layout figures come from RTL commit 556040f taken to GDS with the flow of commit 59ecdb3 and the GDS step of the
+commit after it (one tracker, eight threads), and judged by `signoff run` in parallel groups and by
 the project's own checks (runs/signoff_trackers1.rst). Bench figures are from `signoff run --only
 lock,design,bench` at commit fb13545, whose RTL is that of 556040f; CI passed lock, design, bench, mutants and
 coverage again at 59ecdb3.
@@ -54,9 +54,10 @@ constraints of the three modes, and the flow to GDS on the designed floorplan: e
 order, the clock tree built as planned and balanced, global routing without overflow, detailed routing without
 violations and antennas clean. The trial clock tree of design review R12, R14 and R15 is in
 runs/clock_tree_trackers1.rst. Sign-off passed corners, parasitics, sdc, constrained, exceptions, size, equiv, rtl,
-gatesim, placement, macros, grid, routing, antenna, power and ir; the scan flush and the mux gating analysis pass on the routed design.
+gatesim, placement, macros, grid, routing, antenna, power and ir; the scan flush and the mux gating analysis pass
+on the routed design.
 
-Open (each with its figure in signoff/pending):
+Open (the timing, configuration and own-check misses stand in signoff/pending with their figures):
 
 - Timing: setup -0.217 ns in WIDE (63 endpoints) and hold -0.104 ns at fast (56 endpoints, SRAM data inputs
   first). Hold was repaired after the tree on placement parasitics only; the routed database needs a hold ECO.
