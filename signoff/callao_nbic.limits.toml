@@ -130,3 +130,9 @@ min = 20.0
 [[goal]]
 figure = "bench_suppression_narrow_db"
 min = 20.0
+
+# Outline at RTL freeze: 53% starting utilization, about 1.5:1 (die 1,972.80 x 1,334.34 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 2632400
