@@ -34,7 +34,7 @@ STAMP = $(PYTHON) flow/stamp.py
 OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 OPENROAD_PYTHON = openroad -no_splash -exit -python
 
-.PHONY: synth floorplan place cts grt route final gds eco ci-flow place-report mux-gating layout-image check-macros check-placement check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan place cts grt route final gds eco eco-check eco-check-selftest ci-flow place-report mux-gating layout-image check-macros check-placement check-floorplan check-floorplan-selftest clean-flow FORCE
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
@@ -71,7 +71,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.hash
 
 # Placement
 $(BUILD)/global_place.hash: $(BUILD)/floorplan.done FORCE
-	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/post_global_place.tcl flow/scan_chains.tcl flow/connect_supplies.tcl $(CONSTRAINTS) flow/config.mk flow/place.mk
+	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/post_global_place.tcl flow/capture_flops.tcl flow/scan_chains.tcl flow/connect_supplies.tcl $(CONSTRAINTS) flow/config.mk flow/place.mk
 
 $(BUILD)/global_place.done: $(BUILD)/global_place.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -128,20 +128,41 @@ $(BUILD)/gds.done: $(BUILD)/final.done
 	$(ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
 	touch $@
 
+# Each ECO stage ends with its own timing on its own extraction, each mode and corner in a session of its own (with
+# two corners loaded, clk_core takes the slow latency at the fast corner too), and fails on any negative slack
+ECO_CHECK = mkdir -p $(BUILD)/eco_check/$(3) && rm -f $(BUILD)/eco_check/$(3)/*.txt && \
+	for mode in wide narrow shift; do for corner in slow typ fast; do \
+		NBIC_MODE=$$mode NBIC_CORNER=$$corner NBIC_DB=$(1) NBIC_SPEF=$(2) NBIC_OUT=$(BUILD)/eco_check/$(3)/$$mode.$$corner.txt \
+			openroad -no_splash -exit -threads 1 flow/eco_check.tcl > $(BUILD)/eco_check/$(3)/$$mode.$$corner.log 2>&1 & \
+	done; done; wait; \
+	$(PYTHON) flow/eco_check.py $(BUILD)/eco_check/$(3) | tee $(BUILD)/eco_check/$(3)/report.txt; exit $${PIPESTATUS[0]}
+
+# The check must fail on a missing result and on a negative slack
+eco-check-selftest:
+	! $(PYTHON) flow/eco_check.py tests/cases/eco_check/negative_hold > $(BUILD)/eco_check_selftest.txt
+	while read -r line; do grep -q -F -- "$$line" $(BUILD)/eco_check_selftest.txt || exit 1; done \
+		< tests/cases/eco_check/negative_hold/expected.txt
+
+# The same check on the final database
+eco-check: FORCE
+	$(call ECO_CHECK,$(FINAL)/6_final.odb,$(FINAL)/6_final.spef,final)
+
 # ECO 1 on the routed database: port buffers, the scan_mode tree, buffers over eight loads (clocks too), load repair
 ECO_LIB := flow/eco_lib.tcl $(CONSTRAINTS) flow/config.mk
 ECO_CAP_MARGIN := 15
 $(BUILD)/eco_structure.hash: $(BUILD)/final.done FORCE
 	@$(STAMP) $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(ECO_LIB) flow/eco_structure.tcl \
-		--value CAP_MARGIN=$(ECO_CAP_MARGIN)
+		--value CAP_MARGIN=$(ECO_CAP_MARGIN) --value SETUP_MARGIN=$(ECO_SETUP_MARGIN) --value HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(BUILD)/eco_structure.done: $(BUILD)/eco_structure.hash
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/7_1_eco.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_structure.tcl) RUN_LOG_NAME_STEM=7_1_eco_structure \
 		NBIC_ECO_IN=$(RESULTS)/6_final.odb NBIC_ECO_SPEF=$(RESULTS)/6_final.spef NBIC_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+		NBIC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) NBIC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		NBIC_ECO_OUT=$(ECO_RESULTS)/7_1_eco.odb NBIC_ECO_OUT_SPEF=$(ECO_RESULTS)/7_1_eco.spef
 	test -s $(ECO_RESULTS)/7_1_eco.spef
+	$(call ECO_CHECK,$(ECO_RESULTS)/7_1_eco.odb,$(ECO_RESULTS)/7_1_eco.spef,structure)
 	touch $@
 
 # ECO 2: late clock subtrees unpadded to the insertion limit and early leaves padded to the skew limit, then setup,
@@ -165,6 +186,7 @@ $(BUILD)/eco_timing.done: $(BUILD)/eco_timing.hash
 		NBIC_ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) NBIC_ECO_PAD_DELAY=$(ECO_PAD_DELAY) NBIC_ECO_INSERTION=$(ECO_INSERTION) \
 		NBIC_ECO_OUT=$(ECO_RESULTS)/7_2_eco.odb NBIC_ECO_OUT_SPEF=$(ECO_RESULTS)/7_2_eco.spef
 	test -s $(ECO_RESULTS)/7_2_eco.spef
+	$(call ECO_CHECK,$(ECO_RESULTS)/7_2_eco.odb,$(ECO_RESULTS)/7_2_eco.spef,timing)
 	touch $@
 
 # ECO 3: SHIFT hold on the crossings, clock-pin slew at the typical corner, and slew and capacitance after the
@@ -199,6 +221,7 @@ $(BUILD)/eco_closure.done: $(BUILD)/eco_closure.hash
 		NBIC_ECO_CAP_MARGIN=$(ECO_CLOSURE_CAP_MARGIN) \
 		NBIC_ECO_OUT=$(ECO_RESULTS)/7_3_eco.odb NBIC_ECO_OUT_SPEF=$(ECO_RESULTS)/7_3_eco.spef
 	test -s $(ECO_RESULTS)/7_3_eco.spef
+	$(call ECO_CHECK,$(ECO_RESULTS)/7_3_eco.odb,$(ECO_RESULTS)/7_3_eco.spef,closure)
 	touch $@
 
 # The final database, netlist, extraction and GDS of the ECO variant
@@ -343,3 +366,4 @@ ci-early: ci-flow
 
 ci: check-floorplan-selftest ci-function ci-units ci-early
 	@echo "ci: 5 passed, 0 failed"
+-include flow/views.mk

@@ -118,12 +118,8 @@ eco::report clock_slew
 repair_design -slew_margin $::env(NBIC_ECO_SLEW_MARGIN) -cap_margin $::env(NBIC_ECO_CAP_MARGIN) -verbose
 eco::report design
 
-# The delay cells lengthen some functional paths into the same endpoints, so setup and hold are repaired again,
-# setup by sizing and pin swaps as in the second stage
-repair_timing -setup -setup_margin $::env(NBIC_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
-eco::report setup
-repair_timing -hold -hold_margin $::env(NBIC_ECO_HOLD_MARGIN) -verbose
-eco::report hold
+# The delay cells lengthen some functional paths into the same endpoints
+eco::repair_timing
 
 eco::legalize $start
 eco::report edited

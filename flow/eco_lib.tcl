@@ -1,5 +1,5 @@
 # Procedures of the ECO stages on the routed database: load with extracted parasitics, record the start, legalize only
-# what changed, reroute what changed, fill, extract. Sourced by flow/eco_structure.tcl and flow/eco_timing.tcl.
+# what changed, reroute what changed, fill, extract. Sourced by each ECO stage.
 
 namespace eval eco {}
 
@@ -32,6 +32,15 @@ proc eco::report {label} {
     puts [format "ECO %-8s setup %.3f ns (TNS %.3f) hold slow %.3f ns fast %.3f ns" $label \
         [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
         [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+}
+
+# Setup by sizing and pin swaps, then hold at both corners. The moves that rebuild a net from the incremental global
+# routes stopped here, rebuffering with RSZ-0074 (a route to one of two pins) and buffer removal with a crash.
+proc eco::repair_timing {} {
+    repair_timing -setup -setup_margin $::env(NBIC_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+    eco::report setup
+    repair_timing -hold -hold_margin $::env(NBIC_ECO_HOLD_MARGIN) -verbose
+    eco::report hold
 }
 
 # Master, place and orientation of every instance, and the pins of every signal net

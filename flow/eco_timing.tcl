@@ -132,12 +132,7 @@ dict for {leaf pins} $leaves {
 utl::info FLW 967 [format "ECO: latest clk_core pin %.3f ns, floor %.3f ns, %d pad buffers" $latest $floor $pads]
 eco::report skew
 
-# The moves that rebuild a net from the incremental global routes stopped here, rebuffering with RSZ-0074 (a route
-# to one of two pins) and buffer removal with a crash, so setup is repaired by sizing and pin swaps alone
-repair_timing -setup -setup_margin $::env(NBIC_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
-eco::report setup
-repair_timing -hold -hold_margin $::env(NBIC_ECO_HOLD_MARGIN) -verbose
-eco::report hold
+eco::repair_timing
 
 eco::legalize $start
 eco::report edited
