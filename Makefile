@@ -147,17 +147,37 @@ eco-check-selftest:
 eco-check: FORCE
 	$(call ECO_CHECK,$(FINAL)/6_final.odb,$(FINAL)/6_final.spef,final)
 
+# SHIFT hold at slow and fast and clock-pin slew at typical on a stage's input, one session each, for the stage to
+# repair: $(call ECO_FIND,database,extraction,stage)
+ECO_FINDINGS_MARGIN := 0.04
+ECO_CLOCK_SLEW := 0.15
+ECO_CLOCK_SLEW_MARGIN := 0.01
+ECO_FINDINGS_FILES = $(foreach find,hold.slow hold.fast clock_slew.typ,$(abspath $(BUILD)/eco_findings/$(1)/$(find).txt))
+ECO_FIND = mkdir -p $(BUILD)/eco_findings/$(3) && rm -f $(BUILD)/eco_findings/$(3)/*.txt && \
+	for find in hold:slow:$(ECO_FINDINGS_MARGIN) hold:fast:$(ECO_FINDINGS_MARGIN) clock_slew:typ:$(ECO_CLOCK_SLEW_MARGIN); do \
+		IFS=: read kind corner margin <<< "$$find"; \
+		NBIC_FIND=$$kind NBIC_CORNER=$$corner NBIC_MARGIN=$$margin NBIC_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+			NBIC_DB=$(1) NBIC_SPEF=$(2) NBIC_OUT=$(BUILD)/eco_findings/$(3)/$$kind.$$corner.txt \
+			openroad -no_splash -exit -threads 1 flow/eco_findings.tcl > $(BUILD)/eco_findings/$(3)/$$kind.$$corner.log 2>&1 & \
+	done; wait
+ECO_FINDINGS_INPUTS := flow/eco_findings.tcl flow/libraries.tcl constraints/shift.sdc constraints/wide.sdc
+
 # ECO 1 on the routed database: port buffers, the scan_mode tree, buffers over eight loads (clocks too), load repair
-ECO_LIB := flow/eco_lib.tcl $(CONSTRAINTS) flow/config.mk
+ECO_LIB := flow/eco_lib.tcl $(CONSTRAINTS) flow/config.mk $(ECO_FINDINGS_INPUTS)
+ECO_FINDINGS_VALUES = --value MARGIN=$(ECO_FINDINGS_MARGIN) --value CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	--value CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN)
 ECO_CAP_MARGIN := 15
 $(BUILD)/eco_structure.hash: $(BUILD)/final.done FORCE
 	@$(STAMP) $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(ECO_LIB) flow/eco_structure.tcl \
-		--value CAP_MARGIN=$(ECO_CAP_MARGIN) --value SETUP_MARGIN=$(ECO_SETUP_MARGIN) --value HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		--value CAP_MARGIN=$(ECO_CAP_MARGIN) --value SETUP_MARGIN=$(ECO_SETUP_MARGIN) --value HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(ECO_FINDINGS_VALUES)
 
 $(BUILD)/eco_structure.done: $(BUILD)/eco_structure.hash
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/7_1_eco.odb
+	$(call ECO_FIND,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,structure)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_structure.tcl) RUN_LOG_NAME_STEM=7_1_eco_structure \
+		NBIC_ECO_FINDINGS="$(call ECO_FINDINGS_FILES,structure)" \
 		NBIC_ECO_IN=$(RESULTS)/6_final.odb NBIC_ECO_SPEF=$(RESULTS)/6_final.spef NBIC_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 		NBIC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) NBIC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		NBIC_ECO_OUT=$(ECO_RESULTS)/7_1_eco.odb NBIC_ECO_OUT_SPEF=$(ECO_RESULTS)/7_1_eco.spef
@@ -176,11 +196,14 @@ ECO_INSERTION := 2.7
 $(BUILD)/eco_timing.hash: $(BUILD)/eco_structure.done FORCE
 	@$(STAMP) $@ $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef $(ECO_LIB) flow/eco_timing.tcl \
 		--value SETUP_MARGIN=$(ECO_SETUP_MARGIN) --value HOLD_MARGIN=$(ECO_HOLD_MARGIN) --value SKEW=$(ECO_SKEW) \
-		--value SKEW_MARGIN=$(ECO_SKEW_MARGIN) --value PAD_DELAY=$(ECO_PAD_DELAY) --value INSERTION=$(ECO_INSERTION)
+		--value SKEW_MARGIN=$(ECO_SKEW_MARGIN) --value PAD_DELAY=$(ECO_PAD_DELAY) --value INSERTION=$(ECO_INSERTION) \
+		$(ECO_FINDINGS_VALUES)
 
 $(BUILD)/eco_timing.done: $(BUILD)/eco_timing.hash
 	rm -f $(ECO_RESULTS)/7_2_eco.odb
+	$(call ECO_FIND,$(ECO_RESULTS)/7_1_eco.odb,$(ECO_RESULTS)/7_1_eco.spef,timing)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=7_2_eco_timing \
+		NBIC_ECO_FINDINGS="$(call ECO_FINDINGS_FILES,timing)" \
 		NBIC_ECO_IN=$(ECO_RESULTS)/7_1_eco.odb NBIC_ECO_SPEF=$(ECO_RESULTS)/7_1_eco.spef \
 		NBIC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) NBIC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) NBIC_ECO_SKEW=$(ECO_SKEW) \
 		NBIC_ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) NBIC_ECO_PAD_DELAY=$(ECO_PAD_DELAY) NBIC_ECO_INSERTION=$(ECO_INSERTION) \
@@ -189,33 +212,21 @@ $(BUILD)/eco_timing.done: $(BUILD)/eco_timing.hash
 	$(call ECO_CHECK,$(ECO_RESULTS)/7_2_eco.odb,$(ECO_RESULTS)/7_2_eco.spef,timing)
 	touch $@
 
-# ECO 3: SHIFT hold on the crossings, clock-pin slew at the typical corner, and slew and capacitance after the
-# earlier ECOs' antenna diodes, from the findings of flow/eco_findings.tcl on the second ECO's database
-ECO_FINDINGS_MARGIN := 0.04
-ECO_CLOCK_SLEW := 0.15
-ECO_CLOCK_SLEW_MARGIN := 0.01
+# ECO 3: SHIFT hold and clock-pin slew once more, then slew and capacitance after the earlier ECOs' antenna diodes
+# and reroutes, then setup and hold, on the second ECO's database
 ECO_CLOSURE_SLEW_MARGIN := 10
 ECO_CLOSURE_CAP_MARGIN := 15
-ECO_FINDINGS := $(BUILD)/eco_findings
 $(BUILD)/eco_closure.hash: $(BUILD)/eco_timing.done FORCE
 	@$(STAMP) $@ $(ECO_RESULTS)/7_2_eco.odb $(ECO_RESULTS)/7_2_eco.spef $(ECO_LIB) flow/eco_closure.tcl \
-		flow/eco_findings.tcl flow/libraries.tcl constraints/shift.sdc constraints/wide.sdc \
-		--value MARGIN=$(ECO_FINDINGS_MARGIN) --value CLOCK_SLEW=$(ECO_CLOCK_SLEW) --value CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
-		--value HOLD_MARGIN=$(ECO_HOLD_MARGIN) --value SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		$(ECO_FINDINGS_VALUES) --value HOLD_MARGIN=$(ECO_HOLD_MARGIN) --value SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		--value SLEW_MARGIN=$(ECO_CLOSURE_SLEW_MARGIN) --value CAP_MARGIN=$(ECO_CLOSURE_CAP_MARGIN)
 
 $(BUILD)/eco_closure.done: $(BUILD)/eco_closure.hash
-	mkdir -p $(ECO_FINDINGS)
-	rm -f $(ECO_RESULTS)/7_3_eco.odb $(ECO_FINDINGS)/*.txt
-	for find in hold:slow:$(ECO_FINDINGS_MARGIN) hold:fast:$(ECO_FINDINGS_MARGIN) clock_slew:typ:$(ECO_CLOCK_SLEW_MARGIN); do \
-		IFS=: read kind corner margin <<< "$$find"; \
-		NBIC_FIND=$$kind NBIC_CORNER=$$corner NBIC_MARGIN=$$margin NBIC_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-			NBIC_DB=$(ECO_RESULTS)/7_2_eco.odb NBIC_SPEF=$(ECO_RESULTS)/7_2_eco.spef NBIC_OUT=$(ECO_FINDINGS)/$$kind.$$corner.txt \
-			openroad -no_splash -exit -threads 1 flow/eco_findings.tcl > $(ECO_FINDINGS)/$$kind.$$corner.log 2>&1 & \
-	done; wait
+	rm -f $(ECO_RESULTS)/7_3_eco.odb
+	$(call ECO_FIND,$(ECO_RESULTS)/7_2_eco.odb,$(ECO_RESULTS)/7_2_eco.spef,closure)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_closure.tcl) RUN_LOG_NAME_STEM=7_3_eco_closure \
 		NBIC_ECO_IN=$(ECO_RESULTS)/7_2_eco.odb NBIC_ECO_SPEF=$(ECO_RESULTS)/7_2_eco.spef \
-		NBIC_ECO_FINDINGS="$(abspath $(ECO_FINDINGS)/hold.slow.txt $(ECO_FINDINGS)/hold.fast.txt $(ECO_FINDINGS)/clock_slew.typ.txt)" \
+		NBIC_ECO_FINDINGS="$(call ECO_FINDINGS_FILES,closure)" \
 		NBIC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) NBIC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		NBIC_ECO_SLEW_MARGIN=$(ECO_CLOSURE_SLEW_MARGIN) \
 		NBIC_ECO_CAP_MARGIN=$(ECO_CLOSURE_CAP_MARGIN) \

@@ -6,7 +6,7 @@
 # - Nets that drive more than eight pins from one buffer, clock nets included: the buffer is cloned onto its own input
 #   net, one copy for each cluster of at most eight loads, so the tree keeps its depth.
 # - repair_design with a capacitance margin first, for the SRAM read outputs that extraction puts over their limit.
-# Then setup and hold repair; only the new and resized cells are legalized, the touched nets are rerouted, and the result is extracted.
+# Then SHIFT hold and clock-pin slew from the findings, setup and hold repair; only the new and resized cells are legalized, the touched nets are rerouted, and the result is extracted.
 source [file join [file dirname [info script]] eco_lib.tcl]
 eco::load
 eco::report start
@@ -252,7 +252,9 @@ foreach net [$block getNets] {
     }
 }
 
-# The new buffers change delays on the paths through them
+eco::apply_findings
+
+# The new buffers and delay cells change delays on the paths through them
 eco::repair_timing
 
 eco::legalize $start

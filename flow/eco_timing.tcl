@@ -1,6 +1,6 @@
-# Second ECO on the routed database: the early clock leaves padded, then setup, then hold at the slow and fast corners
-# together, on the parasitics extracted after the first ECO. Only the new and resized cells are legalized, the touched nets are rerouted, and
-# the result is extracted again.
+# Second ECO on the routed database, on the first ECO's extraction: the early clock leaves padded, SHIFT hold and
+# clock-pin slew from the findings, then setup and hold. Only the new and resized cells are legalized, the touched
+# nets are rerouted, and the result is extracted again.
 source [file join [file dirname [info script]] eco_lib.tcl]
 eco::load
 eco::report start
@@ -132,6 +132,7 @@ dict for {leaf pins} $leaves {
 utl::info FLW 967 [format "ECO: latest clk_core pin %.3f ns, floor %.3f ns, %d pad buffers" $latest $floor $pads]
 eco::report skew
 
+eco::apply_findings
 eco::repair_timing
 
 eco::legalize $start
