@@ -275,13 +275,15 @@ scan-flush:
 scan-flush-selftest:
 	scripts/scan_flush --selftest $(SCAN_NETLIST)
 
-# Rate select toggled 200 times on the routed netlist with SDF delays; the self-test swaps in a plain mux
+# Rate select writes until 200 switches are accepted, on the routed netlist with SDF delays at the slow and fast
+# corners; the self-test swaps in a plain mux
 MUX_SIM_DB ?= $(FINAL)/6_final.odb
 clock-mux-sim:
 	scripts/clock_mux_sim $(MUX_SIM_DB)
 
 clock-mux-sim-selftest:
-	scripts/clock_mux_sim --self-test build/clock_mux_sim/export/netlist.v build/clock_mux_sim/export/netlist.sdf
+	scripts/clock_mux_sim --self-test build/clock_mux_sim/export/netlist.v build/clock_mux_sim/export/netlist.sdf \
+		build/clock_mux_sim/export/netlist_fast.sdf
 
 # The trial tree on the clock tree stage's database
 clock-tree-trial:

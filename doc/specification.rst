@@ -491,10 +491,21 @@ Clock mux
 Each converter clock passes an AND gate (u_wide_gate, u_narrow_gate) whose enable comes from a flop on that
 clock's falling edge. The two gated clocks are combined by an OR gate (u_source_or) and then pass the scan mux
 u_core_scan_mux, whose output is clk_core. An enable rises only after its own domain has seen the other enable low
-through a two-flop synchronizer, so the two gated clocks never overlap. Since an enable only changes while its clock
-is low, no pulse is cut short, and every high and low phase of clk_core lasts at least the high time of clk_wide
-(3.57 ns). Each converter clock drives its enable flop, its synchronizers and a small divider through one buffer
-(u_wide_buf, u_narrow_buf), and reaches its gate directly.
+through a two-flop synchronizer, so the two gated clocks never overlap. Each converter clock drives its enable flop,
+its synchronizers and a small divider through one buffer (u_wide_buf, u_narrow_buf), and reaches its gate directly.
+
+Since an enable only changes while its clock is low, no pulse is cut short. Every pulse of clk_core, that is every
+high phase, lasts at least the high time of clk_wide (3.571 ns), and a switch never gives a low phase shorter than
+the low phases of steady running at the same pin. The low phase is not held to 3.571 ns. The mux cells and the
+clock tree delay a falling edge more than a rising one, so in steady running each high phase comes out longer than
+the source's and each low phase shorter by the same amount, about 0.1 ns at a register clock pin at the slow corner
+and 0.06 ns at the fast corner. The clock mux test checks both rules on the routed netlist, in one simulation with
+the SDF's maximum delays at the slow corner and one with its minimum delays at the fast corner. It makes RATE writes
+at random phase until 200 have been accepted, with the refused ones counted apart, and watches clk_core at the scan
+mux output and at the ungated register clock pin that the tree reaches last. A window opens at the start of every
+RATE write and closes on the first clk_cfg edge that comes at least 24 clk_cfg cycles and four clk_narrow periods
+after its response. Steady running is every phase that overlaps no window. The second rule allows 3 ps for the
+rounding of SDF delays.
 
 The rate request is a flop in the clk_cfg domain. It and the rest of the mux's clk_cfg logic are reset only while
 rst_core_n and rst_cfg_n are both low, so a reset of either domain alone leaves the sample clock as it was (design
