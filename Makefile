@@ -345,18 +345,20 @@ clean-flow:
 
 FORCE:
 
-# Sign-off: the flow to GDS from whatever stage changed, the full signoff run, then the project's own checks of the
-# routed design. Each check runs however the others end; the target fails if any of them failed.
+# Sign-off: the flow to GDS from whatever stage changed, the hand-off views, the full signoff run, then the project's
+# own checks of the routed design. Each check runs however the others end; the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff/full
 .PHONY: signoff
 signoff: $(BUILD)/eco_gds.done
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
 	$(MAKE) --no-print-directory mux-gating MUX_DB=$(FINAL)/6_final.odb MUX_SPEF=$(FINAL)/6_final.spef || status=1; \
 	scripts/xprop_sim $(FINAL)/6_final.odb || status=1; \
 	scripts/scan_flush $(FINAL)/6_final.odb || status=1; \
 	scripts/clock_mux_sim $(FINAL)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # CI: the README's test command

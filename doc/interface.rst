@@ -146,6 +146,40 @@ Ports
 
 The AXI4-Lite port has no AWPROT or ARPROT, since the block treats every access alike.
 
+Pins
+----
+
+Each signal port is one pin on the die's edge, on the layer that its edge takes below. The ports of the south-west
+corner lie on the south or west edge within 100 um of that corner. The supplies are straps of the block's grid
+running north-south over the core, and the block draws nothing on TopMetal2, which is left to the SoC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pin layer
+   * - north
+     - Metal2
+   * - south
+     - Metal2
+   * - east
+     - Metal3
+   * - west
+     - Metal3
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - use
+     - pin layer
+   * - VDD
+     - power
+     - TopMetal1
+   * - VSS
+     - ground
+     - TopMetal1
+
 Stream
 ------
 
