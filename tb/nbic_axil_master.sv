@@ -64,6 +64,61 @@ module nbic_axil_master
     rready = 1'b0;
   end
 
+  // Idle channels carry random address, data and strobes, and a task presents its own values in the
+  // same cycle as it raises valid, so a slave that samples any edge before the handshake sees garbage.
+  // The generator has its own seed (+axil_seed=N), so a run repeats whatever the simulator's seed.
+  logic [31:0] scramble_state = 32'h5EED_A11E;
+
+  function automatic logic [31:0] scramble();
+    scramble_state ^= scramble_state << 13;
+    scramble_state ^= scramble_state >> 17;
+    scramble_state ^= scramble_state << 5;
+    return scramble_state;
+  endfunction
+
+  initial begin
+    int seed;
+    if ($value$plusargs("axil_seed=%d", seed) && seed != 0) scramble_state = seed;
+  end
+
+  // 3 ns after each rising edge, clear of the tasks on falling edges and of the slave on rising ones
+  always @(posedge clk) begin
+    #(3.0);
+    if (!awvalid) awaddr = 12'(scramble());
+    if (!wvalid) begin
+      wdata = scramble();
+      wstrb = 4'(scramble());
+    end
+    if (!arvalid) araddr = 12'(scramble());
+  end
+
+  // Our own channels: valid held and address, data and strobes steady until the handshake
+  logic        held_awvalid = 1'b0;
+  logic        held_wvalid = 1'b0;
+  logic        held_arvalid = 1'b0;
+  logic [11:0] held_awaddr;
+  logic [31:0] held_wdata;
+  logic [3:0]  held_wstrb;
+  logic [11:0] held_araddr;
+
+  always @(posedge clk) if (checking) begin
+    if (port_reset_n) begin
+      if (held_awvalid && (!awvalid || awaddr !== held_awaddr))
+        fail("master withdrew AWVALID or changed AWADDR before AWREADY");
+      if (held_wvalid && (!wvalid || wdata !== held_wdata || wstrb !== held_wstrb))
+        fail("master withdrew WVALID or changed WDATA or WSTRB before WREADY");
+      if (held_arvalid && (!arvalid || araddr !== held_araddr))
+        fail("master withdrew ARVALID or changed ARADDR before ARREADY");
+    end
+    held_awvalid = awvalid && !awready;
+    held_wvalid = wvalid && !wready;
+    held_arvalid = arvalid && !arready;
+    held_awaddr = awaddr;
+    held_wdata = wdata;
+    held_wstrb = wstrb;
+    held_araddr = araddr;
+  end
+
   // Protocol checks, on the values that each rising edge samples
   always @(posedge clk) if (checking) begin
     logic address_taken;
@@ -186,8 +241,6 @@ module nbic_axil_master
     waited++;
     awvalid = 1'b0;
     wvalid = 1'b0;
-    awaddr = ~address;
-    wdata = ~data;
     wait_response(1'b1, waited, response, unused);
     after_handshake = answer_cycles - taken;
   endtask
@@ -214,7 +267,6 @@ module nbic_axil_master
     @(negedge clk);
     waited++;
     arvalid = 1'b0;
-    araddr = ~address;
     wait_response(1'b0, waited, response, data);
     after_handshake = answer_cycles - taken;
   endtask
@@ -232,10 +284,12 @@ module nbic_axil_master
     read_response = 2'bxx;
     read_data = 32'hxxxxxxxx;
     awaddr = write_address;
-    wdata = data;
-    wstrb = 4'hF;
     awvalid = 1'b1;
-    wvalid = data_lead == 0;
+    if (data_lead == 0) begin
+      wdata = data;
+      wstrb = 4'hF;
+      wvalid = 1'b1;
+    end
     araddr = read_address;
     arvalid = 1'b1;
     write_taken = 1'b0;
@@ -265,7 +319,11 @@ module nbic_axil_master
         rready = 1'b0;
         return;
       end
-      if (waited + 1 == data_lead) wvalid = 1'b1;
+      if (waited + 1 == data_lead) begin
+        wdata = data;
+        wstrb = 4'hF;
+        wvalid = 1'b1;
+      end
       if (take_write) begin
         write_taken = 1'b1;
         awvalid = 1'b0;
@@ -330,8 +388,6 @@ module nbic_axil_master
                                      output logic [1:0] response);
     awaddr = address;
     awvalid = 1'b1;
-    wdata = 32'd0;
-    wstrb = 4'hF;
     repeat (lead) begin
       @(negedge clk);
       if (awready) fail("AWREADY without WVALID");

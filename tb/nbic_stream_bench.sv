@@ -591,7 +591,7 @@ module nbic_stream_bench
   always @(negedge rst_core_n) reset_fall = $realtime;
 
   always @(m_axis_tdata or m_axis_tvalid) begin
-    if ($realtime > 0.0 && rst_core_n && $realtime != reset_fall) begin
+    if (enabled && rst_core_n && $realtime != reset_fall) begin
       if ($realtime != wide_rise && $realtime != narrow_rise)
         fail($sformatf("m_axis changed at %0.3f ns, at no rising edge of a converter clock", $realtime));
       if ($realtime - last_change < 3.5)
