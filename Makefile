@@ -382,3 +382,4 @@ ci-early: ci-flow
 ci: check-floorplan-selftest ci-function ci-units ci-early
 	@echo "ci: 5 passed, 0 failed"
 -include flow/views.mk
+-include flow/docs.mk

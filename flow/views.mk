@@ -1,4 +1,5 @@
-# Hand-off views of the final database in build/views; the LEF and the Liberty files are committed in views/ too
+# Hand-off views of the final database in build/views. The LEF and the Liberty files are committed in views/ by
+# make update-views, and sign-off holds the committed ones to those that make views writes.
 VIEWS := build/views
 VIEWS_WORK := build/views_work
 VIEWS_JOBS := 3
@@ -12,13 +13,13 @@ VIEW_LOGS := $(VIEWS_WORK)/logs
 CLOCK_DRIVERS := set_driving_cell -lib_cell sg13g2_buf_8 -pin X \[get_ports {clk_wide clk_narrow clk_cfg clk_scan}\]
 VIEW_SESSION = openroad -no_splash -exit -threads 1
 
-.PHONY: views view-sessions check-views check-views-selftest
+.PHONY: views update-views view-sessions check-views check-views-selftest
 
 views:
 	command -v openroad > /dev/null || { echo "views: openroad is not on the PATH"; exit 1; }
 	for input in $(VIEW_INPUTS); do test -s $$input || { echo "views: $$input is missing; run make eco first"; exit 1; }; done
 	rm -rf $(VIEWS) $(VIEW_LOGS)
-	mkdir -p $(MODEL_SDC) $(VIEW_LOGS) views
+	mkdir -p $(MODEL_SDC) $(VIEW_LOGS)
 
 # Constraints of the timing models: each mode's own without the clock ports' driving cell, which
 # write_timing_model would count into every arc and the SoC's clock tree times again
@@ -34,8 +35,11 @@ views:
 
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) view-sessions
 	cp $(FINAL)/6_final.gds $(VIEWS)/callao_nbic.gds
-	cp $(VIEWS)/callao_nbic.lef $(addprefix $(VIEWS)/,$(VIEW_LIBS)) views/
 	ls -l $(VIEWS)/callao_nbic* | awk '{ printf "%12d %s\n", $$5, $$9 }'
+
+update-views:
+	mkdir -p views
+	cp $(VIEWS)/callao_nbic.lef $(addprefix $(VIEWS)/,$(VIEW_LIBS)) views/
 
 view-sessions: $(VIEWS)/callao_nbic.lef $(addprefix $(VIEWS)/,$(VIEW_LIBS) $(VIEW_SDCS))
 

@@ -1,0 +1,166 @@
+callao-nbic constraints and exceptions
+======================================
+
+One file, constraints/callao_nbic.sdc, holds the constraints of every mode, arranged by clock and interface. The
+files wide.sdc, narrow.sdc and shift.sdc set the mode and read it, and sign-off times those three. flow.sdc is the
+flow's own variant (WIDE clocks with scan_en free), and mux_gating.sdc serves the clock mux analysis alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clk_core from
+     - other clocks timed
+     - held by case analysis
+   * - WIDE
+     - clk_wide, 7.143 ns
+     - clk_cfg, clk_narrow (mux flops only)
+     - scan_mode, scan_en, scan_in and clk_scan low, the narrow gate closed
+   * - NARROW
+     - clk_narrow, 8.929 ns
+     - clk_cfg, clk_wide (mux flops only)
+     - scan_mode, scan_en, scan_in and clk_scan low, the wide gate closed
+   * - SHIFT
+     - clk_scan, 40 ns
+     - clk_wide and clk_narrow (mux flops only), clk_scan at the clk_cfg tree
+     - scan_mode and scan_en high, clk_cfg low
+
+Exceptions
+----------
+
+The table lists every exception of the three modes, with the reason that the SDC gives beside it, followed by the
+flow's and the mux analysis's own. A false or multicycle path inside one clock needs a proof or a testbench
+assertion that it is true. The last column names one where it exists and says so where none does. Between
+asynchronous clocks the crossings check of sign-off stands in for it, which holds every crossing to a listed
+synchronizer, handshake or reset scheme (every crossing was listed and the check passed its items in the clean
+checkout's run at 54df34d).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - exception
+     - modes
+     - reason in the SDC
+     - covered by
+   * - case analysis 0 on clk_scan
+     - WIDE, NARROW
+     - The tester holds clk_scan low outside shift.
+     - A tie-off that the SoC must provide (callao-nbic integration notes, section Port budgets). No test.
+   * - case analysis 0 on clk_cfg
+     - SHIFT
+     - In shift the cfg scan mux passes clk_scan, so clk_cfg reaches nothing. It is held rather than left as an
+       unclocked input.
+     - ``make scan-flush`` shifts chain 7 on clk_scan (clean checkout at 54df34d).
+   * - case analysis 1 on scan_mode
+     - SHIFT
+     - The scan muxes select clk_scan for both trees.
+     - ``make scan-flush``, every chain.
+   * - case analysis 1 on scan_en
+     - SHIFT
+     - Every scan flop takes its scan input and every clock gate passes the clock.
+     - ``make scan-flush``, every chain.
+   * - case analysis 0 on scan_mode
+     - WIDE, NARROW
+     - The scan muxes pass the functional clocks.
+     - The definition of the mode.
+   * - case analysis 0 on scan_en
+     - WIDE, NARROW
+     - Scan flops take their data inputs. The flow leaves scan_en free so that shift paths get hold repair.
+     - The definition of the mode.
+   * - case analysis 1 on u_wide_gate/B, 0 on u_narrow_gate/B
+     - WIDE
+     - The mux passes clk_wide, and both gates' clock-gating checks are timed by the mux analysis. The narrow gate
+       is closed.
+     - ``make mux-gating`` with both enables free (worst hold +0.221 ns at fast, clean checkout at 54df34d) and
+       ``make clock-mux-sim`` on the routed netlist.
+   * - case analysis 1 on u_narrow_gate/B, 0 on u_wide_gate/B
+     - NARROW
+     - The mux passes clk_narrow, and both gates' clock-gating checks are timed by the mux analysis. The wide
+       gate is closed.
+     - As for WIDE.
+   * - case analysis 0 on scan_in[*]
+     - WIDE, NARROW
+     - Outside shift the tester holds the scan inputs low, and the scan outputs are gated low by scan_mode.
+     - A tie-off that the SoC must provide. No test.
+   * - generated clock clk_core, combinational, at u_clock_mux.u_core_scan_mux/X
+     - all three
+     - Named at the scan mux so that every mode times one clk_core. It is combinational, so its latency never runs
+       through the enable flops.
+     - ``make clock-tree`` measures its arrivals from the clock pins.
+   * - max delay 7.143 ns (27.143 ns in SHIFT), ignoring clock latency, from rst_core_n and rst_cfg_n to clk_wide
+       and clk_narrow
+     - all three
+     - The resets assert asynchronously and reach the converter clocks' flops directly in every mode. They get one
+       wide period after their own budget, which in shift is 20 ns into the tester's cycle.
+     - A bound, met in sign-off.
+   * - false path for hold from rst_core_n and rst_cfg_n to clk_wide and clk_narrow
+     - all three
+     - Reset release into the converter clock domains goes through their own synchronizers, so there is no hold
+       relation.
+     - Inside one clock in WIDE and NARROW, where clk_core, the reference of rst_core_n, comes from the converter
+       clock. Structural proof: the crossings check's reset entry for both pins (release through a two-stage
+       synchronizer in every domain that each reaches). In simulation, the control unit
+       bench's power-up (core reset released within 10 source cycles) and the four-state power-up on the final
+       netlist with SDF delays (five clk_wide cycles, clean checkout at 54df34d). No assertion checks the release
+       timing itself.
+   * - max delay 7.143 ns, ignoring clock latency, from rst_core_n and rst_cfg_n to clk_core and clk_cfg
+     - WIDE, NARROW
+     - The resets reach the core and configuration flops only through synchronizers, and assertion is bounded.
+     - A bound, met in sign-off.
+   * - false path for hold from rst_core_n and rst_cfg_n to clk_core and clk_cfg
+     - WIDE, NARROW
+     - Release is synchronized in each domain, so there is no hold relation.
+     - Inside one clock (each reset's input delay refers to the clock of its own domain). Structural proof: the
+       crossings check's reset entry for both pins (release through a two-stage synchronizer in every domain that
+       each reaches). In simulation, the top-level testbench's reset runs (each reset alone in traffic, and an
+       access in the first cycle after release) on the RTL and, by sign-off's gate-level check, on the netlist. No
+       assertion checks the release timing itself.
+   * - max delay 7.143 ns and false path for hold, between clk_wide and clk_narrow both ways
+     - all three
+     - Mux handshake between the converter clocks. The synchronizer takes the setup risk, the bound keeps the path
+       short, and there is no hold relation between asynchronous clocks.
+     - Crossings check, synchronizer entries for the rate request and the enables. The clock mux unit bench.
+   * - max delay 7.143 or 8.929 ns and false path for hold, between clk_wide or clk_narrow and clk_cfg both ways
+     - WIDE, NARROW
+     - Clock-present detectors, enable status and rate request between the converter clocks and clk_cfg.
+     - Crossings check, synchronizer entries for the dividers' top bits, the rate request and the restart. The
+       clock mux unit bench.
+   * - max delay of the core period and false path for hold, between clk_cfg and clk_core both ways
+     - WIDE, NARROW
+     - Configuration handshake and core reset hold between clk_cfg and clk_core.
+     - Crossings check, synchronizer and qualified entries of the configuration crossing. The crossing's unit
+       bench and the top-level testbench's register runs.
+   * - max delay 7.143 or 8.929 ns and false path for hold, between clk_wide or clk_narrow and clk_scan both ways
+     - SHIFT
+     - The clock-present detectors and the rate sequence run on clk_scan through the cfg scan mux.
+     - Crossings check in SHIFT.
+   * - multicycle 5 for setup and 4 for hold from scan_en
+     - flow only
+     - scan_en changes at the tester's 40 ns period, so it is given five core cycles. Hold stays on the launch
+       edge.
+     - Inside one clock (clk_core from clk_wide). None. No proof or testbench assertion checks that scan_en
+       settles five core cycles before the edge that uses it, and every signed-off mode holds scan_en by case
+       analysis, so its change is timed nowhere in sign-off.
+   * - physically exclusive clock groups clk_core_wide and clk_core_narrow
+     - mux analysis only
+     - Only one source passes the mux at a time.
+     - ``make clock-mux-sim`` on the clean checkout's netlist at 54df34d, where no switch of 129 (200 rate
+       writes) gave clk_core a phase shorter than steady running, as an overlap of the two sources would. The
+       clock mux unit bench.
+   * - case analysis 0 on scan_mode, scan_en and clk_scan
+     - mux analysis only
+     - As in WIDE and NARROW.
+     - The definition of the analysis.
+
+The clean checkout's sign-off at 54df34d passed its exceptions check (a comment at every exception, each matching
+paths in some mode, no blanket exception) and its constrained check. The record of the main sign-off figures
+counts 39 exceptions and 844 excepted endpoints over the three modes.
+
+Open points
+-----------
+
+The multicycle on scan_en exists only in the flow's constraints, where it steers hold repair of the shift paths. It
+has no proof or testbench assertion. The capture cycle of a scan test (scan_mode high, scan_en low, both trees on
+clk_scan) is not one of the timed modes either, so the crossings between clk_cfg and clk_core, which become paths
+within clk_scan there, have their hold checked only in SHIFT, on their scan inputs.

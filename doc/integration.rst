@@ -1,0 +1,528 @@
+callao-nbic integration notes
+=============================
+
+callao-nbic is the narrowband interference canceller of one receive beam. It sits between the beam's
+down-converter, on its west edge, and the channelizer, on its east edge, takes one complex sample per clock and
+returns the same stream with the assigned interferer removed. The processor places the hardened block four times,
+once per beam, as a hard macro. This page is for the team that places the four copies. Ports, registers and
+protocols are specified in the callao-nbic interface, and the design behind them in the callao-nbic specification.
+
+Every figure below names the database or run it came from. Two are used throughout:
+
+- the clean checkout's run at 54df34d: ``make signoff`` from a fresh clone, the full ``signoff run`` and the
+  project's own checks on its final database (run record "Clean checkout to sign-off"),
+- the third ECO's database at c438818: the final database after the third ECO stage, on which
+  ``signoff run --only slack,electrical,clocks`` and ``make clock-tree`` were run (run record "Converter clock
+  copies and the third ECO"). The hand-off views were built from this database by ``make views``.
+
+The block is not signed off yet. The misses that matter at the boundary are listed at the end.
+
+Block and views
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline (LEF SIZE)
+     - 1,972.80 x 1,334.34 um, 2.632 mm2, so the four copies take 10.53 mm2
+   * - core rows
+     - 1,932.48 x 1,288.98 um from (20.16, 22.68), which leaves a ring without cells inside the outline
+   * - class
+     - BLOCK, origin at the south-west corner of the outline
+   * - signal pins
+     - 197, on Metal2 (north and south) and Metal3 (west and east)
+   * - supply pins
+     - VDD and VSS, 26 TopMetal1 straps each, running north-south
+   * - SoC layers over the block
+     - TopMetal2 only
+   * - corners
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, the SRAMs' fast view at -55 C)
+
+``make views`` writes the views from the final database and its extraction. The LEF and the nine Liberty files
+are also copied to views/, where they are kept under version control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - note
+   * - abstract
+     - views/callao_nbic.lef
+     - outline, pins as placed, supply straps, obstructions on Metal1 to Metal5 and TopMetal1
+   * - timing models
+     - views/callao_nbic_MODE_CORNER.lib
+     - WIDE, NARROW and SHIFT at slow, typical and fast, each written in a session with one corner loaded
+   * - layout
+     - build/views/callao_nbic.gds
+     - with the SRAM layouts merged, as sign-off reads it
+   * - netlists
+     - build/views/callao_nbic.v, callao_nbic.pg.v
+     - without supplies, and with supplies and every cell for LVS
+   * - parasitics
+     - build/views/callao_nbic_CORNER.spef
+     - one extraction, scaled to each corner's capacitance
+   * - constraints
+     - build/views/callao_nbic_MODE.sdc
+     - each mode's constraints as sign-off reads them, with the port budgets resolved to register clock pins
+
+``make check-views`` compares the abstract's pins with the interface and each Liberty file's port slacks with flat
+timing of the same database. On the third ECO's database at c438818 the pins matched and the port slacks agreed to
+within 0.03 ns in every mode and corner.
+
+Outline and orientation
+-----------------------
+
+Every clock pin and the core reset enter at the south-west corner, where the beam's clocks arrive from the
+down-converter, and the stream input faces the down-converter on the west edge. In the abstract the five pins
+clk_wide, clk_narrow, clk_cfg, clk_scan and rst_core_n sit on the south edge with centres from x = 30.00 to
+33.84 um, 0.96 um apart. The table follows them through each orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - clock pins (centres)
+     - clock corner
+     - stream input
+     - AXI4-Lite
+     - allowed
+   * - R0
+     - x = 30.00 to 33.84, y = 0
+     - south-west
+     - west edge
+     - north edge
+     - yes
+   * - MX
+     - x = 30.00 to 33.84, y = 1,334.34
+     - north-west
+     - west edge
+     - south edge
+     - no
+   * - MY
+     - x = 1,938.96 to 1,942.80, y = 0
+     - south-east
+     - east edge
+     - north edge
+     - no
+   * - R180
+     - x = 1,938.96 to 1,942.80, y = 1,334.34
+     - north-east
+     - east edge
+     - south edge
+     - no
+
+Only R0 keeps the clock pins at the south-west corner. MX keeps them on the down-converter's side but moves them to
+the north-west corner, where the beam's clocks do not arrive. MY and R180 turn the clock corner and the stream input
+away from the down-converter. The rotations by 90 degrees are not offered, because the block's rows and routing
+directions would turn with them. Every copy is therefore placed R0.
+
+Halo and keep-outs
+------------------
+
+The core rows stand 20.16 um inside the west and east edges of the outline and 22.68 um inside the north and south
+edges. That ring holds no cells, only the routes to the pins, so the SoC can place its own cells up to the outline.
+No further placement halo has been derived for the block. The routes to the pins need room in front of each pin
+group, on the pin's layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin group
+     - edge
+     - span (um)
+     - layer
+   * - clocks and rst_core_n
+     - south
+     - x = 29.90 to 33.94
+     - Metal2
+   * - scan
+     - south
+     - x = 83.66 to 100.18
+     - Metal2
+   * - stream input
+     - west
+     - y = 636.83 to 663.91
+     - Metal3
+   * - stream output
+     - east
+     - y = 395.75 to 422.83
+     - Metal3
+   * - AXI4-Lite, irq and rst_cfg_n
+     - north
+     - x = 1,838.54 to 1,941.46
+     - Metal2
+
+The abstract's obstructions are the block's own shapes, bloated by ten spacings and merged. They cover 61 to 91% of
+the outline on each of Metal1 to Metal5 (table Obstructions below), and what is left is scattered, so the SoC
+should plan no route over the block below TopMetal2. On TopMetal1 the obstructions cover the supply straps and the
+gaps between each VSS and VDD pair, 15.3% of the outline. They overlap the VDD and VSS pin shapes themselves, so
+the SoC's router must be allowed to land its TopVia2 connections on pins under an obstruction. We have not tried
+that with the SoC's tools. The rest of TopMetal1 is open in the abstract, but we
+plan that layer as the block's supply layer, and the SoC's own routes over the block belong on TopMetal2, where the
+block draws nothing.
+
+Pins
+----
+
+The tables below are generated from the abstract by ``make pin-table`` (scripts/pin_table.py). The coordinate along
+an edge is the pin's centre, and the other coordinate is that of the outline. Consecutive bits of a bus at one
+pitch share a row.
+
+.. include:: generated/pins.rst
+
+Supplies and IR drop
+--------------------
+
+The SoC's grid connects to the block's TopMetal1 straps from TopMetal2. Each rail has 26 straps, 4.00 um wide at a
+75.60 um pitch, running north-south over the core from about y = 22 to y = 1,312 um. The VSS straps are centred at
+x = 33.76 + 75.60 k um and the VDD straps 8.00 um east of them, for k = 0 to 25. Every strap of both rails must be
+connected, because the block's own drop below was computed with all 26 of each rail fed.
+
+.. list-table:: Rail current at the typical corner (1.20 V)
+   :header-rows: 1
+
+   * - mode
+     - power
+     - current on each of VDD and VSS
+     - source
+   * - WIDE
+     - 59.7 mW
+     - 49.8 mA
+     - sign-off power, the clean checkout's run at 54df34d
+   * - NARROW
+     - about 48 mW
+     - about 40 mA
+     - estimate from the WIDE figure (section Power), not run
+   * - SHIFT
+     - not measured
+     - not measured
+     - no power run in shift
+
+The requirement allows a static drop of 3% per rail from the processor's supply to the cells, and the block's own
+drop adds to that of the processor's grid. In the clean checkout's run at 54df34d, sign-off's ir check passed at
+0.07% of the supply with the WIDE workload's 59.9 mW and the 26 straps of each rail as the feeds. We read the
+VSS log of that run (0.829 mV worst, 0.150 mV average). Its VDD log was no longer in the run folder, so the
+VDD figure rests on the run record. We claim 0.1% per rail for the block, which leaves 2.9% (34.8 mV at 1.20 V)
+for the processor's grid up to the TopMetal1 straps of each copy. The margin over 0.07% covers the third ECO's
+database, whose drop has not been analysed, and the higher current at the fast corner.
+
+Clocks
+------
+
+clk_core is the glitch-free mux of clk_wide and clk_narrow followed by the scan mux, and its tree starts at that
+mux in the south-west corner. The down-converter budgets clk_core's insertion once for both sample-rate modes, so
+the figures below are what it must allow for. Insertion is the latest arrival of a rising clk_core edge at any
+register or SRAM clock pin, with the 5% late derate, measured from an ideal edge at the input of the
+sg13g2_buf_8 that the constraints assume drives the clock pin. The limits are 2.7 ns of insertion and 0.6 ns of
+skew in each mode, and WIDE within 0.2 ns of NARROW.
+
+.. list-table:: clk_core on the third ECO's database at c438818
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - insertion (ns)
+     - earliest pin (ns)
+     - skew (ns)
+     - mean arrival at registers (ns)
+   * - slow
+     - WIDE
+     - 2.645
+     - 2.190
+     - 0.455
+     - 2.347
+   * - slow
+     - NARROW
+     - 2.648
+     - 2.193
+     - 0.455
+     - 2.350
+   * - typical
+     - WIDE
+     - 1.689
+     - 1.393
+     - 0.297
+     - 1.500
+   * - typical
+     - NARROW
+     - 1.692
+     - 1.396
+     - 0.296
+     - 1.503
+   * - fast
+     - WIDE
+     - 1.167
+     - 0.940
+     - 0.227
+     - 1.027
+   * - fast
+     - NARROW
+     - 1.169
+     - 0.943
+     - 0.227
+     - 1.029
+
+The slow rows are ``make clock-tree`` on that database and its extraction at maximum RC (2.645 and 2.648 ns, WIDE
+against NARROW 0.003 ns), the same figures as the run record. The typical and fast rows come from the same arrival
+script run with one corner loaded and the extraction at that corner's scale, which ``make clock-tree`` itself does
+not do. The mean arrival is sign-off's port-budget reference (the registers' arrival midway between early and
+late), from ``signoff run --only slack,electrical,clocks`` on the same database. In SHIFT that reference is 2.158,
+1.382 and 0.951 ns for clk_core at slow, typical and fast, and 2.100, 1.283 and 0.829 ns for clk_scan at the clk_cfg
+tree. The clean checkout's run at 54df34d missed the insertion limit, at 2.743 ns in WIDE and 2.738 ns in NARROW.
+
+clk_cfg has an ordinary tree of its own, with a mean arrival of 2.002 ns at slow, 1.221 ns at typical and 0.785 ns
+at fast on the same database. In steady running the mux cells and the tree shorten clk_core's low phase by about
+0.1 ns at a register at the slow corner (the specification, section Clock mux).
+
+Port budgets
+------------
+
+The budgets are the share of each clock period left to the neighbour, outside the block. They count from the mean
+arrival of the port's clock at the block's registers. An input must be at its pin at most the budget after that
+arrival and must not change before it (every minimum is 0 ns). An output is at its pin early enough to leave the
+neighbour the budget, and does not change before that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - WIDE
+     - NARROW
+     - SHIFT
+   * - s_axis_tdata, s_axis_tvalid (in)
+     - west
+     - clk_core
+     - 2.9 ns (40%)
+     - 3.6 ns (40%)
+     - 20 ns
+   * - m_axis_tdata, m_axis_tvalid (out)
+     - east
+     - clk_core
+     - 3.6 ns (50%)
+     - 4.5 ns (50%)
+     - 20 ns
+   * - s_axil_* and irq
+     - north
+     - clk_cfg (clk_scan in SHIFT)
+     - 6.4 ns
+     - 6.4 ns
+     - 20 ns
+   * - scan_in[0:6], scan_out[0:6]
+     - south
+     - clk_core from clk_scan
+     - held low
+     - held low
+     - 20 ns
+   * - scan_in[7], scan_out[7]
+     - south
+     - clk_scan at the clk_cfg tree
+     - held low
+     - held low
+     - 20 ns
+   * - rst_core_n, rst_cfg_n
+     - south-west, north
+     - clk_core, clk_cfg
+     - asynchronous
+     - asynchronous
+     - 20 ns
+   * - scan_mode, scan_en
+     - south
+     - \-
+     - held low
+     - held low
+     - held high
+
+The budgets assume an sg13g2_buf_4 driving each input, an sg13g2_buf_8 driving each clock pin, 20 fF on each
+output and 50 fF on m_axis for the distant channelizer. Outside SHIFT the resets are asynchronous, because
+their release passes synchronizers, and the block bounds its own reset paths to 7.143 ns. On the third ECO's
+database, sign-off's clocks check found every port register's clock close enough to that mean arrival (its port
+skew figure is 0.268 ns).
+
+In functional use the SoC must hold clk_scan, scan_mode, scan_en and scan_in low. The constraints of WIDE and
+NARROW assume so, and with scan_mode low every scan_out is held low.
+
+Resets and stopped clocks
+-------------------------
+
+Both resets assert asynchronously and are released through synchronizers. At power-up the SoC must assert
+rst_core_n and rst_cfg_n together, since only a reset of both domains returns RATE to WIDE and resets the clock
+mux's clk_cfg logic (the interface, section Local registers, and the specification, section Clock mux). With
+both converter clocks running, the core reset ends five clk_wide cycles after the reset pins rise (the
+specification, section Resets). The four-state power-up on the final netlist
+of the clean checkout at 54df34d, with SDF delays, measured the same five cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - what the neighbours see
+     - interface section
+   * - rst_core_n alone
+     - m_axis_tvalid is low and s_axis is ignored until two clk_core edges after rst_core_n rises, and a sample
+       presented in the third cycle is sample 0. Core register accesses answer SLVERR. clk_core keeps running.
+     - Stream, Register access
+   * - rst_cfg_n alone
+     - The stream continues sample for sample. The AXI4-Lite port takes nothing until two clk_cfg edges after
+       rst_cfg_n rises, and a transfer presented earlier waits.
+     - Register access
+   * - rate switch
+     - The data path restarts and drops input samples, and the output returns D + 8 cycles after the first
+       restarted sample. A switch takes at most 24 clk_cfg cycles after the RATE response, or 48 when the source
+       being left has stopped.
+     - Stream, Local registers
+   * - a converter clock stops
+     - It is reported absent 16 to 20 clk_cfg cycles later, and present within 6 cycles of its return.
+     - Local registers
+   * - the source in force stops
+     - The core is held in reset until a clock runs for it again, and its registers return to their reset
+       values.
+     - Requests that meet
+   * - core access with clk_core stopped
+     - The access answers SLVERR at most 64 clk_cfg cycles after the address handshake, so the port never
+       hangs.
+     - Register access
+
+Software must therefore write the core registers again after the source in force has stopped and returned, as
+after a core reset.
+
+Scan
+----
+
+Every flop outside the clock mux is on one of eight chains. In SHIFT (scan_mode and scan_en high) both trees run
+from clk_scan at 25 MHz, every SRAM is disabled, the clock gates pass the clock and the reset synchronizers pass
+their pins straight through, so the tester controls both resets. The mux's 60 flops are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input, output
+     - flops
+     - tree in SHIFT
+   * - 0 to 6
+     - scan_in[k], scan_out[k]
+     - 658 each
+     - clk_core, from clk_scan through the core scan mux
+   * - 7
+     - scan_in[7], scan_out[7]
+     - 259
+     - clk_cfg, from clk_scan through the cfg scan mux
+
+The lengths were traced on the netlist of the views (the third ECO's database at c438818), and ``make
+scan-flush`` shifted two patterns through every chain of the clean checkout's final netlist at 54df34d. A pattern
+takes 658 shift cycles, 26.3 us at 25 MHz. The capture cycle (scan_mode high, scan_en low) is not a timed mode, and
+the change of scan_en between shift and capture is timed in no signed-off mode (callao-nbic constraints and
+exceptions).
+
+Power
+-----
+
+Sign-off's power check ran the testbench's sustained workload (WIDE, one sample per clk_core cycle at 7.143 ns,
+98 us simulated) on the clean checkout's final netlist at 54df34d, with its extraction, at the typical corner. Both
+converter clocks ran in that workload, clk_narrow only into the mux's own flops. It gave 59.7 mW. Its table of
+instances breaks that down as follows.
+
+.. list-table:: WIDE, typical corner, the clean checkout's run at 54df34d
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - registers (4,925)
+     - 26.4
+   * - clock tree buffers
+     - 18.7
+   * - other logic
+     - 11.2
+   * - SRAMs (6)
+     - 3.6
+   * - leakage, included above
+     - 0.013
+   * - sum of the instances
+     - 59.9
+
+No NARROW workload has been run. Every schedule in the core counts clk_core cycles, so a NARROW workload toggles
+the same nets per cycle at 112 instead of 140 MHz. Scaling everything but leakage and the register file, the
+configuration crossing, the clock mux and the clk_cfg tree (2.7 mW together) by 0.8 gives about 48 mW, an
+estimate. SHIFT power and the slow and fast corners have not been run, and neither has power on the third ECO's
+database, whose edits (five delay cells, a few sized cells and buffers) should change the figure little.
+
+Constraint files
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - block constraints
+     - as signed off
+     - timing models
+   * - WIDE
+     - constraints/wide.sdc
+     - build/views/callao_nbic_wide.sdc
+     - views/callao_nbic_wide_{slow,typ,fast}.lib
+   * - NARROW
+     - constraints/narrow.sdc
+     - build/views/callao_nbic_narrow.sdc
+     - views/callao_nbic_narrow_{slow,typ,fast}.lib
+   * - SHIFT
+     - constraints/shift.sdc
+     - build/views/callao_nbic_shift.sdc
+     - views/callao_nbic_shift_{slow,typ,fast}.lib
+
+Each mode file sets its mode and reads constraints/callao_nbic.sdc, which holds every clock, budget and exception.
+That file places the port budgets with a procedure of the sign-off installation, so outside this project the
+constraints as signed off are the ones to read. Their budgets refer to register clock pins chosen at the slow
+corner. The timing models are written without the clock ports' driving cell and without the internal clk_core, so
+their arcs relate to the clock pins. Two more files serve the block alone: constraints/flow.sdc (WIDE clocks with
+scan_en free, so that the flow repairs hold on shift paths, and a 0.6 ns slew bar) and constraints/mux_gating.sdc
+(the clock mux's own gating checks with both enables free).
+
+Constraints and exceptions
+--------------------------
+
+Every exception of the three modes, with its written reason and what covers it, is listed in callao-nbic
+constraints and exceptions. Two points are open there. The flow-only multicycle on scan_en has no proof or
+testbench assertion, and the capture cycle of a scan test is not timed.
+
+Known misses
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - figure
+     - effect at the boundary
+   * - not signed off
+     - The third ECO's database has been judged only by slack, electrical, clocks and ``make clock-tree``. DRC,
+       LVS and the other checks last ran on the clean checkout at 54df34d.
+     - the views come from a database that DRC and LVS have not checked
+   * - setup in WIDE at slow
+     - -0.030 ns on 14 estimator endpoints (c438818)
+     - none at the ports, but the block does not yet meet 140 MHz at slow
+   * - SRAM read outputs over their capacitance limit
+     - three delay-line outputs at up to 68.69 fF against 64 (c438818)
+     - none
+   * - clk_core low phase
+     - 3.484 ns at the scan mux and 3.473 ns at a register against clk_wide's 3.571 ns high time (54df34d, slow)
+     - the block's own clock only
+   * - DRC extra rules
+     - not run
+     - \-
+   * - size
+     - 55,113 logic cells against a plan of 33,000, one tracker and six SRAMs
+     - an outline of 2.632 mm2, and one interferer per beam
+   * - minimum-separation flag
+     - cannot be raised with one tracker
+     - the flag bits read 0
+   * - mutants
+     - 2 of 30 survive (write data taken one edge early, history memory left enabled in SHIFT)
+     - none known
+   * - four-state power-up on the netlist
+     - m_axis_tvalid rose 5 times against 15 on the RTL, not traced
+     - none known, since the bench does not check that count

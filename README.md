@@ -128,7 +128,8 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make scan-flush` | traces the eight scan chains in the netlist and shifts two patterns through them (`scan-flush-selftest`) |
 | `scripts/xprop_sim [DATABASE.odb [SPEF]]` | four-state power-up simulation of the top in Icarus, on the RTL (in `make ci`) or on the routed netlist with SDF delays, about 4 minutes (`--self-test NETLIST.v SDF` opens a reset pin of the core reset synchroniser) |
 | `make place-report` | timing of each mode at placement |
-| `make views` | the hand-off views of the final database in build/views: GDS, LEF, Liberty for each mode and corner, netlists, SPEF and SDC, with the LEF and Liberty files also written to views/ |
+| `make views` | the hand-off views of the final database in build/views: GDS, LEF, Liberty for each mode and corner, netlists, SPEF and SDC (`make update-views` copies the LEF and Liberty files to views/, which sign-off holds to the rebuilt ones) |
+| `make pin-table` | doc/generated/pins.rst, the pin table of doc/integration.rst, from the committed LEF (`pin-table-selftest`) |
 | `make check-views` | the LEF's pins against the interface's port and pin tables, and each Liberty file's port slacks against flat timing of the final database, tables in build/views/check (`check-views-selftest` on a moved pin and a dropped arc) |
 | `python3 -m model.studies` | the reference model's suppression figures |
 | `tests/unit/*/run` | unit benches of the estimator, the FLL, the data path and the control logic |
