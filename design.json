@@ -19,6 +19,7 @@
     "rtl/nbic_cic_interpolator.sv",
     "rtl/nbic_frequency_replay.sv",
     "rtl/nbic_tracker.sv",
+    "rtl/nbic_select_adder.sv",
     "rtl/nbic_estimator.sv",
     "rtl/nbic_fll.sv",
     "rtl/nbic_canceller.sv",
@@ -26,29 +27,87 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_wide", "period_ns": 7.143, "target_ns": 7.143},
-    {"port": "clk_narrow", "period_ns": 8.929, "target_ns": 8.929},
-    {"port": "clk_cfg", "period_ns": 14.286, "target_ns": 14.286},
-    {"port": "clk_scan", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_wide",
+      "period_ns": 7.143,
+      "target_ns": 7.143
+    },
+    {
+      "port": "clk_narrow",
+      "period_ns": 8.929,
+      "target_ns": 8.929
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 14.286,
+      "target_ns": 14.286
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "callao_nbic_tb",
-    "files": ["tb/nbic_tb_pkg.sv", "tb/nbic_clock_source.sv", "tb/nbic_axil_master.sv", "tb/nbic_stream_bench.sv",
-              "tb/callao_nbic_tb.sv"],
+    "files": [
+      "tb/nbic_tb_pkg.sv",
+      "tb/nbic_clock_source.sv",
+      "tb/nbic_axil_master.sv",
+      "tb/nbic_stream_bench.sv",
+      "tb/callao_nbic_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 6,
-    "plusargs": ["+test=workload", "+test=tone_wide", "+test=tone_narrow", "+test=resets", "+test=rate",
-                 "+test=registers", "+test=delay", "+test=interrupt", "+test=separation", "+test=tone_edges",
-                 "+test=levels", "+test=narrow_offset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=tone_wide",
+      "+test=tone_narrow",
+      "+test=resets",
+      "+test=rate",
+      "+test=registers",
+      "+test=delay",
+      "+test=interrupt",
+      "+test=separation",
+      "+test=tone_edges",
+      "+test=levels",
+      "+test=narrow_offset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nbic_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/callao_nbic.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/callao_nbic.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -8,6 +8,27 @@ set keepout [expr {round($::env(NBIC_MACRO_KEEPOUT) * $dbu)}]
 set core [$block getCoreArea]
 set moved 0
 
+# Timing-driven global placement can leave a buffer between a macro pin and its flop; beside the pin it serves nothing
+set buffers {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            lappend buffers [[[lindex $loads 0] getInst] getName]
+        }
+    }
+}
+if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+    utl::info FLW 982 "[llength $buffers] buffers removed between SRAM outputs and their flops"
+}
+
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue

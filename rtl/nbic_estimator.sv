@@ -368,8 +368,10 @@ module nbic_estimator #(
   logic               overflow_imag;
   logic signed [17:0] delta_i;
   logic signed [17:0] delta_q;
-  logic               carry_i;
-  logic               carry_q;
+  logic signed [18:0] step_i;
+  logic signed [18:0] step_q;
+  logic signed [18:0] sum_i;
+  logic signed [18:0] sum_q;
   logic signed [15:0] updated_i;
   logic signed [15:0] updated_q;
   logic signed [15:0] fresh_i;
@@ -391,22 +393,27 @@ module nbic_estimator #(
   assign overflow_real = |((pair_sum[0] ^ {33{pair_sum[0][32]}}) & overflow_mask);
   assign overflow_imag = |((pair_sum[1] ^ {33{pair_sum[1][32]}}) & overflow_mask);
 
-  // A step beyond 2^17 saturates w_j whatever its value, so the add needs only 18 bits
+  // A step beyond 2^17 saturates w_j whatever its value, so the add needs only 18 bits. The rounding bit joins the
+  // step here, in a stage with time to spare, so that the coefficient's add has two operands.
+  assign delta_i = overflow_real ? (pair_sum[0][32] ? -18'sd131071 : 18'sd131071) : shifted_real[17:0];
+  assign delta_q = overflow_imag ? (pair_sum[1][32] ? -18'sd131071 : 18'sd131071) : shifted_imag[17:0];
+
   always_ff @(posedge clk) begin
-    if (!overflow_real) delta_i <= shifted_real[17:0];
-    else delta_i <= pair_sum[0][32] ? -18'sd131071 : 18'sd131071;
-    if (!overflow_imag) delta_q <= shifted_imag[17:0];
-    else delta_q <= pair_sum[1][32] ? -18'sd131071 : 18'sd131071;
-    carry_i <= |(pair_sum[0] & rounding_select);
-    carry_q <= |(pair_sum[1] & rounding_select);
+    step_i <= 19'(delta_i) + 19'(|(pair_sum[0] & rounding_select));
+    step_q <= 19'(delta_q) + 19'(|(pair_sum[1] & rounding_select));
   end
+
+  // The coefficient's add was the block's longest path as one adder, 25 cells deep and 4.1 ns of the 7.14 ns cycle
+  // on the routed database, so it is a carry-select adder.
+  nbic_select_adder u_update_add_i (.coefficient(coefficient_captured[15:0]), .step(step_i), .sum(sum_i));
+  nbic_select_adder u_update_add_q (.coefficient(coefficient_captured[31:16]), .step(step_q), .sum(sum_q));
 
   // A tracker's first pass since the restart reads its coefficients as 0. The sums with and without the old
   // coefficient are formed side by side, so the written flag selects at the end instead of gating the add.
-  assign updated_i = saturate16(40'($signed(coefficient_captured[15:0])) + 40'(delta_i) + 40'(carry_i));
-  assign updated_q = saturate16(40'($signed(coefficient_captured[31:16])) + 40'(delta_q) + 40'(carry_q));
-  assign fresh_i = saturate16(40'(delta_i) + 40'(carry_i));
-  assign fresh_q = saturate16(40'(delta_q) + 40'(carry_q));
+  assign updated_i = saturate16(40'(sum_i));
+  assign updated_q = saturate16(40'(sum_q));
+  assign fresh_i = saturate16(40'(step_i));
+  assign fresh_q = saturate16(40'(step_q));
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
