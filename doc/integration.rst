@@ -51,7 +51,7 @@ are also copied to views/, where they are kept under version control.
      - note
    * - abstract
      - views/callao_nbic.lef
-     - outline, pins as placed, supply straps, obstructions on Metal1 to Metal5 and TopMetal1
+     - outline, pins as placed, supply straps, obstructions on Metal1 to Metal5
    * - timing models
      - views/callao_nbic_MODE_CORNER.lib
      - WIDE, NARROW and SHIFT at slow, typical and fast, each written in a session with one corner loaded
@@ -157,12 +157,11 @@ group, on the pin's layer:
 
 The abstract's obstructions are the block's own shapes, bloated by ten spacings and merged. They cover 61 to 91% of
 the outline on each of Metal1 to Metal5 (table Obstructions below), and what is left is scattered, so the SoC
-should plan no route over the block below TopMetal2. On TopMetal1 the obstructions cover the supply straps and the
-gaps between each VSS and VDD pair, 15.3% of the outline. They overlap the VDD and VSS pin shapes themselves, so
-the SoC's router must be allowed to land its TopVia2 connections on pins under an obstruction. We have not tried
-that with the SoC's tools. The rest of TopMetal1 is open in the abstract, but we
-plan that layer as the block's supply layer, and the SoC's own routes over the block belong on TopMetal2, where the
-block draws nothing.
+should plan no route over the block below TopMetal2. On TopMetal1 the block has only its supply straps, which are
+the VDD and VSS pins, so the abstract has no obstruction there and the SoC's TopVia2 connections land on the pins
+directly. ``make views`` stops if any other net has a shape on TopMetal1. The gaps between the straps are open in the
+abstract, but we plan that layer as the block's supply layer, and the SoC's own routes over the block belong on
+TopMetal2, where the block draws nothing.
 
 Pins
 ----
