@@ -156,7 +156,7 @@ group, on the pin's layer:
      - Metal2
 
 The abstract's obstructions are the block's own shapes, bloated by ten spacings and merged. They cover 61 to 91% of
-the outline on each of Metal1 to Metal5 (table Obstructions below), and what is left is scattered, so the SoC
+the outline on each of Metal1 to Metal5, and what is left is scattered, so the SoC
 should plan no route over the block below TopMetal2. On TopMetal1 the block has only its supply straps, which are
 the VDD and VSS pins, so the abstract has no obstruction there and the SoC's TopVia2 connections land on the pins
 directly. ``make views`` stops if any other net has a shape on TopMetal1. The gaps between the straps are open in the
