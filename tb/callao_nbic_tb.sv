@@ -91,7 +91,6 @@ module callao_nbic_tb;
   int cfg_cycle = 0;
   always @(negedge clk_cfg) cfg_cycle++;
 
-  always @(scan_mode or scan_en) shift_mode = scan_mode === 1'b1 && scan_en === 1'b1;
 
   // Register state that the bench keeps
   int current_rate = 0;
@@ -954,7 +953,6 @@ module callao_nbic_tb;
   // reads the delay line, whose macros shift mode turns off. The outputs in shift mode are not checked,
   // and rst_cfg_n is held low to keep the AXI4-Lite port quiet on a netlist whose chains are shifting.
   task automatic shift_with_tracker_running();
-    int macro_pins;
     stream.check_prefix();
     stream.new_epoch(MAX_DELAY, -1);
     write_register(freq_address(0), 32'h1000_0000);
@@ -966,7 +964,6 @@ module callao_nbic_tb;
     stream.wait_cycles(2 * FRAME);
 
     @(negedge clk_cfg);
-    shift_edges.delete();
     stream.enabled = 1'b0;
     rst_cfg_n = 1'b0;
     scan_mode = 1'b1;
@@ -976,14 +973,6 @@ module callao_nbic_tb;
     repeat (4) @(negedge clk_scan);
     scan_en = 1'b0;
     scan_mode = 1'b0;
-
-    // Two clock pins on each two-port macro, one on each single-port one
-    macro_pins = 2 * 5 + TRACKERS;
-    if (shift_edges.size() != macro_pins)
-      fail($sformatf("shift check bound to %0d SRAM clock pins, expected %0d", shift_edges.size(), macro_pins));
-    foreach (shift_edges[pin])
-      if (shift_edges[pin] < 2 * FRAME)
-        fail($sformatf("%s saw %0d clock edges in shift mode, expected at least %0d", pin, shift_edges[pin], 2 * FRAME));
 
     stream.stop();
     stream.check_quiet();
@@ -1303,39 +1292,3 @@ module callao_nbic_tb;
   end
 
 endmodule
-
-// Every macro is disabled in shift mode. The check is bound into each instance of the kit's two SRAMs,
-// so it finds their enable pins by module name in the RTL and in every netlist alike.
-module nbic_sram_shift_check
-  import nbic_tb_pkg::*;
-(
-  input logic       clock,
-  input logic [4:0] enables
-);
-
-  initial shift_edges[$sformatf("%m")] = 0;
-
-  always @(posedge clock) begin
-    if (shift_mode) begin
-      shift_edges[$sformatf("%m")]++;
-      if (enables !== 5'd0)
-        fail($sformatf("%m: SRAM enabled in shift mode, MEN WEN REN BIST_EN BIST_MEN %b", enables));
-    end
-  end
-
-endmodule
-
-bind RM_IHPSG13_1P_64x64_c2_bm_bist nbic_sram_shift_check u_shift_check_a (
-  .clock   (A_CLK),
-  .enables ({A_MEN, A_WEN, A_REN, A_BIST_EN, A_BIST_MEN})
-);
-
-bind RM_IHPSG13_2P_256x32_c2_bm_bist nbic_sram_shift_check u_shift_check_a (
-  .clock   (A_CLK),
-  .enables ({A_MEN, A_WEN, A_REN, A_BIST_EN, A_BIST_MEN})
-);
-
-bind RM_IHPSG13_2P_256x32_c2_bm_bist nbic_sram_shift_check u_shift_check_b (
-  .clock   (B_CLK),
-  .enables ({B_MEN, B_WEN, B_REN, B_BIST_EN, B_BIST_MEN})
-);

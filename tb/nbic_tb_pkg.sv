@@ -91,11 +91,6 @@ package nbic_tb_pkg;
   // the eight cycles that it waits after that
   localparam int TIMEOUT_SOONEST = 52 + 8;
 
-  // Shift mode as the bench drives it (scan_mode and scan_en high), and the rising clock edges that
-  // each SRAM macro saw in it
-  bit shift_mode = 1'b0;
-  int shift_edges [string];
-
   // Error reporting
   int errors = 0;
   int error_limit = 10;

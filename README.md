@@ -98,17 +98,23 @@ Open (each miss stands in signoff/pending with its figure):
   FLL each synthesize to about twice the architecture's estimate, so the block has six SRAMs, not seven.
 - With one tracker the minimum-separation flag of design review R1 cannot be raised at the top. Only the model and
   the unit benches of the crossing at two trackers test it.
-- Two of the 30 sampled mutants survive: the register write data taken one edge early, which no AXI4-Lite master
-  that keeps to the protocol can tell apart, and the history memory left enabled in shift, which no port shows.
-  Neither has a test.
-- On the netlist the four-state bench saw m_axis_tvalid rise 5 times against 15 on the RTL. The bench does not
-  check that count, and the difference has not been traced.
+- Two of the 30 sampled mutants survive. The register write data taken one edge early: the slave raises AWREADY
+  and WREADY only after it has seen both valids, so the edge before the handshake always carries the held write
+  data, and no AXI4-Lite master that keeps to the protocol can tell the two apart, although the bench's master now
+  drives random address, data and strobes on idle channels. The history memory left enabled in scan mode: after a
+  restart the tracker never reads words it has not written, so no port shows it. A bench check bound to the SRAM
+  macros' enable pins caught it, but sign-off's design check forbids a bench that reaches inside the design, and
+  an assertion in the SRAM wrapper does not help, since sign-off builds the bench without Verilator's --assert. The
+  bench keeps a shift phase with the tracker running and every macro in use as it begins.
 
 ## RTL freeze
 
-The RTL is frozen at commit 556040f, the last commit that changed rtl/. The die is 1,972.80 x 1,334.34 um and the
-core 1,932.48 x 1,288.98 um, from (20.16, 22.68). A later RTL change needs a reason from a report, a review finding or
-a failing test, and names it in its commit message.
+The RTL was frozen at commit 556040f. The die is 1,972.80 x 1,334.34 um and the core 1,932.48 x 1,288.98 um, from
+(20.16, 22.68). A later RTL change needs a reason from a report, a review finding or a failing test, and names it in
+its commit message. One has been made since: commit 53ba364 builds the estimator's coefficient update as a
+carry-select adder, with the rounding bit added a stage earlier, because the routed database's worst paths were 38
+cells deep in that add (runs/setup_closure_trackers1.rst). Its function is unchanged, which a SAT proof in the
+estimator's unit run shows.
 
 ## Using it
 
@@ -120,13 +126,14 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutant and coverage checks, the unit benches, the flow through global placement, the floorplan and constraints checks and the early sign-off run |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stages, each saving its database under build/ and rerun only when its inputs' content changes |
-| `make eco` | the three ECO stages on the routed database and the final database, extraction and GDS of their variant (trackers1_eco) |
+| `make eco` | the three ECO stages on the routed database and the final database, extraction and GDS of their variant (trackers1_eco); each stage ends with its own timing check of every mode and corner and stops on a negative slack |
+| `make eco-check` | the same timing check on the final database (`eco-check-selftest` on a missing result and a negative hold) |
 | `make signoff` | the flow to GDS, the ECO stages, the full `signoff run`, then the project's own checks of the final design below |
 | `make clock-tree` | clk_core insertion, skew and WIDE against NARROW on the routed design (`clock-tree-trial` on the tree stage, `clock-tree-selftest` on a bad tree) |
 | `make mux-gating` | the clock mux's gating checks with both enables free, at slow and fast (`MUX_DB`, `MUX_SPEF` for the routed design) |
-| `make clock-mux-sim` | 200 rate-select writes on the netlist with SDF delays, measuring every clk_core phase (`clock-mux-sim-selftest`) |
+| `make clock-mux-sim` | RATE writes at random phase until 200 are accepted, on the routed netlist with SDF delays at the slow and fast corners, measuring every clk_core phase at the scan mux and a register clock pin (`clock-mux-sim-selftest`) |
 | `make scan-flush` | traces the eight scan chains in the netlist and shifts two patterns through them (`scan-flush-selftest`) |
-| `scripts/xprop_sim [DATABASE.odb [SPEF]]` | four-state power-up simulation of the top in Icarus, on the RTL (in `make ci`) or on the routed netlist with SDF delays, about 4 minutes (`--self-test NETLIST.v SDF` opens a reset pin of the core reset synchroniser) |
+| `scripts/xprop_sim [DATABASE.odb [SPEF]]` | four-state power-up simulation of the top in Icarus, on the RTL (in `make ci`) or on the routed netlist with SDF delays, about 4 minutes (`--self-test NETLIST.v SDF` opens a reset pin of the core reset synchroniser, and ties the stream input register's valid high) |
 | `make place-report` | timing of each mode at placement |
 | `make views` | the hand-off views of the final database in build/views: GDS, LEF, Liberty for each mode and corner, netlists, SPEF and SDC (`make update-views` copies the LEF and Liberty files to views/, which sign-off holds to the rebuilt ones) |
 | `make pin-table` | doc/generated/pins.rst, the pin table of doc/integration.rst, from the committed LEF (`pin-table-selftest`) |
@@ -145,4 +152,6 @@ The block is flat, so no flat-timing script is needed: `signoff run` times the w
   clock tree
 - doc/interface.rst: ports, registers and the outcome of colliding requests
 - doc/design_review.rst: the review findings and the test or run that covers each
+- doc/integration.rst: what chip integration needs to place, supply, clock and time the four copies
+- doc/constraints.rst: every exception of the three modes with its reason and what covers it
 - runs/index.rst: the table of flow runs and their records
