@@ -37,9 +37,9 @@ proc eco::report {label} {
 # Setup by sizing and pin swaps, then hold at both corners. The moves that rebuild a net from the incremental global
 # routes stopped here, rebuffering with RSZ-0074 (a route to one of two pins) and buffer removal with a crash.
 proc eco::repair_timing {} {
-    repair_timing -setup -setup_margin $::env(NBIC_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+    ::repair_timing -setup -setup_margin $::env(NBIC_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
     eco::report setup
-    repair_timing -hold -hold_margin $::env(NBIC_ECO_HOLD_MARGIN) -verbose
+    ::repair_timing -hold -hold_margin $::env(NBIC_ECO_HOLD_MARGIN) -verbose
     eco::report hold
 }
 
