@@ -3,13 +3,7 @@ source flow/libraries.tcl
 set mode $::env(NBIC_MODE)
 set corner $::env(NBIC_CORNER)
 
-read_corners $corner
-read_db $::env(NBIC_DB)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_propagated_clock [all_clocks]
-read_extraction $::env(NBIC_SPEF) $corner
+read_routed $::env(NBIC_DB) $mode $::env(NBIC_SPEF) $corner
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -28,14 +28,15 @@ proc read_corners {corners} {
 
 # An extraction at a corner's RC: the flow extracts nominal wires, and the slow and fast corners take 1.12 and 0.88
 # times their capacitance, as sign-off does
-proc read_extraction {spef corner} {
-    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-    set scaled [file tempfile path .spef]
+set extraction_scales {slow 1.12 typ 1 fast 0.88}
+
+proc write_scaled_extraction {spef corner path} {
+    set scaled [open $path w]
     set source [open $spef]
     set units 0
     while {[gets $source line] >= 0} {
         if {$line eq "*C_UNIT 1 PF"} {
-            set line "*C_UNIT $scale PF"
+            set line "*C_UNIT [dict get $::extraction_scales $corner] PF"
             incr units
         }
         puts $scaled $line
@@ -46,6 +47,22 @@ proc read_extraction {spef corner} {
         file delete $path
         error "$spef: expected one nominal C_UNIT line, found $units"
     }
+}
+
+proc read_extraction {spef corner} {
+    close [file tempfile path .spef]
+    write_scaled_extraction $spef $corner $path
     read_spef -corner $corner $path
     file delete $path
+}
+
+# A routed database timed in one mode at one corner, on its own extraction, with the tree built
+proc read_routed {database mode spef corner} {
+    read_corners $corner
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_propagated_clock [all_clocks]
+    read_extraction $spef $corner
 }

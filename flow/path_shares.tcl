@@ -4,13 +4,7 @@ set mode $::env(NBIC_MODE)
 set corner $::env(NBIC_CORNER)
 set count $::env(NBIC_PATHS)
 
-read_corners $corner
-read_db $::env(NBIC_DB)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_propagated_clock [all_clocks]
-read_extraction $::env(NBIC_SPEF) $corner
+read_routed $::env(NBIC_DB) $mode $::env(NBIC_SPEF) $corner
 
 proc ns {value} {
     return [sta::time_sta_ui $value]

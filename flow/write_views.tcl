@@ -63,25 +63,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $views/callao_nbic.v
 write_verilog -include_pwr_gnd $views/callao_nbic.pg.v
 
-# Extraction at each corner's RC. The scales are taken from read_extraction, so that the SoC reads exactly what
-# the flow's own sessions read.
-if {![regexp {dict get \{([^\}]*)\} \$corner} [info body read_extraction] -> scales]} {
-    error "read_extraction in flow/libraries.tcl no longer names its corner scales as a dict"
-}
-foreach {corner scale} $scales {
-    set source [open $::env(NBIC_SPEF)]
-    set target [open $views/callao_nbic_$corner.spef w]
-    set units 0
-    while {[gets $source line] >= 0} {
-        if {$line eq "*C_UNIT 1 PF"} {
-            set line "*C_UNIT $scale PF"
-            incr units
-        }
-        puts $target $line
-    }
-    close $source
-    close $target
-    if {$units != 1} {
-        error "$::env(NBIC_SPEF): expected one nominal C_UNIT line, found $units"
-    }
+# Extraction at each corner's RC, scaled as the flow's own sessions read it
+dict for {corner scale} $extraction_scales {
+    write_scaled_extraction $::env(NBIC_SPEF) $corner $views/callao_nbic_$corner.spef
 }

@@ -130,3 +130,23 @@ lines and what followed from it.
      - 0 (router); deck not run
      - 1,932 x 1,289
      - closure_trackers1.rst
+   * - main-flow margins and capture flops, clean checkout (stopped in detailed routing)
+     - 22b8f07
+     - global route
+     - -0.482 (flow, global route estimate)
+     - -46.4
+     - not judged
+     - 0
+     - not run
+     - 1,932 x 1,289
+     - setup_closure_trackers1.rst
+   * - carry-select update adder, work tree
+     - 53ba364
+     - routed database, before the ECO stages
+     - +0.254 (wide)
+     - 0
+     - -0.292 (wide, slow)
+     - 0
+     - 0 (router)
+     - 1,932 x 1,289
+     - setup_closure_trackers1.rst

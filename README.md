@@ -16,85 +16,81 @@ the estimator band.
 
 ## Targets and results
 
-The figures come from `make signoff NUM_CORES=12` on a clean checkout of commit 54df34d
-(runs/signoff_clean_trackers1.rst). It took the frozen RTL (commit 556040f) through the flow, two ECO stages on the
-routed database and the supply step to GDS in 2 h 50 min, then ran the full `signoff run` (every group, every mode
-and corner) and the project's own checks. The column "third ECO" holds what was measured on the database of commit c438818, where the
-converter clock copies stand at their clock pins and a third ECO stage follows the first two
-(runs/closure_trackers1.rst): `make eco NUM_CORES=8` in the work tree on the flow results of that clean checkout,
-then `signoff run --only slack,electrical,clocks` and `make clock-tree`. The other checks have not run on it. A
-first run of that stage at commit 4688abd misplaced its delay cells and is recorded there too.
+Two runs carry the figures. The clean checkout at 54df34d ran `make signoff NUM_CORES=12` end to end: the frozen
+RTL through the flow, two ECO stages and the supply step to GDS, then the full `signoff run` and the project's own
+checks (runs/signoff_clean_trackers1.rst). Since then the flow repairs against setup and slew margins and puts each
+SRAM read-data capture flop at its pin, every ECO stage ends with its own timing check, and the estimator's update
+add is a carry-select adder (commit 53ba364, the one RTL change after freeze). The column "53ba364" holds what was
+measured in the work tree on the routed database of those flow inputs, before the ECO stages, with `make eco-check`
+and the path and electrical reports of runs/setup_closure_trackers1.rst (flow through global route with 4 threads,
+detailed route with 8). The ECO stages, the full sign-off and the own checks have not completed on it; rows marked
+"not run" wait for that run. The column "c438818" is the third ECO's database of the previous closure record
+(runs/closure_trackers1.rst), where only the checks named there ran.
 
-| target | limit | clean checkout, 54df34d | third ECO, c438818 | run |
+| target | limit | clean checkout, 54df34d | 53ba364, routed, before the ECO stages | run |
 |---|---|---|---|---|
-| setup, WIDE, NARROW and SHIFT, slow corner | 0 ns | +0.006 ns (WIDE); -0.217 ns before the ECO stages | -0.030 ns in WIDE, 14 endpoints (estimator multiplier operands) | runs/closure_trackers1.rst |
-| hold, every mode, slow, typical and fast corners | 0 ns | -0.076 ns in SHIFT at fast, 3 endpoints (crossings in the functional modes); met elsewhere | met in every mode and corner | runs/closure_trackers1.rst |
-| slew and capacitance | Liberty and SDC limits | u_coef_ram A_DIN[7] 1.08 ns against 0.595; three delay-line read outputs at up to 68.67 fF against 64 | slew met; three read outputs at up to 68.69 fF | runs/closure_trackers1.rst |
-| fanout, port buffers | 8, every port | pass | pass | runs/closure_trackers1.rst |
-| clock-pin slew at typical | 150 ps | 167.8 ps on 3 of 4,925 register clock pins | met on every register clock pin | runs/closure_trackers1.rst |
-| clk_core insertion | 2.7 ns | 2.743 ns WIDE, 2.738 ns NARROW (maximum RC) | 2.645 ns WIDE, 2.648 ns NARROW | `make clock-tree` |
-| clk_core skew | 0.6 ns | 0.465 ns | 0.455 ns | `make clock-tree` |
-| WIDE against NARROW insertion | 0.2 ns | 0.005 ns | 0.003 ns | `make clock-tree` |
-| global-route overflow | none | 0 gcells | - | runs/route_trackers1.rst |
-| routing, antennas, grid | none | pass | not run | runs/signoff_clean_trackers1.rst |
-| DRC (the kit's main rules) and LVS | none | pass (DRC 23 min); the extra rules were not run | not run | runs/signoff_clean_trackers1.rst |
-| utilization | 53% at start | 53.9%; 57.4% final | - | `make check-placement`, sign-off |
-| estimator band density | at most 60% | 53.6% | - | `make check-placement` |
+| setup, WIDE, NARROW and SHIFT, slow corner | 0 ns | +0.006 ns (WIDE) after the ECO stages; -0.217 ns before them | +0.254 ns WIDE, +1.987 ns NARROW, +1.693 ns SHIFT | runs/setup_closure_trackers1.rst |
+| hold, every mode, slow, typical and fast corners | 0 ns | -0.076 ns in SHIFT at fast, 3 endpoints | -0.292 ns before the ECO stages (coefficient memory A_DIN[5], scan data inputs behind the tracker's clock gate), which the first ECO stage repairs | runs/setup_closure_trackers1.rst |
+| slew and capacitance | Liberty and SDC limits | u_coef_ram A_DIN[7] 1.08 ns against 0.595; three delay-line read outputs at up to 68.67 fF against 64 | no SRAM pin over its capacitance limit; eight SRAM enable pins at up to 0.69 ns against 0.60 | runs/setup_closure_trackers1.rst |
+| fanout, port buffers | 8, every port | pass | five nets over 8 before the first ECO stage, which clones and splits them | runs/setup_closure_trackers1.rst |
+| clock-pin slew at typical | 150 ps | 167.8 ps on 3 of 4,925 register clock pins (met at c438818) | four leaf drivers found, up to 240 ps, which every ECO stage sizes up | runs/setup_closure_trackers1.rst |
+| clk_core insertion | 2.7 ns | 2.743 ns WIDE, 2.738 ns NARROW (2.645 and 2.648 ns at c438818) | not run | `make clock-tree` |
+| clk_core skew | 0.6 ns | 0.465 ns (0.455 ns at c438818) | not run | `make clock-tree` |
+| WIDE against NARROW insertion | 0.2 ns | 0.005 ns (0.003 ns at c438818) | not run | `make clock-tree` |
+| global-route overflow | none | 0 gcells | 0 gcells | runs/setup_closure_trackers1.rst |
+| routing, antennas, grid | none | pass | routed without violations after the router's antenna rounds; sign-off not run | runs/setup_closure_trackers1.rst |
+| DRC (the kit's main rules) and LVS | none | pass (DRC 23 min) | not run | runs/signoff_clean_trackers1.rst |
+| DRC with the kit's extra rules | none | not run | not run; an early look on c438818's GDS found density markers (no fill is drawn) and markers inside the kit's SRAM layouts | runs/setup_closure_trackers1.rst |
+| utilization | 53% at start | 53.9%; 57.4% final | 53.9% at start | `make check-placement`, sign-off |
 | clock mux gating, both enables free | slack at least 0 | +0.221 ns hold at fast | not run | `make mux-gating` |
-| clk_core phases over 200 rate toggles | none shorter than 3.571 ns | low phase 3.484 ns at the mux, 3.473 ns at a register, the same in steady running; no switch made a shorter one | not run | `make clock-mux-sim` |
+| clk_core pulses over 200 accepted rate switches, slow and fast corners | every high phase at least 3.571 ns; no low phase after a switch shorter than in steady running | old test, both phases against 3.571 ns at slow: low 3.484 ns at the mux, 3.473 ns at a register | not run; at c438818 the new test passes: high 3.667 / 3.679 ns at slow and 3.613 / 3.631 ns at fast (mux / register), low 3.476 / 3.464 and 3.530 / 3.512 ns, equal to steady running (falling edge 0.108 ns late at slow, 0.059 ns at fast) | `make clock-mux-sim` |
 | scan shift | every chain flushes | 8 of 8 chains (7 x 658 and 259 flops) | not run | `make scan-flush` |
-| four-state power-up | no unknown control output | pass on the RTL and on the final netlist with SDF delays | not run | `scripts/xprop_sim` |
-| static IR drop | 3% per rail | 0.07% (fed at all 26 TopMetal1 pin shapes of each rail) | - | runs/signoff_clean_trackers1.rst |
+| four-state power-up | no unknown control output | pass on the RTL and on the final netlist | pass on the RTL and on c438818's final netlist; m_axis_tvalid follows the driven samples (7 rises each) | `scripts/xprop_sim` |
+| static IR drop | 3% per rail | 0.07% (fed at all 26 TopMetal1 pin shapes of each rail) | not run | runs/signoff_clean_trackers1.rst |
 | power | - | 59.7 mW (sign-off workload, WIDE, typical corner) | not run | runs/signoff_clean_trackers1.rst |
-| tone suppression, WIDE, 50,000 cycles | at least 20 dB | 60.37 dB | - | bench run tone_wide |
-| tone suppression, NARROW | at least 20 dB | 58.08 dB | - | bench run tone_narrow |
-| throughput | 1 sample per cycle | 1.0 | - | bench run workload |
-| coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | - | `signoff run --only coverage`, in CI |
-| mutants | the lock's thresholds | 90% (27 of 30), control 95% | 93% (28 of 30), control 100%, with the bench of commit b750470 | `signoff run --only mutants`, in CI |
-| size | about 33,000 cells | 55,113 logic cells, buffers aside | - | sign-off size check |
+| tone suppression, WIDE, 50,000 cycles | at least 20 dB | 60.37 dB | 60.37 dB (CI at a28ba9d) | bench run tone_wide |
+| tone suppression, NARROW | at least 20 dB | 58.08 dB | 58.08 dB (CI at a28ba9d) | bench run tone_narrow |
+| throughput | 1 sample per cycle | 1.0 | 1.0 | bench run workload |
+| coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | 99.24% lines, 98.15% branches (bench of 8bd4831) | `signoff run --only coverage`, in CI |
+| mutants | the lock's thresholds | 90% (27 of 30), control 95% | 93% (28 of 30), control 100% (CI at a28ba9d) | `signoff run --only mutants`, in CI |
+| size | about 33,000 cells | 55,113 logic cells, buffers aside | 55,621 | sign-off size check, synthesis |
 
 ## Status
 
 The design is not signed off. Closed so far: the specification, the reference model, the RTL of every unit at full
-size (frozen, see below), the unit benches, the top-level bench with mutants and coverage in CI, the constraints of
-the three modes, the flow to GDS on the designed floorplan (eight scan chains stitched in band order, the clock tree
-built as planned and balanced, global routing without overflow, detailed routing without violations, antennas
-clean), and the ECO stages on the routed database. One `make signoff` from a clean checkout ran every stage to GDS
-and the full `signoff run`, which passed 25 checks, DRC and LVS among them. structure and crossings passed every
-item of their own and failed only on two pending rows that commit 54df34d still carried, which are gone since. The
-scan flush, the mux gating analysis and the four-state power-up simulation pass on the final netlist. clk_core
-insertion is closed: the converter clock copies had hung a millimetre of wire on the clock port nets, which made
-every clk_core edge 0.1 ns late, and with the copies at the clock pins `make clock-tree` passes on the third ECO's
-database of commit c438818 (2.645 ns, skew 0.455 ns). On that database clock-pin slew and hold are met too. The
-third ECO sized up the tracker leaf behind the three pins at 167.8 ps and the narrow converter clock's copy, and
-put one delay cell ahead of each of the three crossings that missed SHIFT hold by up to 0.076 ns, and of two near
-misses.
+size (frozen, with one change since, see below), the unit benches, the top-level bench with mutants and coverage in
+CI, the constraints of the three modes, the flow to GDS on the designed floorplan, and the ECO stages on the routed
+database. One `make signoff` from a clean checkout (54df34d) ran every stage to GDS and the full `signoff run`, which
+passed 25 checks, DRC and LVS among them.
+
+Setup now closes in the main flow. The worst routed paths of 54df34d were 38 cells deep in the estimator's update
+add and one buf_1 tree at 1.5 ns slews; with the flow's margins and slew bar, the capture flops at their SRAM pins
+and the carry-select update adder, the routed database of 53ba364 meets setup in every mode at the slow corner
+before any ECO stage (+0.254 ns in WIDE) and no SRAM output is over its capacitance limit. Each ECO stage now ends
+with a timing check of every mode and corner on its own extraction and stops the flow on any negative slack. The
+clock mux test judges the requirement's pulses at both corners and passes on c438818's database, the bench tests
+idle-channel data on AXI4-Lite, and the four-state bench checks m_axis_tvalid against the samples it drove. The
+hand-off views (`make views`) and their consistency check, the integration notes and the constraints review exist;
+the views are not committed yet, since they must come from the closure database.
 
 Open (each miss stands in signoff/pending with its figure):
 
-- Setup after the third ECO: -0.030 ns in WIDE on 14 estimator endpoints, where the clean checkout met it by
-  +0.006 ns. The stage's own timing read +0.041 ns, on the extraction from before its edits and reroute, and it has
-  no timing check after its own extraction yet. Its first run (4688abd) passed insert_buffer database units where
-  it takes microns and put its five delay cells in the die's north-east corner (-0.970 ns); commit c438818 fixed
-  that.
-- The third ECO's database has been judged only by slack, electrical, clocks and `make clock-tree`. DRC, LVS, the
-  other sign-off checks and the other own checks have not run on it, and no clean checkout of commit c438818 or
-  later has run `make signoff`.
-- Capacitance: three delay-line read outputs (bank 2 B_DOUT[16] and [17], bank 0 B_DOUT[21]) at up to 68.69 fF
-  against 64. repair_design with a 15% margin in the first and third ECOs did not buffer them, and the reason has
-  not been traced.
-- The clock mux test fails its 3.571 ns bar on duty distortion: every low phase of clk_core is 3.484 ns at the mux
-  and 3.473 ns at a register at the slow corner, because the mux cells and the tree delay falling edges more than
-  rising ones. No switch made a phase shorter than steady running. The bar leaves no room for any distortion of
-  the duty cycle, so either the mux and tree must keep it exactly or the requirement needs a margin.
-- DRC runs the kit's main rules only (`decks.extra_rules = false`), as a release does on a block of over 10,000
-  cells. The extra rules have not run on this machine.
-- The ECO stages time slow and fast in one session. clk_core is a generated clock, and its latency at fast then
-  takes the slow corner's, so their hold repair can add more than sign-off needs. The third ECO's shift findings
-  showed it (77 endpoints and -0.256 ns against 5 and -0.076 ns), and now time one corner a session.
+- The ECO stages, the full sign-off and the own checks have not run to the end on the database of 53ba364. The
+  first stage's run in this work tree stopped on a name clash in eco_lib.tcl (fixed in a28ba9d) and was started
+  again; it had not reached sign-off when these figures were written. No clean checkout of 53ba364 or later has run
+  `make signoff`; a clean checkout of b581a00 reproduced the global route of the work tree exactly (+0.090 ns at the
+  end of its repair, 52 endpoints under the margin) and was stopped to free the machine.
+- Before the ECO stages, eight SRAM enable pins are at up to 0.69 ns against their 0.60 ns slew limit, and the
+  routed hold misses reach -0.292 ns. The ECO stages repair both; whether sign-off agrees has not been seen.
+- DRC with the kit's extra rules has not run on a closure candidate. On c438818's GDS its table decks found density
+  markers (the flow draws no metal or active fill, and TopMetal2 is left to the SoC, so TM2.c cannot be met inside
+  the block) and markers inside the kit's SRAM layouts; its maximal deck had not finished after 3.5 hours. The
+  release may run the main rules only (`decks.extra_rules = false`), as the sign-off command does for a block of
+  this size.
 - The ECO stages repair setup by sizing and pin swaps only, because the resizer's rebuffering on incremental global
-  routes stopped with an error or crashed.
-- The size: one tracker gives 55,113 logic cells against the planned 33,000. The tracker, the estimator and the
+  routes stopped with an error or crashed. Their own repairs still load slow and fast in one session, which
+  overstates fast hold on clk_core; their checks time one corner a session.
+- The size: one tracker gives 55,621 logic cells against the planned 33,000. The tracker, the estimator and the
   FLL each synthesize to about twice the architecture's estimate, so the block has six SRAMs, not seven.
 - With one tracker the minimum-separation flag of design review R1 cannot be raised at the top. Only the model and
   the unit benches of the crossing at two trackers test it.
@@ -106,6 +102,8 @@ Open (each miss stands in signoff/pending with its figure):
   macros' enable pins caught it, but sign-off's design check forbids a bench that reaches inside the design, and
   an assertion in the SRAM wrapper does not help, since sign-off builds the bench without Verilator's --assert. The
   bench keeps a shift phase with the tracker running and every macro in use as it begins.
+- The flow-only multicycle on scan_en and the resets' hold false paths have no proof or testbench assertion yet
+  (doc/constraints.rst). The scan capture cycle (scan_mode high, scan_en low) is in no timed mode.
 
 ## RTL freeze
 
