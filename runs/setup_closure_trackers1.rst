@@ -166,3 +166,28 @@ markers after 3 h 35 min and was stopped to free the machine for the flow. Marke
 Every other table deck reported none. The density rules need a fill step that the flow does not have, and TM2.c
 cannot be met inside a block that leaves TopMetal2 to the SoC. The markers inside the kit's SRAMs are in its own
 layout. None of this has been fixed, and the run on the closure candidate's GDS is still to come.
+
+ECO stages on 53ba364
+---------------------
+
+``make signoff NUM_CORES=12`` then ran the ECO stages in the work tree. The first run of the first stage stopped
+after its findings: inside namespace eco, the bare name repair_timing resolved to eco::repair_timing itself
+('wrong # args'), fixed in a28ba9d. In the second run the first stage put 241 delay cells ahead of SHIFT hold
+endpoints from its findings, sized four clock leaf drivers, buffered the ports and cloned the drivers over eight
+loads, repaired hold, and rerouted 798 nets. Its own check then passed::
+
+    mode     corner    setup     hold
+    wide     slow     0.2653   0.1237
+    wide     typ      2.5547   0.0749
+    wide     fast     2.8346   0.0299
+    narrow   slow     1.9977   0.1237
+    narrow   typ      2.5547   0.0749
+    narrow   fast     2.8346   0.0299
+    shift    slow     1.6444   0.1235
+    shift    typ      2.6288   0.0749
+    shift    fast     2.8851   0.0382
+    ECO CHECK PASS: build/flow/trackers1/eco_check/structure
+
+On its database, WIDE at the slow corner, report_check_types finds no capacitance or fanout violation and two slew
+violations, the delay-line banks' A_DIN[23] at 0.60 ns against 0.595. The second and third stages, the supply step,
+the views, the full sign-off and the own checks had not finished when this record was written.
