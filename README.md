@@ -9,10 +9,10 @@ AXI4-Lite. The processor places it four times.
 
 ![Routed layout](runs/layout.png)
 
-The picture (`make layout-image`) is the final database of the clean checkout's run at commit 54df34d
-(runs/signoff_clean_trackers1.rst): the four delay-line memories along the south edge with their logic in the
-channel between the rows, the tracker's history memory in the north-west corner, and the coefficient memory below
-the estimator band.
+The picture (`make layout-image LAYOUT_DB=...`) is the routed database of commit 53ba364 before the ECO stages,
+from the work tree's run (runs/setup_closure_trackers1.rst): the four delay-line memories along the south edge with
+their logic in the channel between the rows, the tracker's history memory in the north-west corner, and the
+coefficient memory below the estimator band, with the grid's Metal5 and TopMetal1 straps over all.
 
 ## Targets and results
 
