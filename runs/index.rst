@@ -142,10 +142,10 @@ lines and what followed from it.
      - setup_closure_trackers1.rst
    * - carry-select update adder, work tree
      - 53ba364
-     - routed database, before the ECO stages
-     - +0.254 (wide)
+     - second ECO stage (routed: setup +0.254, hold -0.292)
+     - +0.378 (wide)
      - 0
-     - -0.292 (wide, slow)
+     - +0.015 (shift, fast)
      - 0
      - 0 (router)
      - 1,932 x 1,289

@@ -189,5 +189,31 @@ loads, repaired hold, and rerouted 798 nets. Its own check then passed::
     ECO CHECK PASS: build/flow/trackers1/eco_check/structure
 
 On its database, WIDE at the slow corner, report_check_types finds no capacitance or fanout violation and two slew
-violations, the delay-line banks' A_DIN[23] at 0.60 ns against 0.595. The second and third stages, the supply step,
-the views, the full sign-off and the own checks had not finished when this record was written.
+violations, the delay-line banks' A_DIN[23] at 0.60 ns against 0.595.
+
+The second stage took out the late subtrees' balancing pads and padded early leaves, put three delay cells ahead of
+SHIFT hold endpoints, repaired hold and rerouted 121 nets. Its own check passed too::
+
+    mode     corner    setup     hold
+    wide     slow     0.3783   0.1955
+    wide     typ      2.5547   0.1064
+    wide     fast     2.8346   0.0317
+    narrow   slow     2.0684   0.1955
+    narrow   typ      2.5547   0.1064
+    narrow   fast     2.8346   0.0317
+    shift    slow     1.6885   0.1524
+    shift    typ      2.6288   0.0696
+    shift    fast     2.8851   0.0147
+    ECO CHECK PASS: build/flow/trackers1/eco_check/timing
+
+``make clock-tree`` on its database and extraction::
+
+    CLOCK wide   insertion 2.689 ns  limit 2.7 ns  ok
+    CLOCK wide   skew      0.491 ns  limit 0.6 ns  ok
+    CLOCK narrow insertion 2.680 ns  limit 2.7 ns  ok
+    CLOCK narrow skew      0.491 ns  limit 0.6 ns  ok
+    CLOCK wide-narrow insertion 0.009 ns  limit 0.2 ns  ok
+    CLOCK TREE PASS
+
+The third stage, the supply step, the views, the full sign-off and the own checks had not finished when this record
+was written; the insertion's 11 ps of room is the figure to watch there.

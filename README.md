@@ -22,21 +22,21 @@ checks (runs/signoff_clean_trackers1.rst). Since then the flow repairs against s
 SRAM read-data capture flop at its pin, every ECO stage ends with its own timing check, and the estimator's update
 add is a carry-select adder (commit 53ba364, the one RTL change after freeze). The column "53ba364" holds what was
 measured in the work tree on the routed database of those flow inputs, before the ECO stages and after the first
-of them, with `make eco-check` and the path and electrical reports of runs/setup_closure_trackers1.rst (flow
-through global route with 4 threads, detailed route with 8, ECO stages with 12). The other ECO stages, the full
+two of them, with `make eco-check` and the path and electrical reports of runs/setup_closure_trackers1.rst (flow
+through global route with 4 threads, detailed route with 8, ECO stages with 12). The third ECO stage, the full
 sign-off and the own checks have not completed on it; rows marked "not run" wait for that run. The column "c438818" is the third ECO's database of the previous closure record
 (runs/closure_trackers1.rst), where only the checks named there ran.
 
-| target | limit | clean checkout, 54df34d | 53ba364, routed, and after the first ECO stage | run |
+| target | limit | clean checkout, 54df34d | 53ba364, routed, and after the first two ECO stages | run |
 |---|---|---|---|---|
 | setup, WIDE, NARROW and SHIFT, slow corner | 0 ns | +0.006 ns (WIDE) after the ECO stages; -0.217 ns before them | +0.254 ns WIDE, +1.987 ns NARROW, +1.693 ns SHIFT | runs/setup_closure_trackers1.rst |
-| hold, every mode, slow, typical and fast corners | 0 ns | -0.076 ns in SHIFT at fast, 3 endpoints | -0.292 ns before the ECO stages (coefficient memory A_DIN[5], scan data inputs behind the tracker's clock gate); met in every mode and corner after the first stage (+0.030 ns WIDE at fast), setup then +0.265 ns WIDE | runs/setup_closure_trackers1.rst |
+| hold, every mode, slow, typical and fast corners | 0 ns | -0.076 ns in SHIFT at fast, 3 endpoints | -0.292 ns before the ECO stages (coefficient memory A_DIN[5], scan data inputs behind the tracker's clock gate); met in every mode and corner after the first stage (+0.030 ns) and the second (+0.015 ns, SHIFT at fast), setup then +0.378 ns WIDE | runs/setup_closure_trackers1.rst |
 | slew and capacitance | Liberty and SDC limits | u_coef_ram A_DIN[7] 1.08 ns against 0.595; three delay-line read outputs at up to 68.67 fF against 64 | no SRAM pin over its capacitance limit; eight SRAM enable pins at up to 0.69 ns against 0.60 before the ECO stages; after the first, only two delay-line A_DIN[23] pins, at 0.60 ns against 0.595 | runs/setup_closure_trackers1.rst |
 | fanout, port buffers | 8, every port | pass | five nets over 8 before the first ECO stage, none after it | runs/setup_closure_trackers1.rst |
 | clock-pin slew at typical | 150 ps | 167.8 ps on 3 of 4,925 register clock pins (met at c438818) | four leaf drivers found, up to 240 ps, which every ECO stage sizes up | runs/setup_closure_trackers1.rst |
-| clk_core insertion | 2.7 ns | 2.743 ns WIDE, 2.738 ns NARROW (2.645 and 2.648 ns at c438818) | not run | `make clock-tree` |
-| clk_core skew | 0.6 ns | 0.465 ns (0.455 ns at c438818) | not run | `make clock-tree` |
-| WIDE against NARROW insertion | 0.2 ns | 0.005 ns (0.003 ns at c438818) | not run | `make clock-tree` |
+| clk_core insertion | 2.7 ns | 2.743 ns WIDE, 2.738 ns NARROW (2.645 and 2.648 ns at c438818) | 2.689 ns WIDE, 2.680 ns NARROW after the second ECO stage | `make clock-tree` |
+| clk_core skew | 0.6 ns | 0.465 ns (0.455 ns at c438818) | 0.491 ns after the second ECO stage | `make clock-tree` |
+| WIDE against NARROW insertion | 0.2 ns | 0.005 ns (0.003 ns at c438818) | 0.009 ns after the second ECO stage | `make clock-tree` |
 | global-route overflow | none | 0 gcells | 0 gcells | runs/setup_closure_trackers1.rst |
 | routing, antennas, grid | none | pass | routed without violations after the router's antenna rounds; sign-off not run | runs/setup_closure_trackers1.rst |
 | DRC (the kit's main rules) and LVS | none | pass (DRC 23 min) | not run | runs/signoff_clean_trackers1.rst |
@@ -68,7 +68,8 @@ add and one buf_1 tree at 1.5 ns slews; with the flow's margins and slew bar, th
 and the carry-select update adder, the routed database of 53ba364 meets setup in every mode at the slow corner
 before any ECO stage (+0.254 ns in WIDE) and no SRAM output is over its capacitance limit. Each ECO stage now ends
 with a timing check of every mode and corner on its own extraction and stops the flow on any negative slack. After
-the first stage that check passes: setup +0.265 ns and hold +0.030 ns at worst, over all three modes and corners. The
+the first stage that check passes (setup +0.265 ns, hold +0.030 ns at worst over all three modes and corners), and
+after the second too (+0.378 ns, +0.015 ns), with clk_core insertion at 2.689 ns against 2.7. The
 clock mux test judges the requirement's pulses at both corners and passes on c438818's database, the bench tests
 idle-channel data on AXI4-Lite, and the four-state bench checks m_axis_tvalid against the samples it drove. The
 hand-off views (`make views`) and their consistency check, the integration notes and the constraints review exist;
