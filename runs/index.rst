@@ -142,10 +142,10 @@ lines and what followed from it.
      - setup_closure_trackers1.rst
    * - carry-select update adder, work tree
      - 53ba364
-     - second ECO stage (routed: setup +0.254, hold -0.292)
+     - third ECO stage (routed: setup +0.254, hold -0.292)
      - +0.378 (wide)
      - 0
-     - +0.015 (shift, fast)
+     - +0.039 (wide, fast)
      - 0
      - 0 (router)
      - 1,932 x 1,289

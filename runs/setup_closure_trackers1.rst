@@ -215,5 +215,22 @@ SHIFT hold endpoints, repaired hold and rerouted 121 nets. Its own check passed 
     CLOCK wide-narrow insertion 0.009 ns  limit 0.2 ns  ok
     CLOCK TREE PASS
 
-The third stage, the supply step, the views, the full sign-off and the own checks had not finished when this record
-was written; the insertion's 11 ps of room is the figure to watch there.
+The third stage put ten delay cells ahead of SHIFT hold endpoints, ran repair_design with its 10% slew and 15%
+capacitance margins, repaired hold and rerouted 141 nets. Its own check passed::
+
+    mode     corner    setup     hold
+    wide     slow     0.3782   0.2210
+    wide     typ      2.5547   0.1175
+    wide     fast     2.8346   0.0390
+    narrow   slow     2.0684   0.2210
+    narrow   typ      2.5547   0.1175
+    narrow   fast     2.8346   0.0390
+    shift    slow     1.7010   0.2212
+    shift    typ      2.6288   0.1049
+    shift    fast     2.8851   0.0404
+    ECO CHECK PASS: build/flow/trackers1/eco_check/closure
+
+On its database, WIDE at the slow corner, report_check_types finds no slew or capacitance violation and one fanout
+violation: clkbuf_3_0_0_clk_cfg_tree drives nine pins against eight. The supply step, GDS, views, the full sign-off,
+the clock tree on the final extraction and the own checks had not finished when this record was written; the
+insertion's 11 ps of room after the second stage is the figure to watch there.

@@ -21,18 +21,18 @@ RTL through the flow, two ECO stages and the supply step to GDS, then the full `
 checks (runs/signoff_clean_trackers1.rst). Since then the flow repairs against setup and slew margins and puts each
 SRAM read-data capture flop at its pin, every ECO stage ends with its own timing check, and the estimator's update
 add is a carry-select adder (commit 53ba364, the one RTL change after freeze). The column "53ba364" holds what was
-measured in the work tree on the routed database of those flow inputs, before the ECO stages and after the first
-two of them, with `make eco-check` and the path and electrical reports of runs/setup_closure_trackers1.rst (flow
-through global route with 4 threads, detailed route with 8, ECO stages with 12). The third ECO stage, the full
+measured in the work tree on the routed database of those flow inputs, before the ECO stages and after each of
+them, with `make eco-check` and the path and electrical reports of runs/setup_closure_trackers1.rst (flow
+through global route with 4 threads, detailed route with 8, ECO stages with 12). The supply step, the full
 sign-off and the own checks have not completed on it; rows marked "not run" wait for that run. The column "c438818" is the third ECO's database of the previous closure record
 (runs/closure_trackers1.rst), where only the checks named there ran.
 
-| target | limit | clean checkout, 54df34d | 53ba364, routed, and after the first two ECO stages | run |
+| target | limit | clean checkout, 54df34d | 53ba364, routed, and after the ECO stages | run |
 |---|---|---|---|---|
 | setup, WIDE, NARROW and SHIFT, slow corner | 0 ns | +0.006 ns (WIDE) after the ECO stages; -0.217 ns before them | +0.254 ns WIDE, +1.987 ns NARROW, +1.693 ns SHIFT | runs/setup_closure_trackers1.rst |
-| hold, every mode, slow, typical and fast corners | 0 ns | -0.076 ns in SHIFT at fast, 3 endpoints | -0.292 ns before the ECO stages (coefficient memory A_DIN[5], scan data inputs behind the tracker's clock gate); met in every mode and corner after the first stage (+0.030 ns) and the second (+0.015 ns, SHIFT at fast), setup then +0.378 ns WIDE | runs/setup_closure_trackers1.rst |
-| slew and capacitance | Liberty and SDC limits | u_coef_ram A_DIN[7] 1.08 ns against 0.595; three delay-line read outputs at up to 68.67 fF against 64 | no SRAM pin over its capacitance limit; eight SRAM enable pins at up to 0.69 ns against 0.60 before the ECO stages; after the first, only two delay-line A_DIN[23] pins, at 0.60 ns against 0.595 | runs/setup_closure_trackers1.rst |
-| fanout, port buffers | 8, every port | pass | five nets over 8 before the first ECO stage, none after it | runs/setup_closure_trackers1.rst |
+| hold, every mode, slow, typical and fast corners | 0 ns | -0.076 ns in SHIFT at fast, 3 endpoints | -0.292 ns before the ECO stages (coefficient memory A_DIN[5], scan data inputs behind the tracker's clock gate); met in every mode and corner after each ECO stage: +0.030, +0.015 and +0.039 ns at worst; setup +0.378 ns WIDE after the third | runs/setup_closure_trackers1.rst |
+| slew and capacitance | Liberty and SDC limits | u_coef_ram A_DIN[7] 1.08 ns against 0.595; three delay-line read outputs at up to 68.67 fF against 64 | no SRAM pin over its capacitance limit; eight SRAM enable pins at up to 0.69 ns against 0.60 before the ECO stages; after the first, two delay-line A_DIN[23] pins at 0.60 ns against 0.595; none after the third | runs/setup_closure_trackers1.rst |
+| fanout, port buffers | 8, every port | pass | five nets over 8 before the first ECO stage, none after it; after the third, one clk_cfg tree buffer drives nine pins | runs/setup_closure_trackers1.rst |
 | clock-pin slew at typical | 150 ps | 167.8 ps on 3 of 4,925 register clock pins (met at c438818) | four leaf drivers found, up to 240 ps, which every ECO stage sizes up | runs/setup_closure_trackers1.rst |
 | clk_core insertion | 2.7 ns | 2.743 ns WIDE, 2.738 ns NARROW (2.645 and 2.648 ns at c438818) | 2.689 ns WIDE, 2.680 ns NARROW after the second ECO stage | `make clock-tree` |
 | clk_core skew | 0.6 ns | 0.465 ns (0.455 ns at c438818) | 0.491 ns after the second ECO stage | `make clock-tree` |
@@ -69,7 +69,8 @@ and the carry-select update adder, the routed database of 53ba364 meets setup in
 before any ECO stage (+0.254 ns in WIDE) and no SRAM output is over its capacitance limit. Each ECO stage now ends
 with a timing check of every mode and corner on its own extraction and stops the flow on any negative slack. After
 the first stage that check passes (setup +0.265 ns, hold +0.030 ns at worst over all three modes and corners), and
-after the second too (+0.378 ns, +0.015 ns), with clk_core insertion at 2.689 ns against 2.7. The
+after the second and third too (+0.378 ns and +0.039 ns after the third), with clk_core insertion at 2.689 ns
+against 2.7 after the second. The
 clock mux test judges the requirement's pulses at both corners and passes on c438818's database, the bench tests
 idle-channel data on AXI4-Lite, and the four-state bench checks m_axis_tvalid against the samples it drove. The
 hand-off views (`make views`) and their consistency check, the integration notes and the constraints review exist;
@@ -77,13 +78,13 @@ the views are not committed yet, since they must come from the closure database.
 
 Open (each miss stands in signoff/pending with its figure):
 
-- The ECO stages, the full sign-off and the own checks have not run to the end on the database of 53ba364. The
-  first stage's run in this work tree stopped on a name clash in eco_lib.tcl (fixed in a28ba9d) and was started
-  again; it had not reached sign-off when these figures were written. No clean checkout of 53ba364 or later has run
+- The supply step, the full sign-off and the own checks have not run to the end on the database of 53ba364. The
+  first ECO stage's run in this work tree stopped on a name clash in eco_lib.tcl (fixed in a28ba9d) and was started
+  again; the run had not reached sign-off when these figures were written. No clean checkout of 53ba364 or later has run
   `make signoff`; a clean checkout of b581a00 reproduced the global route of the work tree exactly (+0.090 ns at the
   end of its repair, 52 endpoints under the margin) and was stopped to free the machine.
-- After the first ECO stage two delay-line A_DIN[23] pins are at 0.60 ns against their 0.595 ns slew limit, which
-  the third stage's repair_design (10% slew margin) has still to take. Sign-off has not judged that database.
+- After the third ECO stage one clk_cfg tree buffer (clkbuf_3_0_0_clk_cfg_tree) drives nine pins against the
+  fanout limit of eight, the cause not yet traced. Sign-off has not judged that database.
 - DRC with the kit's extra rules has not run on a closure candidate. On c438818's GDS its table decks found density
   markers (the flow draws no metal or active fill, and TopMetal2 is left to the SoC, so TM2.c cannot be met inside
   the block) and markers inside the kit's SRAM layouts; its maximal deck had not finished after 3.5 hours. The
