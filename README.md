@@ -70,10 +70,9 @@ before any ECO stage (+0.254 ns in WIDE) and no SRAM output is over its capacita
 with a timing check of every mode and corner on its own extraction and stops the flow on any negative slack. After
 the first stage that check passes (setup +0.265 ns, hold +0.030 ns at worst over all three modes and corners), and
 after the second and third too (+0.378 ns and +0.039 ns after the third), with clk_core insertion at 2.689 ns
-against 2.7 after the second. The
-clock mux test judges the requirement's pulses at both corners and passes on c438818's database, the bench tests
-idle-channel data on AXI4-Lite, and the four-state bench checks m_axis_tvalid against the samples it drove. The
-hand-off views (`make views`) and their consistency check, the integration notes and the constraints review exist;
+against 2.7 after the second. The clock mux test judges the requirement's pulses at both corners and passes on
+c438818's database, the bench tests idle-channel data on AXI4-Lite, and the four-state bench checks m_axis_tvalid
+against the samples it drove. The hand-off views (`make views`) and their consistency check, the integration notes and the constraints review exist;
 the views are not committed yet, since they must come from the closure database.
 
 Open (each miss stands in signoff/pending with its figure):
