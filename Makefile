@@ -242,8 +242,10 @@ $(BUILD)/eco_closure.done: $(BUILD)/eco_closure.hash
 	$(call ECO_CHECK,$(ECO_RESULTS)/7_3_eco.odb,$(ECO_RESULTS)/7_3_eco.spef,closure)
 	touch $@
 
-# The final database with supplies and metal fill, its netlist, extraction and GDS, in the ECO variant
-$(BUILD)/eco_gds.done: $(BUILD)/eco_closure.done flow/eco_supplies.tcl flow/fill_config.py
+# The final database with supplies and metal fill, its netlist, extraction and GDS, in the ECO variant. The GDS
+# then gets Activ and TopMetal1 fill, which the database does not hold. The fill reads the merged GDS, which do-gds
+# writes afresh on every run, so a rerun never fills a filled GDS.
+$(BUILD)/eco_gds.done: $(BUILD)/eco_closure.done flow/eco_supplies.tcl flow/fill_config.py flow/fill_gds.py
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	$(PYTHON) flow/fill_config.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(BUILD)/fill.json
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_supplies.tcl) RUN_LOG_NAME_STEM=7_4_eco_supplies \
@@ -253,6 +255,10 @@ $(BUILD)/eco_gds.done: $(BUILD)/eco_closure.done flow/eco_supplies.tcl flow/fill
 	for sdc in 5_route.sdc 6_1_fill.sdc; do cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/$$sdc; done
 	$(ORFS_ECO) do-6_final.sdc do-6_report
 	$(ORFS_ECO) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
+	rm -f $(ECO_RESULTS)/6_final.filling.gds
+	klayout -b -r flow/fill_gds.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_final.filling.gds \
+		2>&1 | tee $(BUILD)/eco_fill_gds.log; exit $${PIPESTATUS[0]}
+	mv $(ECO_RESULTS)/6_final.filling.gds $(ECO_RESULTS)/6_final.gds
 	touch $@
 
 eco: $(BUILD)/eco_gds.done
