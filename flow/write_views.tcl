@@ -13,31 +13,52 @@ set body [read $file]
 close $file
 file delete $scratch
 
-# On TopMetal1 the block has only the supply straps, which are the VDD and VSS pins. The abstract's obstruction
-# there covers the straps and the gaps between them, which would keep the SoC from its own supply pins, so it is
-# left out.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
+# TopMetal1 holds the supply straps, which are the VDD and VSS pins, and the GDS's fill between them. The abstract's
+# own obstruction there covers the pins too, which would keep the SoC from its supply connections, so it is replaced
+# by the outline less the straps. The obstruction reaches the straps and the outline, because the fill needs 3 um
+# (TM1Fil.c) from any other TopMetal1 and a router keeps only the layer's spacing from an obstruction.
+set block [ord::get_db_block]
+set straps {}
+foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[[$box getTechLayer] getName] eq "TopMetal1"} {
-                error "net [$net getName] has a shape on TopMetal1, which the abstract leaves unobstructed"
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+                continue
             }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                error "net [$net getName] has a shape on TopMetal1, which holds only the supply straps"
+            }
+            lappend straps [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
 }
+if {![llength $straps]} {
+    error "the database has no supply strap on TopMetal1"
+}
+set die [$block getDieArea]
+set open [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+foreach strap $straps {
+    set open [odb::subtractSet $open $strap]
+}
+set obstruction [list "    LAYER TopMetal1 ;"]
+foreach rect [odb::getRectangles $open] {
+    set corners [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+        format %.3f [ord::dbu_to_microns $value]
+    }]
+    lappend obstruction "     RECT  [join $corners] ;"
+}
+
 set kept {}
-set obstruction 0
+set inside 0
 set skipping 0
 foreach line [split $body "\n"] {
     if {[regexp {^  OBS} $line]} {
-        set obstruction 1
-    } elseif {$obstruction && [regexp {^  END} $line]} {
-        set obstruction 0
+        set inside 1
+    } elseif {$inside && [regexp {^  END} $line]} {
+        set inside 0
         set skipping 0
-    } elseif {$obstruction && [regexp {^ +LAYER (\S+) ;} $line -> layer]} {
+        lappend kept {*}$obstruction
+    } elseif {$inside && [regexp {^ +LAYER (\S+) ;} $line -> layer]} {
         set skipping [expr {$layer eq "TopMetal1"}]
     }
     if {!$skipping} {
