@@ -40,10 +40,10 @@ Block and views
      - VDD and VSS, 26 TopMetal1 straps each, running north-south
    * - SoC layers over the block
      - TopMetal2 only
-   * - metal fill
-     - drawn in the block on Metal1 to Metal5 by the supply step since 47a0b64 (not in the views above); none on
-       TopMetal1 or TopMetal2, whose density the SoC's fill must bring up (the block alone has TopMetal1 at 10.2%
-       of its outline and no TopMetal2)
+   * - fill
+     - Metal1 to Metal5 in the database, drawn by the supply step since 47a0b64. Activ and TopMetal1 in the GDS
+       alone, added after the merge by flow/fill_gds.py. None on TopMetal2, whose density the SoC's fill must
+       bring up.
    * - corners
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, the SRAMs' fast view at -55 C)
 
@@ -58,7 +58,7 @@ are also copied to views/, where they are kept under version control.
      - note
    * - abstract
      - views/callao_nbic.lef
-     - outline, pins as placed, supply straps, obstructions on Metal1 to Metal5
+     - outline, pins as placed, supply straps, obstructions on Metal1 to Metal5 and on TopMetal1 off the straps
    * - timing models
      - views/callao_nbic_MODE_CORNER.lib
      - WIDE, NARROW and SHIFT at slow, typical and fast, each written in a session with one corner loaded
@@ -164,11 +164,13 @@ group, on the pin's layer:
 
 The abstract's obstructions are the block's own shapes, bloated by ten spacings and merged. They cover 61 to 91% of
 the outline on each of Metal1 to Metal5, and what is left is scattered, so the SoC
-should plan no route over the block below TopMetal2. On TopMetal1 the block has only its supply straps, which are
-the VDD and VSS pins, so the abstract has no obstruction there and the SoC's TopVia2 connections land on the pins
-directly. ``make views`` stops if any other net has a shape on TopMetal1. The gaps between the straps are open in the
-abstract, but we plan that layer as the block's supply layer, and the SoC's own routes over the block belong on
-TopMetal2, where the block draws nothing.
+should plan no route over the block below TopMetal2. On TopMetal1 the block has its supply straps, which are the
+VDD and VSS pins, and fill in the gaps between them, which only the GDS holds. The abstract obstructs TopMetal1
+over the whole outline except the pins, so the SoC joins the pins from TopMetal2 through TopVia2 and draws no
+TopMetal1 over the block. The fill keeps 3 um from the straps and the outline, but the obstruction reaches both,
+because the fill needs 3 um from any other TopMetal1 (TM1Fil.c) and a router keeps only the layer's spacing of
+1.64 um from an obstruction. ``make views`` stops if a net other than VDD and VSS has a shape on TopMetal1. The
+SoC's own routes over the block belong on TopMetal2, where the block draws nothing.
 
 Pins
 ----
@@ -518,9 +520,10 @@ Known misses
        the flat constraints for every endpoint clock
      - take the reset assertion bound (7.143 ns inside the block) from the section on resets, not from the arcs
    * - DRC extra rules, global densities
-     - Activ 31.0% against 35% (AFil.g), TopMetal1 10.2% against 25% (TM1.c), TopMetal2 0% (TM2.c), on the
-       filled work tree GDS of 53ba364
-     - the SoC's fill must make up the chip's averages over the four copies
+     - TopMetal2 0% against 25% (TM2.c) on the filled work tree GDS of 53ba364, which also failed Activ (31.0%,
+       AFil.g) and TopMetal1 (10.2%, TM1.c). The Activ and TopMetal1 fill drawn since then has not been checked
+       by ``make drc-extra``.
+     - the SoC's fill must make up the TopMetal2 average over the four copies
    * - size
      - 55,621 logic cells against a plan of 33,000, one tracker and six SRAMs
      - an outline of 2.632 mm2, and one interferer per beam
