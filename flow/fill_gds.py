@@ -25,7 +25,7 @@ with open(deck) as handle:
     rules = json.load(handle)["drc_rules"]
 
 BOUNDARY = (189, 0)
-CELL_BOUNDARY = (189, 4)
+OUTLINE = (189, 4)
 ACTIV = [(1, 0), (1, 20)]
 ACTIV_FILL = (1, 22)
 ACTIV_NOFILL = (1, 23)
@@ -47,11 +47,14 @@ MACRO_MARGIN = 2.0
 ACTIV_EDGE = rules["AFil_i"]
 TOPMETAL1_EDGE = rules["TM1Fil_c"]
 
-# Tiles of each pass, largest first, as (size, space) in um. Activ fill can go only into the ring outside the rows,
-# the macro keep-outs and the dropped rows, because the kit's fill cells carry contacts and poly every row. The
-# first tiles are therefore near the largest width (AFil.a) at the smallest space (AFil.b).
-ACTIV_TILES = [(4.8, rules["AFil_b"]), (3.0, rules["AFil_b"]), (2.0, rules["AFil_b"]), (rules["AFil_a1"], rules["AFil_b"])]
-TOPMETAL1_TILES = [(6.0, rules["TM1Fil_b"]), (rules["TM1Fil_a"], rules["TM1Fil_b"])]
+# Tiles of each pass, largest first, as (width, height, space) in um. Activ fill can go only into the ring outside
+# the rows, the macro keep-outs and the dropped rows, because the kit's fill cells carry contacts and poly in every
+# row. The first tiles are therefore bars just under the largest width (AFil.a) at the smallest space (AFil.b),
+# along the ring's sides, which took Activ from 35.2% with squares alone to 36.6%.
+ACTIV_TILES = [(24.0, 4.8, rules["AFil_b"]), (4.8, 24.0, rules["AFil_b"]), (4.8, 4.8, rules["AFil_b"]),
+               (3.0, 3.0, rules["AFil_b"]), (2.0, 2.0, rules["AFil_b"]), (1.0, 1.0, rules["AFil_b"])]
+# TopMetal1 squares of 6 um in the 57.6 um between the straps' keep-outs give about 40% with the straps
+TOPMETAL1_TILES = [(6.0, 6.0, rules["TM1Fil_b"]), (rules["TM1Fil_a"], rules["TM1Fil_a"], rules["TM1Fil_b"])]
 
 # Input
 layout = db.Layout()
@@ -83,9 +86,15 @@ def microns(value):
     return round(value / dbu)
 
 
+# The die's prBoundary, which the merge writes from the DEF's DIEAREA on the boundary purpose. The density deck
+# measures over 189/0 where there is one and over the layout's extent otherwise, so no fill may leave the die.
 die = db.Region(top.shapes(layer(BOUNDARY))).merged()
 if die.is_empty():
-    fail(f"{source} has no prBoundary ({BOUNDARY[0]}/{BOUNDARY[1]}) in {top.name}")
+    die = db.Region(top.shapes(layer(OUTLINE))).merged()
+if die.is_empty():
+    fail(f"{top.name} in {source} has no prBoundary ({BOUNDARY[0]}/{BOUNDARY[1]} or {OUTLINE[0]}/{OUTLINE[1]})")
+if not top.bbox().inside(die.bbox()):
+    fail(f"{top.name} in {source} reaches beyond its prBoundary {die.bbox().to_dtype(dbu)}")
 for pair in (ACTIV_FILL, TOPMETAL1_FILL):
     if not top.shapes(layer(pair)).is_empty():
         fail(f"{top.name} already holds fill on {pair[0]}/{pair[1]}: fill the GDS as merged, not a filled one")
@@ -103,27 +112,32 @@ print(f"fill_gds: {macros.count()} macro outlines")
 
 
 def fill_passes(area, tiles, fill_layer, name):
-    """Fill area with each pass's squares on a grid from the outline's corner, and keep the next pass clear of them."""
-    origin = die.bbox().p1
+    """Fill area with each pass's tiles, and keep the next pass clear of them."""
     placed = db.Region()
-    for size, gap in tiles:
-        tile = layout.create_cell(f"{top.name}_{name}_{microns(size)}")
-        tile.shapes(layer(fill_layer)).insert(db.Box(0, 0, microns(size), microns(size)))
+    for width, height, gap in tiles:
+        tile = layout.create_cell(f"{top.name}_{name}_tile")
+        tile.shapes(layer(fill_layer)).insert(db.Box(0, 0, microns(width), microns(height)))
         holder = layout.create_cell(f"{top.name}_{name}_pass")
-        pitch = microns(size + gap)
-        holder.fill_region(area, tile.cell_index(), tile.bbox(), db.Vector(pitch, 0), db.Vector(0, pitch), origin)
+        holder.fill_region(area, tile.cell_index(), tile.bbox(), db.Vector(microns(width + gap), 0),
+                           db.Vector(0, microns(height + gap)), None)
         shapes = db.Region(holder.begin_shapes_rec(layer(fill_layer))).merged()
-        print(f"fill_gds: {name}, {size:.2f} um squares {gap:.2f} um apart: {shapes.count()}")
+        print(f"fill_gds: {name}, {width:.2f} x {height:.2f} um at {gap:.2f} um: {shapes.count()}")
         placed += shapes
         area -= shapes.sized(microns(gap))
         layout.delete_cell(holder.cell_index())
         layout.delete_cell(tile.cell_index())
+    grid = microns(rules["grid"])
+    for box in (shape.bbox() for shape in placed.each()):
+        if any(value % grid for value in (box.left, box.bottom, box.right, box.top)):
+            fail(f"{name} at {box.to_dtype(dbu)} is off the {rules['grid']} um grid")
     top.shapes(layer(fill_layer)).insert(placed)
     return placed
 
 
 # Activ fill
-outlines = db.Region(top.begin_shapes_rec(layer(CELL_BOUNDARY))).merged()
+cells = top.begin_shapes_rec(layer(OUTLINE))
+cells.min_depth = 1
+outlines = db.Region(cells).merged()
 free = die.sized(-microns(ACTIV_EDGE)) - outlines - macros.sized(microns(MACRO_MARGIN))
 near = free.sized(microns(ACTIV_EDGE + 1.0))
 keepout = flat(ACTIV, near).sized(microns(rules["AFil_c1"]))
