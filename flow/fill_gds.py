@@ -131,7 +131,6 @@ def fill_passes(area, tiles, fill_layer, name):
         if any(value % grid for value in (box.left, box.bottom, box.right, box.top)):
             fail(f"{name} at {box.to_dtype(dbu)} is off the {rules['grid']} um grid")
     top.shapes(layer(fill_layer)).insert(placed)
-    return placed
 
 
 # Activ fill
