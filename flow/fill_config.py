@@ -12,6 +12,10 @@ BLOCK_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 ALONG = ([5.0, 5.0, 2.0, 1.0], [2.0, 1.0, 1.0, 1.0])
 SPACE = 0.42
 
+# Metal5 fill at 0.42 um took the layer to 60.61% of the die against M5.k's 60% (the straps and routing hold
+# 14.04%). At 0.7 um the fill alone covers 34.40% on the same database, so the layer stands near 48%.
+LAYER_SPACE = {"Metal5": 0.7}
+
 source, target = sys.argv[1:3]
 with open(source) as handle:
     rules = json.load(handle)
@@ -28,8 +32,8 @@ for name in BLOCK_LAYERS:
         shapes["width"], shapes["height"] = list(short), list(long)
     else:
         shapes["width"], shapes["height"] = list(long), list(short)
-    shapes["space_to_fill"] = SPACE
-    shapes["space_to_non_fill"] = SPACE
+    shapes["space_to_fill"] = LAYER_SPACE.get(name, SPACE)
+    shapes["space_to_non_fill"] = LAYER_SPACE.get(name, SPACE)
     layers[name] = layer
 rules["layers"] = layers
 
