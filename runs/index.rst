@@ -240,3 +240,13 @@ lines and what followed from it.
      - 0 (router and deck, main rules)
      - 1,932 x 1,289
      - release_trackers1.rst
+   * - release 1.1: fill and views' reset comparison, ``make signoff`` from the GDS stage on a clean checkout's build, then ``signoff run --release`` and ``make drc-extra``
+     - 3802bb2
+     - GDS, release run SIGNOFF PASS (30 checks); every own check passed; extra rules: M5.k and TM2.c miss
+     - +0.055 (wide)
+     - 0
+     - +0.042 (wide, fast)
+     - 0
+     - 0 (router and deck, main rules)
+     - 1,932 x 1,289
+     - release_trackers1.rst

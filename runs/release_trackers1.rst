@@ -183,3 +183,90 @@ database (``make layout-image``).
 
 What is open: the views' reset comparison above, and DRC with the kit's extra and density rules on this GDS
 (``make drc-extra``, over an hour), which has not run.
+
+Release 1.1
+-----------
+
+Three changes follow release 1.0. ``make check-views`` missed on the reset ports because it took the flat worst
+path's capture latency off the view's slack, while the view's worst arc ends at another endpoint. A Liberty arc
+counts its register's clock latency inside the block, so under a bound that ignores latency the view's worst is
+the endpoint with the least slack plus latency. scripts/port_slacks.tcl now finds that endpoint on both sides, and
+the check compares there (b532656). The GDS gets Activ fill in the ring and macro keep-outs and TopMetal1 fill
+between the straps after the merge (flow/fill_gds.py, 494af2a and earlier), and the abstract obstructs TopMetal1
+over the outline less the supply straps (3802bb2 commits the renewed LEF).
+
+The build is a clean clone of 274c239 in an empty build folder::
+
+    make signoff NUM_CORES=10                      18:28 to 21:02, stopped after the third ECO stage
+    git pull (494af2a), make signoff NUM_CORES=10  21:03 to 22:17, exit 1
+    signoff run signoff/callao_nbic.toml --release -j 10 --out build/signoff/release   22:17:53 to 22:39:56, exit 0
+    make drc-extra DRC_EXTRA_JOBS=4                from 21:13, two parts still running at 22:55
+
+The commits after 274c239 change no stage before the GDS, whose stamps held. The clone was advanced to b532656
+before its ``make check-views`` ran and to 3802bb2 while its full sign-off ran. That full run read the LEF before
+3802bb2 arrived::
+
+    FAIL  rebuilt      9 of 10 items passed, 2 s
+            fail views/callao_nbic.lef: differs from build/views/callao_nbic.lef
+    SIGNOFF FAIL callao_nbic (not signed off): 29 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults
+
+and the release run at 3802bb2 then gave::
+
+    PASS  rebuilt      10 of 10 items passed, 2 s
+    PASS  lvs          11 of 11 items passed, 1198 s
+    PASS  drc          3 of 3 items passed, 1310 s
+    SIGNOFF PASS callao_nbic: 30 passed; not applicable: lock, frozen, levels, faults
+
+The third ECO's check read the same slacks as in release 1.0 (setup +0.0547 ns WIDE at slow, hold +0.0418 ns at
+fast), and the full run's figures equal release 1.0's within the record's 2% (18 of 18).
+
+The fill step's log::
+
+    fill_gds: Activ 36.59% (AFil.g at least 35%, AFil.g1 at most 55%)
+    fill_gds: Activ in 12 windows of 800 um, 33.56% at (1200,400;1972.8,1200) to 38.42% at (400,800;1200,1334.34)
+    fill_gds: TopMetal1 41.61% (TM1.c at least 25%, TM1.d at most 70%)
+    fill_gds: wrote .../trackers1_eco/6_final.filling.gds in 55 s
+
+==========================  ======  ============================================================================
+own check                   result  figures
+==========================  ======  ============================================================================
+make clock-tree             pass    insertion 2.659 ns WIDE, 2.652 ns NARROW; skew 0.527 ns; WIDE-NARROW 0.007 ns
+make mux-gating             pass    worst hold +0.171 ns at fast (u_narrow_gate)
+scripts/xprop_sim           pass    final netlist with SDF delays; m_axis_tvalid rose 7 times, as the samples ask
+make scan-flush             pass    8 chains
+make clock-mux-sim          pass    305 writes, 200 accepted; high phases 3.668 / 3.711 ns (mux / register) at slow
+make scan-en-proof          pass    4,871 endpoints captured at 35.715 ns or slower
+make check-views            pass    pins 197 of 197; worst difference +0.023 ns (m_axis_tdata[3], slow)
+make power-narrow           pass    49.0 mW
+make shift-power            pass    22.6 mW, 18.86 mA a rail
+make capture-timing         pass    hold +0.151 ns slow, +0.044 ns fast; setup +1.720 ns
+==========================  ======  ============================================================================
+
+The reset rows of ``make check-views`` after b532656 (WIDE, slow)::
+
+    mode   corner port                    check       flat      view  latency     diff  status
+    wide   slow   rst_cfg_n               setup      3.037     3.206   +0.190   -0.021  ok
+    wide   slow   rst_core_n              setup      3.141     3.310   +0.190   -0.021  ok
+
+Before b532656 the check compared with the flat worst (3.018 ns for rst_cfg_n, at the clk_cfg synchroniser) and
+took that endpoint's latency off, and the 12 reset rows of WIDE and NARROW read -0.852 to -2.097 ns. Every reset
+row of the nine views now lies within 21 ps. The views still read up to 0.188 ns more slack than the
+flat worst (3.206 against 3.018 ns), which the integration notes list as a property of the Liberty arcs.
+
+``make drc-extra`` on the filled GDS::
+
+    density.lyrdb   M5.k 1, TM2.c 1
+    front.lyrdb, back.lyrdb, wells.lyrdb, extra1, extra2, extra3, extra5   no marker
+    extra0, extra4   still running after 90 minutes, no report
+
+    Activ      Density % = 36.60%  [Min = 35.00%,  Max = 55.00%]
+    Metal2     Density % = 38.39%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 60.61%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 41.61%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+Activ 36.60%, Metal2 38.39% and TopMetal1 41.61% now pass. Two rules miss. TM2.c stays, because the requirements
+leave TopMetal2 to the SoC. M5.k is new to this deck's report: the ring fill of 39aa519 took Metal5 to 60.61%
+against at most 60% (straps and routing 14.04%, fill 46.57%, read off the GDS). A fill trial on the third ECO's
+database gave 34.40% of Metal5 fill at 0.7 um spacing, against 46.57% at 0.42 um, so the layer would stand near
+48%. The fill config after 1.1 takes 0.7 um for Metal5. ``make signoff`` and ``make drc-extra`` have not run on it.

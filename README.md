@@ -10,81 +10,95 @@ AXI4-Lite. The processor places it four times.
 ![Final layout](runs/layout.png)
 
 The picture (`make layout-image`) is the final database of release 1.0's run (the clean checkout of a462260,
-runs/release_trackers1.rst), with its metal fill: the four delay-line memories along the south edge, the
-tracker's history memory in the north-west corner, and the coefficient memory below the estimator band, under the
-grid's Metal5 and TopMetal1 straps.
+runs/release_trackers1.rst), which release 1.1 repeats exactly, with its metal fill: the four delay-line memories
+along the south edge, the tracker's history memory in the north-west corner, and the coefficient memory below the
+estimator band, under the grid's Metal5 and TopMetal1 straps. The Activ and TopMetal1 fill of the GDS is not drawn.
 
 ## Targets and results
 
-Release 1.0 is commit a462260. A clean checkout of it ran `make signoff NUM_CORES=10` from an empty build folder
-(15:30 to 17:32, 2 h 2 min) and then `signoff run signoff/callao_nbic.toml --release`; every
-figure in the column "release 1.0" comes from that run (runs/release_trackers1.rst). The column "db84b74" is the
-clean checkout before the clock-leaf fix, whose `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` wrote
-runs/signoff.csv.
+Release 1.1 is commit 3802bb2. Every figure in its column comes from one build on this machine
+(runs/release_trackers1.rst, "Release 1.1"): a clean checkout of 274c239 ran `make signoff NUM_CORES=10` from an
+empty build folder through the third ECO stage, and after advancing to 3802bb2, whose changes begin at the GDS
+stage, `make signoff NUM_CORES=10` again, then `signoff run signoff/callao_nbic.toml --release` and
+`make drc-extra`. The column "release 1.0" is the clean checkout of a462260 (same record). runs/signoff.csv was
+written by the clean checkout of db84b74 with `SIGNOFF_FLAGS=--record`, and both releases' figures hold to it.
 
-| target | limit | release 1.0, a462260 | db84b74 | run |
+| target | limit | release 1.1, 3802bb2 | release 1.0, a462260 | run |
 |---|---|---|---|---|
-| setup, WIDE, NARROW and SHIFT, slow corner | 0 ns | +0.055 ns WIDE, +1.787 ns NARROW, +1.713 ns SHIFT | +0.055 / +1.787 / +1.712 ns | sign-off slack |
-| hold, every mode, slow, typical and fast corners | 0 ns | +0.042 ns (WIDE and NARROW at fast), +0.044 ns SHIFT | +0.042 / +0.044 ns | sign-off slack |
-| slew, capacitance and fanout | Liberty and SDC limits, fanout 8 | pass | pass | sign-off electrical |
-| clock-pin slew at typical | 150 ps | 146.65 ps | 146.65 ps | sign-off clocks |
-| clk_core insertion | 2.7 ns | 2.659 ns WIDE, 2.652 ns NARROW | 2.709 ns WIDE, 2.702 ns NARROW (miss) | `make clock-tree` |
-| clk_core skew | 0.6 ns | 0.527 ns | 0.577 ns | `make clock-tree` |
-| WIDE against NARROW insertion | 0.2 ns | 0.007 ns | 0.007 ns | `make clock-tree` |
-| die area (goal) | 2,632,400 um2 | 2,632,386 um2 | 2,632,386 um2 | sign-off goals |
-| global-route overflow | none | 0 | 0 | flow |
-| routing, antennas, grid | none | pass | pass | sign-off |
-| DRC (the kit's main rules) and LVS | none | pass (SRAMs as the kit's black boxes) | pass | sign-off drc, lvs |
-| DRC with the kit's extra and density rules | none | not run on this GDS; on the preview GDS of 5aaaf7e only four global densities failed (Activ 31.08%, Metal2 34.90%, TopMetal1 10.19%, TopMetal2 0%) | not run | `make drc-extra` |
-| hand-off views equal the rebuilt ones | Liberty within 1% | 10 of 10 | no entries yet | sign-off rebuilt |
-| views against flat timing and the interface | 40 ps | pins pass; reset ports miss in WIDE and NARROW (see Status) | LEF and reset ports missed | `make check-views` |
-| utilization | 53% at start | 58.6% final | 58.6% final | sign-off |
-| clock mux gating, both enables free | slack at least 0 | +0.171 ns hold at fast (u_narrow_gate) | +0.171 ns hold at fast | `make mux-gating` |
-| clk_core pulses over 200 accepted rate switches, slow and fast | every high phase at least 3.571 ns; no low phase after a switch shorter than in steady running | high 3.668 / 3.711 ns (mux / register) at slow, 3.613 / 3.638 ns at fast; low phases after a switch equal steady running (3.474 / 3.433 ns at slow); distortion +0.097 ns at the mux, +0.139 ns at a register (slow), from the mux cells and the tree delaying the falling edge more | high 3.668 / 3.710 ns (mux / register) at slow, 3.613 / 3.638 ns at fast; low phases after a switch equal steady running; distortion +0.097 ns at the mux (slow) | `make clock-mux-sim` |
-| scan shift | every chain flushes | 8 of 8 chains (7 x 658 and 259 flops) | 8 of 8 chains | `make scan-flush` |
-| four-state power-up | no unknown control output | pass on the final netlist with SDF delays | pass on the final netlist | `scripts/xprop_sim` |
-| scan capture cycle | slack at least 0 | hold +0.151 ns slow, +0.044 ns fast; setup +1.720 ns | hold +0.151 ns slow, +0.044 ns fast | `make capture-timing` |
-| static IR drop | 3% per rail | 0.069% (0.83 mV) | 0.069% | sign-off ir |
-| power, typical corner | - | WIDE 60.7 mW (clock tree 19.3 mW, registers 26.3 mW); NARROW 49.0 mW; SHIFT 22.6 mW (18.9 mA a rail) | WIDE 60.7, NARROW 49.0, SHIFT 22.6 mW | sign-off power, `make power-narrow`, `make shift-power` |
-| tone suppression, WIDE, 50,000 cycles | at least 20 dB | 60.37 dB | 60.37 dB | bench run tone_wide |
-| tone suppression, NARROW | at least 20 dB | 58.08 dB | 58.08 dB | bench run tone_narrow |
-| throughput | 1 sample per cycle | 1.0 | 1.0 | bench run workload |
+| setup, WIDE, NARROW and SHIFT, slow corner | 0 ns | +0.055 ns WIDE, +1.787 ns NARROW, +1.713 ns SHIFT | same | sign-off slack |
+| hold, every mode, slow, typical and fast corners | 0 ns | +0.042 ns (WIDE and NARROW at fast), +0.044 ns SHIFT | same | sign-off slack |
+| slew, capacitance and fanout | Liberty and SDC limits, fanout 8 | pass | same | sign-off electrical |
+| clock-pin slew at typical | 150 ps | 146.65 ps | same | sign-off clocks |
+| clk_core insertion | 2.7 ns | 2.659 ns WIDE, 2.652 ns NARROW | same | `make clock-tree` |
+| clk_core skew | 0.6 ns | 0.527 ns | same | `make clock-tree` |
+| WIDE against NARROW insertion | 0.2 ns | 0.007 ns | same | `make clock-tree` |
+| die area (goal) | 2,632,400 um2 | 2,632,386 um2 | same | sign-off goals |
+| global-route overflow | none | 0 | same | flow |
+| routing, antennas, grid | none | pass | same | sign-off |
+| DRC (the kit's main rules) and LVS | none | pass (SRAMs as the kit's black boxes) | same | sign-off drc, lvs |
+| DRC with the kit's extra and density rules | none | Metal5 60.61% against 60% (M5.k) and TopMetal2 0% (TM2.c, the SoC's layer) miss; Activ 36.60%, Metal2 38.39%, TopMetal1 41.61% pass; two of the deck's parts unfinished | not run on this GDS; on the preview GDS of 5aaaf7e only four global densities failed (Activ 31.08%, Metal2 34.90%, TopMetal1 10.19%, TopMetal2 0%) | `make drc-extra` |
+| hand-off views equal the rebuilt ones | Liberty within 1% | 10 of 10 (release run) | 10 of 10 | sign-off rebuilt |
+| views against flat timing and the interface | 40 ps | pins pass; every port slack of the nine views within 23 ps, the reset ports at the endpoint that the view's arc stands for (see Status) | pins pass; reset ports missed in WIDE and NARROW | `make check-views` |
+| utilization | 53% at start | 58.6% final | same | sign-off |
+| clock mux gating, both enables free | slack at least 0 | +0.171 ns hold at fast (u_narrow_gate) | same | `make mux-gating` |
+| clk_core pulses over 200 accepted rate switches, slow and fast | every high phase at least 3.571 ns; no low phase after a switch shorter than in steady running | high 3.668 / 3.711 ns (mux / register) at slow, 3.613 / 3.638 ns at fast; low phases after a switch equal steady running (3.474 / 3.433 ns at slow); distortion +0.097 ns at the mux, +0.139 ns at a register (slow), from the mux cells and the tree delaying the falling edge more | same | `make clock-mux-sim` |
+| scan shift | every chain flushes | 8 of 8 chains (7 x 658 and 259 flops) | same | `make scan-flush` |
+| four-state power-up | no unknown control output | pass on the final netlist with SDF delays | same | `scripts/xprop_sim` |
+| scan capture cycle | slack at least 0 | hold +0.151 ns slow, +0.044 ns fast; setup +1.720 ns | same | `make capture-timing` |
+| static IR drop | 3% per rail | 0.069% (0.83 mV) | same | sign-off ir |
+| power, typical corner | - | WIDE 60.7 mW (clock tree 19.3 mW, registers 26.3 mW); NARROW 49.0 mW; SHIFT 22.6 mW (18.9 mA a rail) | same | sign-off power, `make power-narrow`, `make shift-power` |
+| tone suppression, WIDE, 50,000 cycles | at least 20 dB | 60.37 dB | same | bench run tone_wide |
+| tone suppression, NARROW | at least 20 dB | 58.08 dB | same | bench run tone_narrow |
+| throughput | 1 sample per cycle | 1.0 | same | bench run workload |
 | coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | same | sign-off coverage, in CI |
 | mutants | the lock's thresholds | 93% (28 of 30), control 100% | same | sign-off mutants, in CI |
-| size | about 33,000 cells | 55,602 logic cells, buffers aside | 55,602 | sign-off size |
-| record of figures | within 2% of runs/signoff.csv | 18 of 18 | written | sign-off record |
+| size | about 33,000 cells | 55,602 logic cells, buffers aside | same | sign-off size |
+| record of figures | within 2% of runs/signoff.csv | 18 of 18 | same | sign-off record |
 
 ## Status
 
-Release 1.0 (a462260) is signed off by the sign-off command but not closed. Its clean checkout's `make signoff`
-gave SIGNOFF PASS in its full run (30 checks, the committed views and the record of figures among them), and
-`signoff run signoff/callao_nbic.toml --release` on the same build then gave SIGNOFF PASS as well (30 checks,
-13.5 min; its lock check was not applicable there, because the clean checkout had no shared lock beside it, while
-CI compares the lock). `make signoff` itself exited with an error, because the project's own `make check-views`
-missed on the reset ports; every other own check passed. That miss and the extra-rule DRC, which has not run on
-the release GDS, stand open below and in signoff/pending.
+Release 1.1 (3802bb2) is signed off by the sign-off command but not closed. Its `signoff run
+signoff/callao_nbic.toml --release` gave SIGNOFF PASS (30 checks, 22 min; the lock check was not applicable in
+the clean checkout, which has no shared lock beside it, while CI compares the lock), and every own check of `make signoff` passed on the same build: clock tree, mux gating,
+four-state power-up, scan flush, clock mux test, scan_en proof, the views' consistency, NARROW and SHIFT power and
+the capture cycle. The build is a clean checkout of 274c239 that ran `make signoff NUM_CORES=10` from an empty build
+folder through the third ECO stage, then was advanced to 3802bb2, which changes no earlier stage, and ran
+`make signoff` again from the GDS stage on (runs/release_trackers1.rst, "Release 1.1"). That run's own full
+sign-off failed only its rebuilt check, because the renewed abstract was committed while it ran, and the release
+run afterwards passed it.
+
+Release 1.1 adds to 1.0 the Activ and TopMetal1 fill of the GDS, the abstract's TopMetal1 obstruction over that fill,
+and the views' reset comparison. Its database, timing, power and own-check figures equal release 1.0's, since the
+flow repeats exactly and the new fill lives only in the GDS.
 
 Closed: the specification, the reference model, the RTL of every unit at full size (frozen, with one change since,
 see below), the unit benches, the top-level bench with mutants and coverage in CI, the constraints of the three
-modes with a proof for the flow's multicycle on scan_en, the flow to GDS on the designed floorplan with metal fill,
-the three ECO stages on the routed database, each ending with its own timing check, and the hand-off views with
-their integration notes. In the release run setup (+0.055 ns WIDE) and hold (+0.042 ns) pass in every mode and
-corner, with electrical, DRC and LVS (main rules), IR drop, equivalence, crossings and the gate-level bench. The
-clk_core insertion miss of the earlier runs (2.709 ns) is closed by the third ECO stage, which moves one clock leaf
-beside its branch driver and repairs hold once more on the routed extraction (2.659 ns, skew 0.527 ns); the
-clock mux test, scan flush, four-state power-up, capture cycle, mux gating and scan_en proof pass on the release's
-final netlist.
+modes with a proof for the flow's multicycle on scan_en, the flow to GDS on the designed floorplan with metal,
+Activ and TopMetal1 fill, the three ECO stages on the routed database, each ending with its own timing check, and
+the hand-off views with their integration notes. Setup (+0.055 ns WIDE) and hold (+0.042 ns) pass in every mode
+and corner, with electrical, DRC and LVS (main rules), IR drop, equivalence, crossings and the gate-level bench.
+clk_core insertion is 2.659 ns against 2.7 (skew 0.527 ns).
 
-Open (each stands in signoff/pending with its figure and cause):
+`make check-views` now compares a port under a bound that ignores clock latency (the resets in WIDE and NARROW) at
+the endpoint whose arc the view gives as worst: a Liberty arc counts its register's clock latency inside the block,
+so the view's worst is the endpoint with the least slack plus latency, and the check used to take the flat worst
+endpoint's latency off the view's slack. Every port of the nine views then agrees within 23 ps. One property of the
+views stays and is listed below.
 
-- `make check-views`: the reset ports' setup in WIDE and NARROW. The views read 0.086 to 0.188 ns more slack than
-  flat timing, and the check, which takes off a capture latency that belongs to another endpoint, reports up to
-  -2.097 ns. The SoC should take the reset assertion budget from the integration notes, not from the Liberty arcs.
-  SHIFT and every other port agree within 21 ps, and the LEF's pins match the interface.
-- DRC with the kit's extra and density rules has not run on the release GDS. On the preview GDS of 5aaaf7e only
-  the global Activ (31.08%), Metal2 (34.90%), TopMetal1 (10.19%) and TopMetal2 (0%) densities failed; the ring
-  fill of 39aa519 addresses Metal2 and has not been checked by that deck. TopMetal2 is the SoC's, TopMetal1 holds
-  only the supply straps, and no Activ fill is drawn. Sign-off runs the main rules only for a block of this size.
+Open:
+
+- The views' reset arcs under a latency-free bound. A SoC that times rst_core_n or rst_cfg_n against the views with
+  its own `-ignore_clock_latency` bound reads up to 0.188 ns more slack than flat timing does (3.206 against 3.018 ns
+  in WIDE at slow), because the flat worst ends at a clk_cfg synchroniser with 2.28 ns of latency, which the
+  model's arc counts in. The integration notes give the reset assertion bound to use instead.
+- DRC with the kit's extra and density rules (`make drc-extra`) on the release 1.1 GDS finds Metal5 at 60.61% of
+  the die against at most 60% (M5.k). The straps and routing hold 14.04% and the fill, spaced at 0.42 um since the
+  ring fill of 39aa519, 46.57%. Main after 1.1 spaces the Metal5 fill at 0.7 um, which a fill trial on the third
+  ECO's database put at 34.40%, so the layer would stand near 48%. `make signoff` and `make drc-extra` have not
+  run on it. TopMetal2 at 0% (TM2.c) stays open as well, because the requirements leave that layer to the SoC.
+  Activ (36.60%), Metal2 (38.39%) and TopMetal1 (41.61%) now pass. Two of the deck's parts (extra0 and
+  extra4 in its work folder) had not finished after 90 minutes when this was written, and the parts that finished
+  found no other marker.
 - The size: one tracker gives 55,602 logic cells against the planned 33,000. The tracker, the estimator and the
   FLL each synthesize to about twice the architecture's estimate, so the block has six SRAMs, not seven.
 - With one tracker the minimum-separation flag of design review R1 cannot be raised at the top. Only the model and
@@ -118,7 +132,7 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutant and coverage checks, the unit benches, the flow through global placement, the floorplan and constraints checks and the early sign-off run |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stages, each saving its database under build/ and rerun only when its inputs' content changes |
-| `make eco` | the three ECO stages on the routed database and the final database, extraction and GDS of their variant (trackers1_eco); each stage ends with its own timing check of every mode and corner and stops on a negative slack |
+| `make eco` | the three ECO stages on the routed database and the final database, extraction and GDS of their variant (trackers1_eco), with Activ and TopMetal1 fill added to the GDS by flow/fill_gds.py; each stage ends with its own timing check of every mode and corner and stops on a negative slack |
 | `make eco-check` | the same timing check on the final database (`eco-check-selftest` on a missing result and a negative hold) |
 | `make signoff` | the flow to GDS, the ECO stages, the hand-off views, the full `signoff run` (with `SIGNOFF_FLAGS`, such as `--record`), then the project's own checks of the final design below and the NARROW and SHIFT power |
 | `make clock-tree` | clk_core insertion, skew and WIDE against NARROW on the routed design (`clock-tree-trial` on the tree stage, `clock-tree-selftest` on a bad tree) |
