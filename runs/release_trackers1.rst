@@ -200,7 +200,7 @@ The build is a clean clone of 274c239 in an empty build folder::
     make signoff NUM_CORES=10                      18:28 to 21:02, stopped after the third ECO stage
     git pull (494af2a), make signoff NUM_CORES=10  21:03 to 22:17, exit 1
     signoff run signoff/callao_nbic.toml --release -j 10 --out build/signoff/release   22:17:53 to 22:39:56, exit 0
-    make drc-extra DRC_EXTRA_JOBS=4                from 21:13, two parts still running at 22:55
+    make drc-extra DRC_EXTRA_JOBS=4                21:13 to 23:23 (7,794 s), exit 2
 
 The commits after 274c239 change no stage before the GDS, whose stamps held. The clone was advanced to b532656
 before its ``make check-views`` ran and to 3802bb2 while its full sign-off ran. That full run read the LEF before
@@ -255,9 +255,9 @@ flat worst (3.206 against 3.018 ns), which the integration notes list as a prope
 
 ``make drc-extra`` on the filled GDS::
 
-    density.lyrdb   M5.k 1, TM2.c 1
-    front.lyrdb, back.lyrdb, wells.lyrdb, extra1, extra2, extra3, extra5   no marker
-    extra0, extra4   still running after 90 minutes, no report
+    FAIL  drc          3 of 5 items passed, 7794 s
+            fail rule/M5.k: 1 of '5.17. M5.k: Max. global Metal5 density [%]: 60.00.' at (986.40, 667.17) in callao_nbic
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (986.40, 667.17) in callao_nbic
 
     Activ      Density % = 36.60%  [Min = 35.00%,  Max = 55.00%]
     Metal2     Density % = 38.39%  [Min = 35.00%,  Max = 60.00%]
@@ -270,3 +270,29 @@ leave TopMetal2 to the SoC. M5.k is new to this deck's report: the ring fill of 
 against at most 60% (straps and routing 14.04%, fill 46.57%, read off the GDS). A fill trial on the third ECO's
 database gave 34.40% of Metal5 fill at 0.7 um spacing, against 46.57% at 0.42 um, so the layer would stand near
 48%. The fill config after 1.1 takes 0.7 um for Metal5. ``make signoff`` and ``make drc-extra`` have not run on it.
+
+After release 1.1: Metal5 fill at 0.7 um
+----------------------------------------
+
+858eaa9 spaces the Metal5 fill at 0.7 um. The same clone, advanced to 858eaa9, reran ``make signoff NUM_CORES=10``
+from the GDS stage on (22:52 to 00:06, exit 1 on the rebuilt check below), and ``signoff run`` of the extra-rule configuration with its own output
+folder started on the new GDS at 23:04. Its density part reported::
+
+    Metal5     Density % = 48.43%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+and only TM2.c among the density rules. The deck's other parts had not finished when the session's runs ended,
+so the fill rules of the respaced Metal5 stand unchecked by the extra rules. The full sign-off in that
+``make signoff`` passed 29 checks, DRC (main rules) and LVS among them, and failed rebuilt::
+
+    fail views/callao_nbic_wide_fast.lib: 8 entries differ from build/views/callao_nbic_wide_fast.lib:
+        callao_nbic/rst_cfg_n/timing/related_pin (clk_cfg against clk_wide), ...
+
+write_timing_model listed the reset pins' two setup arcs in the other order on the respaced database, with the same
+values, in six of the nine files. 91491f9 commits the rebuilt files, and ``signoff run --only rebuilt`` on the same
+build then passed 10 of 10. The order of those arcs can thus change with a database whose timing does not, and the
+rebuilt check, which compares in order, then fails until the views are renewed.
+Every own check of that run passed: clock-tree (2.659 ns, skew 0.527 ns), mux-gating, xprop, scan-flush,
+clock-mux-sim, scan-en-proof, check-views (worst difference +0.023 ns), power-narrow (49.0 mW), shift-power and
+capture-timing.
+

@@ -36,7 +36,7 @@ written by the clean checkout of db84b74 with `SIGNOFF_FLAGS=--record`, and both
 | global-route overflow | none | 0 | same | flow |
 | routing, antennas, grid | none | pass | same | sign-off |
 | DRC (the kit's main rules) and LVS | none | pass (SRAMs as the kit's black boxes) | same | sign-off drc, lvs |
-| DRC with the kit's extra and density rules | none | Metal5 60.61% against 60% (M5.k) and TopMetal2 0% (TM2.c, the SoC's layer) miss; Activ 36.60%, Metal2 38.39%, TopMetal1 41.61% pass; two of the deck's parts unfinished | not run on this GDS; on the preview GDS of 5aaaf7e only four global densities failed (Activ 31.08%, Metal2 34.90%, TopMetal1 10.19%, TopMetal2 0%) | `make drc-extra` |
+| DRC with the kit's extra and density rules | none | Metal5 60.61% against 60% (M5.k) and TopMetal2 0% (TM2.c, the SoC's layer) miss; Activ 36.60%, Metal2 38.39%, TopMetal1 41.61% pass | not run on this GDS; on the preview GDS of 5aaaf7e only four global densities failed (Activ 31.08%, Metal2 34.90%, TopMetal1 10.19%, TopMetal2 0%) | `make drc-extra` |
 | hand-off views equal the rebuilt ones | Liberty within 1% | 10 of 10 (release run) | 10 of 10 | sign-off rebuilt |
 | views against flat timing and the interface | 40 ps | pins pass; every port slack of the nine views within 23 ps, the reset ports at the endpoint that the view's arc stands for (see Status) | pins pass; reset ports missed in WIDE and NARROW | `make check-views` |
 | utilization | 53% at start | 58.6% final | same | sign-off |
@@ -91,14 +91,17 @@ Open:
   its own `-ignore_clock_latency` bound reads up to 0.188 ns more slack than flat timing does (3.206 against 3.018 ns
   in WIDE at slow), because the flat worst ends at a clk_cfg synchroniser with 2.28 ns of latency, which the
   model's arc counts in. The integration notes give the reset assertion bound to use instead.
-- DRC with the kit's extra and density rules (`make drc-extra`) on the release 1.1 GDS finds Metal5 at 60.61% of
-  the die against at most 60% (M5.k). The straps and routing hold 14.04% and the fill, spaced at 0.42 um since the
-  ring fill of 39aa519, 46.57%. Main after 1.1 spaces the Metal5 fill at 0.7 um, which a fill trial on the third
-  ECO's database put at 34.40%, so the layer would stand near 48%. `make signoff` and `make drc-extra` have not
-  run on it. TopMetal2 at 0% (TM2.c) stays open as well, because the requirements leave that layer to the SoC.
-  Activ (36.60%), Metal2 (38.39%) and TopMetal1 (41.61%) now pass. Two of the deck's parts (extra0 and
-  extra4 in its work folder) had not finished after 90 minutes when this was written, and the parts that finished
-  found no other marker.
+- DRC with the kit's extra and density rules (`make drc-extra`, 2 h 10 min) on the release 1.1 GDS fails two
+  rules and passes the rest. Metal5 stands at 60.61% of the die against at most 60% (M5.k): the straps and routing
+  hold 14.04% and the fill, spaced at 0.42 um since the ring fill of 39aa519, 46.57%. TopMetal2 is at 0% (TM2.c)
+  and stays open, because the requirements leave that layer to the SoC. Activ (36.60%), Metal2 (38.39%) and
+  TopMetal1 (41.61%) now pass. Main after 1.1 (858eaa9) spaces the Metal5 fill at 0.7 um. On its GDS the deck's
+  density part read Metal5 at 48.43% and failed only TM2.c, and its `make signoff` passed DRC (main rules) and LVS,
+  but the extra rules' other parts did not finish in the session, so M5.k stays in signoff/pending until a whole
+  `make drc-extra` has run on that GDS.
+- Liberty arc order. write_timing_model wrote the reset pins' two setup arcs in the other order on 858eaa9's
+  database, with the same values, and sign-off's rebuilt check, which compares in order, failed until 91491f9
+  renewed six views. A database change that leaves timing alone can therefore still call for `make update-views`.
 - The size: one tracker gives 55,602 logic cells against the planned 33,000. The tracker, the estimator and the
   FLL each synthesize to about twice the architecture's estimate, so the block has six SRAMs, not seven.
 - With one tracker the minimum-separation flag of design review R1 cannot be raised at the top. Only the model and
