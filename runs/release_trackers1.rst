@@ -200,7 +200,7 @@ The build is a clean clone of 274c239 in an empty build folder::
     make signoff NUM_CORES=10                      18:28 to 21:02, stopped after the third ECO stage
     git pull (494af2a), make signoff NUM_CORES=10  21:03 to 22:17, exit 1
     signoff run signoff/callao_nbic.toml --release -j 10 --out build/signoff/release   22:17:53 to 22:39:56, exit 0
-    make drc-extra DRC_EXTRA_JOBS=4                21:13 to 23:23 (7,794 s), exit 2
+    make drc-extra DRC_EXTRA_JOBS=4                21:13 to 23:23 (7,794 s), exit 1
 
 The commits after 274c239 change no stage before the GDS, whose stamps held. The clone was advanced to b532656
 before its ``make check-views`` ran and to 3802bb2 while its full sign-off ran. That full run read the LEF before
