@@ -7,12 +7,12 @@ returns the same stream with the assigned interferer removed. The processor plac
 once per beam, as a hard macro. This page is for the team that places the four copies. Ports, registers and
 protocols are specified in the callao-nbic interface, and the design behind them in the callao-nbic specification.
 
-Every figure below names the database or run it came from. The main one is release 1.1 (3802bb2). A clean
-checkout ran ``make signoff NUM_CORES=10`` from an empty build folder, and at 3802bb2 ran it again from the GDS
-stage on, then ran ``signoff run --release`` (run record "Release 1.1"). The committed views come from that
-database, and sign-off's rebuilt check held them to the ones that the run built. Its database, timing and power
-equal release 1.0's (a462260), because the flow repeats exactly and 1.1 adds only Activ and TopMetal1 fill to the
-GDS. Sections that still quote an earlier database say so:
+Every figure below names the database or run it came from. The main one is release 1.2 (0b3c646). A clean
+checkout ran ``make signoff NUM_CORES=10`` from an empty build folder, end to end with exit status 0, then
+``signoff run --release`` (run record "Release 1.2"). Sign-off's rebuilt check held the committed views to the ones
+that the run built from its final database. Its database timing and power equal release 1.0's (a462260) and 1.1's
+(3802bb2) within the record's 2%, because the flow repeats exactly and the later releases change the fill of the
+GDS and the order of arcs in the views. Sections that still quote an earlier database say so:
 
 - the clean checkout's run at 54df34d: ``make signoff`` from a fresh clone, the full ``signoff run`` and the
   project's own checks on its final database (run record "Clean checkout to sign-off"),
@@ -78,7 +78,7 @@ are also copied to views/, where they are kept under version control.
      - each mode's constraints as sign-off reads them, with the port budgets resolved to register clock pins
 
 ``make check-views`` compares the abstract's pins with the interface and each Liberty file's port slacks with flat
-timing of the same database. In the release 1.1 run the pins matched and every port slack agreed to within 23 ps.
+timing of the same database. In the release 1.1 and 1.2 runs the pins matched and every port slack agreed to within 23 ps.
 The reset ports in WIDE and NARROW are compared at the endpoint that the view's worst arc stands for, which is not
 the flat worst (see Known misses).
 
@@ -520,13 +520,13 @@ Known misses
        is a clk_narrow register (flat 3.037 ns there).
      - take the reset assertion bound (7.143 ns inside the block) from the section on resets, not from the arcs
    * - DRC extra rules, global densities
-     - ``make drc-extra`` on the release 1.1 GDS failed TopMetal2 at 0% against 25% (TM2.c) and Metal5 at 60.61%
-       against at most 60% (M5.k), from its fill at 0.42 um spacing, and passed every other rule (Activ 36.60%,
-       Metal2 38.39%, TopMetal1 41.61%). Main after 1.1 spaces the Metal5 fill at 0.7 um, and the deck's density
-       part then read Metal5 at 48.43%.
+     - ``make drc-extra`` on the GDS of release 1.2 (read from 858eaa9's build, whose GDS differs only in its date
+       stamps) failed TopMetal2 at 0% against 25% (TM2.c) and passed every other rule (Activ 36.60%, Metal2
+       38.39%, Metal5 48.43%, TopMetal1 41.61%). Release 1.1, with the Metal5 fill at 0.42 um spacing, also failed
+       Metal5 at 60.61% against at most 60% (M5.k).
      - the SoC's fill must make up the TopMetal2 average over the four copies
    * - size
-     - 55,621 logic cells against a plan of 33,000, one tracker and six SRAMs
+     - 55,602 logic cells against a plan of 33,000, one tracker and six SRAMs
      - an outline of 2.632 mm2, and one interferer per beam
    * - minimum-separation flag
      - cannot be raised with one tracker

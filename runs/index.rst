@@ -250,3 +250,13 @@ lines and what followed from it.
      - 0 (router and deck, main rules)
      - 1,932 x 1,289
      - release_trackers1.rst
+   * - release 1.2: ``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record``, clean checkout, end to end, then ``signoff run --release``; ``make drc-extra`` on the same GDS from 858eaa9's build
+     - 0b3c646
+     - GDS, make signoff exit 0 (full run SIGNOFF PASS, every own check passed), release run SIGNOFF PASS (30 checks); extra rules: only TM2.c misses
+     - +0.055 (wide)
+     - 0
+     - +0.042 (wide, fast)
+     - 0
+     - 0 (router and deck, main rules); 1 extra (TM2.c)
+     - 1,932 x 1,289
+     - release_trackers1.rst

@@ -1,5 +1,5 @@
-Closure run of record and release 1.0, one tracker
-===================================================
+Closure run of record and releases 1.0 to 1.2, one tracker
+==========================================================
 
 Two clean checkouts ran ``make signoff`` from an empty build folder on this machine, with NUM_CORES=10 pinned, and
 one trial ran the third ECO stage between them. This record gives their commands, the tool's own lines and what
@@ -296,3 +296,93 @@ Every own check of that run passed: clock-tree (2.659 ns, skew 0.527 ns), mux-ga
 clock-mux-sim, scan-en-proof, check-views (worst difference +0.023 ns), power-narrow (49.0 mW), shift-power and
 capture-timing.
 
+
+Release 1.2
+-----------
+
+Release 1.2 is 0b3c646: the Metal5 fill at 0.7 um spacing (858eaa9), the six Liberty views renewed for the order of
+the reset arcs (91491f9), and records. A fresh clone of 0b3c646 ran, from an empty build folder, with nothing
+advanced or copied in between::
+
+    make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record                   00:28 to 04:22 (3 h 54 min), exit 0
+    signoff run signoff/callao_nbic.toml --release -j 5 --out build/signoff/release   03:53 to 04:32, exit 0
+
+The release run started while the own checks of ``make signoff`` were still running, so both shared the cores.
+Beside them, ``make drc-extra DRC_EXTRA_JOBS=4`` ran from 00:28 to 02:31 in the build of 858eaa9 described in the
+previous section.
+
+The third ECO stage moved the same leaf as in releases 1.0 and 1.1. Its routed extraction read hold -0.040 ns at
+fast, the second pass +0.043 ns, and the stage's own check (one corner a session, on the final extraction)::
+
+    mode     corner    setup     hold
+    wide     slow     0.0547   0.1736
+    wide     fast     2.8186   0.0418
+    narrow   slow     1.7871   0.1736
+    narrow   fast     2.8186   0.0418
+    shift    slow     1.7202   0.1506
+    shift    fast     2.8924   0.0442
+    ECO CHECK PASS: build/flow/trackers1/eco_check/closure
+
+(typical rows left out here). The full run inside ``make signoff``::
+
+    PASS  rebuilt      10 of 10 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 1524 s
+    PASS  lvs          11 of 11 items passed, 1545 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS callao_nbic: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+and the release run::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      10 of 10 items passed, 2 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS callao_nbic: 30 passed; not applicable: lock, frozen, levels, faults
+
+runs/signoff.csv is the record that the full run wrote. Against the record of db84b74 it moves setup from 0.054677
+to 0.054728 ns, hold from 0.04223 to 0.041841 ns, power from 60.7417 to 60.7419 mW, cell area from 927,079 to
+927,117 um2 and wire length from 2.40488e6 to 2.40477e6 um, from the ECO stages that db84b74 did not have.
+
+Its figures: setup +0.055 ns WIDE, +1.787 ns NARROW, +2.207 ns SHIFT at slow; hold +0.042 ns (WIDE and NARROW at
+fast), +0.044 ns SHIFT; clock-pin slew 146.65 ps; die 2,632,386 um2; 55,602 logic cells; power 60.74 mW in WIDE
+at typical (clock 19.27 mW, registers 26.27 mW); IR drop 0.83 mV; DRC (main rules) and LVS clean; coverage 99.3%
+of lines and 98.2% of branches; mutants 28 of 30, control 20 of 20. Sign-off's SHIFT setup at slow reads 2.2067 ns
+(u_clock_mux.wide_enable) in both runs of this build and in release 1.1's release run. The sections above and the
+README's table up to release 1.1 gave 1.712 or 1.713 ns for SHIFT, which is not that figure; the ECO check's SHIFT
+row and ``make capture-timing`` read 1.720 ns here, at a reset pin (u_clock_mux.wide_enable RESET_B, from
+rst_cfg_n), where sign-off's slack items name a data pin.
+
+==========================  ======  ============================================================================
+own check                   result  figures
+==========================  ======  ============================================================================
+make clock-tree             pass    insertion 2.659 ns WIDE, 2.652 ns NARROW; skew 0.527 ns; WIDE-NARROW 0.007 ns
+make mux-gating             pass    worst hold +0.171 ns at fast (u_narrow_gate)
+scripts/xprop_sim           pass    final netlist with SDF delays; m_axis_tvalid rose 7 times, as the samples ask
+make scan-flush             pass    8 chains (7 x 658 and 259 flops)
+make clock-mux-sim          pass    305 writes, 200 accepted at each corner; high phases 3.668 / 3.711 ns (mux /
+                                    register) at slow, 3.613 / 3.638 ns at fast; low after a switch equal to
+                                    steady running
+make scan-en-proof          pass    4,871 endpoints captured at 35.715 ns or slower
+make check-views            pass    pins 197 of 197; worst difference +0.023 ns (m_axis_tdata[3], slow)
+make power-narrow           pass    49.0 mW
+make shift-power            pass    22.6 mW, 18.86 mA a rail
+make capture-timing         pass    hold +0.151 ns slow, +0.044 ns fast; setup +1.720 ns
+==========================  ======  ============================================================================
+
+The layout picture in runs/ is this build's final database (``make layout-image``).
+
+``make drc-extra`` on the GDS of 858eaa9's build (the clone of the section before, at 91491f9 by then)::
+
+    FAIL  drc          3 of 4 items passed, 7334 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (986.40, 667.17) in callao_nbic
+
+    Activ      Density % = 36.60%  [Min = 35.00%,  Max = 55.00%]
+    Metal2     Density % = 38.39%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 48.43%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+The deck ran 862 rules and the density part; TM2.c is the only miss, and M5.k left signoff/pending. The release
+build's 6_final.gds is not the file that this run read. The two files have the same size (135,321,862 bytes) and
+were compared record by record with a short Python reader of GDS records, run from the shell and not committed:
+13,033,547 records in each, and only the payloads of 333 BGNLIB and BGNSTR records, which hold the date stamps,
+differ. The reader reported one differing record when a coordinate bit of one boundary was flipped in a copy.
+TM2.c stays in signoff/pending: the requirements leave TopMetal2 to the SoC, and the block draws nothing there.

@@ -9,23 +9,24 @@ AXI4-Lite. The processor places it four times.
 
 ![Final layout](runs/layout.png)
 
-The picture (`make layout-image`) is the final database of release 1.0's run (the clean checkout of a462260,
-runs/release_trackers1.rst), which release 1.1 repeats exactly, with its metal fill: the four delay-line memories
+The picture (`make layout-image`) is the final database of release 1.2's run (the clean checkout of 0b3c646,
+runs/release_trackers1.rst, "Release 1.2"), with its metal fill: the four delay-line memories
 along the south edge, the tracker's history memory in the north-west corner, and the coefficient memory below the
 estimator band, under the grid's Metal5 and TopMetal1 straps. The Activ and TopMetal1 fill of the GDS is not drawn.
 
 ## Targets and results
 
-Release 1.1 is commit 3802bb2. Every figure in its column comes from one build on this machine
-(runs/release_trackers1.rst, "Release 1.1"): a clean checkout of 274c239 ran `make signoff NUM_CORES=10` from an
-empty build folder through the third ECO stage, and after advancing to 3802bb2, whose changes begin at the GDS
-stage, `make signoff NUM_CORES=10` again, then `signoff run signoff/callao_nbic.toml --release` and
-`make drc-extra`. The column "release 1.0" is the clean checkout of a462260 (same record). runs/signoff.csv was
-written by the clean checkout of db84b74 with `SIGNOFF_FLAGS=--record`, and both releases' figures hold to it.
+Release 1.2 is commit 0b3c646. Every figure in its column comes from one build on this machine
+(runs/release_trackers1.rst, "Release 1.2"): a clean checkout of 0b3c646 ran
+`make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` from an empty build folder, end to end with exit status 0, and
+then `signoff run signoff/callao_nbic.toml --release`. runs/signoff.csv is the record that this run wrote. The row of
+the extra and density rules is `make drc-extra` on the GDS of 858eaa9's build, which the release build rebuilt
+with the same records but for the date stamps. The column "release 1.1" is the build of that record's section
+"Release 1.1".
 
-| target | limit | release 1.1, 3802bb2 | release 1.0, a462260 | run |
+| target | limit | release 1.2, 0b3c646 | release 1.1, 3802bb2 | run |
 |---|---|---|---|---|
-| setup, WIDE, NARROW and SHIFT, slow corner | 0 ns | +0.055 ns WIDE, +1.787 ns NARROW, +1.713 ns SHIFT | same | sign-off slack |
+| setup, WIDE, NARROW and SHIFT, slow corner | 0 ns | +0.055 ns WIDE, +1.787 ns NARROW, +2.207 ns SHIFT (+1.720 ns at a reset pin in the ECO check and the capture cycle) | same (the table gave +1.713 ns SHIFT, which is not sign-off's figure) | sign-off slack |
 | hold, every mode, slow, typical and fast corners | 0 ns | +0.042 ns (WIDE and NARROW at fast), +0.044 ns SHIFT | same | sign-off slack |
 | slew, capacitance and fanout | Liberty and SDC limits, fanout 8 | pass | same | sign-off electrical |
 | clock-pin slew at typical | 150 ps | 146.65 ps | same | sign-off clocks |
@@ -36,9 +37,9 @@ written by the clean checkout of db84b74 with `SIGNOFF_FLAGS=--record`, and both
 | global-route overflow | none | 0 | same | flow |
 | routing, antennas, grid | none | pass | same | sign-off |
 | DRC (the kit's main rules) and LVS | none | pass (SRAMs as the kit's black boxes) | same | sign-off drc, lvs |
-| DRC with the kit's extra and density rules | none | Metal5 60.61% against 60% (M5.k) and TopMetal2 0% (TM2.c, the SoC's layer) miss; Activ 36.60%, Metal2 38.39%, TopMetal1 41.61% pass | not run on this GDS; on the preview GDS of 5aaaf7e only four global densities failed (Activ 31.08%, Metal2 34.90%, TopMetal1 10.19%, TopMetal2 0%) | `make drc-extra` |
-| hand-off views equal the rebuilt ones | Liberty within 1% | 10 of 10 (release run) | 10 of 10 | sign-off rebuilt |
-| views against flat timing and the interface | 40 ps | pins pass; every port slack of the nine views within 23 ps, the reset ports at the endpoint that the view's arc stands for (see Status) | pins pass; reset ports missed in WIDE and NARROW | `make check-views` |
+| DRC with the kit's extra and density rules | none | only TopMetal2 0% (TM2.c, the SoC's layer) misses; Activ 36.60%, Metal2 38.39%, Metal5 48.43%, TopMetal1 41.61% pass | Metal5 60.61% against 60% (M5.k) and TM2.c miss | `make drc-extra` |
+| hand-off views equal the rebuilt ones | Liberty within 1% | 10 of 10 (full and release runs) | 10 of 10 (release run) | sign-off rebuilt |
+| views against flat timing and the interface | 40 ps | pins pass; every port slack of the nine views within 23 ps, the reset ports at the endpoint that the view's arc stands for (see Status) | same | `make check-views` |
 | utilization | 53% at start | 58.6% final | same | sign-off |
 | clock mux gating, both enables free | slack at least 0 | +0.171 ns hold at fast (u_narrow_gate) | same | `make mux-gating` |
 | clk_core pulses over 200 accepted rate switches, slow and fast | every high phase at least 3.571 ns; no low phase after a switch shorter than in steady running | high 3.668 / 3.711 ns (mux / register) at slow, 3.613 / 3.638 ns at fast; low phases after a switch equal steady running (3.474 / 3.433 ns at slow); distortion +0.097 ns at the mux, +0.139 ns at a register (slow), from the mux cells and the tree delaying the falling edge more | same | `make clock-mux-sim` |
@@ -57,19 +58,19 @@ written by the clean checkout of db84b74 with `SIGNOFF_FLAGS=--record`, and both
 
 ## Status
 
-Release 1.1 (3802bb2) is signed off by the sign-off command but not closed. Its `signoff run
-signoff/callao_nbic.toml --release` gave SIGNOFF PASS (30 checks, 22 min; the lock check was not applicable in
-the clean checkout, which has no shared lock beside it, while CI compares the lock), and every own check of `make signoff` passed on the same build: clock tree, mux gating,
-four-state power-up, scan flush, clock mux test, scan_en proof, the views' consistency, NARROW and SHIFT power and
-the capture cycle. The build is a clean checkout of 274c239 that ran `make signoff NUM_CORES=10` from an empty build
-folder through the third ECO stage, then was advanced to 3802bb2, which changes no earlier stage, and ran
-`make signoff` again from the GDS stage on (runs/release_trackers1.rst, "Release 1.1"). That run's own full
-sign-off failed only its rebuilt check, because the renewed abstract was committed while it ran, and the release
-run afterwards passed it.
+Release 1.2 (0b3c646) is signed off. A clean checkout of 0b3c646 ran `make signoff NUM_CORES=10
+SIGNOFF_FLAGS=--record` from an empty build folder in 3 h 54 min, and the command exited 0: the flow to GDS, the
+three ECO stages with their timing checks, the views, a full `signoff run` with SIGNOFF PASS (29 checks, the
+record written rather than compared), and every own check (clock tree, mux gating, four-state power-up, scan
+flush, clock mux test, scan_en proof, the views' consistency, NARROW and SHIFT power, the capture cycle). Its
+`signoff run signoff/callao_nbic.toml --release` then gave SIGNOFF PASS (30 checks, 39 min beside the own checks;
+the lock check was not applicable in the clean checkout, which has no shared lock beside it, while CI compares the
+lock). `make drc-extra` on the GDS of 858eaa9's build, which this build rebuilt with only the date stamps of 333
+library and structure records changed, failed only TM2.c, the TopMetal2 density that the requirements leave to
+the SoC (runs/release_trackers1.rst, "Release 1.2").
 
-Release 1.1 adds to 1.0 the Activ and TopMetal1 fill of the GDS, the abstract's TopMetal1 obstruction over that fill,
-and the views' reset comparison. Its database, timing, power and own-check figures equal release 1.0's, since the
-flow repeats exactly and the new fill lives only in the GDS.
+Release 1.2 adds to 1.1 the Metal5 fill at 0.7 um spacing and the six Liberty views renewed for the order of the
+reset arcs. Its database, timing, power and own-check figures equal release 1.1's within the record's 2%.
 
 Closed: the specification, the reference model, the RTL of every unit at full size (frozen, with one change since,
 see below), the unit benches, the top-level bench with mutants and coverage in CI, the constraints of the three
@@ -91,17 +92,16 @@ Open:
   its own `-ignore_clock_latency` bound reads up to 0.188 ns more slack than flat timing does (3.206 against 3.018 ns
   in WIDE at slow), because the flat worst ends at a clk_cfg synchroniser with 2.28 ns of latency, which the
   model's arc counts in. The integration notes give the reset assertion bound to use instead.
-- DRC with the kit's extra and density rules (`make drc-extra`, 2 h 10 min) on the release 1.1 GDS fails two
-  rules and passes the rest. Metal5 stands at 60.61% of the die against at most 60% (M5.k): the straps and routing
-  hold 14.04% and the fill, spaced at 0.42 um since the ring fill of 39aa519, 46.57%. TopMetal2 is at 0% (TM2.c)
-  and stays open, because the requirements leave that layer to the SoC. Activ (36.60%), Metal2 (38.39%) and
-  TopMetal1 (41.61%) now pass. Main after 1.1 (858eaa9) spaces the Metal5 fill at 0.7 um. On its GDS the deck's
-  density part read Metal5 at 48.43% and failed only TM2.c, and its `make signoff` passed DRC (main rules) and LVS,
-  but the extra rules' other parts did not finish in the session, so M5.k stays in signoff/pending until a whole
-  `make drc-extra` has run on that GDS.
+- TopMetal2 density (TM2.c of the kit's extra rules) stays in signoff/pending: the block draws nothing on
+  TopMetal2, since the requirements leave that layer to the SoC, so its 0% against at least 25% is met only by the
+  SoC's fill. `make drc-extra` (2 h 2 min) ran on the GDS of 858eaa9's build, not on the release build's own file;
+  the two GDS files were compared record by record (13,033,547 records each), and only the date stamps of 333
+  library and structure records differ. Every other extra and density rule passed there, Metal5 at 48.43% among
+  them (60.61% and an M5.k miss in release 1.1, with the fill at 0.42 um spacing).
 - Liberty arc order. write_timing_model wrote the reset pins' two setup arcs in the other order on 858eaa9's
   database, with the same values, and sign-off's rebuilt check, which compares in order, failed until 91491f9
-  renewed six views. A database change that leaves timing alone can therefore still call for `make update-views`.
+  renewed six views (release 1.2's rebuilt check then passed 10 of 10). A database change that leaves timing alone
+  can therefore still call for `make update-views`.
 - The size: one tracker gives 55,602 logic cells against the planned 33,000. The tracker, the estimator and the
   FLL each synthesize to about twice the architecture's estimate, so the block has six SRAMs, not seven.
 - With one tracker the minimum-separation flag of design review R1 cannot be raised at the top. Only the model and
