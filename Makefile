@@ -4,6 +4,9 @@ SHELL := /bin/bash
 # One tracker comes nearest the planned 33,000 logic cells (52,151 against 73,452 with two)
 TRACKERS ?= 1
 NUM_CORES ?= 4
+# Detailed routing repeats exactly only at the thread count that it ran with, and release 1.2 was routed on 10, so
+# the flow and the ECO stages keep that count whatever NUM_CORES gives the checks
+FLOW_THREADS := 10
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -20,14 +23,13 @@ LOGS := $(WORK_HOME)/logs/ihp-sg13g2/callao_nbic/$(VARIANT)
 
 # A lock keeps two builds of one variant from writing the same results at once.
 ORFS_AT = flock $(BUILD)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) TRACKERS=$(TRACKERS) \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_THREADS) TRACKERS=$(TRACKERS) \
 	RTL_FILES="$(RTL_FILES)"
 ORFS = $(call ORFS_AT,$(VARIANT))
 
 # The ECO stages on the routed database write a variant of their own, which holds the final database and GDS
 ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/callao_nbic/$(ECO_VARIANT)
-# The ECO stages run on NUM_CORES threads like the flow: pin it on the command line, so that routing repeats exactly
 ORFS_ECO = $(call ORFS_AT,$(ECO_VARIANT))
 FINAL := $(ECO_RESULTS)
 STAMP = $(PYTHON) flow/stamp.py
@@ -443,16 +445,23 @@ signoff: $(BUILD)/eco_gds.done
 	exit $$status
 
 # DRC with the kit's extra rules and density rules, which the main configuration leaves out as a release of this
-# size does; the configuration is the main one with both turned on, written into the build folder
+# size does; the configuration is DRC_EXTRA_SOURCE with both turned on in its shared part, written into the build
+# folder
 DRC_EXTRA_JOBS ?= 4
-DRC_EXTRA_CONFIG := build/drc_extra_config/callao_nbic.toml
+DRC_EXTRA_SOURCE ?= $(SIGNOFF_CONFIG)
+DRC_EXTRA_DIR ?= build/drc_extra_config
+DRC_EXTRA_OUT ?= build/signoff/drc_extra
+DRC_EXTRA_CONFIG = $(DRC_EXTRA_DIR)/$(notdir $(DRC_EXTRA_SOURCE))
 .PHONY: drc-extra
 drc-extra:
-	mkdir -p $(dir $(DRC_EXTRA_CONFIG))
-	{ echo "patience = 4"; sed 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' $(SIGNOFF_CONFIG); } \
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' signoff/callao_nbic.common.toml \
+		> $(DRC_EXTRA_DIR)/common.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/common.toml
+	{ echo "patience = 4"; sed 's#"signoff/callao_nbic.common.toml"#"$(DRC_EXTRA_DIR)/common.toml"#' $(DRC_EXTRA_SOURCE); } \
 		> $(DRC_EXTRA_CONFIG)
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG)
-	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(DRC_EXTRA_JOBS) --out build/signoff/drc_extra
+	grep -q '"$(DRC_EXTRA_DIR)/common.toml"' $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA_OUT)
 
 # Power of the final netlist from the NARROW workload, by sign-off's power check in NARROW
 .PHONY: power-narrow
@@ -482,3 +491,4 @@ ci: check-floorplan-selftest ci-function ci-units ci-early
 	@echo "ci: 5 passed, 0 failed"
 -include flow/views.mk
 -include flow/docs.mk
+-include flow/saturation_count.mk

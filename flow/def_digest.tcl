@@ -1,0 +1,3 @@
+# DEF of a database, for its digest
+read_db $::env(NBIC_DB)
+write_def $::env(NBIC_DEF)
