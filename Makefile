@@ -384,11 +384,13 @@ scan-en-proof-selftest:
 # MUX_DB and MUX_SPEF, on the routed one
 MUX_DB ?= $(RESULTS)/3_place.odb
 MUX_SPEF ?=
+MUX_OUT ?= $(BUILD)
 mux-gating: FORCE
+	mkdir -p $(MUX_OUT)
 	for corner in slow fast; do \
 		NBIC_DB=$(MUX_DB) NBIC_SPEF=$(MUX_SPEF) NBIC_PLACED=1 NBIC_CORNER=$$corner $(OPENROAD) flow/report_mux_gating.tcl \
-			> $(BUILD)/mux_gating.$$corner.log 2>&1 || status=1; \
-		grep -h "^GATING\|^mux gating" $(BUILD)/mux_gating.$$corner.log; \
+			> $(MUX_OUT)/mux_gating.$$corner.log 2>&1 || status=1; \
+		grep -h "^GATING\|^mux gating" $(MUX_OUT)/mux_gating.$$corner.log; \
 	done; exit $${status:-0}
 
 # Scan capture cycle (scan_mode high, scan_en low, both trees on clk_scan) at slow and fast, on the final database
@@ -473,7 +475,7 @@ power-narrow:
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/callao_nbic.toml
 
-.PHONY: ci ci-function ci-units ci-early scan-en-proof scan-en-proof-selftest clock-tree clock-tree-corners clock-tree-trial clock-tree-selftest scan-flush scan-flush-selftest shift-power shift-power-selftest clock-mux-sim clock-mux-sim-selftest
+.PHONY: ci ci-release ci-function ci-units ci-early scan-en-proof scan-en-proof-selftest clock-tree clock-tree-corners clock-tree-trial clock-tree-selftest scan-flush scan-flush-selftest shift-power shift-power-selftest clock-mux-sim clock-mux-sim-selftest
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_OUT)/function
@@ -487,8 +489,14 @@ ci-units:
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(CI_OUT)/early
 
-ci: check-floorplan-selftest ci-function ci-units ci-early
-	@echo "ci: 5 passed, 0 failed"
+# The ECO's function checks run beside the release's, on four threads of their own
+ci: check-floorplan-selftest
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-release ci-saturation-count
+	@echo "ci: 6 passed, 0 failed"
+
+ci-release:
+	$(MAKE) --no-print-directory ci-function ci-units ci-early
 -include flow/views.mk
 -include flow/docs.mk
 -include flow/saturation_count.mk
+-include flow/saturation_count_signoff.mk

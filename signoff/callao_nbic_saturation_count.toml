@@ -19,3 +19,12 @@ gds = "build/orfs/results/ihp-sg13g2/callao_nbic/$final/6_final.gds"
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/callao_nbic/trackers1_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# The ECO's committed views (make update-views-saturation-count) against those that make views-saturation-count builds
+[[rebuilt]]
+committed = "views/saturation_count/callao_nbic.lef"
+built = "build/views_saturation_count/callao_nbic.lef"
+
+[[rebuilt]]
+committed = "views/saturation_count/callao_nbic_*.lib"
+built = "build/views_saturation_count/callao_nbic_*.lib"

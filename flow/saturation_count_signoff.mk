@@ -1,0 +1,39 @@
+# Sign-off of the saturation count ECO: its views, its own signoff run, and the project's own checks on its final
+# database, each in a folder of its own beside release 1.2's
+SC_FINAL := $(WORK_HOME)/results/ihp-sg13g2/callao_nbic/$(VARIANT)_saturation_count
+SC_CONFIG := signoff/callao_nbic_saturation_count.toml
+SC_VIEWS := build/views_saturation_count
+SC_CHECKS := $(SC)/checks
+SC_SIGNOFF_OUT := build/signoff/saturation_count
+
+.PHONY: signoff-saturation-count views-saturation-count check-views-saturation-count update-views-saturation-count \
+	ci-saturation-count
+
+views-saturation-count:
+	$(MAKE) --no-print-directory views FINAL=$(SC_FINAL) VIEWS=$(SC_VIEWS) VIEWS_WORK=$(SC_VIEWS)_work
+
+check-views-saturation-count:
+	$(MAKE) --no-print-directory check-views FINAL=$(SC_FINAL) VIEWS=$(SC_VIEWS) VIEWS_WORK=$(SC_VIEWS)_work \
+		CHECK_VIEWS=$(SC_VIEWS)
+
+update-views-saturation-count:
+	$(MAKE) --no-print-directory update-views VIEWS=$(SC_VIEWS) VIEWS_COMMITTED=views/saturation_count
+
+signoff-saturation-count: $(SC)/eco.done
+	status=0; \
+	$(MAKE) --no-print-directory views-saturation-count || status=1; \
+	signoff run $(SC_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SC_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock-tree CLOCK_DB=$(SC_FINAL)/6_final.odb CLOCK_OUT=$(SC_CHECKS)/clock_tree || status=1; \
+	$(MAKE) --no-print-directory mux-gating MUX_DB=$(SC_FINAL)/6_final.odb MUX_SPEF=$(SC_FINAL)/6_final.spef \
+		MUX_OUT=$(SC_CHECKS)/mux_gating || status=1; \
+	XPROP_BUILD=$(SC_CHECKS)/xprop scripts/xprop_sim $(SC_FINAL)/6_final.odb || status=1; \
+	SCAN_FLUSH_BUILD=$(SC_CHECKS)/scan_flush scripts/scan_flush $(SC_FINAL)/6_final.odb || status=1; \
+	CLOCK_MUX_SIM_BUILD=$(SC_CHECKS)/clock_mux_sim scripts/clock_mux_sim $(SC_FINAL)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory capture-timing CAPTURE_DB=$(SC_FINAL)/6_final.odb CAPTURE_OUT=$(SC_CHECKS)/capture_timing \
+		|| status=1; \
+	$(MAKE) --no-print-directory check-views-saturation-count || status=1; \
+	exit $$status
+
+# CI: the ECO's function checks on the patched copy
+ci-saturation-count: $(SC)/source.done
+	signoff run $(SC_CONFIG) --only design,bench,mutants -j 4 --out $(CI_OUT)/saturation_count
