@@ -36,7 +36,7 @@ STAMP = $(PYTHON) flow/stamp.py
 OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 OPENROAD_PYTHON = openroad -no_splash -exit -python
 
-.PHONY: synth floorplan place cts grt route final gds eco eco-check eco-check-selftest ci-flow place-report mux-gating layout-image check-macros check-placement check-floorplan check-floorplan-selftest capture-timing capture-timing-selftest clean-flow FORCE
+.PHONY: synth floorplan place cts grt route final gds eco eco-check eco-check-selftest ci-flow place-report mux-gating layout-image layout-region check-macros check-placement check-floorplan check-floorplan-selftest capture-timing capture-timing-selftest clean-flow FORCE
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
@@ -334,13 +334,17 @@ place-report: $(BUILD)/place.done
 	done) & done; wait
 	grep -h "^TIMING" $(BUILD)/place_timing.*.log | tee $(BUILD)/place_timing.txt
 
-# Layout picture for the README (runs/layout.png), of LAYOUT_DB: 800 x 550 with 64 colours
+# Layout pictures of LAYOUT_DB, cells coloured by unit: the whole die for the README (runs/layout.png, 800 x 550
+# with 64 colours), and a window around the instances that LAYOUT_CELLS lists, one a line, for a run record
 LAYOUT_DB ?= $(FINAL)/6_final.odb
+LAYOUT_OUT ?= $(BUILD)/layout_region.png
 layout-image: FORCE
-	echo "read_db $(LAYOUT_DB); write_def $(BUILD)/layout.def" > $(BUILD)/write_def.tcl
-	$(OPENROAD) $(BUILD)/write_def.tcl > /dev/null
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/layout.def $(BUILD)/layout.png
-	convert $(BUILD)/layout.png -resize 800x550 -colors 64 PNG8:runs/layout.png
+	$(OPENROAD_PYTHON) flow/layout_image.py $(LAYOUT_DB) runs/layout.png
+
+layout-region: FORCE
+	@test -n "$(LAYOUT_CELLS)" || { echo "LAYOUT_CELLS must name a file of instance names"; exit 1; }
+	mkdir -p $(dir $(LAYOUT_OUT))
+	$(OPENROAD_PYTHON) flow/layout_image.py $(LAYOUT_DB) $(LAYOUT_OUT) --cells $(LAYOUT_CELLS)
 
 # Macro arrangement of any TRACKERS value, checked before placement
 check-macros: $(BUILD)/floorplan.done
