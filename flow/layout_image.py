@@ -49,9 +49,6 @@ REGION_WIDTH = 1200
 REGION_HEIGHT = 800
 PIN_GAP = 20.0
 
-# Nets wider than this are resets, enables and selects that cross units, so they give a cell no unit
-VOTE_FANOUT = 12
-
 
 def plain(name):
     return name.replace("\\", "")
@@ -98,62 +95,56 @@ def unit_styles(keys):
 
 
 def cell_units(block):
-    """Unit of every logic cell: its name's prefix, else the majority of its netlist neighbours."""
+    """Unit of every logic cell: its name's prefix, else the unit of the cells that it drives."""
     cells = [inst for inst in block.getInsts() if inst.getMaster().getType() in ("CORE", "CORE_ANTENNACELL")]
-    unit = [None] * len(cells)
-    nets_of = []
-    cells_of = collections.defaultdict(list)
+    unit = [unit_key(plain(inst.getName())) for inst in cells]
+    drivers = collections.defaultdict(list)
+    loads = collections.defaultdict(list)
     on_clock = [False] * len(cells)
-
     for index, inst in enumerate(cells):
-        name = plain(inst.getName())
-        unit[index] = unit_key(name)
-        nets = []
         for iterm in inst.getITerms():
             net = iterm.getNet()
             if net is None or net.getSigType() in ("POWER", "GROUND"):
                 continue
             if net.getSigType() == "CLOCK":
                 on_clock[index] = True
-                continue
-            nets.append(net.getId())
-            cells_of[net.getId()].append(index)
-        nets_of.append(nets)
+            elif iterm.isOutputSignal():
+                drivers[net.getId()].append(index)
+            else:
+                loads[net.getId()].append(index)
 
-    all_nets = list(nets_of)
+    fanout = [[] for _ in cells]
+    fanin = [[] for _ in cells]
+    for net, sources in drivers.items():
+        for source in sources:
+            fanout[source] += loads[net]
+        for sink in loads[net]:
+            fanin[sink] += sources
     for index in range(len(cells)):
         if unit[index] is None and on_clock[index]:
             unit[index] = "clock tree"
-        nets_of[index] = [net for net in nets_of[index] if len(cells_of[net]) <= VOTE_FANOUT]
 
-    spread(unit, nets_of, cells_of)
-
-    # Tie cells and the like hang only on wide nets, so they vote once more on every net
-    for index in range(len(cells)):
-        nets_of[index] = all_nets[index]
-    spread(unit, nets_of, cells_of)
+    # Logic goes with the registers that it feeds, because the units register their outputs. What feeds
+    # only ports takes the unit of its neighbours on either side.
+    spread(unit, fanout, fanin)
+    neighbours = [fanout[index] + fanin[index] for index in range(len(cells))]
+    spread(unit, neighbours, neighbours)
     return cells, unit
 
 
-def spread(unit, nets_of, cells_of):
-    """Give cells without a unit their neighbours' majority, one ring of neighbours at a time."""
+def spread(unit, voters, watchers):
+    """Give every cell without a unit the majority unit of its voters, until no more cells change."""
     frontier = {index for index in range(len(unit)) if unit[index] is None}
     while frontier:
         found = {}
         for index in frontier:
-            votes = collections.Counter()
-            for net in nets_of[index]:
-                for other in cells_of[net]:
-                    if unit[other] is not None and unit[other] != "clock tree":
-                        votes[unit[other]] += 1
+            votes = collections.Counter(unit[other] for other in voters[index]
+                                        if unit[other] is not None and unit[other] != "clock tree")
             if votes:
                 found[index] = votes.most_common(1)[0][0]
-        if not found:
-            break
         for index, key in found.items():
             unit[index] = key
-        frontier = {other for index in found for net in nets_of[index] for other in cells_of[net]
-                    if unit[other] is None}
+        frontier = {other for index in found for other in watchers[index] if unit[other] is None}
 
 
 class Raster:
