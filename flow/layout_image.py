@@ -490,7 +490,8 @@ def region(block, dbu, cells, units, cell_list, margin, png, database):
     canvas = np.zeros((rows + caption + legend_height, width, 3), np.float32)
     canvas[caption:caption + rows, :columns] = picture
     texts = [(x, caption + y, text, 11, (255, 255, 255), "center") for x, y, text in labels]
-    texts.append((4, caption / 2, f"{len(named)} cells of {os.path.basename(cell_list)} in "
+    count = f"{len(named)} cell" if len(named) == 1 else f"{len(named)} cells"
+    texts.append((4, caption / 2, f"{count} of {os.path.basename(cell_list)} in "
                   f"{os.path.basename(database)}, window ({window[0]:.1f}, {window[1]:.1f}) to "
                   f"({window[2]:.1f}, {window[3]:.1f}) um", 11, (230, 230, 230), "left"))
 
