@@ -50,7 +50,9 @@ Block and views
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, the SRAMs' fast view at -55 C)
 
 ``make views`` writes the views from the final database and its extraction. The LEF and the nine Liberty files
-are also copied to views/, where they are kept under version control.
+are also copied to views/, where they are kept under version control. The abstract there was written again after
+release 1.2, from the same final database, to add the antenna data and the closed obstructions described below. The
+Liberty files came out the same and are those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +62,8 @@ are also copied to views/, where they are kept under version control.
      - note
    * - abstract
      - views/callao_nbic.lef
-     - outline, pins as placed, supply straps, obstructions on Metal1 to Metal5 and on TopMetal1 off the straps
+     - outline, pins as placed with their antenna areas, supply straps, obstructions on Metal1 to Metal5 open only
+       in front of the signal pins, and on TopMetal1 off the straps
    * - timing models
      - views/callao_nbic_MODE_CORNER.lib
      - WIDE, NARROW and SHIFT at slow, typical and fast, each written in a session with one corner loaded
@@ -77,8 +80,42 @@ are also copied to views/, where they are kept under version control.
      - build/views/callao_nbic_MODE.sdc
      - each mode's constraints as sign-off reads them, with the port budgets resolved to register clock pins
 
-``make check-views`` compares the abstract's pins with the interface and each Liberty file's port slacks with flat
-timing of the same database. In the release 1.1 and 1.2 runs the pins matched and every port slack agreed to within 23 ps.
+Every signal pin of the abstract carries its antenna data for the SoC's antenna check, on the pin's own layer. An
+input's ANTENNAGATEAREA is the sum of the kit's gate areas of the cell pins that its net reaches inside the block,
+and an output's ANTENNADIFFAREA is that of its driver. Where the flow put an sg13g2_antennanp diode on an input's
+net, the diode's area is given as the input's ANTENNADIFFAREA too. The eight stream input bits that the block does
+not use (s_axis_tdata[15:12] and [31:28]) reach no gate and state a gate area of 0. ``make views`` rejects an
+abstract in which an input has no gate area or an output no diffusion area, or in which either figure is 0 while
+the database has gates, drivers or diodes on the pin's net.
+
+.. list-table:: Antenna data of the abstract (release 1.2's final database)
+   :header-rows: 1
+
+   * - pins
+     - count
+     - ANTENNAGATEAREA (um2)
+     - ANTENNADIFFAREA (um2)
+   * - inputs
+     - 106
+     - 0.1092 to 1.6432
+     - 2.0154 on the 7 with a diode (rst_cfg_n, scan_en, scan_in[1], [3], [4], [6] and [7])
+   * - unused inputs
+     - 8
+     - 0
+     - \-
+   * - outputs
+     - 83
+     - \-
+     - 0.2992 (tie cells of s_axil_bresp[0] and s_axil_rresp[0]) to 1.4136
+
+The gate area is stated on the pin's layer even where the block reaches the gate through a higher metal, which
+can only make the SoC's check stricter. The block's own wiring on a pin's net is not stated (the abstract
+has no ANTENNAPARTIALMETALAREA), so the SoC's check counts only its own metal. The block passes its own antenna
+check with that wiring.
+
+``make check-views`` compares the abstract's pins with the interface, its antenna data and obstructions with the
+final database, and each Liberty file's port slacks with flat timing of the same database. In the release 1.1 and
+1.2 runs the pins matched and every port slack agreed to within 23 ps.
 The reset ports in WIDE and NARROW are compared at the endpoint that the view's worst arc stands for, which is not
 the flat worst (see Known misses).
 
@@ -165,15 +202,22 @@ group, on the pin's layer:
      - x = 1,838.54 to 1,941.46
      - Metal2
 
-The abstract's obstructions are the block's own shapes, bloated by ten spacings and merged. They cover 61 to 91% of
-the outline on each of Metal1 to Metal5, and what is left is scattered, so the SoC
-should plan no route over the block below TopMetal2. On TopMetal1 the block has its supply straps, which are the
-VDD and VSS pins, and fill in the gaps between them, which only the GDS holds. The abstract obstructs TopMetal1
-over the whole outline except the pins, so the SoC joins the pins from TopMetal2 through TopVia2 and draws no
-TopMetal1 over the block. The fill keeps 3 um from the straps and the outline, but the obstruction reaches both,
-because the fill needs 3 um from any other TopMetal1 (TM1Fil.c) and a router keeps only the layer's spacing of
-1.64 um from an obstruction. ``make views`` stops if a net other than VDD and VSS has a shape on TopMetal1. The
-SoC's own routes over the block belong on TopMetal2, where the block draws nothing.
+The abstract obstructs Metal1 to Metal5 over the whole outline, so the SoC can route nothing over the block below
+TopMetal2. The only openings are in front of the signal pins, on each pin's own layer: the pin grown by the spacing
+that the layer keeps to a wide shape (0.21 um on Metal2 and Metal3), and reaching the outline, so that a route enters
+from outside the block. A Metal2 pin of 0.20 x 0.72 um on the south edge thus sits in an opening of 0.62 x 0.93 um.
+Each layer's obstruction is the outline less these openings, in as few rectangles as that shape needs: 134 on
+Metal2, 69 on Metal3 and one each on Metal1, Metal4 and Metal5. ``make views`` rejects an abstract in which any of
+these layers is open more than 1 um from a pin on it, or an obstruction comes closer to a pin than the layer's
+minimum spacing.
+
+On TopMetal1 the block has its supply straps, which are the VDD and VSS pins, and fill in the gaps between them,
+which only the GDS holds. The abstract obstructs TopMetal1 over the whole outline except the pins, so the SoC joins
+the pins from TopMetal2 through TopVia2 and draws no TopMetal1 over the block. The fill keeps 3 um from the straps
+and the outline, but the obstruction reaches both, because the fill needs 3 um from any other TopMetal1 (TM1Fil.c)
+and a router keeps only the layer's spacing of 1.64 um from an obstruction. ``make views`` stops if a net other
+than VDD and VSS has a shape on TopMetal1. The SoC's own routes over the block belong on TopMetal2, where the block
+draws nothing.
 
 Pins
 ----

@@ -149,9 +149,9 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make drc-extra` | sign-off's DRC with the kit's extra and density rules on, which the main configuration leaves out as a release of this size does; over an hour |
 | `make place-report` | timing of each mode at placement |
 | `make scan-en-proof` | the proof behind the flow's multicycle on scan_en: in SHIFT every endpoint of scan_en is captured by a clock of five wide periods or more (`scan-en-proof-selftest` must fail in WIDE); in `make ci` on the globally placed database |
-| `make views` | the hand-off views of the final database in build/views: GDS, LEF, Liberty for each mode and corner, netlists, SPEF and SDC (`make update-views` copies the LEF and Liberty files to views/, and sign-off's rebuilt check holds the committed ones to those just built) |
+| `make views` | the hand-off views of the final database in build/views: GDS, LEF with antenna data and closed obstructions, Liberty for each mode and corner, netlists, SPEF and SDC; it stops on an abstract that fails the LEF part of `check-views` (`make update-views` copies the LEF and Liberty files to views/, and sign-off's rebuilt check holds the committed ones to those just built; `FINAL=` and `VIEWS=` give another final database and its views folder) |
 | `make pin-table` | doc/generated/pins.rst, the pin table of doc/integration.rst, from the committed LEF (`pin-table-selftest`) |
-| `make check-views` | the LEF's pins against the interface's port and pin tables, and each Liberty file's port slacks against flat timing of the final database, tables in build/views/check; it reads build/views, or the folder `CHECK_VIEWS` names (`check-views-selftest` on a moved pin, a TopMetal1 obstruction over the supply pins and a dropped arc) |
+| `make check-views` | the LEF's pins against the interface's port and pin tables, its antenna data and obstructions against the final database, and each Liberty file's port slacks against flat timing of the final database, tables in build/views/check; it reads build/views, or the folder `CHECK_VIEWS` names (`check-views-selftest` on a moved pin, a TopMetal1 obstruction over the supply pins, an input without its gate area, a gap in the Metal4 obstruction and a dropped arc; `check-abstract-selftest` on the LEF faults alone, as `make views` checks them) |
 | `python3 -m model.studies` | the reference model's suppression figures |
 | `tests/unit/*/run` | unit benches of the estimator, the FLL, the data path and the control logic |
 
