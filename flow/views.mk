@@ -2,7 +2,9 @@
 # make update-views, and sign-off holds the committed ones to those that make views writes.
 # Another final database gets its own views folder, for example the saturation count ECO's:
 #   make views FINAL=build/orfs/results/ihp-sg13g2/callao_nbic/trackers1_saturation_count VIEWS=build/views_saturation_count
+#   make update-views VIEWS=build/views_saturation_count COMMITTED_VIEWS=views/saturation_count
 VIEWS := build/views
+COMMITTED_VIEWS := views
 VIEWS_WORK := $(VIEWS)_work
 VIEWS_JOBS := 3
 VIEW_MODES := wide narrow shift
@@ -40,8 +42,8 @@ views:
 	ls -l $(VIEWS)/callao_nbic* | awk '{ printf "%12d %s\n", $$5, $$9 }'
 
 update-views:
-	mkdir -p views
-	cp $(VIEWS)/callao_nbic.lef $(addprefix $(VIEWS)/,$(VIEW_LIBS)) views/
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS)/callao_nbic.lef $(addprefix $(VIEWS)/,$(VIEW_LIBS)) $(COMMITTED_VIEWS)/
 
 view-sessions: $(VIEWS)/callao_nbic.lef $(addprefix $(VIEWS)/,$(VIEW_LIBS) $(VIEW_SDCS))
 
