@@ -17,7 +17,7 @@ check-views-saturation-count:
 		CHECK_VIEWS=$(SC_VIEWS)
 
 update-views-saturation-count:
-	$(MAKE) --no-print-directory update-views VIEWS=$(SC_VIEWS) VIEWS_COMMITTED=views/saturation_count
+	$(MAKE) --no-print-directory update-views VIEWS=$(SC_VIEWS) COMMITTED_VIEWS=views/saturation_count
 
 signoff-saturation-count: $(SC)/eco.done
 	status=0; \
