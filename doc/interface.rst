@@ -310,6 +310,11 @@ Core registers
      - RO
      - 0
      - [2:0] tracker 0 to 2 locked, [8] separation below the minimum, [16] output valid (delay line filled)
+   * - 0x118
+     - SATURATION_COUNT
+     - RO, clears on read
+     - 0
+     - [15:0] output samples with I or Q saturated since the last read, held at 65,535 (release 1.3 on)
    * - 0x200 + 0x20 k
      - FREQ_k
      - RW
@@ -322,6 +327,28 @@ Core registers
      - the FLL's correction phi_k, signed
 
 Registers of trackers k >= TRACKERS hold no register. Their addresses answer SLVERR, and their status bits read 0.
+
+Saturation count
+~~~~~~~~~~~~~~~~
+
+SATURATION_COUNT gives the payload computer's gain control the rate at which the output saturates, where
+IRQ_STATUS[8] only says that it did. It counts the output samples (m_axis_tvalid high) in which I or Q was
+saturated, the same samples that set IRQ_STATUS[8], and holds at 65,535. Bits [31:16] read 0.
+
+A read clears the count. In the clk_core cycle in which the core applies the read, the count goes into the read
+data and restarts at 0, or at 1 if the sample on m_axis in that cycle is saturated. That sample is therefore counted
+by the next read, and a series of reads counts every saturated sample exactly once, however close together the
+reads are. The applying cycle lies after the read's address handshake and before its response, and where it falls
+in between is free. For example, with every output sample saturated in WIDE, reads made back to back return about 20 each,
+and over a burst of saturation that starts after one read and ends before a later one, the reads in between add up
+to the number of saturated samples in the burst. Every read that the core applies clears the count, including one
+made only to inspect it. A write is refused with SLVERR and changes nothing, as for CORE_STATUS.
+
+A core reset returns the count to 0, and so does the hold of a stopped clock, which is a core reset. A restart
+(a write to DELAY or TRACKER_ENABLE, or a completed rate switch) keeps it, and so does a clk_cfg reset.
+
+SATURATION_COUNT exists from release 1.3. Release 1.2, the block as handed over, holds no register at 0x118 and
+answers SLVERR there, for reads and writes alike.
 
 Requests that meet
 ------------------
@@ -360,3 +387,24 @@ Requests that meet
      - answered normally
    * - IRQ_STATUS written while a status event arrives
      - the event wins: a bit set in the same cycle as its clearing write stays set
+   * - a read of SATURATION_COUNT in the clk_core cycle of a saturated sample
+     - the read returns the count before that sample, and the count restarts at 1, so the sample goes to the next
+       read
+   * - a write to SATURATION_COUNT
+     - SLVERR at once, as for CORE_STATUS, and the count goes on unchanged
+   * - a read of SATURATION_COUNT with the core in reset or its clock stopped
+     - SLVERR, as for any core register, and the read clears nothing. The core reset, and the hold that follows a
+       stopped clock, return the count to 0.
+   * - a read of SATURATION_COUNT that meets a core reset
+     - OKAY with the count up to the applying cycle if the core applied the read before the reset, SLVERR otherwise.
+       The count is 0 after the reset either way.
+   * - a clk_cfg reset between the cycle in which the core applies a read of SATURATION_COUNT and its response
+     - the read gets no response and the count that it took is lost. Counting goes on from the applying cycle, so
+       the next read returns only the samples after it. A read cut before the core applied it clears nothing.
+   * - SATURATION_COUNT over a rate switch or a restart
+     - kept, and the old stream's saturated samples that still leave during a switch are counted. A read during the
+       switch waits for the core clock like any core access. A switch whose source has stopped holds the core in
+       reset, which returns the count to 0.
+   * - SATURATION_COUNT in SHIFT
+     - its 16 flops are in the clk_core scan chains and take the shifted data. The tester applies both resets as it
+       leaves shift mode, which returns the count to 0.

@@ -50,7 +50,7 @@ The number of trackers is the top-level parameter TRACKERS (1 to 3). It was set 
      - AXI4-Lite slave, local registers, interrupt (clk_cfg)
      - \-
    * - nbic_cdc
-     - configuration handshake to clk_core, status back to clk_cfg
+     - configuration handshake to clk_core, status back to clk_cfg, saturation count (release 1.3 on)
      - \-
    * - nbic_clock_mux
      - glitch-free clock mux, clock-present detectors, scan clock muxes
@@ -288,7 +288,9 @@ Canceller and output
 The output sample is y(t) = sat12(x(t) - sum_k est_k(t)) on I and Q separately, placed in m_axis_tdata like the
 input (I in [15:0], Q in [31:16], each sign-extended from 12 bits). m_axis_tvalid is high for sample t exactly when
 s_axis_tvalid was high for it. With tvalid low, tdata is 0. Any saturation in the subtraction raises the
-interrupt status bit for output saturation.
+interrupt status bit for output saturation. The saturation flag is registered with the output, so it is high exactly
+in the cycles in which m_axis_tvalid is high with I or Q saturated. From release 1.3 the same flag also drives the
+saturation count (section Configuration crossing).
 
 Alignment
 ~~~~~~~~~
@@ -578,6 +580,8 @@ reset pins rise.
      - runs, core accesses refused
      - as in section Clock mux
 
+A core reset also clears SATURATION_COUNT, which a clk_cfg reset leaves counting.
+
 In a core reset, m_axis_tvalid is low and s_axis is ignored until the core's synchronizer releases, two clk_core
 edges after rst_core_n rises. Core register accesses are refused with SLVERR at once while the crossing sees the
 core in reset. It sees the release through a two-flop synchronizer, so an access taken up to three clk_cfg cycles
@@ -619,6 +623,16 @@ toggle that changes at most once in eight clk_core cycles, so clk_cfg sees every
 taken from these after the synchronizers, are ignored for three clk_cfg cycles after a clk_cfg reset, and a core
 reset clearing the toggle raises no saturation event.
 
+Release 1.3 adds SATURATION_COUNT at 0x118. The toggle cannot carry a rate, because it changes at most once in
+eight cycles, so the count is kept on the core side. The clk_cfg decode gains a read-only arm for 0x118 with select
+code 6, and the core side holds 16 flops with an incrementer and a clear beside the read mux, fed by the canceller's
+registered saturation flag. The read passes the existing handshake, and the count reaches clk_cfg in read_data like
+any core register, so no crossing and no port is added. In the cycle that applies the read, read_data takes the
+count and the count restarts at that cycle's flag. A read that the crossing refuses, or discards after its cancel,
+never reaches the count, and a write to 0x118 is refused in clk_cfg. A clk_cfg reset after the core applied a read
+and before the response loses the count that the read took, because the cleared count cannot be given back. We
+accept this, since a clk_cfg reset also loses IRQ_STATUS.
+
 Scan
 ----
 
@@ -627,7 +641,8 @@ the chains and keep their cells as synthesized: on each converter clock the enab
 two synchronizers of the request and the other enable and the two reset synchronizers, and on clk_cfg the handoff
 sequencer with its clock-present counters and the synchronizers that bring the converter clocks' state back. There
 are eight chains, seven of clk_core flops and one of clk_cfg flops, so no chain crosses between trees, and no chain
-ends on a synchronizer's first stage. In shift mode
+ends on a synchronizer's first stage. The 16 flops of SATURATION_COUNT join the nearest clk_core chain in release
+1.3. In shift mode
 (scan_mode = 1, scan_en = 1) the clock gates pass the clock, every macro is disabled and both trees run from
 clk_scan. Every reset synchronizer then passes its reset pin straight through and the hold from a stopped clock is
 ignored, so the tester controls both resets. The scan ports stand in the RTL, with scan_out tied low until the
