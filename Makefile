@@ -487,8 +487,8 @@ ci-units:
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(CI_OUT)/early
 
-ci: check-floorplan-selftest ci-function ci-units ci-early
-	@echo "ci: 5 passed, 0 failed"
+ci: check-floorplan-selftest ci-function ci-units ci-early ci-saturation-count
+	@echo "ci: 6 passed, 0 failed"
 -include flow/views.mk
 -include flow/docs.mk
 -include flow/saturation_count.mk

@@ -43,3 +43,10 @@ release-digest:
 		rm -f $(DIGEST_OUT)/final.def; \
 		if [ "$$actual" = "$$expected" ]; then echo "release digest: $(DIGEST_DB) is release 1.2's final database"; \
 		else echo "release digest: $(DIGEST_DB) gives $$actual, release 1.2 gave $$expected"; exit 1; fi
+
+# CI: the patched copy's function checks and its control unit benches
+.PHONY: ci-saturation-count
+ci-saturation-count: $(SC)/source.done
+	signoff run signoff/callao_nbic_saturation_count.toml --only design,bench,mutants -j $(NUM_CORES) \
+		--out $(CI_OUT)/saturation_count
+	$(SC_SOURCE)/tests/unit/control/run
