@@ -477,7 +477,7 @@ index 009832c..d510361 100644
    // CLOCK_STATUS bits
    localparam int ACTIVE_NARROW = 0;
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 2ad83b8..82ff5c7 100644
+index 2ad83b8..3dc7376 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -1,7 +1,9 @@
@@ -558,23 +558,23 @@ index 2ad83b8..82ff5c7 100644
  
  
  # Signals
-@@ -439,16 +446,75 @@ def narrow_offset():
+@@ -439,16 +446,74 @@ def narrow_offset():
      return case
  
  
-+def square_bursts(fs, sections):
-+    """Full-scale square waves at fs / 8 between stretches of zeros, as (kind, length) pairs in order.
++def square_bursts(fs, plan):
++    """Full-scale square waves at fs / 8, with zeros in the stretches that plan's (kind, length) pairs name quiet.
 +
 +    A tracker on 5 fs / 8 takes the square wave's -3rd harmonic, whose estimate has the opposite sign to the input
 +    in I or Q at each of the eight phases, so every output of a burst saturates once the estimate has formed.
 +    """
 +    signal = []
-+    for kind, length in sections:
-+        if kind == "square":
-+            signal.append(model.tone(length, 1e6, fs / 8, fs, 0.0, 0.2))
-+        else:
++    for kind, length in plan:
++        if kind == "quiet":
 +            signal.append(np.zeros(length, dtype=complex))
-+    bounds = np.cumsum([0] + [length for _, length in sections])
++        else:
++            signal.append(model.tone(length, 1e6, fs / 8, fs, 0.0, 0.2))
++    bounds = np.cumsum([0] + [length for _, length in plan])
 +    return np.concatenate(signal), bounds
 +
 +
@@ -586,7 +586,6 @@ index 2ad83b8..82ff5c7 100644
 +    is left for the first read in NARROW.
 +    """
 +    case = Case("saturation_count", 23, PATCHED)
-+    harmonic = [(FLL_GAIN, 0x0305), (LOCK_THRESHOLD, 2048), (NLMS_STEP, 3)]
 +    plans = (
 +        ("count_wide", 0, WIDE, [("quiet", 600), ("burst", 3_000), ("quiet", 1_000), ("reset", 2_000),
 +                                 ("quiet", 1_000), ("hold", 66_000), ("quiet", 1_000), ("last", 400),
@@ -595,8 +594,8 @@ index 2ad83b8..82ff5c7 100644
 +                                     ("quiet", 600)]),
 +    )
 +    for name, rate, fs, plan in plans:
-+        signal, bounds = square_bursts(fs, [("quiet" if kind == "quiet" else "square", length) for kind, length in plan])
-+        writes = [(freq_address(0), 0xA000_0000)] + harmonic + [(DELAY, 512), (TRACKER_ENABLE, 0b01)]
++        signal, bounds = square_bursts(fs, plan)
++        writes = [(freq_address(0), 0xA000_0000)] + TRACKING + [(DELAY, 512), (TRACKER_ENABLE, 0b01)]
 +        marks = {}
 +        for index, (kind, _) in enumerate(plan):
 +            if kind != "quiet":
