@@ -6,8 +6,7 @@ SC_VIEWS := build/views_saturation_count
 SC_CHECKS := $(SC)/checks
 SC_SIGNOFF_OUT := build/signoff/saturation_count
 
-.PHONY: signoff-saturation-count views-saturation-count check-views-saturation-count update-views-saturation-count \
-	ci-saturation-count
+.PHONY: signoff-saturation-count views-saturation-count check-views-saturation-count update-views-saturation-count
 
 views-saturation-count:
 	$(MAKE) --no-print-directory views FINAL=$(SC_FINAL) VIEWS=$(SC_VIEWS) VIEWS_WORK=$(SC_VIEWS)_work
@@ -33,7 +32,3 @@ signoff-saturation-count: $(SC)/eco.done
 		|| status=1; \
 	$(MAKE) --no-print-directory check-views-saturation-count || status=1; \
 	exit $$status
-
-# CI: the ECO's function checks on the patched copy
-ci-saturation-count: $(SC)/source.done
-	signoff run $(SC_CONFIG) --only design,bench,mutants -j 4 --out $(CI_OUT)/saturation_count
