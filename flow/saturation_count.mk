@@ -43,3 +43,71 @@ release-digest:
 		rm -f $(DIGEST_OUT)/final.def; \
 		if [ "$$actual" = "$$expected" ]; then echo "release digest: $(DIGEST_DB) is release 1.2's final database"; \
 		else echo "release digest: $(DIGEST_DB) gives $$actual, release 1.2 gave $$expected"; exit 1; fi
+
+# The ECO's own variant: release 1.2's final database with the saturation count, routed, filled and extracted
+SC_VARIANT := $(VARIANT)_saturation_count
+SC_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/callao_nbic/$(SC_VARIANT)
+SC_STAGE := $(SC)/eco
+ORFS_SC = $(call ORFS_AT,$(SC_VARIANT))
+SC_SCRIPTS := flow/saturation_count_eco.tcl flow/saturation_count_lib.tcl flow/saturation_count_select.tcl $(ECO_LIB)
+
+.PHONY: saturation-count
+
+saturation-count: $(SC_STAGE)/check.done
+
+# Release 1.2's timing in every mode and corner, for the report
+$(SC_STAGE)/start_check.done: $(BUILD)/eco_gds.done flow/eco_check.tcl flow/eco_check.py
+	mkdir -p $(SC_STAGE)
+	$(call ECO_CHECK,$(FINAL)/6_final.odb,$(FINAL)/6_final.spef,saturation_count_start)
+	cp $(BUILD)/eco_check/saturation_count_start/report.txt $(SC_STAGE)/timing_start.txt
+	touch $@
+
+# The edit, placement, repair and incremental route, on the database only once it matches release 1.2's digest.
+# The patched synthesis's select code comes from a session of its own, since timing runs on one database at a time.
+$(SC_STAGE)/route.done: $(BUILD)/eco_gds.done $(SC)/synth.done $(SC_SCRIPTS)
+	mkdir -p $(SC_STAGE) $(SC_RESULTS) $(BUILD)
+	$(MAKE) --no-print-directory release-digest DIGEST_DB=$(FINAL)/6_final.odb
+	NBIC_DB=$(dir $(SC_SYNTH))1_synth.odb NBIC_OUT=$(SC_STAGE)/decode_patched.txt \
+		openroad -no_splash -exit -threads 1 flow/saturation_count_select.tcl > $(SC_STAGE)/decode_patched.log 2>&1 \
+		|| { tail -5 $(SC_STAGE)/decode_patched.log; exit 1; }
+	rm -f $(SC_RESULTS)/7_5_saturation_count.odb
+	$(ORFS_SC) run RUN_SCRIPT=$(abspath flow/saturation_count_eco.tcl) RUN_LOG_NAME_STEM=7_5_saturation_count \
+		NBIC_ECO_IN=$(FINAL)/6_final.odb NBIC_ECO_SPEF=$(FINAL)/6_final.spef \
+		NBIC_SC_SYNTH=$(abspath $(dir $(SC_SYNTH))1_synth.odb) NBIC_SC_DECODE=$(abspath $(SC_STAGE)/decode_patched.txt) \
+		NBIC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) NBIC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		NBIC_ECO_OUT=$(SC_RESULTS)/7_5_saturation_count.odb NBIC_ECO_OUT_SPEF=$(SC_RESULTS)/7_5_saturation_count.spef \
+		NBIC_SC_REPORT=$(abspath $(SC_STAGE)/physical.txt)
+	test -s $(SC_RESULTS)/7_5_saturation_count.spef
+	touch $@
+
+# Supplies and metal fill, the final database, its netlist and extraction, and the GDS with its Activ and
+# TopMetal1 fill, as the release's last ECO stage makes them
+$(SC_STAGE)/gds.done: $(SC_STAGE)/route.done flow/eco_supplies.tcl flow/fill_config.py flow/fill_gds.py
+	rm -f $(SC_RESULTS)/6_1_fill.odb
+	$(PYTHON) flow/fill_config.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(SC_STAGE)/fill.json
+	$(ORFS_SC) run RUN_SCRIPT=$(abspath flow/eco_supplies.tcl) RUN_LOG_NAME_STEM=7_6_saturation_count_supplies \
+		NBIC_ECO_IN=$(SC_RESULTS)/7_5_saturation_count.odb NBIC_ECO_OUT=$(SC_RESULTS)/6_1_fill.odb \
+		NBIC_FILL_CONFIG=$(abspath $(SC_STAGE)/fill.json)
+	test -s $(SC_RESULTS)/6_1_fill.odb
+	for sdc in 5_route.sdc 6_1_fill.sdc; do cp $(RESULTS)/5_route.sdc $(SC_RESULTS)/$$sdc; done
+	$(ORFS_SC) do-6_final.sdc do-6_report
+	$(ORFS_SC) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
+	rm -f $(SC_RESULTS)/6_final.filling.gds
+	klayout -b -r flow/fill_gds.py -rd input=$(SC_RESULTS)/6_1_merged.gds -rd output=$(SC_RESULTS)/6_final.filling.gds \
+		2>&1 | tee $(SC_STAGE)/fill_gds.log; exit $${PIPESTATUS[0]}
+	mv $(SC_RESULTS)/6_final.filling.gds $(SC_RESULTS)/6_final.gds
+	touch $@
+
+# Every mode at slow, typical and fast on the ECO's own extraction, failing on a negative slack, then the report
+$(SC_STAGE)/check.done: $(SC_STAGE)/start_check.done $(SC_STAGE)/gds.done
+	$(call ECO_CHECK,$(SC_RESULTS)/6_final.odb,$(SC_RESULTS)/6_final.spef,saturation_count)
+	cp $(BUILD)/eco_check/saturation_count/report.txt $(SC_STAGE)/timing.txt
+	{ cat $(SC_STAGE)/physical.txt; echo; echo "Worst slack in ns, release 1.2 and after the ECO"; \
+		awk '$$1 !~ /^(wide|narrow|shift)$$/ {next} FNR == NR {start[$$1 " " $$2] = $$3 " " $$4; next} \
+			FNR == 2 {printf "%-8s %-6s %10s %10s %10s %10s\n", "mode", "corner", "setup 1.2", "setup", "hold 1.2", "hold"} \
+			{split(start[$$1 " " $$2], before, " "); \
+			printf "%-8s %-6s %10s %10s %10s %10s\n", $$1, $$2, before[1], $$3, before[2], $$4}' \
+			$(SC_STAGE)/timing_start.txt $(SC_STAGE)/timing.txt; \
+	} > $(SC_STAGE)/report.txt
+	cat $(SC_STAGE)/report.txt
+	touch $@

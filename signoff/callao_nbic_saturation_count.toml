@@ -19,3 +19,18 @@ gds = "build/orfs/results/ihp-sg13g2/callao_nbic/$final/6_final.gds"
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/callao_nbic/trackers1_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# The ECO's own goals, from the synthesized change. It adds 127 cells: the 16 count registers and one select
+# register, the count registers' 74 logic cells without the synthesis's buffers, and 36 gates edited into the
+# clk_cfg decode, the select registers and the read mux. Slew, fanout and hold repair added 9 more on the first
+# build, and the bounds leave room for a sixth more repair than that.
+[[goal]]
+figure = "cells_added"
+min = 127
+max = 150
+
+# About 216 new and edited nets, the 72 clk_core trunk and H-tree nets with the non-default rule that the router
+# takes up in any incremental route, and the neighbours that it moves (38 on the first build, 326 in all)
+[[goal]]
+figure = "nets_rerouted"
+max = 360
