@@ -18,7 +18,7 @@ check-views-saturation-count:
 update-views-saturation-count:
 	$(MAKE) --no-print-directory update-views VIEWS=$(SC_VIEWS) COMMITTED_VIEWS=views/saturation_count
 
-signoff-saturation-count: $(SC)/eco.done
+signoff-saturation-count: $(SC_STAGE)/check.done
 	status=0; \
 	$(MAKE) --no-print-directory views-saturation-count || status=1; \
 	signoff run $(SC_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SC_SIGNOFF_OUT) || status=1; \
