@@ -172,3 +172,49 @@ Second round
      - A timed-out transfer is held and marked cancelled, and the core discards it; further accesses are
        refused until the crossing has recovered.
      - Unit test of the crossing; bench register run with the core clock stopped.
+
+Saturation count ECO
+--------------------
+
+The plan of the saturation count ECO was reviewed in one round by one reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A read of 0x118 found no arm in the clk_cfg decode and was refused before it crossed, and copying the
+       decode's whole cones would have copied most of the clk_cfg handshake.
+     - serious
+     - A read-only 0x118 arm in the clk_cfg decode, made with the read mux bits as a few gates edited in place.
+     - The patched registers run reads 0x118 and expects data. The ECO's record counts 18 cells on the clk_cfg
+       side and 109 on the core side, and equiv proves the database against the patched synthesis.
+   * - E2
+     - The [frozen] except list named new cells, which the placement item never compares.
+     - serious
+     - New cells are never listed; a removed start cell is named under except with its reason.
+     - The ECO's frozen check passes with no except entry, since the ECO removes and moves no start cell.
+   * - E3
+     - Read and then clear by a write lost the samples in between.
+     - moderate
+     - The register clears on read in the applying clk_core cycle and restarts at that cycle's sample.
+     - The patched interrupt run: about 190 back-to-back reads over a 3,000-sample burst sum exactly to the
+       model's 2,982 saturated samples, in WIDE and in NARROW.
+   * - E4
+     - The incremental route also reroutes the clk_core trunk.
+     - moderate
+     - The trunk is expected to move, is counted in the rerouted nets, and the clock tree is checked after routing.
+     - ``make clock-tree`` on the ECO's database (2.659 ns, skew 0.527 ns) and the record's 326 rerouted nets, 72
+       of them trunk and H-tree nets.
+   * - E5
+     - A plain ``make signoff`` routed on 4 threads where release 1.2 was routed on 10.
+     - moderate
+     - The Makefile pins 10 threads for the flow and the ECO stages, and the ECO stage checks release 1.2's DEF
+       digest first.
+     - ``make release-digest`` passes on release 1.2's build and fails on a different database. Open: a database
+       routed on 4 threads gave the same digest, so the check has not been seen to fail on another thread count.

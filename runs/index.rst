@@ -260,3 +260,13 @@ lines and what followed from it.
      - 0 (router and deck, main rules); 1 extra (TM2.c)
      - 1,932 x 1,289
      - release_trackers1.rst
+   * - saturation count ECO: ``make saturation-count`` on release 1.2's final database, sign-off's logic, timing and layout checks, clock tree and scan flush
+     - 8bb9980
+     - ECO database and GDS; frozen, equiv, timing, layout pass; full sign-off, DRC and LVS not run
+     - +0.055 (wide)
+     - 0
+     - +0.041 (wide, fast)
+     - 0
+     - not run
+     - 1,932 x 1,289
+     - saturation_count_trackers1.rst

@@ -1,0 +1,156 @@
+Saturation count ECO on release 1.2
+===================================
+
+The saturation count (SATURATION_COUNT at 0x118, the interface, section Saturation count) was added as an ECO on
+release 1.2's final database by ``make saturation-count``. This record covers the runs of this session. The ECO's
+full sign-off (``make signoff-saturation-count``), its views and release 1.3 have not run yet.
+
+Release 1.2's database
+----------------------
+
+``make release-digest`` writes the DEF of a final database and compares its SHA-256 with the one recorded for
+release 1.2 in the eco folder. The ECO stage runs it before any edit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - digest check
+   * - release 1.2's build of 0b3c646 (10 routing threads), rebuilt at 9a675b0 with no stage rerun
+     - pass
+   * - the ECO stages rerun on 4 threads from the same routed database
+     - pass (the same DEF)
+   * - the flow's detailed routing and the ECO stages rerun on 4 threads from the same global route
+     - pass (the same DEF; the routed database's first sha1 digits equal, 5e7a1880, in 6,495 s against 3,410 s)
+   * - the ECO's own final database
+     - fail, as it must (2050aa3d... against f8fbfdea...)
+
+The plan expected detailed routing to repeat only at the thread count that it ran with. On this machine and
+OpenROAD build it repeated at 4 threads too, so the check could not be seen to fail on a database routed at
+another count. It was seen to fail on a database that differs. The Makefile still pins 10 threads for the flow and
+the ECO stages.
+
+The edit
+--------
+
+The patched copy synthesizes to 4,942 flops against 4,925: the 16 count registers and a ninth one-hot select
+register, u_cdc.bundle_select[8]. Synthesis numbered the one-hot codes anew, so in the patched netlist
+bundle_select[5] holds the new code and release 1.2's [5] to [7] became [6] to [8]. We kept every start cell in
+place: [6] and [7] and the new [8] take over the decode and loads of the codes that they now hold, and [5] takes
+SATURATION_COUNT. The script finds this assignment by simulating both netlists' decode in OpenSTA and checks the
+edited decode against the patched table before it goes on.
+
+The refuse term gets one gate for the 0x118 arm, so the clk_cfg handshake keeps its cells (design review E1). The
+read mux's default arm gets one gate and read_data[15:0] one each. The count registers' cones come from the patched
+synthesis without its buffers. From the stage's report (build/saturation_count/eco/report.txt):
+
+::
+
+    cells added: 136 (clk_cfg side 18, clk_core side 109, repair 9)
+    start cells removed: 0
+    nets rerouted: 288, of which 72 clock trunk and H-tree nets with the non-default rule
+    chain of scan_in[5]: 674 flops
+    chain of scan_in[7]: 260 flops
+
+The count registers hang on clk_core tap 7's leaves 41 to 50 and sit in chain scan_in[5] between read_data[11]
+and freq[30]; bundle_select[8] is on a clk_cfg leaf in chain scan_in[7]. sign-off's frozen check counts 326
+rerouted nets, so the router moved 38 neighbours besides the 288 (design review E4). The whole metal fill was taken
+off before routing and drawn again; 705,739 of the 711,292 new shapes equal release 1.2's, and the 5,553 others
+lie along the changed wires and the trunk (counted in a scratch session, not by the stage). Count bits 13 to 15
+were legalized 70 to 90 um from read_data[13:15], where the read mux is dense.
+
+Timing
+------
+
+Worst slack in ns from the stage's own check (every mode and corner in a session of its own on the ECO's
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup 1.2
+     - setup ECO
+     - hold 1.2
+     - hold ECO
+   * - wide
+     - slow
+     - 0.0547
+     - 0.0547
+     - 0.1736
+     - 0.1732
+   * - wide
+     - fast
+     - 2.8186
+     - 2.8186
+     - 0.0418
+     - 0.0407
+   * - narrow
+     - slow
+     - 1.7871
+     - 1.7871
+     - 0.1736
+     - 0.1732
+   * - narrow
+     - fast
+     - 2.8186
+     - 2.8186
+     - 0.0418
+     - 0.0407
+   * - shift
+     - slow
+     - 1.7202
+     - 1.7076
+     - 0.1506
+     - 0.1584
+   * - shift
+     - fast
+     - 2.8924
+     - 2.8924
+     - 0.0442
+     - 0.0407
+
+The typical corner moved by under 0.4 ps in every mode (build/saturation_count/eco/report.txt).
+
+Checks run on the ECO's database
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``signoff run signoff/callao_nbic_saturation_count.toml --only frozen,equiv,structure,crossings``
+     - pass; equiv proved 4,942 of 4,942 registers, 75 outputs and 1,818 macro inputs against the patched
+       synthesis; frozen found no change of ports, pins, pin order, outline or placement, so no start cell is
+       named under except
+   * - ``--only timing,layout``
+     - 15 of 15 checks pass; setup +0.0547 ns, hold +0.0407 ns, power 60.89 mW WIDE
+   * - ``--only frozen,placement,goals``
+     - cells_added 136 (goal 127 to 150), nets_rerouted 326 (at most 360)
+   * - ``make clock-tree``
+     - insertion 2.659 ns WIDE and 2.652 ns NARROW, skew 0.527 ns, WIDE against NARROW 0.007 ns
+   * - ``scripts/scan_flush``
+     - 8 of 8 chains flush, scan_in[5] at 674 flops
+   * - ``--only design,bench,coverage,mutants`` on the patched copy
+     - 12 of 12 bench runs, lines 99.3%, branches 98.2%, mutants 28 of 30 and 20 of 20 in control at the
+       default draw
+
+These ran on an earlier run of the stage, before the stage's comments were edited; the stage then ran again from
+the committed scripts (13:06 to 13:16) on the same inputs. Its figures were not read again.
+
+Not run yet: DRC and LVS of the ECO's GDS, the full ``make signoff-saturation-count`` (views of the ECO, the full
+signoff run with its record, the four-state power-up, mux gating, the clock mux test, the capture cycle and the
+views' consistency), ``signoff run --release`` on the ECO's configuration, ``make drc-extra`` on the ECO's GDS, and
+the clean-checkout run of release 1.3. The region picture of the changed cells has not been drawn.
+
+Mutants of the new logic
+------------------------
+
+Ten draws of the patched copy's mutants (seeds 1 to 10) drew six mutants in the new lines: the 0x118 decode, the
+hold compare, the saturation flag, the select compare (twice) and a read mux bit. Every one was caught, by the
+registers or interrupt run. At seeds 8, 9 and 10 the whole-design bar failed (23, 23 and 24 of 30) on survivors in
+older logic (the estimator's saturation and rounding, the FLL shift constants, the core read path of the register
+slave, refuse and primed in the crossing, the input's restart); these draws were not compared with release 1.2's
+bench.

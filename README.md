@@ -25,7 +25,7 @@ AXI4-Lite at the north-east corner, and the clocks and scan ports at the south-w
 
 Release 1.2 is commit 0b3c646. Every figure in its column comes from one build on this machine
 (runs/release_trackers1.rst, "Release 1.2"): a clean checkout of 0b3c646 ran
-`make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` from an empty build folder, end to end with exit status 0, and
+`make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` (the flow's thread count, now fixed at 10) from an empty build folder, end to end with exit status 0, and
 then `signoff run signoff/callao_nbic.toml --release`. runs/signoff.csv is the record that this run wrote. The row of
 the extra and density rules is `make drc-extra` on the GDS of 858eaa9's build, which the release build rebuilt
 with the same records but for the date stamps. The column "release 1.1" is the build of that record's section
@@ -64,6 +64,19 @@ with the same records but for the date stamps. The column "release 1.1" is the b
 | record of figures | within 2% of runs/signoff.csv | 18 of 18 | same | sign-off record |
 
 ## Status
+
+Release 1.3, the saturation count ECO on release 1.2 (SATURATION_COUNT at 0x118, the interface, section Saturation
+count), is under way and not signed off. At 8bb9980 `make saturation-count` builds it from release 1.2's final
+database after the DEF digest check: 136 cells added (18 on the clk_cfg side, 109 on the clk_core side, 9 from
+repair), no start cell removed or moved, 326 nets rerouted with the clk_core trunk. Sign-off's frozen, equiv,
+structure, crossings, timing and layout checks passed on its database, with setup +0.055 ns and hold +0.041 ns,
+and so did `make clock-tree` (2.659 ns, skew 0.527 ns) and the scan flush (runs/saturation_count_trackers1.rst).
+Still to run: the ECO's views, its full `make signoff-saturation-count` with the record, DRC and LVS of its GDS,
+its release run, `make drc-extra` on its GDS and the clean-checkout run of release 1.3. The abstract in views/ was
+written again after release 1.2 from the same database, with antenna data on every signal pin and Metal1 to Metal5
+closed but in front of the pins; at 9a675b0, `make signoff` on release 1.2's build (no stage rerun) gave SIGNOFF
+PASS with the record 18 of 18 and every own check passing. The flow now keeps 10 routing threads whatever
+`NUM_CORES` says; a flow routed on 4 threads gave the same final database on this machine.
 
 Release 1.2 (0b3c646) is signed off. A clean checkout of 0b3c646 ran `make signoff NUM_CORES=10
 SIGNOFF_FLAGS=--record` from an empty build folder in 3 h 54 min, and the command exited 0: the flow to GDS, the
@@ -153,6 +166,8 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make capture-timing` | setup and hold of the scan capture cycle (SHIFT's constraints with scan_en low) at slow and fast on the final database, failing on a negative slack (`capture-timing-selftest` must fail on four bad inputs) |
 | `make power-narrow` | sign-off's power check in NARROW, on the bench's NARROW workload (`+test=workload_narrow`) |
 | `make shift-power` | SHIFT power at the typical corner from 400 cycles of random shifting through every chain (`shift-power-selftest` on a renamed VCD scope and a missing extraction) |
+| `make saturation-count` | the saturation count ECO (release 1.3): applies eco/saturation_count.patch to a copy in build/saturation_count, synthesizes it, checks release 1.2's DEF digest (`make release-digest`), edits, places, routes and fills release 1.2's final database into the variant trackers1_saturation_count and times every mode and corner; report in build/saturation_count/eco |
+| `make signoff-saturation-count` | the ECO's views, `signoff run signoff/callao_nbic_saturation_count.toml` and the own checks on its database, each in a folder of its own |
 | `make drc-extra` | sign-off's DRC with the kit's extra and density rules on, which the main configuration leaves out as a release of this size does; over an hour |
 | `make place-report` | timing of each mode at placement |
 | `make scan-en-proof` | the proof behind the flow's multicycle on scan_en: in SHIFT every endpoint of scan_en is captured by a clock of five wide periods or more (`scan-en-proof-selftest` must fail in WIDE); in `make ci` on the globally placed database |
