@@ -32,3 +32,12 @@ signoff-saturation-count: $(SC_STAGE)/check.done
 		|| status=1; \
 	$(MAKE) --no-print-directory check-views-saturation-count || status=1; \
 	exit $$status
+
+# Picture of the changed region for the ECO's record: every instance that the ECO's database adds to release 1.2's
+# (fillers aside), drawn with flow/layout_image.py in a window around them
+.PHONY: saturation-count-region
+saturation-count-region: $(SC_STAGE)/check.done
+	mkdir -p $(SC_CHECKS)
+	$(OPENROAD_PYTHON) flow/added_cells.py $(FINAL)/6_final.odb $(SC_FINAL)/6_final.odb $(SC_CHECKS)/added_cells.txt
+	$(MAKE) --no-print-directory layout-region LAYOUT_DB=$(SC_FINAL)/6_final.odb LAYOUT_CELLS=$(SC_CHECKS)/added_cells.txt \
+		LAYOUT_OUT=runs/saturation_count_region.png
