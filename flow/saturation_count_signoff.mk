@@ -6,7 +6,7 @@ SC_VIEWS := build/views_saturation_count
 SC_CHECKS := $(SC)/checks
 SC_SIGNOFF_OUT := build/signoff/saturation_count
 
-.PHONY: signoff-saturation-count views-saturation-count check-views-saturation-count update-views-saturation-count
+.PHONY: signoff-saturation-count saturation-count-cones views-saturation-count check-views-saturation-count update-views-saturation-count
 
 views-saturation-count:
 	$(MAKE) --no-print-directory views FINAL=$(SC_FINAL) VIEWS=$(SC_VIEWS) VIEWS_WORK=$(SC_VIEWS)_work
@@ -31,6 +31,7 @@ signoff-saturation-count: $(SC_STAGE)/check.done
 	$(MAKE) --no-print-directory capture-timing CAPTURE_DB=$(SC_FINAL)/6_final.odb CAPTURE_OUT=$(SC_CHECKS)/capture_timing \
 		|| status=1; \
 	$(MAKE) --no-print-directory check-views-saturation-count || status=1; \
+	$(MAKE) --no-print-directory saturation-count-cones || status=1; \
 	exit $$status
 
 # Picture of the changed region for the ECO's record: every instance that the ECO's database adds to release 1.2's
@@ -41,3 +42,10 @@ saturation-count-region: $(SC_STAGE)/check.done
 	$(OPENROAD_PYTHON) flow/added_cells.py $(FINAL)/6_final.odb $(SC_FINAL)/6_final.odb $(SC_CHECKS)/added_cells.txt
 	$(MAKE) --no-print-directory layout-region LAYOUT_DB=$(SC_FINAL)/6_final.odb LAYOUT_CELLS=$(SC_CHECKS)/added_cells.txt \
 		LAYOUT_OUT=runs/saturation_count_region.png
+
+# Every register's fan-in cone in the ECO's database against release 1.2's: only the registers that
+# eco/saturation_count.changed lists may differ
+saturation-count-cones: $(SC_STAGE)/check.done
+	mkdir -p $(SC_CHECKS)
+	$(OPENROAD_PYTHON) scripts/eco_cones.py $(FINAL)/6_final.odb $(SC_FINAL)/6_final.odb $(SC_CHECKS)/cones.txt \
+		--changed eco/saturation_count.changed
