@@ -119,6 +119,32 @@ final database, and each Liberty file's port slacks with flat timing of the same
 The reset ports in WIDE and NARROW are compared at the endpoint that the view's worst arc stands for, which is not
 the flat worst (see Known misses).
 
+Release 1.3: the saturation count
+---------------------------------
+
+Release 1.3 adds one register and changes nothing at the boundary. SATURATION_COUNT, a read-only core register at
+0x118, counts the output samples with I or Q saturated since the last read and holds at 65,535; a read clears it
+(the callao-nbic interface, section Saturation count). It exists from release 1.3 only: on a release 1.2 block a
+read of 0x118 is refused with SLVERR, so software can tell the two apart. The change was made as an ECO on release
+1.2's final database, which keeps every start cell in place (runs/saturation_count_trackers1.rst).
+
+Its views are in views/saturation_count, beside release 1.2's in views/:
+
+- The abstract (callao_nbic.lef) is byte for byte release 1.2's: outline, pins, antenna data and obstructions are
+  unchanged, so a SoC floorplan and route made with release 1.2's abstract stand.
+- The nine timing models are written from the ECO's database, one session for each mode and corner. Their port
+  slacks agree with flat timing of that database within 23 ps (``make check-views-saturation-count``), and
+  sign-off's rebuilt check holds them to the ones that ``make views-saturation-count`` builds. Setup and hold at
+  the boundary follow from them; inside the block the ECO's worst slacks are setup +0.055 ns and hold +0.041 ns,
+  against +0.055 and +0.042 ns for release 1.2.
+- The clock tree is unchanged in insertion and skew (2.659 ns WIDE, 2.652 ns NARROW, skew 0.527 ns), so the SoC's
+  clock balancing for release 1.2 holds.
+- Scan chain scan_in[5] grows from 658 to 674 flops and scan_in[7] from 259 to 260: test patterns for release
+  1.2 do not fit release 1.3.
+
+Release 1.3 is not signed off: sign-off's rtl check fails on registers that the ECO does not touch (see Known
+misses), and the clean-checkout run of release 1.3 is recorded in runs/saturation_count_trackers1.rst.
+
 Outline and orientation
 -----------------------
 
@@ -557,6 +583,10 @@ Known misses
    * - miss
      - figure
      - effect at the boundary
+   * - sign-off's rtl check on release 1.3
+     - fails on 81 estimator and FLL registers whose fan-in cones are exactly release 1.2's, where release 1.2
+       passed; ``make saturation-count-cones`` finds every changed cone in u_cdc
+     - none known; release 1.3 is not signed off until the check passes or is replaced
    * - reset ports in the Liberty views
      - Under a latency-free bound, rst_core_n and rst_cfg_n setup in WIDE and NARROW reads 0.086 to 0.188 ns more
        slack in the views than the flat worst (3.206 against 3.018 ns at slow). The flat worst ends at a clk_cfg

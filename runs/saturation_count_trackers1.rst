@@ -2,8 +2,8 @@ Saturation count ECO on release 1.2
 ===================================
 
 The saturation count (SATURATION_COUNT at 0x118, the interface, section Saturation count) was added as an ECO on
-release 1.2's final database by ``make saturation-count``. This record covers the runs of this session. The ECO's
-full sign-off (``make signoff-saturation-count``), its views and release 1.3 have not run yet.
+release 1.2's final database by ``make saturation-count``. This record covers the ECO's first build, its full sign-off on
+that build, and (section Release 1.3) the clean-checkout run.
 
 Release 1.2's database
 ----------------------
@@ -140,10 +140,102 @@ Checks run on the ECO's database
 These ran on an earlier run of the stage, before the stage's comments were edited; the stage then ran again from
 the committed scripts (13:06 to 13:16) on the same inputs. Its figures were not read again.
 
-Not run yet: DRC and LVS of the ECO's GDS, the full ``make signoff-saturation-count`` (views of the ECO, the full
-signoff run with its record, the four-state power-up, mux gating, the clock mux test, the capture cycle and the
-views' consistency), ``signoff run --release`` on the ECO's configuration, ``make drc-extra`` on the ECO's GDS, and
-the clean-checkout run of release 1.3. The region picture of the changed cells has not been drawn.
+Full sign-off of the ECO's database
+-----------------------------------
+
+``make signoff-saturation-count NUM_CORES=4 SIGNOFF_FLAGS=--record`` ran at 174c36b with the views of 8530153 on the
+database above (the stage was not rerun), 70 minutes in all. It wrote the ECO's views, which are committed in
+views/saturation_count: the abstract came out equal to release 1.2's, byte for byte, and the nine timing models
+are those of the ECO's database (their arcs come out in another order than release 1.2's, so the files were not
+compared arc by arc). Sign-off's verdict:
+
+::
+
+    SIGNOFF FAIL callao_nbic-saturation_count (not signed off): 29 passed; failed: rtl; not applicable: lock,
+    levels, faults, record
+
+The record was written by this run (16 figures of callao_nbic-saturation_count in runs/signoff.csv), so it was not
+compared. Every other check passed, among them drc (590 rules, no marker) and lvs of the ECO's GDS, equiv (4,942
+of 4,942 registers against the patched synthesis), frozen, goals (cells_added 136, nets_rerouted 326), slack
+(setup +0.0547 ns, hold +0.0407 ns), electrical, antenna, ir (0.069%), power (60.89 mW WIDE), rebuilt (the
+committed views equal the rebuilt ones), gatesim, bench, coverage (99.3% lines, 98.2% branches) and mutants (28
+of 30, control 20 of 20).
+
+rtl failed on registers that the ECO does not touch:
+
+::
+
+    fail registers: 81 of 5179 registers' next states differ from the RTL: u_estimator.partial_high[1][0], ...
+    note: 1 registers of the RTL have no partner: u_fll.power[0]
+    note: 47 registers of the final netlist have no partner: u_estimator.partial_high[0][25], ...
+
+Its list of points names only the estimator's and the FLL's multiplier registers: 48 of partial_high[1] and
+partial_low[1] differing, 47 of partial_high[0] and partial_low[0] and u_fll.power[0] without a partner, 33 of
+pair_sum[0] unmatched and 184 undecided. No u_cdc register is among them. The same check, on release 1.2's
+database and RTL, proved 5,008 of 5,008 registers; the patch changes only nbic_cdc. A second run of
+``signoff run ... --only rtl`` gave the same list. The flow's synthesis names the flattened partial product arrays
+with bit indices past the RTL's 25 bits (partial_high[0][25] to [49]), and the check matched them differently this
+time. It stays open as a tool row in signoff/pending.
+
+``make saturation-count-cones`` (scripts/eco_cones.py) stands in. It compares every register's fan-in cone, back
+to the nearest registers, memories, ties and ports, in the ECO's database with release 1.2's, by cell type, pin
+and the names of the leaves, with buffers transparent and the scan data pin left out:
+
+::
+
+    start registers: 4925, ECO registers: 4942, added: 17
+    cones equal to the start database's: 4768
+    cones changed, listed as the ECO's: 157
+    cones changed, not listed: 0
+    start registers missing from the ECO: 0
+    ECO CONES PASS
+
+The 157 changed cones are all in u_cdc (eco/saturation_count.changed lists u_cdc.*): the clk_cfg decode and its
+bundle registers, read_data and the core-side registers that decode the renumbered select codes. Without the list
+the check fails on those 157, as it must. So every estimator and FLL register that rtl names has release 1.2's
+cone exactly, on RTL files that the patch does not change. This is a structural comparison, not a proof of the
+RTL; it rests on release 1.2's rtl proof for the unchanged cones.
+
+The own checks on the ECO's database, from the same make run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make clock-tree``
+     - pass: insertion 2.659 ns WIDE, 2.652 ns NARROW, skew 0.527 ns, WIDE against NARROW 0.007 ns
+   * - ``make mux-gating``
+     - pass: hold +0.173 ns (u_wide_gate) and +0.171 ns (u_narrow_gate) at fast, setup at least +2.696 ns
+   * - ``scripts/xprop_sim`` (four-state power-up)
+     - pass
+   * - ``scripts/scan_flush``
+     - failed to start in the make run (openroad could not open a script under the relative build folder);
+       after the fix in b0f6016, run alone on the same database: pass, 8 of 8 chains, scan_in[5] 674 flops,
+       scan_in[7] 260
+   * - ``scripts/clock_mux_sim``
+     - pass: 200 accepted switches at slow and fast, high phases 3.668 / 3.711 ns at slow, the same figures as
+       release 1.2's
+   * - ``make capture-timing``
+     - pass: setup +1.708 ns, hold +0.158 ns at slow and +0.041 ns at fast
+   * - ``make check-views-saturation-count``
+     - pass: 197 pins, antenna data on all; every port slack within 23 ps of flat timing in the nine views
+   * - ``make saturation-count-cones``
+     - pass (above)
+
+Not run on the ECO's database: NARROW and SHIFT power (``make power-narrow`` and ``make shift-power`` run on
+release 1.2's configuration only) and the scan-enable proof.
+
+The changed region
+------------------
+
+.. image:: saturation_count_region.png
+
+``make saturation-count-region`` draws the 136 instances that the ECO's database adds to release 1.2's
+(flow/added_cells.py) with their wires, in a window of 305 x 215 um from (1,511, 900) um. The count registers
+and their 74 cone cells lie at x 1,605 to 1,800 um and y 915 to 1,040 um, the 19 read mux gates at y 994 to 1,021
+um, and the 17 clk_cfg gates of the decode, refuse and select edits at y 1,005 to 1,074 um, all in u_cdc's band
+(positions read from the ECO's database in a scratch session).
 
 Mutants of the new logic
 ------------------------

@@ -66,17 +66,22 @@ with the same records but for the date stamps. The column "release 1.1" is the b
 ## Status
 
 Release 1.3, the saturation count ECO on release 1.2 (SATURATION_COUNT at 0x118, the interface, section Saturation
-count), is under way and not signed off. At 8bb9980 `make saturation-count` builds it from release 1.2's final
+count), is built and checked but not signed off: sign-off's rtl check fails on it, on registers that the ECO does
+not touch, and stays open as a tool row (below). `make saturation-count` builds it from release 1.2's final
 database after the DEF digest check: 136 cells added (18 on the clk_cfg side, 109 on the clk_core side, 9 from
-repair), no start cell removed or moved, 326 nets rerouted with the clk_core trunk. Sign-off's frozen, equiv,
-structure, crossings, timing and layout checks passed on its database, with setup +0.055 ns and hold +0.041 ns,
-and so did `make clock-tree` (2.659 ns, skew 0.527 ns) and the scan flush (runs/saturation_count_trackers1.rst).
-Still to run: the ECO's views, its full `make signoff-saturation-count` with the record, DRC and LVS of its GDS,
-its release run, `make drc-extra` on its GDS and the clean-checkout run of release 1.3. The abstract in views/ was
-written again after release 1.2 from the same database, with antenna data on every signal pin and Metal1 to Metal5
-closed but in front of the pins; at 9a675b0, `make signoff` on release 1.2's build (no stage rerun) gave SIGNOFF
-PASS with the record 18 of 18 and every own check passing. The flow now keeps 10 routing threads whatever
-`NUM_CORES` says; a flow routed on 4 threads gave the same final database on this machine.
+repair), no start cell removed or moved, 326 nets rerouted with the clk_core trunk. On that database (the build of
+8bb9980, rerun from the committed scripts), `make signoff-saturation-count NUM_CORES=4 SIGNOFF_FLAGS=--record` at
+174c36b gave SIGNOFF FAIL with 29 checks passing and rtl failing: drc and lvs of the ECO's GDS, frozen, equiv,
+goals, slack (setup +0.055 ns, hold +0.041 ns), power (60.89 mW WIDE) and the committed views in views/saturation_count
+among the passes. Every own check passed: clock tree (2.659 ns, skew 0.527 ns), mux gating, four-state power-up,
+clock mux test, capture cycle, the views' consistency, the cone comparison, and the scan flush (run alone after a
+fix of its build folder, 8 of 8 chains). Records: runs/saturation_count_trackers1.rst, with the picture of the
+changed region.
+
+The abstract in views/ was written again after release 1.2 from the same database, with antenna data on every
+signal pin and Metal1 to Metal5 closed but in front of the pins; at 9a675b0, `make signoff` on release 1.2's build
+(no stage rerun) gave SIGNOFF PASS with the record 18 of 18 and every own check passing. The flow keeps 10 routing
+threads whatever `NUM_CORES` says; a flow routed on 4 threads gave the same final database on this machine.
 
 Release 1.2 (0b3c646) is signed off. A clean checkout of 0b3c646 ran `make signoff NUM_CORES=10
 SIGNOFF_FLAGS=--record` from an empty build folder in 3 h 54 min, and the command exited 0: the flow to GDS, the
@@ -108,6 +113,18 @@ views stays and is listed below.
 
 Open:
 
+- Sign-off's rtl check on the ECO (signoff/pending, a tool row). On the ECO's database it reports 48 registers of
+  the estimator's partial_high[1] and partial_low[1] as differing from the RTL and 48 more of the estimator and
+  the FLL as without a partner, where release 1.2's database, with the same cones, proved 5,008 of 5,008; a second
+  run gave the same list. The patch changes only nbic_cdc. `make saturation-count-cones` stands in: 4,768 of 4,925
+  registers keep release 1.2's fan-in cone exactly and the 157 that changed are all in u_cdc, which the rtl check
+  proved. It is a structural comparison that rests on release 1.2's proof, not a proof of its own.
+- The ECO's open points: the digest check has not been seen to fail on a database routed at another thread count
+  (a 4-thread route gave release 1.2's database again); the whole metal fill is drawn again, not only where wires
+  changed (99% of the shapes come out equal); count bits 13 to 15 were legalized 70 to 90 um from their read mux;
+  the ECO's GDS recipe and part of its script repeat release 1.2's eco_gds recipe and eco_closure.tcl, which stay
+  as they are so that release 1.2 rebuilds exactly; NARROW and SHIFT power and the scan_en proof were not run on
+  the ECO's database.
 - The views' reset arcs under a latency-free bound. A SoC that times rst_core_n or rst_cfg_n against the views with
   its own `-ignore_clock_latency` bound reads up to 0.188 ns more slack than flat timing does (3.206 against 3.018 ns
   in WIDE at slow), because the flat worst ends at a clk_cfg synchroniser with 2.28 ns of latency, which the
@@ -167,7 +184,9 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make power-narrow` | sign-off's power check in NARROW, on the bench's NARROW workload (`+test=workload_narrow`) |
 | `make shift-power` | SHIFT power at the typical corner from 400 cycles of random shifting through every chain (`shift-power-selftest` on a renamed VCD scope and a missing extraction) |
 | `make saturation-count` | the saturation count ECO (release 1.3): applies eco/saturation_count.patch to a copy in build/saturation_count, synthesizes it, checks release 1.2's DEF digest (`make release-digest`), edits, places, routes and fills release 1.2's final database into the variant trackers1_saturation_count and times every mode and corner; report in build/saturation_count/eco |
-| `make signoff-saturation-count` | the ECO's views, `signoff run signoff/callao_nbic_saturation_count.toml` and the own checks on its database, each in a folder of its own |
+| `make signoff-saturation-count` | the ECO's views, `signoff run signoff/callao_nbic_saturation_count.toml` and the own checks on its database, each in a folder of its own, then `make saturation-count-cones` |
+| `make saturation-count-cones` | every register's fan-in cone in the ECO's database against release 1.2's, by cell type, pin and leaf names with buffers transparent; fails when a register outside eco/saturation_count.changed (u_cdc) changed, one is missing or none is compared; the stand-in for sign-off's rtl check on the ECO (see Status) |
+| `make saturation-count-region` | runs/saturation_count_region.png: the instances that the ECO's database adds to release 1.2's (flow/added_cells.py), in a window of their own |
 | `make drc-extra` | sign-off's DRC with the kit's extra and density rules on, which the main configuration leaves out as a release of this size does; over an hour |
 | `make place-report` | timing of each mode at placement |
 | `make scan-en-proof` | the proof behind the flow's multicycle on scan_en: in SHIFT every endpoint of scan_en is captured by a clock of five wide periods or more (`scan-en-proof-selftest` must fail in WIDE); in `make ci` on the globally placed database |
