@@ -270,3 +270,13 @@ lines and what followed from it.
      - not run
      - 1,932 x 1,289
      - saturation_count_trackers1.rst
+   * - saturation count ECO, full sign-off: ``make signoff-saturation-count`` on the same database
+     - 174c36b
+     - SIGNOFF FAIL: 29 checks pass, rtl fails on untouched estimator and FLL registers (tool row; cone comparison passes); every own check passes
+     - +0.055 (wide)
+     - 0
+     - +0.041 (wide, fast)
+     - 0
+     - 0 (router and deck, main rules)
+     - 1,932 x 1,289
+     - saturation_count_trackers1.rst

@@ -173,7 +173,8 @@ Its list of points names only the estimator's and the FLL's multiplier registers
 partial_low[1] differing, 47 of partial_high[0] and partial_low[0] and u_fll.power[0] without a partner, 33 of
 pair_sum[0] unmatched and 184 undecided. No u_cdc register is among them. The same check, on release 1.2's
 database and RTL, proved 5,008 of 5,008 registers; the patch changes only nbic_cdc. A second run of
-``signoff run ... --only rtl`` gave the same list. The flow's synthesis names the flattened partial product arrays
+``signoff run ... --only rtl`` gave the same list, and ``signoff run signoff/callao_nbic.toml --only rtl`` on
+release 1.2's build, run again the same afternoon, passed. The flow's synthesis names the flattened partial product arrays
 with bit indices past the RTL's 25 bits (partial_high[0][25] to [49]), and the check matched them differently this
 time. It stays open as a tool row in signoff/pending.
 
@@ -223,8 +224,11 @@ The own checks on the ECO's database, from the same make run:
    * - ``make saturation-count-cones``
      - pass (above)
 
-Not run on the ECO's database: NARROW and SHIFT power (``make power-narrow`` and ``make shift-power`` run on
-release 1.2's configuration only) and the scan-enable proof.
+Power in the other modes, run on the same database beside the make run: sign-off's power check of the ECO's
+configuration in NARROW on the NARROW workload (``--only power -D power_mode=narrow -D
+power_run=+test=workload_narrow``) gave 49.12 mW (release 1.2: 49.0 mW), and ``make shift-power`` with the ECO's
+database and extraction gave 22.70 mW in SHIFT (release 1.2: 22.6 mW), 18.91 mA a rail. The scan_en proof was not
+run on the ECO's database: it reads the constraints at global placement, which the ECO does not change.
 
 The changed region
 ------------------

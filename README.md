@@ -75,7 +75,7 @@ repair), no start cell removed or moved, 326 nets rerouted with the clk_core tru
 goals, slack (setup +0.055 ns, hold +0.041 ns), power (60.89 mW WIDE) and the committed views in views/saturation_count
 among the passes. Every own check passed: clock tree (2.659 ns, skew 0.527 ns), mux gating, four-state power-up,
 clock mux test, capture cycle, the views' consistency, the cone comparison, and the scan flush (run alone after a
-fix of its build folder, 8 of 8 chains). Records: runs/saturation_count_trackers1.rst, with the picture of the
+fix of its build folder, 8 of 8 chains). NARROW power is 49.12 mW and SHIFT power 22.70 mW on the ECO's database. Records: runs/saturation_count_trackers1.rst, with the picture of the
 changed region.
 
 The abstract in views/ was written again after release 1.2 from the same database, with antenna data on every
@@ -123,8 +123,7 @@ Open:
   (a 4-thread route gave release 1.2's database again); the whole metal fill is drawn again, not only where wires
   changed (99% of the shapes come out equal); count bits 13 to 15 were legalized 70 to 90 um from their read mux;
   the ECO's GDS recipe and part of its script repeat release 1.2's eco_gds recipe and eco_closure.tcl, which stay
-  as they are so that release 1.2 rebuilds exactly; NARROW and SHIFT power and the scan_en proof were not run on
-  the ECO's database.
+  as they are so that release 1.2 rebuilds exactly; the scan_en proof was not run on the ECO's database.
 - The views' reset arcs under a latency-free bound. A SoC that times rst_core_n or rst_cfg_n against the views with
   its own `-ignore_clock_latency` bound reads up to 0.188 ns more slack than flat timing does (3.206 against 3.018 ns
   in WIDE at slow), because the flat worst ends at a clk_cfg synchroniser with 2.28 ns of latency, which the
