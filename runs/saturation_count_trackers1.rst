@@ -230,6 +230,20 @@ power_run=+test=workload_narrow``) gave 49.12 mW (release 1.2: 49.0 mW), and ``m
 database and extraction gave 22.70 mW in SHIFT (release 1.2: 22.6 mW), 18.91 mA a rail. The scan_en proof was not
 run on the ECO's database: it reads the constraints at global placement, which the ECO does not change.
 
+Extra and density rules
+-----------------------
+
+``make drc-extra DRC_EXTRA_SOURCE=signoff/callao_nbic_saturation_count.toml`` ran sign-off's DRC with the kit's
+extra and density rules on the ECO's own GDS, beside the other runs (3 jobs, 145 minutes). As on release 1.2 only
+the TopMetal2 density misses, the layer that the requirements leave to the SoC (signoff/pending, extra_rules:TM2.c):
+
+::
+
+    fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (986.40, 667.17) in callao_nbic
+
+The densities from the run's log, against release 1.2's: Activ 36.62% (36.60%), GatPoly 17.47%, Metal1 47.44%,
+Metal2 38.36% (38.39%), Metal3 41.54%, Metal4 54.23%, Metal5 48.39% (48.43%), TopMetal1 41.61% (41.61%).
+
 The changed region
 ------------------
 

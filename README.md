@@ -75,7 +75,8 @@ repair), no start cell removed or moved, 326 nets rerouted with the clk_core tru
 goals, slack (setup +0.055 ns, hold +0.041 ns), power (60.89 mW WIDE) and the committed views in views/saturation_count
 among the passes. Every own check passed: clock tree (2.659 ns, skew 0.527 ns), mux gating, four-state power-up,
 clock mux test, capture cycle, the views' consistency, the cone comparison, and the scan flush (run alone after a
-fix of its build folder, 8 of 8 chains). NARROW power is 49.12 mW and SHIFT power 22.70 mW on the ECO's database. Records: runs/saturation_count_trackers1.rst, with the picture of the
+fix of its build folder, 8 of 8 chains). NARROW power is 49.12 mW and SHIFT power 22.70 mW on the ECO's database. `make drc-extra` on the ECO's GDS
+misses only TM2.c, as release 1.2 does (Metal5 48.39%). Records: runs/saturation_count_trackers1.rst, with the picture of the
 changed region.
 
 The abstract in views/ was written again after release 1.2 from the same database, with antenna data on every
