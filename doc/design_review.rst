@@ -198,7 +198,8 @@ The plan of the saturation count ECO was reviewed in one round by one reviewer w
      - The [frozen] except list named new cells, which the placement item never compares.
      - serious
      - New cells are never listed; a removed start cell is named under except with its reason.
-     - The ECO's frozen check passes with no except entry, since the ECO removes and moves no start cell.
+     - The ECO's frozen check passes with no except entry, since the ECO removes and moves no start cell, in its
+       first build's sign-off and in the clean checkout's.
    * - E3
      - Read and then clear by a write lost the samples in between.
      - moderate
@@ -216,5 +217,6 @@ The plan of the saturation count ECO was reviewed in one round by one reviewer w
      - moderate
      - The Makefile pins 10 threads for the flow and the ECO stages, and the ECO stage checks release 1.2's DEF
        digest first.
-     - ``make release-digest`` passes on release 1.2's build and fails on a different database. Open: a database
+     - ``make release-digest`` passes on release 1.2's build, and on the clean checkout of b0f6016 that rebuilt
+       release 1.2 from an empty build folder, and fails on a different database (the ECO's). Open: a database
        routed on 4 threads gave the same digest, so the check has not been seen to fail on another thread count.

@@ -143,7 +143,8 @@ Its views are in views/saturation_count, beside release 1.2's in views/:
   1.2 do not fit release 1.3.
 
 Release 1.3 is not signed off: sign-off's rtl check fails on registers that the ECO does not touch (see Known
-misses), and the clean-checkout run of release 1.3 is recorded in runs/saturation_count_trackers1.rst.
+misses). Every other check of its sign-off passed on a clean checkout (b0f6016), with the figures above
+(runs/saturation_count_trackers1.rst, "Release 1.3").
 
 Outline and orientation
 -----------------------

@@ -280,3 +280,13 @@ lines and what followed from it.
      - 0 (router and deck, main rules)
      - 1,932 x 1,289
      - saturation_count_trackers1.rst
+   * - release 1.3: clean checkout, ``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record``, ``make signoff-saturation-count``, then ``signoff run --release`` on the ECO's configuration
+     - b0f6016
+     - release 1.2 SIGNOFF PASS (29 checks, its record rows unchanged); the ECO SIGNOFF OPEN (30 pass, rtl open), release run SIGNOFF FAIL on rtl; every own check passed
+     - +0.055 (wide)
+     - 0
+     - +0.041 (wide, fast)
+     - 0
+     - 0 (router and deck, main rules)
+     - 1,932 x 1,289
+     - saturation_count_trackers1.rst

@@ -255,6 +255,57 @@ and their 74 cone cells lie at x 1,605 to 1,800 um and y 915 to 1,040 um, the 19
 um, and the 17 clk_cfg gates of the decode, refuse and select edits at y 1,005 to 1,074 um, all in u_cdc's band
 (positions read from the ECO's database in a scratch session).
 
+Release 1.3
+-----------
+
+A clean clone of 174c36b, with an empty build folder, ran ``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record``
+(16:05 to 20:10, 4 h 6 min, exit status 0). The clone was pulled to b0f6016 at 17:40, while the flow was in
+detailed routing; the commits between change none of the flow's inputs, only the ECO's views, its sign-off recipe,
+the scan flush's folder handling, the record and signoff/pending. Release 1.2 rebuilt with its figures:
+
+- ``signoff run signoff/callao_nbic.toml``: SIGNOFF PASS, 29 checks, the record written; the rows that it wrote in
+  runs/signoff.csv are release 1.2's committed ones, byte for byte (setup +0.054728 ns, hold +0.041841 ns, power
+  60.742 mW WIDE).
+- Own checks: clock tree 2.659 / 2.652 ns, skew 0.527 ns, WIDE against NARROW 0.007 ns; mux gating (hold +0.171 ns
+  at fast); four-state power-up; scan flush; clock mux test (200 switches); scan_en proof (4,871 endpoints);
+  check-views; NARROW power 48.999 mW; SHIFT power 22.64 mW; capture cycle (setup +1.720 ns, hold +0.151 ns at
+  slow and +0.044 ns at fast). All passed.
+
+In the same clone at b0f6016, from 19:05, ``make signoff-saturation-count NUM_CORES=5`` ran beside the release's
+sign-off (19:05 to 20:58, 1 h 53 min, exit status 0):
+
+- The patched copy's synthesis, then the ECO stage: ``make release-digest`` found the rebuilt final database to be
+  release 1.2's (DEF SHA-256 f8fbfdea...), and the stage's report and physical listing came out identical to the
+  first build's. The ECO's final database has the first build's DEF digest too (2050aa3d...), so the ECO repeats
+  exactly.
+- ``signoff run signoff/callao_nbic_saturation_count.toml``, with the record compared:
+
+  ::
+
+      SIGNOFF OPEN callao_nbic-saturation_count (not signed off): 30 passed; open: rtl; not applicable: lock,
+      levels, faults
+
+  The record passed 18 of 18 against the first build's rows. rtl failed with the same list of points as on the
+  first build, and stands open under its tool row.
+- ``signoff run signoff/callao_nbic_saturation_count.toml --release`` (45 min, beside the full run):
+
+  ::
+
+      SIGNOFF FAIL callao_nbic-saturation_count (not signed off): 30 passed; failed: rtl; not applicable: lock,
+      levels, faults
+
+  A release run admits no open item, so release 1.3 is not signed off while the rtl check fails.
+
+The ECO's own checks in that make run all passed, with the first build's figures: clock tree 2.659 / 2.652 ns,
+skew 0.527 ns, WIDE against NARROW 0.007 ns; mux gating (hold +0.173 and +0.171 ns at fast); four-state power-up;
+scan flush, 8 of 8 chains with scan_in[5] at 674 and scan_in[7] at 260 flops; clock mux test (200 switches at slow
+and fast); capture cycle (setup +1.708 ns, hold +0.158 ns at slow and +0.041 ns at fast); check-views (every port
+slack within 23 ps); the cone comparison (4,768 equal, 157 changed in u_cdc, none outside).
+
+Runs from 16:05 to 20:58 shared the machine's 15 cores: release 1.2's flow and sign-off on 10 threads, the ECO's
+stage on 10 and its sign-off on 5, and make drc-extra on 3, so the load went above 15 at times. The times above
+are wall-clock times under that load.
+
 Mutants of the new logic
 ------------------------
 

@@ -31,6 +31,13 @@ the extra and density rules is `make drc-extra` on the GDS of 858eaa9's build, w
 with the same records but for the date stamps. The column "release 1.1" is the build of that record's section
 "Release 1.1".
 
+Release 1.3, the saturation count ECO, is the clean checkout of b0f6016 (runs/saturation_count_trackers1.rst,
+"Release 1.3"), and it is not signed off: its sign-off leaves the rtl check open (see Status). Its figures equal
+release 1.2's but for hold +0.041 ns (WIDE and NARROW at fast, and SHIFT), WIDE power 60.89 mW, NARROW 49.12 mW
+and SHIFT 22.70 mW (from its first build), the capture cycle (setup +1.708 ns, hold +0.158 ns at slow and +0.041
+ns at fast), the scan chains (scan_in[5] 674 flops, scan_in[7] 260), 54,853 logic cells in the patched synthesis (sign-off's size
+check), and the goals of its own (136 cells added, 326 nets rerouted).
+
 | target | limit | release 1.2, 0b3c646 | release 1.1, 3802bb2 | run |
 |---|---|---|---|---|
 | setup, WIDE, NARROW and SHIFT, slow corner | 0 ns | +0.055 ns WIDE, +1.787 ns NARROW, +2.207 ns SHIFT (+1.720 ns at a reset pin in the ECO check and the capture cycle) | same (the table gave +1.713 ns SHIFT, which is not sign-off's figure) | sign-off slack |
@@ -67,17 +74,28 @@ with the same records but for the date stamps. The column "release 1.1" is the b
 
 Release 1.3, the saturation count ECO on release 1.2 (SATURATION_COUNT at 0x118, the interface, section Saturation
 count), is built and checked but not signed off: sign-off's rtl check fails on it, on registers that the ECO does
-not touch, and stays open as a tool row (below). `make saturation-count` builds it from release 1.2's final
-database after the DEF digest check: 136 cells added (18 on the clk_cfg side, 109 on the clk_core side, 9 from
-repair), no start cell removed or moved, 326 nets rerouted with the clk_core trunk. On that database (the build of
-8bb9980, rerun from the committed scripts), `make signoff-saturation-count NUM_CORES=4 SIGNOFF_FLAGS=--record` at
-174c36b gave SIGNOFF FAIL with 29 checks passing and rtl failing: drc and lvs of the ECO's GDS, frozen, equiv,
-goals, slack (setup +0.055 ns, hold +0.041 ns), power (60.89 mW WIDE) and the committed views in views/saturation_count
-among the passes. Every own check passed: clock tree (2.659 ns, skew 0.527 ns), mux gating, four-state power-up,
-clock mux test, capture cycle, the views' consistency, the cone comparison, and the scan flush (run alone after a
-fix of its build folder, 8 of 8 chains). NARROW power is 49.12 mW and SHIFT power 22.70 mW on the ECO's database. `make drc-extra` on the ECO's GDS
-misses only TM2.c, as release 1.2 does (Metal5 48.39%). Records: runs/saturation_count_trackers1.rst, with the picture of the
-changed region.
+not touch, and stays open as a tool row (below). A clean clone of 174c36b, pulled to b0f6016 during its flow (the
+commits between touch none of the flow's inputs), ran from an empty build folder (runs/saturation_count_trackers1.rst,
+"Release 1.3"):
+
+- `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`: exit status 0 in 4 h 6 min, SIGNOFF PASS (29 checks), and
+  the record rows that it wrote equal release 1.2's committed ones byte for byte; every own check passed with
+  release 1.2's figures. Release 1.2 still rebuilds and signs off as released (its `--release` run was not
+  repeated).
+- `make signoff-saturation-count NUM_CORES=5`: exit status 0 in 1 h 53 min. The rebuilt final database passed the
+  DEF digest check, and the ECO stage repeated its first build exactly (the same report and the same DEF digest of
+  its own database). Its `signoff run` gave SIGNOFF OPEN: 30 checks passed, among them drc and lvs of the ECO's GDS,
+  frozen, equiv, goals (136 cells added, 326 nets rerouted), slack (setup +0.055 ns, hold +0.041 ns), power
+  (60.89 mW WIDE), rebuilt (views/saturation_count) and the record (18 of 18); rtl stayed open. Every own check
+  passed: clock tree (2.659 ns, skew 0.527 ns), mux gating, four-state power-up, scan flush (scan_in[5] at 674
+  flops), clock mux test, capture cycle, the views' consistency and the cone comparison.
+- `signoff run signoff/callao_nbic_saturation_count.toml --release`: SIGNOFF FAIL, 30 passed, rtl failed, since a
+  release run admits no open item.
+
+The ECO adds 136 cells (18 on the clk_cfg side, 109 on the clk_core side, 9 from repair), removes or moves no start
+cell and reroutes 326 nets with the clk_core trunk. On its first build (8bb9980's scripts), NARROW power was
+49.12 mW and SHIFT power 22.70 mW, and `make drc-extra` on its GDS missed only TM2.c, as release 1.2 does (Metal5
+48.39%).
 
 The abstract in views/ was written again after release 1.2 from the same database, with antenna data on every
 signal pin and Metal1 to Metal5 closed but in front of the pins; at 9a675b0, `make signoff` on release 1.2's build
