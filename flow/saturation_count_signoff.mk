@@ -6,7 +6,7 @@ SC_VIEWS := build/views_saturation_count
 SC_CHECKS := $(SC)/checks
 SC_SIGNOFF_OUT := build/signoff/saturation_count
 
-.PHONY: signoff-saturation-count saturation-count-cones views-saturation-count check-views-saturation-count update-views-saturation-count
+.PHONY: signoff-saturation-count saturation-count-cones saturation-count-cones-selftest views-saturation-count check-views-saturation-count update-views-saturation-count
 
 views-saturation-count:
 	$(MAKE) --no-print-directory views FINAL=$(SC_FINAL) VIEWS=$(SC_VIEWS) VIEWS_WORK=$(SC_VIEWS)_work
@@ -49,3 +49,10 @@ saturation-count-cones: $(SC_STAGE)/check.done
 	mkdir -p $(SC_CHECKS)
 	$(OPENROAD_PYTHON) scripts/eco_cones.py $(FINAL)/6_final.odb $(SC_FINAL)/6_final.odb $(SC_CHECKS)/cones.txt \
 		--changed eco/saturation_count.changed
+
+# Without the list of the ECO's registers the comparison must fail, on the u_cdc cones that the ECO changes
+saturation-count-cones-selftest: $(SC_STAGE)/check.done
+	mkdir -p $(SC_CHECKS)
+	! $(OPENROAD_PYTHON) scripts/eco_cones.py $(FINAL)/6_final.odb $(SC_FINAL)/6_final.odb $(SC_CHECKS)/cones_selftest.txt
+	grep -q "^  CHANGED u_cdc" $(SC_CHECKS)/cones_selftest.txt
+	grep -q "^ECO CONES FAIL" $(SC_CHECKS)/cones_selftest.txt

@@ -203,7 +203,7 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make shift-power` | SHIFT power at the typical corner from 400 cycles of random shifting through every chain (`shift-power-selftest` on a renamed VCD scope and a missing extraction) |
 | `make saturation-count` | the saturation count ECO (release 1.3): applies eco/saturation_count.patch to a copy in build/saturation_count, synthesizes it, checks release 1.2's DEF digest (`make release-digest`), edits, places, routes and fills release 1.2's final database into the variant trackers1_saturation_count and times every mode and corner; report in build/saturation_count/eco |
 | `make signoff-saturation-count` | the ECO's views, `signoff run signoff/callao_nbic_saturation_count.toml` and the own checks on its database, each in a folder of its own, then `make saturation-count-cones` |
-| `make saturation-count-cones` | every register's fan-in cone in the ECO's database against release 1.2's, by cell type, pin and leaf names with buffers transparent; fails when a register outside eco/saturation_count.changed (u_cdc) changed, one is missing or none is compared; the stand-in for sign-off's rtl check on the ECO (see Status) |
+| `make saturation-count-cones` | every register's fan-in cone in the ECO's database against release 1.2's, by cell type, pin and leaf names with buffers transparent; fails when a register outside eco/saturation_count.changed (u_cdc) changed, one is missing or none is compared; the stand-in for sign-off's rtl check on the ECO (see Status); `saturation-count-cones-selftest` must fail without that list |
 | `make saturation-count-region` | runs/saturation_count_region.png: the instances that the ECO's database adds to release 1.2's (flow/added_cells.py), in a window of their own |
 | `make drc-extra` | sign-off's DRC with the kit's extra and density rules on, which the main configuration leaves out as a release of this size does; over an hour |
 | `make place-report` | timing of each mode at placement |
