@@ -56,3 +56,24 @@ saturation-count-cones-selftest: $(SC_STAGE)/check.done
 	! $(OPENROAD_PYTHON) scripts/eco_cones.py $(FINAL)/6_final.odb $(SC_FINAL)/6_final.odb $(SC_CHECKS)/cones_selftest.txt
 	grep -q "^  CHANGED u_cdc" $(SC_CHECKS)/cones_selftest.txt
 	grep -q "^ECO CONES FAIL" $(SC_CHECKS)/cones_selftest.txt
+
+# Sign-off's rtl check away from the ECO: release 1.2's configuration and the ECO's, each on the placement database
+# of its own synthesis (scan stitched, nothing edited), in configurations written into build/rtl_placement. It
+# shows whether the rtl finding on the ECO's database follows the patched RTL or the ECO's edits.
+RTL_PLACEMENT := build/rtl_placement
+SC_PLACE := $(SC_SOURCE)/build/orfs/results/ihp-sg13g2/callao_nbic/$(VARIANT)/3_place.odb
+.PHONY: rtl-placement
+rtl-placement: $(BUILD)/place.done $(SC)/synth.done
+	$(MAKE) --no-print-directory -C $(SC_SOURCE) place TRACKERS=$(TRACKERS)
+	mkdir -p $(RTL_PLACEMENT)
+	sed 's#^odb = "build/orfs/results/ihp-sg13g2/callao_nbic/$$final/6_final.odb"$$#odb = "$(RESULTS:$(abspath .)/%=%)/3_place.odb"#' \
+		$(SIGNOFF_CONFIG) > $(RTL_PLACEMENT)/release.toml
+	sed 's#^odb = "build/orfs/results/ihp-sg13g2/callao_nbic/$$final/6_final.odb"$$#odb = "$(SC_PLACE)"#' \
+		$(SC_CONFIG) > $(RTL_PLACEMENT)/saturation_count.toml
+	grep -q '^odb = ".*/3_place.odb"$$' $(RTL_PLACEMENT)/release.toml
+	grep -q '^odb = ".*/3_place.odb"$$' $(RTL_PLACEMENT)/saturation_count.toml
+	status=0; \
+	signoff run $(RTL_PLACEMENT)/release.toml --only rtl -j 2 --out $(RTL_PLACEMENT)/release || status=1; \
+	signoff run $(RTL_PLACEMENT)/saturation_count.toml --only rtl -j 2 --out $(RTL_PLACEMENT)/saturation_count \
+		|| status=1; \
+	exit $$status
