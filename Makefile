@@ -303,10 +303,11 @@ scan-flush-selftest:
 # SHIFT power at the typical corner, with the activity of 400 shift cycles of random bits through every chain
 SHIFT_POWER_DB ?= $(FINAL)/6_final.odb
 SHIFT_POWER_SPEF ?= $(basename $(SHIFT_POWER_DB)).spef
+SHIFT_POWER_OUT ?= build/shift_power
 shift-power:
-	mkdir -p build/shift_power
-	scripts/shift_power --spef $(SHIFT_POWER_SPEF) $(SHIFT_POWER_DB) | tee build/shift_power/report.txt; \
-		exit $${PIPESTATUS[0]}
+	mkdir -p $(SHIFT_POWER_OUT)
+	SHIFT_POWER_BUILD=$(SHIFT_POWER_OUT) scripts/shift_power --spef $(SHIFT_POWER_SPEF) $(SHIFT_POWER_DB) \
+		| tee $(SHIFT_POWER_OUT)/report.txt; exit $${PIPESTATUS[0]}
 
 # The same measurement on the last run's VCD must fail with its scope renamed and without an extraction
 shift-power-selftest:
@@ -374,15 +375,16 @@ ci-flow: $(BUILD)/global_place.done
 # The flow's multicycle on scan_en: in SHIFT every endpoint of scan_en is captured by a clock of five wide periods
 # or more; the self-test times the same endpoints in WIDE, where they are captured at 7.143 ns, and must fail
 SCAN_EN_DB ?= $(FINAL)/6_final.odb
+SCAN_EN_OUT ?= $(BUILD)
 scan-en-proof:
-	mkdir -p $(BUILD)
-	NBIC_DB=$(SCAN_EN_DB) NBIC_MODE=shift $(OPENROAD) flow/scan_en_proof.tcl > $(BUILD)/scan_en_proof.log 2>&1 || true
-	grep "^SCAN_EN" $(BUILD)/scan_en_proof.log; grep -q "^SCAN_EN PASS" $(BUILD)/scan_en_proof.log
+	mkdir -p $(SCAN_EN_OUT)
+	NBIC_DB=$(SCAN_EN_DB) NBIC_MODE=shift $(OPENROAD) flow/scan_en_proof.tcl > $(SCAN_EN_OUT)/scan_en_proof.log 2>&1 || true
+	grep "^SCAN_EN" $(SCAN_EN_OUT)/scan_en_proof.log; grep -q "^SCAN_EN PASS" $(SCAN_EN_OUT)/scan_en_proof.log
 
 scan-en-proof-selftest:
-	mkdir -p $(BUILD)
-	NBIC_DB=$(SCAN_EN_DB) NBIC_MODE=wide $(OPENROAD) flow/scan_en_proof.tcl > $(BUILD)/scan_en_selftest.log 2>&1 || true
-	grep "^SCAN_EN" $(BUILD)/scan_en_selftest.log; grep -q "^SCAN_EN FAIL: endpoints" $(BUILD)/scan_en_selftest.log
+	mkdir -p $(SCAN_EN_OUT)
+	NBIC_DB=$(SCAN_EN_DB) NBIC_MODE=wide $(OPENROAD) flow/scan_en_proof.tcl > $(SCAN_EN_OUT)/scan_en_selftest.log 2>&1 || true
+	grep "^SCAN_EN" $(SCAN_EN_OUT)/scan_en_selftest.log; grep -q "^SCAN_EN FAIL: endpoints" $(SCAN_EN_OUT)/scan_en_selftest.log
 
 # Clock-gating checks of the clock mux's gates, both enables free (slow and fast), on the placed database or, with
 # MUX_DB and MUX_SPEF, on the routed one
@@ -470,10 +472,11 @@ drc-extra:
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA_OUT)
 
 # Power of the final netlist from the NARROW workload, by sign-off's power check in NARROW
+POWER_NARROW_OUT ?= build/signoff/power_narrow
 .PHONY: power-narrow
 power-narrow:
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_mode=narrow -D power_run=+test=workload_narrow \
-		-j $(NUM_CORES) --out build/signoff/power_narrow
+		-j $(NUM_CORES) --out $(POWER_NARROW_OUT)
 
 # CI: the README's test command
 CI_OUT := build/ci

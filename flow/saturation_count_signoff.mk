@@ -30,7 +30,13 @@ signoff-saturation-count: $(SC_STAGE)/check.done
 	CLOCK_MUX_SIM_BUILD=$(SC_CHECKS)/clock_mux_sim scripts/clock_mux_sim $(SC_FINAL)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory capture-timing CAPTURE_DB=$(SC_FINAL)/6_final.odb CAPTURE_OUT=$(SC_CHECKS)/capture_timing \
 		|| status=1; \
+	$(MAKE) --no-print-directory scan-en-proof SCAN_EN_DB=$(SC_FINAL)/6_final.odb SCAN_EN_OUT=$(SC_CHECKS)/scan_en \
+		|| status=1; \
 	$(MAKE) --no-print-directory check-views-saturation-count || status=1; \
+	$(MAKE) --no-print-directory power-narrow SIGNOFF_CONFIG=$(SC_CONFIG) POWER_NARROW_OUT=$(SC_CHECKS)/power_narrow \
+		|| status=1; \
+	$(MAKE) --no-print-directory shift-power SHIFT_POWER_DB=$(SC_FINAL)/6_final.odb SHIFT_POWER_OUT=$(SC_CHECKS)/shift_power \
+		|| status=1; \
 	$(MAKE) --no-print-directory saturation-count-cones || status=1; \
 	exit $$status
 
@@ -56,6 +62,16 @@ saturation-count-cones-selftest: $(SC_STAGE)/check.done
 	! $(OPENROAD_PYTHON) scripts/eco_cones.py $(FINAL)/6_final.odb $(SC_FINAL)/6_final.odb $(SC_CHECKS)/cones_selftest.txt
 	grep -q "^  CHANGED u_cdc" $(SC_CHECKS)/cones_selftest.txt
 	grep -q "^ECO CONES FAIL" $(SC_CHECKS)/cones_selftest.txt
+
+# The digest check must fail on a database that is not release 1.2's final one: the ECO's own
+.PHONY: release-digest-selftest
+release-digest-selftest: $(SC_STAGE)/check.done
+	mkdir -p $(SC)/release_digest_selftest
+	! $(MAKE) --no-print-directory release-digest DIGEST_DB=$(SC_FINAL)/6_final.odb DIGEST_OUT=$(SC)/release_digest_selftest \
+		> $(SC)/release_digest_selftest/make.log 2>&1
+	cat $(SC)/release_digest_selftest/make.log
+	grep -q "^release digest: $(SC_FINAL)/6_final.odb gives [0-9a-f]\{64\}, release 1.2 gave" \
+		$(SC)/release_digest_selftest/make.log
 
 # Sign-off's rtl check away from the ECO: release 1.2's configuration and the ECO's, each on the placement database
 # of its own synthesis (scan stitched, nothing edited), in configurations written into build/rtl_placement. It
