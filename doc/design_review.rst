@@ -199,7 +199,7 @@ The plan of the saturation count ECO was reviewed in one round by one reviewer w
      - serious
      - New cells are never listed; a removed start cell is named under except with its reason.
      - The ECO's frozen check passes with no except entry, since the ECO removes and moves no start cell, in its
-       first build's sign-off and in the clean checkout's.
+       first build's sign-off, in the clean checkout's and on the new machine's.
    * - E3
      - Read and then clear by a write lost the samples in between.
      - moderate
@@ -217,6 +217,7 @@ The plan of the saturation count ECO was reviewed in one round by one reviewer w
      - moderate
      - The Makefile pins 10 threads for the flow and the ECO stages, and the ECO stage checks release 1.2's DEF
        digest first.
-     - ``make release-digest`` passes on release 1.2's build, and on the clean checkout of b0f6016 that rebuilt
-       release 1.2 from an empty build folder, and fails on a different database (the ECO's). Open: a database
-       routed on 4 threads gave the same digest, so the check has not been seen to fail on another thread count.
+     - ``make release-digest`` passes on release 1.2's build, on the clean checkout of b0f6016 that rebuilt
+       release 1.2 from an empty build folder and on the rebuild of e6a7e85 on a new machine, and fails on a
+       different database (the ECO's, ``make release-digest-selftest``). Open: a database routed on 4 threads gave
+       the same digest, so the check has not been seen to fail on another thread count.

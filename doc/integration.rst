@@ -144,7 +144,8 @@ Its views are in views/saturation_count, beside release 1.2's in views/:
 
 Release 1.3 is not signed off: sign-off's rtl check fails on registers that the ECO does not touch (see Known
 misses). Every other check of its sign-off passed on a clean checkout (b0f6016), with the figures above
-(runs/saturation_count_trackers1.rst, "Release 1.3").
+(runs/saturation_count_trackers1.rst, "Release 1.3"), and again on a new machine (e0e4e28, that record's section
+"Release 1.3 on a new machine"), which rebuilt the same ECO database.
 
 Outline and orientation
 -----------------------
@@ -586,7 +587,8 @@ Known misses
      - effect at the boundary
    * - sign-off's rtl check on release 1.3
      - fails on 81 estimator and FLL registers whose fan-in cones are exactly release 1.2's, where release 1.2
-       passed; ``make saturation-count-cones`` finds every changed cone in u_cdc
+       passed, and fails the same way on a netlist synthesized and placed from the patched RTL with no ECO edit
+       (``make rtl-placement``); ``make saturation-count-cones`` finds every changed cone in u_cdc
      - none known; release 1.3 is not signed off until the check passes or is replaced
    * - reset ports in the Liberty views
      - Under a latency-free bound, rst_core_n and rst_cfg_n setup in WIDE and NARROW reads 0.086 to 0.188 ns more
@@ -596,7 +598,8 @@ Known misses
      - take the reset assertion bound (7.143 ns inside the block) from the section on resets, not from the arcs
    * - DRC extra rules, global densities
      - ``make drc-extra`` on the GDS of release 1.2 (read from 858eaa9's build, whose GDS differs only in its date
-       stamps) failed TopMetal2 at 0% against 25% (TM2.c) and passed every other rule (Activ 36.60%, Metal2
+       stamps, and again from release 1.2's rebuild on a new machine) failed TopMetal2 at 0% against 25% (TM2.c)
+       and passed every other rule (Activ 36.60%, Metal2
        38.39%, Metal5 48.43%, TopMetal1 41.61%). Release 1.1, with the Metal5 fill at 0.42 um spacing, also failed
        Metal5 at 60.61% against at most 60% (M5.k).
      - the SoC's fill must make up the TopMetal2 average over the four copies

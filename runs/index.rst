@@ -290,3 +290,13 @@ lines and what followed from it.
      - 0 (router and deck, main rules)
      - 1,932 x 1,289
      - saturation_count_trackers1.rst
+   * - releases 1.2 and 1.3 on a new machine: ``make eco`` from an empty build folder, ``make signoff NUM_CORES=5``, ``signoff run --release``, ``make signoff-saturation-count``; ``make rtl-placement``
+     - e6a7e85 (flow), e0e4e28 (recipes)
+     - release 1.2: same final database (DEF digest), SIGNOFF PASS (31 checks, record 18 of 18), release run SIGNOFF PASS; the ECO: same database (DEF digest), SIGNOFF OPEN (31 pass, rtl open); rtl fails on the patched copy's own placement too
+     - +0.055 (wide)
+     - 0
+     - +0.041 (wide, fast)
+     - 0
+     - 0 (router and deck, main rules)
+     - 1,932 x 1,289
+     - release_trackers1.rst, saturation_count_trackers1.rst

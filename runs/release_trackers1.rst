@@ -386,3 +386,62 @@ were compared record by record with a short Python reader of GDS records, run fr
 13,033,547 records in each, and only the payloads of 333 BGNLIB and BGNSTR records, which hold the date stamps,
 differ. The reader reported one differing record when a coordinate bit of one boundary was flipped in a copy.
 TM2.c stays in signoff/pending: the requirements leave TopMetal2 to the SoC, and the block draws nothing there.
+
+Release 1.2 on a new machine
+----------------------------
+
+The machine of the earlier runs was replaced, and its build folder with it. On the new machine (15 cores), main at
+e6a7e85 ran from an empty build folder. The commits after it, up to e0e4e28, change no flow input; the own checks
+ran with the recipes that e0e4e28 commits, which differ only in their output folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make eco`` (synthesis to the GDS, the flow's 10 threads)
+     - 21:56 to 23:47, 1 h 51 min
+     - exit status 0; a first start had been stopped within a minute, in synthesis, and synthesis ran again
+   * - ``make signoff NUM_CORES=5`` (no stage rerun), beside the ECO's stage
+     - 23:49 to 00:33
+     - exit status 0; SIGNOFF PASS, 31 checks, the record compared
+   * - ``signoff run signoff/callao_nbic.toml --release -j 4 --out build/signoff/release``
+     - 00:27 to 00:51
+     - SIGNOFF PASS, 31 checks
+   * - ``make release-digest``, run by the ECO's stage
+     - 23:49
+     - pass: the final database's DEF has release 1.2's SHA-256 (f8fbfdea...)
+
+Both sign-off runs ended::
+
+    SIGNOFF PASS callao_nbic: 31 passed; not applicable: frozen, levels, faults
+
+The lock check ran and passed on this checkout, which has the shared lock beside it, so 31 checks passed against
+the 29 or 30 of the earlier clean checkouts. The record passed 18 of 18 against the committed rows, with setup
++0.054728 ns, hold +0.041841 ns and 60.742 mW, the figures that release 1.2's build wrote. rebuilt passed 10 of 10,
+and rtl 6 of 6.
+
+The own checks in the same ``make signoff`` all passed with release 1.2's figures: clock tree 2.659 / 2.652 ns, skew
+0.527 ns, WIDE against NARROW 0.007 ns; mux gating hold +0.173 ns (u_wide_gate) and +0.171 ns (u_narrow_gate) at
+fast; four-state power-up; scan flush; clock mux test (200 accepted switches at slow and fast); scan_en proof (4,871
+endpoints); check-views (worst difference +0.023 ns, m_axis_tdata[3] in WIDE at slow); NARROW power 48.999 mW; SHIFT
+power 22.635 mW; capture cycle (setup +1.720 ns, hold +0.151 ns at slow and +0.044 ns at fast).
+
+``make drc-extra DRC_EXTRA_JOBS=3`` on this build's own GDS, beside the runs above (00:02 to 01:20)::
+
+    FAIL  drc          3 of 4 items passed, 4710 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (986.40, 667.17) in callao_nbic
+
+    Activ      Density % = 36.60%  [Min = 35.00%,  Max = 55.00%]
+    Metal2     Density % = 38.39%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 48.43%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 41.61%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+TM2.c is again the only miss, with the densities of the run on 858eaa9's GDS, so that result now stands on a
+release build's own GDS too. TM2.c stays in signoff/pending.
+
+So the final database rebuilds from the committed files on another machine; the GDS was not compared with the
+earlier one. The ECO's rebuild on the same machine is in runs/saturation_count_trackers1.rst, "Release 1.3 on a
+new machine".

@@ -315,3 +315,66 @@ registers or interrupt run. At seeds 8, 9 and 10 the whole-design bar failed (23
 older logic (the estimator's saturation and rounding, the FLL shift constants, the core read path of the register
 slave, refuse and primed in the crossing, the input's restart); these draws were not compared with release 1.2's
 bench.
+
+Release 1.3 on a new machine
+----------------------------
+
+The machine of the runs above was replaced, with its build folder. On the new one, after release 1.2's rebuild
+(runs/release_trackers1.rst, "Release 1.2 on a new machine"), ``make signoff-saturation-count NUM_CORES=5`` ran the
+patched copy's synthesis, the ECO stage and the ECO's sign-off (23:49 to 00:55, exit status 0), on e6a7e85's flow
+with the recipe then in the working tree, which had the scan_en proof but not yet the NARROW and SHIFT power. At
+e0e4e28, which commits the whole recipe, ``make signoff-saturation-count NUM_CORES=8`` ran again with no stage rerun
+(01:03 to 01:46, exit status 0). The two runs gave the same verdicts and figures:
+
+- ``make release-digest`` passed on the rebuilt final database (f8fbfdea...). The ECO stage's report gives the
+  first build's figures (``ECO edited setup 0.055 ns (TNS 0.000) hold slow 0.174 ns fast 0.042 ns``), and
+  ``make release-digest-selftest`` printed the ECO database's DEF digest, 2050aa3d..., the first build's and the
+  clean checkout's, and failed the digest check on it as it must. The ECO repeats exactly on this machine too.
+- ``signoff run signoff/callao_nbic_saturation_count.toml``, the record compared:
+
+  ::
+
+      SIGNOFF OPEN callao_nbic-saturation_count (not signed off): 31 passed; open: rtl; not applicable: levels,
+      faults
+
+  The lock ran here and passed. The record passed 18 of 18; goals gave 136 cells added, none removed or moved, and
+  326 nets rerouted; slack +0.054728 / +0.040654 ns; power 60.888 mW. rtl failed with the first build's points (81
+  of 5,179 registers differing, u_fll.power[0] and 47 netlist registers without a partner) and stands open under
+  its tool row.
+- Own checks, all passed: clock tree 2.659 / 2.652 ns, skew 0.527 ns, WIDE against NARROW 0.007 ns; mux gating
+  (hold +0.173 and +0.171 ns at fast); four-state power-up; scan flush (scan_in[5] 674 flops, scan_in[7] 260);
+  clock mux test (200 accepted switches at slow and fast); capture cycle (setup +1.708 ns, hold +0.158 ns at slow
+  and +0.041 ns at fast); scan_en proof (``SCAN_EN PASS: all 4888 endpoints of scan_en captured by clocks of
+  35.715 ns or more``, against 4,871 on release 1.2, since the ECO adds 17 flops); check-views (197 pins, worst port
+  difference +0.023 ns); NARROW power 49.118 mW; SHIFT power 22.696 mW, 18.91 mA a rail; the cone comparison (4,768
+  equal, 157 changed, all in u_cdc).
+- Self-tests on the same database, run by hand: ``make scan-en-proof-selftest`` with the ECO's database failed in
+  WIDE as it must (260 endpoints at 14.286 ns, the first u_cdc.bundle_data[21]); ``make shift-power-selftest``
+  (release 1.2's database) passed with the new work folders.
+
+The rtl check away from the ECO
+-------------------------------
+
+To tell whether the rtl finding comes from the ECO's edits or from the patched RTL, ``make rtl-placement`` runs
+sign-off's rtl check of both configurations on placement databases that no ECO touched: release 1.2's own
+3_place.odb, and the patched copy's, which the copy's own flow places from its synthesis (scan stitched). The
+configurations differ from the committed ones only in files.odb (and release 1.2's in the name that its file
+gives). Run with the target as f663bf9 commits it (22:33 to 22:38):
+
+::
+
+    PASS  rtl          6 of 6 items passed, 80 s                                   (release 1.2)
+    OPEN  rtl          5 of 6 items passed, 136 s                                  (the patched copy)
+            fail registers: 81 of 5179 registers' next states differ from the RTL: u_estimator.partial_high[1][0], ...
+            note: 1 registers of the RTL have no partner: u_fll.power[0]
+            note: 47 registers of the final netlist have no partner: u_estimator.partial_high[0][25], ...
+
+The patched copy's points are the ECO database's: 48 differing (partial_high[1] and partial_low[1]), 48 without a
+partner, 33 of pair_sum[0] unmatched and 185 undecided. So the finding follows the patched RTL and its synthesis,
+not the ECO: a netlist that the flow synthesized and placed from the patched RTL, with nothing edited, fails in the
+same way, while release 1.2's RTL passes on both its placement and its final database. Both syntheses name the
+partial products alike (partial_high[0][0] to [98] and partial_high[1][0] to [96] in each), against the RTL's
+eight words of 25 bits. Scratch runs before the target was written found the same: the patched copy's RTL with
+every file but nbic_cdc.sv read from rtl/ fails the same way, and release 1.2's RTL read from a copy under build/
+passes, so the file paths play no part. The points again name no u_cdc register. The tool row in signoff/pending
+says so; ``make saturation-count-cones`` still stands in.

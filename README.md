@@ -28,15 +28,20 @@ Release 1.2 is commit 0b3c646. Every figure in its column comes from one build o
 `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` (the flow's thread count, now fixed at 10) from an empty build folder, end to end with exit status 0, and
 then `signoff run signoff/callao_nbic.toml --release`. runs/signoff.csv is the record that this run wrote. The row of
 the extra and density rules is `make drc-extra` on the GDS of 858eaa9's build, which the release build rebuilt
-with the same records but for the date stamps. The column "release 1.1" is the build of that record's section
-"Release 1.1".
+with the same records but for the date stamps, and again on the GDS of the new machine's rebuild (below), with the
+same result and densities. The column "release 1.1" is the build of that record's section
+"Release 1.1". On a new machine, main at e6a7e85 (the same flow inputs) rebuilt release 1.2's final database from
+an empty build folder, with the same DEF digest, and its full and release sign-off runs gave SIGNOFF PASS with the
+record 18 of 18 (runs/release_trackers1.rst, "Release 1.2 on a new machine").
 
 Release 1.3, the saturation count ECO, is the clean checkout of b0f6016 (runs/saturation_count_trackers1.rst,
-"Release 1.3"), and it is not signed off: its sign-off leaves the rtl check open (see Status). Its figures equal
-release 1.2's but for hold +0.041 ns (WIDE and NARROW at fast, and SHIFT), WIDE power 60.89 mW, NARROW 49.12 mW
-and SHIFT 22.70 mW (from its first build), the capture cycle (setup +1.708 ns, hold +0.158 ns at slow and +0.041
-ns at fast), the scan chains (scan_in[5] 674 flops, scan_in[7] 260), 54,853 logic cells in the patched synthesis (sign-off's size
-check), and the goals of its own (136 cells added, 326 nets rerouted).
+"Release 1.3"), and it is not signed off: its sign-off leaves the rtl check open (see Status). The new machine's
+build of e0e4e28 gave the same ECO database (DEF digest) and the same figures (that record, "Release 1.3 on a new
+machine"). Its figures equal release 1.2's but for hold +0.041 ns (WIDE and NARROW at fast, and SHIFT), WIDE power
+60.89 mW, NARROW 49.12 mW and SHIFT 22.70 mW, the scan_en proof (4,888 endpoints), the capture cycle (setup +1.708
+ns, hold +0.158 ns at slow and +0.041 ns at fast), the scan chains (scan_in[5] 674 flops, scan_in[7] 260), 54,853
+logic cells in the patched synthesis (sign-off's size check), and the goals of its own (136 cells added, 326 nets
+rerouted).
 
 | target | limit | release 1.2, 0b3c646 | release 1.1, 3802bb2 | run |
 |---|---|---|---|---|
@@ -81,7 +86,7 @@ commits between touch none of the flow's inputs), ran from an empty build folder
 - `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`: exit status 0 in 4 h 6 min, SIGNOFF PASS (29 checks), and
   the record rows that it wrote equal release 1.2's committed ones byte for byte; every own check passed with
   release 1.2's figures. Release 1.2 still rebuilds and signs off as released (its `--release` run was not
-  repeated).
+  repeated there, but was on the new machine, below).
 - `make signoff-saturation-count NUM_CORES=5`: exit status 0 in 1 h 53 min. The rebuilt final database passed the
   DEF digest check, and the ECO stage repeated its first build exactly (the same report and the same DEF digest of
   its own database). Its `signoff run` gave SIGNOFF OPEN: 30 checks passed, among them drc and lvs of the ECO's GDS,
@@ -91,6 +96,20 @@ commits between touch none of the flow's inputs), ran from an empty build folder
   flops), clock mux test, capture cycle, the views' consistency and the cone comparison.
 - `signoff run signoff/callao_nbic_saturation_count.toml --release`: SIGNOFF FAIL, 30 passed, rtl failed, since a
   release run admits no open item.
+
+The machine was then replaced, with its build folder. On the new one, from an empty build folder
+(runs/release_trackers1.rst, "Release 1.2 on a new machine", and runs/saturation_count_trackers1.rst, "Release 1.3
+on a new machine"):
+
+- Release 1.2: `make eco` at e6a7e85 rebuilt the final database with release 1.2's DEF digest in 1 h 51 min. `make
+  signoff NUM_CORES=5` gave SIGNOFF PASS (31 checks, the lock among them, the record 18 of 18) and every own check
+  passed with release 1.2's figures; `signoff run signoff/callao_nbic.toml --release` gave SIGNOFF PASS (31
+  checks).
+- Release 1.3: `make signoff-saturation-count` gave the first build's ECO database again (DEF digest 2050aa3d...)
+  and SIGNOFF OPEN (31 checks pass, rtl open), with every own check passing. The recipe now also runs the scan_en
+  proof (4,888 endpoints pass), NARROW power (49.118 mW) and SHIFT power (22.696 mW) on the ECO's database.
+- `make rtl-placement`: the rtl check fails on the patched copy's own placement database with the ECO's points, and
+  passes on release 1.2's, so the rtl finding comes with the patched RTL, not with the ECO's edits (Open, below).
 
 The ECO adds 136 cells (18 on the clk_cfg side, 109 on the clk_core side, 9 from repair), removes or moves no start
 cell and reroutes 326 nets with the clk_core trunk. On its first build (8bb9980's scripts), NARROW power was
@@ -132,27 +151,30 @@ views stays and is listed below.
 
 Open:
 
-- Sign-off's rtl check on the ECO (signoff/pending, a tool row). On the ECO's database it reports 48 registers of
-  the estimator's partial_high[1] and partial_low[1] as differing from the RTL and 48 more of the estimator and
-  the FLL as without a partner, where release 1.2's database, with the same cones, proved 5,008 of 5,008; a second
-  run gave the same list. The patch changes only nbic_cdc. `make saturation-count-cones` stands in: 4,768 of 4,925
-  registers keep release 1.2's fan-in cone exactly and the 157 that changed are all in u_cdc, which the rtl check
-  proved. It is a structural comparison that rests on release 1.2's proof, not a proof of its own.
-- The ECO's open points: the digest check has not been seen to fail on a database routed at another thread count
-  (a 4-thread route gave release 1.2's database again); the whole metal fill is drawn again, not only where wires
-  changed (99% of the shapes come out equal); count bits 13 to 15 were legalized 70 to 90 um from their read mux;
-  the ECO's GDS recipe and part of its script repeat release 1.2's eco_gds recipe and eco_closure.tcl, which stay
-  as they are so that release 1.2 rebuilds exactly; the scan_en proof was not run on the ECO's database.
+- Sign-off's rtl check on the ECO (signoff/pending, a tool row). It reports 48 registers of the estimator's
+  partial_high[1] and partial_low[1] as differing from the patched RTL and 48 more of the estimator and the FLL as
+  without a partner, on every run so far: the first build, the clean checkout and the new machine. `make
+  rtl-placement` shows that the ECO's edits play no part: the patched copy's own placement database, synthesized
+  and placed from the patched RTL with nothing edited, fails with the same points, while release 1.2's RTL passes
+  on its placement and its final database. The patch changes only nbic_cdc, and no u_cdc register is among the
+  points. `make saturation-count-cones` stands in: 4,768 of 4,925 registers keep release 1.2's fan-in cone exactly
+  and the 157 that changed are all in u_cdc, which the rtl check proved. It is a structural comparison that rests
+  on release 1.2's proof, not a proof of its own.
+- The ECO's open points: the digest check has been seen to fail only on a database that differs (the ECO's own,
+  `make release-digest-selftest`), not on one routed at another thread count, since a 4-thread route gave release
+  1.2's database again; the whole metal fill is drawn again, not only where wires changed (99% of the shapes come
+  out equal); count bits 13 to 15 were legalized 70 to 90 um from their read mux; the ECO's GDS recipe and part of
+  its script repeat release 1.2's eco_gds recipe and eco_closure.tcl, which stay as they are so that release 1.2
+  rebuilds exactly.
 - The views' reset arcs under a latency-free bound. A SoC that times rst_core_n or rst_cfg_n against the views with
   its own `-ignore_clock_latency` bound reads up to 0.188 ns more slack than flat timing does (3.206 against 3.018 ns
   in WIDE at slow), because the flat worst ends at a clk_cfg synchroniser with 2.28 ns of latency, which the
   model's arc counts in. The integration notes give the reset assertion bound to use instead.
 - TopMetal2 density (TM2.c of the kit's extra rules) stays in signoff/pending: the block draws nothing on
   TopMetal2, since the requirements leave that layer to the SoC, so its 0% against at least 25% is met only by the
-  SoC's fill. `make drc-extra` (2 h 2 min) ran on the GDS of 858eaa9's build, not on the release build's own file;
-  the two GDS files were compared record by record (13,033,547 records each), and only the date stamps of 333
-  library and structure records differ. Every other extra and density rule passed there, Metal5 at 48.43% among
-  them (60.61% and an M5.k miss in release 1.1, with the fill at 0.42 um spacing).
+  SoC's fill. `make drc-extra` ran on the GDS of release 1.2's rebuild on the new machine (79 min at 3 jobs), as
+  it had on that of 858eaa9's build, and every other extra and density rule passed, with the same densities
+  (Metal5 48.43%; 60.61% and an M5.k miss in release 1.1, with the fill at 0.42 um spacing).
 - Liberty arc order. write_timing_model wrote the reset pins' two setup arcs in the other order on 858eaa9's
   database, with the same values, and sign-off's rebuilt check, which compares in order, failed until 91491f9
   renewed six views (release 1.2's rebuilt check then passed 10 of 10). A database change that leaves timing alone
@@ -202,9 +224,11 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make power-narrow` | sign-off's power check in NARROW, on the bench's NARROW workload (`+test=workload_narrow`) |
 | `make shift-power` | SHIFT power at the typical corner from 400 cycles of random shifting through every chain (`shift-power-selftest` on a renamed VCD scope and a missing extraction) |
 | `make saturation-count` | the saturation count ECO (release 1.3): applies eco/saturation_count.patch to a copy in build/saturation_count, synthesizes it, checks release 1.2's DEF digest (`make release-digest`), edits, places, routes and fills release 1.2's final database into the variant trackers1_saturation_count and times every mode and corner; report in build/saturation_count/eco |
-| `make signoff-saturation-count` | the ECO's views, `signoff run signoff/callao_nbic_saturation_count.toml` and the own checks on its database, each in a folder of its own, then `make saturation-count-cones` |
+| `make signoff-saturation-count` | the ECO's views, `signoff run signoff/callao_nbic_saturation_count.toml` and the own checks on its database (with the scan_en proof and NARROW and SHIFT power), each in a folder of its own, then `make saturation-count-cones` |
 | `make saturation-count-cones` | every register's fan-in cone in the ECO's database against release 1.2's, by cell type, pin and leaf names with buffers transparent; fails when a register outside eco/saturation_count.changed (u_cdc) changed, one is missing or none is compared; the stand-in for sign-off's rtl check on the ECO (see Status); `saturation-count-cones-selftest` must fail without that list |
 | `make saturation-count-region` | runs/saturation_count_region.png: the instances that the ECO's database adds to release 1.2's (flow/added_cells.py), in a window of their own |
+| `make rtl-placement` | sign-off's rtl check of release 1.2's configuration and of the ECO's, each on the placement database of its own synthesis (the patched copy is placed by its own flow), in configurations written into build/rtl_placement that change only files.odb; a few minutes once both are placed |
+| `make release-digest-selftest` | `make release-digest` on the ECO's final database, which must fail with the digest mismatch line |
 | `make drc-extra` | sign-off's DRC with the kit's extra and density rules on, which the main configuration leaves out as a release of this size does; over an hour |
 | `make place-report` | timing of each mode at placement |
 | `make scan-en-proof` | the proof behind the flow's multicycle on scan_en: in SHIFT every endpoint of scan_en is captured by a clock of five wide periods or more (`scan-en-proof-selftest` must fail in WIDE); in `make ci` on the globally placed database |
