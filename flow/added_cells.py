@@ -1,7 +1,7 @@
 """List the instances of an ECO's database that its start database lacks, one a line, with their unit's side.
 
 Usage: openroad -python flow/added_cells.py START.odb ECO.odb OUT.txt
-Fillers are left out, since the fill is drawn again over the whole die. The script stops with an error when the
+Filler cells are left out, since the ECO places them again over the whole die. The script stops with an error when the
 ECO database has no new instance, so that an empty list can't stand for a run.
 """
 import sys

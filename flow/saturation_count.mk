@@ -92,13 +92,17 @@ $(SC_STAGE)/route.done: $(BUILD)/eco_gds.done $(SC)/netlist.hash $(SC_SCRIPTS)
 	touch $@
 
 # Supplies and metal fill, the final database, its netlist and extraction, and the GDS with its Activ and
-# TopMetal1 fill, as the release's last ECO stage makes them
-$(SC_STAGE)/gds.done: $(SC_STAGE)/route.done flow/eco_supplies.tcl flow/fill_config.py flow/fill_gds.py
-	rm -f $(SC_RESULTS)/6_1_fill.odb
+# TopMetal1 fill. Release 1.2's metal fill stays wherever no wire, via or cell changed, and is drawn again in
+# windows around the changes (flow/saturation_count_fill.py); the GDS's Activ and TopMetal1 fill is drawn again
+# as the release's last ECO stage draws it.
+$(SC_STAGE)/gds.done: $(SC_STAGE)/route.done flow/saturation_count_fill.py flow/fill_config.py flow/fill_gds.py
+	rm -f $(SC_RESULTS)/6_1_fill.odb $(SC_STAGE)/fill.txt
 	$(PYTHON) flow/fill_config.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(SC_STAGE)/fill.json
-	$(ORFS_SC) run RUN_SCRIPT=$(abspath flow/eco_supplies.tcl) RUN_LOG_NAME_STEM=7_6_saturation_count_supplies \
-		NBIC_ECO_IN=$(SC_RESULTS)/7_5_saturation_count.odb NBIC_ECO_OUT=$(SC_RESULTS)/6_1_fill.odb \
-		NBIC_FILL_CONFIG=$(abspath $(SC_STAGE)/fill.json)
+	NBIC_ECO_IN=$(SC_RESULTS)/7_5_saturation_count.odb NBIC_START_DB=$(FINAL)/6_final.odb \
+		NBIC_FILL_CONFIG=$(abspath $(SC_STAGE)/fill.json) NBIC_ECO_OUT=$(SC_RESULTS)/6_1_fill.odb \
+		NBIC_FILL_REPORT=$(SC_STAGE)/fill.txt openroad -no_splash -exit -threads 1 -python flow/saturation_count_fill.py \
+		> $(SC_STAGE)/fill.log 2>&1 || { tail -20 $(SC_STAGE)/fill.log; exit 1; }
+	cat $(SC_STAGE)/fill.txt
 	test -s $(SC_RESULTS)/6_1_fill.odb
 	for sdc in 5_route.sdc 6_1_fill.sdc; do cp $(RESULTS)/5_route.sdc $(SC_RESULTS)/$$sdc; done
 	$(ORFS_SC) do-6_final.sdc do-6_report
@@ -109,11 +113,30 @@ $(SC_STAGE)/gds.done: $(SC_STAGE)/route.done flow/eco_supplies.tcl flow/fill_con
 	mv $(SC_RESULTS)/6_final.filling.gds $(SC_RESULTS)/6_final.gds
 	touch $@
 
+# The fill step must stop on a database that has fill already, and on new fill that comes within the spacing of
+# a kept shape, which it does once kept shapes no longer stand in as metal
+.PHONY: saturation-count-fill-selftest
+saturation-count-fill-selftest: $(SC_STAGE)/gds.done
+	mkdir -p $(SC)/fill_selftest
+	for case in filled spacing; do \
+		if [ $$case = filled ]; then input=$(SC_RESULTS)/6_1_fill.odb; shadow=6.0; \
+		else input=$(SC_RESULTS)/7_5_saturation_count.odb; shadow=0; fi; \
+		NBIC_ECO_IN=$$input NBIC_START_DB=$(FINAL)/6_final.odb NBIC_FILL_CONFIG=$(abspath $(SC_STAGE)/fill.json) \
+			NBIC_ECO_OUT=$(SC)/fill_selftest/$$case.odb NBIC_FILL_REPORT=$(SC)/fill_selftest/$$case.txt \
+			NBIC_FILL_SHADOW_UM=$$shadow openroad -no_splash -exit -threads 1 -python flow/saturation_count_fill.py \
+			> $(SC)/fill_selftest/$$case.log 2>&1 && \
+			{ echo "fill self-test: the $$case case passed, but must fail"; exit 1; }; \
+		grep -h '^saturation_count_fill: ' $(SC)/fill_selftest/$$case.log || \
+			{ tail -5 $(SC)/fill_selftest/$$case.log; echo "fill self-test: the $$case case failed without the step's own message"; exit 1; }; \
+		rm -f $(SC)/fill_selftest/$$case.odb; \
+	done
+	echo "fill self-test: both bad inputs stop the step"
+
 # Every mode at slow, typical and fast on the ECO's own extraction, failing on a negative slack, then the report
 $(SC_STAGE)/check.done: $(SC_STAGE)/start_check.done $(SC_STAGE)/gds.done
 	$(call ECO_CHECK,$(SC_RESULTS)/6_final.odb,$(SC_RESULTS)/6_final.spef,saturation_count)
 	cp $(BUILD)/eco_check/saturation_count/report.txt $(SC_STAGE)/timing.txt
-	{ cat $(SC_STAGE)/physical.txt; echo; echo "Worst slack in ns, release 1.2 and after the ECO"; \
+	{ cat $(SC_STAGE)/physical.txt; echo; cat $(SC_STAGE)/fill.txt; echo; echo "Worst slack in ns, release 1.2 and after the ECO"; \
 		awk '$$1 !~ /^(wide|narrow|shift)$$/ {next} FNR == NR {start[$$1 " " $$2] = $$3 " " $$4; next} \
 			FNR == 2 {printf "%-8s %-6s %10s %10s %10s %10s\n", "mode", "corner", "setup 1.2", "setup", "hold 1.2", "hold"} \
 			{split(start[$$1 " " $$2], before, " "); \
