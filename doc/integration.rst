@@ -137,6 +137,10 @@ Its views are in views/saturation_count, beside release 1.2's in views/:
   sign-off's rebuilt check holds them to the ones that ``make views-saturation-count`` builds. Setup and hold at
   the boundary follow from them; inside the block the ECO's worst slacks are setup +0.055 ns and hold +0.041 ns,
   against +0.055 and +0.042 ns for release 1.2.
+- The GDS differs from release 1.2's in the ECO's cells, the rerouted wires and the metal fill within 2 um of
+  them; everywhere else release 1.2's Metal1 to Metal5 fill is kept shape for shape (since eedbb3f;
+  runs/saturation_count_trackers1.rst, "Metal fill drawn again only where wires changed"). Activ and TopMetal1
+  fill in the GDS is drawn again over the whole die, as for release 1.2.
 - The clock tree is unchanged in insertion and skew (2.659 ns WIDE, 2.652 ns NARROW, skew 0.527 ns), so the SoC's
   clock balancing for release 1.2 holds.
 - Scan chain scan_in[5] grows from 658 to 674 flops and scan_in[7] from 259 to 260: test patterns for release

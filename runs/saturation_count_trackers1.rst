@@ -56,7 +56,8 @@ The count registers hang on clk_core tap 7's leaves 41 to 50 and sit in chain sc
 and freq[30]; bundle_select[8] is on a clk_cfg leaf in chain scan_in[7]. sign-off's frozen check counts 326
 rerouted nets, so the router moved 38 neighbours besides the 288 (design review E4). The whole metal fill was taken
 off before routing and drawn again; 705,739 of the 711,292 new shapes equal release 1.2's, and the 5,553 others
-lie along the changed wires and the trunk (counted in a scratch session, not by the stage). Count bits 13 to 15
+lie along the changed wires and the trunk (counted in a scratch session, not by the stage). Since eedbb3f release
+1.2's fill stays outside windows around the changes (section "Metal fill drawn again only where wires changed"). Count bits 13 to 15
 were legalized 70 to 90 um from read_data[13:15], where the read mux is dense.
 
 Timing
@@ -378,3 +379,80 @@ eight words of 25 bits. Scratch runs before the target was written found the sam
 every file but nbic_cdc.sv read from rtl/ fails the same way, and release 1.2's RTL read from a copy under build/
 passes, so the file paths play no part. The points again name no u_cdc register. The tool row in signoff/pending
 says so; ``make saturation-count-cones`` still stands in.
+
+Metal fill drawn again only where wires changed
+-----------------------------------------------
+
+Until eedbb3f the ECO's supplies stage drew the metal fill again over the whole die. The kit's fill step tiles each
+free area of a layer from that area's own corner, so a changed wire that reshapes a free area moves the fill
+across all of it. A scratch comparison of the ECO's database of that time with release 1.2's found 12,539 fill
+shapes that one has and the other lacks, and 3,688 of them lie more than 2 um from any routing shape, via or cell
+that the ECO changed.
+
+Since eedbb3f the stage is flow/saturation_count_fill.py. It compares the routed ECO database with release 1.2's
+final database net by net (routing segments, vias and special wires) and cell by cell (fillers aside). Every shape
+that one has and the other lacks, widened by 2 um on its own layer, is a window. Release 1.2's fill shapes that
+reach into a window are taken off and the rest are kept as they were. The kit's fill is then drawn over the die with
+the kept shapes within 6 um of a window standing in as metal, and only the new shapes that reach into a window
+stay. The step stops on a database that has fill already, on a kept shape inside a window and on a new shape
+closer than the rule's spacing to a kept one. ``make saturation-count-fill-selftest`` gives it a filled database
+and then takes away the stand-ins; both runs stop with the step's own message, the second on a Metal1 shape within
+0.42 um of a kept one.
+
+``make saturation-count`` reran only the supplies stage, the final report and the GDS on the ECO's routed database
+(7 min 43 s). Its report, in build/saturation_count/eco/report.txt:
+
+::
+
+    nets with changed routing: 325
+    cells added or removed (fillers aside): 136
+    changed shapes: 17546
+    kept shapes standing in as metal: 7722
+    layer     release 1.2  taken off       kept  drawn again      final
+    Metal1         115347        533     114814          376     115190
+    Metal2         165588       1910     163678         1761     165439
+    Metal3         129628       1848     127780         1384     129164
+    Metal4         178857       2378     176479         1798     178277
+    Metal5         123305        464     122841          370     123211
+
+A scratch comparison of the new database with release 1.2's finds 10,196 fill shapes that one has and the other
+lacks, all inside the windows. The stage's timing check gave the previous ECO's slacks in every mode and corner.
+The net count is one short of sign-off's 326 rerouted nets; which net the stage's comparison sees as unchanged was
+not traced. The ECO's final database now has the DEF digest 5fa9db3e... (``make release-digest-selftest``, which
+fails the digest check on it as it must), against 2050aa3d... with the whole-die fill.
+
+``make signoff-saturation-count NUM_CORES=5`` then ran on this database at eedbb3f (49 min, exit status 0), beside
+the clean checkout below and ``make drc-extra`` on the new GDS:
+
+- ``signoff run signoff/callao_nbic_saturation_count.toml``, the record compared:
+
+  ::
+
+      SIGNOFF OPEN callao_nbic-saturation_count (not signed off): 31 passed; open: rtl; not applicable: levels,
+      faults
+
+  drc and lvs of the new GDS passed, as did frozen (0 changes), goals (136 cells added, 326 nets rerouted), slack
+  (+0.054728 / +0.040654 ns), power (60.888 mW), rebuilt (10 of 10, so the committed views stand) and the record
+  (18 of 18). rtl failed with the same points as before and stays open under its tool row.
+- Own checks, all passed with the figures of the whole-die fill's database: clock tree 2.659 / 2.652 ns, skew
+  0.527 ns, WIDE against NARROW 0.007 ns; mux gating (hold +0.171 ns at fast); four-state power-up; scan flush
+  (scan_in[5] 674 flops, scan_in[7] 260); clock mux test; capture cycle; scan_en proof (4,888 endpoints);
+  check-views; NARROW power 49.118 mW; SHIFT power 22.696 mW, 18.91 mA a rail; the cone comparison (4,768 equal,
+  157 changed, all in u_cdc).
+- ``make saturation-count-region`` drew runs/saturation_count_region.png again, byte for byte the committed one,
+  since the picture leaves the fill out.
+
+Where the count flops went
+--------------------------
+
+The count flops lie 27 to 99 um (Manhattan) from the read_data register that each one feeds, bits 13 to 15 the
+farthest (88.6, 99.1 and 97.9 um). A scratch session on release 1.2's final database found why. Each count flop is
+an sg13g2_sdfrbpq_1, 16.8 um wide, and the stage pads every new cell by a site on each side, so it needs a run of
+free sites 17.76 um long in one row, with no start cell moved. Around read_data[13] to [15] about a quarter of the
+row area within 15 um is free (210 to 265 um2 of 900), but in runs of a few sites between cells. The die has 1,581
+runs long enough for a flop, and the nearest two or three to each of read_data[13] to [15] lie 19 to 27 um away,
+the next ones 40 to 65 um. The 16 count flops compete for those runs, so the last ones placed go further. Moving start cells to open a run beside the read mux would break the rule that the ECO
+keeps every start cell in place. Timing through these flops is far from a limit. A scratch timing session on the
+ECO's final database and extraction in WIDE (OpenSTA, one corner in the session) gave at the count registers' D
+pins a worst setup slack of +3.967 ns at slow and a worst hold slack of +0.303 ns at fast, and at read_data's
++3.320 ns and +0.267 ns.

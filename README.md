@@ -37,7 +37,9 @@ record 18 of 18 (runs/release_trackers1.rst, "Release 1.2 on a new machine").
 Release 1.3, the saturation count ECO, is the clean checkout of b0f6016 (runs/saturation_count_trackers1.rst,
 "Release 1.3"), and it is not signed off: its sign-off leaves the rtl check open (see Status). The new machine's
 build of e0e4e28 gave the same ECO database (DEF digest) and the same figures (that record, "Release 1.3 on a new
-machine"). Its figures equal release 1.2's but for hold +0.041 ns (WIDE and NARROW at fast, and SHIFT), WIDE power
+machine"). Since eedbb3f the ECO keeps release 1.2's metal fill away from its changes, and its sign-off on this
+machine's build of eedbb3f gave the same verdict and figures (that record, "Metal fill drawn again only where
+wires changed"). Its figures equal release 1.2's but for hold +0.041 ns (WIDE and NARROW at fast, and SHIFT), WIDE power
 60.89 mW, NARROW 49.12 mW and SHIFT 22.70 mW, the scan_en proof (4,888 endpoints), the capture cycle (setup +1.708
 ns, hold +0.158 ns at slow and +0.041 ns at fast), the scan chains (scan_in[5] 674 flops, scan_in[7] 260), 54,853
 logic cells in the patched synthesis (sign-off's size check), and the goals of its own (136 cells added, 326 nets
@@ -111,6 +113,14 @@ on a new machine"):
 - `make rtl-placement`: the rtl check fails on the patched copy's own placement database with the ECO's points, and
   passes on release 1.2's, so the rtl finding comes with the patched RTL, not with the ECO's edits (Open, below).
 
+Since eedbb3f the ECO keeps release 1.2's metal fill wherever no wire, via or cell changed, and draws it again
+only in windows of 2 um around the 17,546 changed shapes: 7,133 of release 1.2's 712,725 fill shapes come off and
+5,689 are drawn, all inside the windows, where the whole-die redraw before it had moved 3,688 shapes outside them
+(runs/saturation_count_trackers1.rst, "Metal fill drawn again only where wires changed"). On this machine's build
+of eedbb3f, `make signoff-saturation-count NUM_CORES=5` gave SIGNOFF OPEN again (31 checks pass, rtl open, record
+18 of 18), with every own check passing at the figures above; the ECO's database now has the DEF digest
+5fa9db3e...
+
 The ECO adds 136 cells (18 on the clk_cfg side, 109 on the clk_core side, 9 from repair), removes or moves no start
 cell and reroutes 326 nets with the clk_core trunk. On its first build (8bb9980's scripts), NARROW power was
 49.12 mW and SHIFT power 22.70 mW, and `make drc-extra` on its GDS missed only TM2.c, as release 1.2 does (Metal5
@@ -153,7 +163,8 @@ Open:
 
 - Sign-off's rtl check on the ECO (signoff/pending, a tool row). It reports 48 registers of the estimator's
   partial_high[1] and partial_low[1] as differing from the patched RTL and 48 more of the estimator and the FLL as
-  without a partner, on every run so far: the first build, the clean checkout and the new machine. `make
+  without a partner, on every run so far: the first build, the clean checkout and the new machine, and with
+  sign-off 1.6d again on 2026-12-24, with the same points. `make
   rtl-placement` shows that the ECO's edits play no part: the patched copy's own placement database, synthesized
   and placed from the patched RTL with nothing edited, fails with the same points, while release 1.2's RTL passes
   on its placement and its final database. The patch changes only nbic_cdc, and no u_cdc register is among the
@@ -162,8 +173,9 @@ Open:
   on release 1.2's proof, not a proof of its own.
 - The ECO's open points: the digest check has been seen to fail only on a database that differs (the ECO's own,
   `make release-digest-selftest`), not on one routed at another thread count, since a 4-thread route gave release
-  1.2's database again; the whole metal fill is drawn again, not only where wires changed (99% of the shapes come
-  out equal); count bits 13 to 15 were legalized 70 to 90 um from their read mux; the ECO's GDS recipe and part of
+  1.2's database again; the count flops lie 27 to 99 um from the read_data registers that they feed, not beside
+  them, because a flop needs a run of free sites 17.76 um long and the few such runs near the read mux are shared
+  by 16 flops with no start cell moved (setup slack there is +3.97 ns at slow); the ECO's GDS recipe and part of
   its script repeat release 1.2's eco_gds recipe and eco_closure.tcl, which stay as they are so that release 1.2
   rebuilds exactly.
 - The views' reset arcs under a latency-free bound. A SoC that times rst_core_n or rst_cfg_n against the views with
@@ -223,7 +235,8 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make capture-timing` | setup and hold of the scan capture cycle (SHIFT's constraints with scan_en low) at slow and fast on the final database, failing on a negative slack (`capture-timing-selftest` must fail on four bad inputs) |
 | `make power-narrow` | sign-off's power check in NARROW, on the bench's NARROW workload (`+test=workload_narrow`) |
 | `make shift-power` | SHIFT power at the typical corner from 400 cycles of random shifting through every chain (`shift-power-selftest` on a renamed VCD scope and a missing extraction) |
-| `make saturation-count` | the saturation count ECO (release 1.3): applies eco/saturation_count.patch to a copy in build/saturation_count, synthesizes it, checks release 1.2's DEF digest (`make release-digest`), edits, places, routes and fills release 1.2's final database into the variant trackers1_saturation_count and times every mode and corner; report in build/saturation_count/eco |
+| `make saturation-count` | the saturation count ECO (release 1.3): applies eco/saturation_count.patch to a copy in build/saturation_count, synthesizes it, checks release 1.2's DEF digest (`make release-digest`), edits, places and routes release 1.2's final database into the variant trackers1_saturation_count, keeps release 1.2's metal fill outside windows of 2 um around the changed shapes and draws it again inside them (flow/saturation_count_fill.py), and times every mode and corner; report in build/saturation_count/eco |
+| `make saturation-count-fill-selftest` | the ECO's fill step on a database that has fill already and without the kept shapes standing in as metal: both must stop with the step's own message |
 | `make signoff-saturation-count` | the ECO's views, `signoff run signoff/callao_nbic_saturation_count.toml` and the own checks on its database (with the scan_en proof and NARROW and SHIFT power), each in a folder of its own, then `make saturation-count-cones` |
 | `make saturation-count-cones` | every register's fan-in cone in the ECO's database against release 1.2's, by cell type, pin and leaf names with buffers transparent; fails when a register outside eco/saturation_count.changed (u_cdc) changed, one is missing or none is compared; the stand-in for sign-off's rtl check on the ECO (see Status); `saturation-count-cones-selftest` must fail without that list |
 | `make saturation-count-region` | runs/saturation_count_region.png: the instances that the ECO's database adds to release 1.2's (flow/added_cells.py), in a window of their own |
