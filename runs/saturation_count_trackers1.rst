@@ -441,6 +441,10 @@ the clean checkout below and ``make drc-extra`` on the new GDS:
   157 changed, all in u_cdc).
 - ``make saturation-count-region`` drew runs/saturation_count_region.png again, byte for byte the committed one,
   since the picture leaves the fill out.
+- ``make drc-extra DRC_EXTRA_SOURCE=signoff/callao_nbic_saturation_count.toml DRC_EXTRA_JOBS=3`` on the new GDS
+  (100 min): only TM2.c fails, as before. The densities from the run's log, against the whole-die fill's: Activ
+  36.62% (36.62%), GatPoly 17.47%, Metal1 47.44% (47.44%), Metal2 38.36% (38.36%), Metal3 41.53% (41.54%), Metal4
+  54.21% (54.23%), Metal5 48.39% (48.39%), TopMetal1 41.61%, TopMetal2 0%.
 
 Where the count flops went
 --------------------------
