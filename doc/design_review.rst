@@ -220,4 +220,6 @@ The plan of the saturation count ECO was reviewed in one round by one reviewer w
      - ``make release-digest`` passes on release 1.2's build, on the clean checkout of b0f6016 that rebuilt
        release 1.2 from an empty build folder and on the rebuild of e6a7e85 on a new machine, and fails on a
        different database (the ECO's, ``make release-digest-selftest``). Open: a database routed on 4 threads gave
-       the same digest, so the check has not been seen to fail on another thread count.
+       the same digest, and so did a clean clone that ran the whole flow, synthesis to the ECO stages, on 4
+       threads (runs/saturation_count_trackers1.rst, "Release 1.2 built on 4 threads"), so the check has not been
+       seen to fail on another thread count.

@@ -149,7 +149,9 @@ Its views are in views/saturation_count, beside release 1.2's in views/:
 Release 1.3 is not signed off: sign-off's rtl check fails on registers that the ECO does not touch (see Known
 misses). Every other check of its sign-off passed on a clean checkout (b0f6016), with the figures above
 (runs/saturation_count_trackers1.rst, "Release 1.3"), and again on a new machine (e0e4e28, that record's section
-"Release 1.3 on a new machine"), which rebuilt the same ECO database.
+"Release 1.3 on a new machine"), which rebuilt the same ECO database. The GDS described above, with release 1.2's
+fill kept away from the changes, is that of a clean checkout of eedbb3f, whose sign-off gave the same verdict and
+figures (that record's section "Release 1.3 with the local fill, from a clean checkout").
 
 Outline and orientation
 -----------------------

@@ -300,3 +300,13 @@ lines and what followed from it.
      - 0 (router and deck, main rules)
      - 1,932 x 1,289
      - release_trackers1.rst, saturation_count_trackers1.rst
+   * - the ECO's fill kept outside windows of 2 um around its changes: ``make saturation-count``, ``make signoff-saturation-count``, ``--release``, ``make drc-extra`` on this build; a clean clone's ``make signoff`` and ``make signoff-saturation-count``; ``make eco FLOW_THREADS=4`` in another clone
+     - eedbb3f
+     - 7,133 fill shapes off and 5,689 drawn, none outside the windows; ECO SIGNOFF OPEN (31 pass here, 30 in the clone with the lock not applicable; rtl open), release run SIGNOFF FAIL on rtl, drc-extra only TM2.c; the clone's release 1.2 SIGNOFF PASS with its record rows unchanged and the same ECO database (DEF digest 5fa9db3e...); the 4-thread flow gives release 1.2's DEF digest
+     - +0.055 (wide)
+     - 0
+     - +0.041 (wide, fast)
+     - 0
+     - 0 (router and deck, main rules)
+     - 1,932 x 1,289
+     - saturation_count_trackers1.rst

@@ -422,7 +422,8 @@ not traced. The ECO's final database now has the DEF digest 5fa9db3e... (``make 
 fails the digest check on it as it must), against 2050aa3d... with the whole-die fill.
 
 ``make signoff-saturation-count NUM_CORES=5`` then ran on this database at eedbb3f (49 min, exit status 0), beside
-the clean checkout below and ``make drc-extra`` on the new GDS:
+the clean checkout (section "Release 1.3 with the local fill, from a clean checkout") and ``make drc-extra`` on the
+new GDS:
 
 - ``signoff run signoff/callao_nbic_saturation_count.toml``, the record compared:
 
@@ -441,6 +442,8 @@ the clean checkout below and ``make drc-extra`` on the new GDS:
   157 changed, all in u_cdc).
 - ``make saturation-count-region`` drew runs/saturation_count_region.png again, byte for byte the committed one,
   since the picture leaves the fill out.
+- ``signoff run signoff/callao_nbic_saturation_count.toml --release -j 5`` on the same build (31 min): SIGNOFF FAIL,
+  31 passed and rtl failed with the same points, since a release run admits no open item.
 - ``make drc-extra DRC_EXTRA_SOURCE=signoff/callao_nbic_saturation_count.toml DRC_EXTRA_JOBS=3`` on the new GDS
   (100 min): only TM2.c fails, as before. The densities from the run's log, against the whole-die fill's: Activ
   36.62% (36.62%), GatPoly 17.47%, Metal1 47.44% (47.44%), Metal2 38.36% (38.36%), Metal3 41.53% (41.54%), Metal4
@@ -460,3 +463,45 @@ keeps every start cell in place. Timing through these flops is far from a limit.
 ECO's final database and extraction in WIDE (OpenSTA, one corner in the session) gave at the count registers' D
 pins a worst setup slack of +3.967 ns at slow and a worst hold slack of +0.303 ns at fast, and at read_data's
 +3.320 ns and +0.267 ns.
+
+Release 1.3 with the local fill, from a clean checkout
+------------------------------------------------------
+
+A clean clone of eedbb3f, with an empty build folder and an empty HOME, ran the README's commands one after the
+other on this machine (the commits after eedbb3f change only records):
+
+- ``make signoff NUM_CORES=5 SIGNOFF_FLAGS=--record``: 02:37 to 05:28 (2 h 51 min), exit status 0. ``signoff run
+  signoff/callao_nbic.toml`` gave SIGNOFF PASS (29 checks; the lock, which needs the shared lock beside the
+  project, and the record, which the run wrote, not applicable), and the rows that it wrote in runs/signoff.csv
+  are the committed ones, byte for byte. Every own check passed with release 1.2's figures (clock tree 2.659 /
+  2.652 ns, skew 0.527 ns; mux gating hold +0.171 ns at fast; four-state power-up; scan flush; clock mux test;
+  scan_en proof, 4,871 endpoints; capture cycle setup +1.720 ns, hold +0.151 ns at slow; NARROW and SHIFT power).
+- ``make signoff-saturation-count NUM_CORES=5``: 05:28 to 07:06 (1 h 38 min), exit status 0. ``make
+  release-digest`` found the rebuilt final database to be release 1.2's; the ECO stage's report and its fill
+  report are identical to this build's; the ECO's final database has the DEF digest 5fa9db3e..., as on this
+  build (``make release-digest-selftest`` in the clone). Its sign-off:
+
+  ::
+
+      SIGNOFF OPEN callao_nbic-saturation_count (not signed off): 30 passed; open: rtl; not applicable: lock,
+      levels, faults
+
+  drc, lvs, frozen, goals (136 cells added, 326 nets rerouted), slack (+0.054728 / +0.040654 ns), power
+  (60.888 mW), rebuilt (10 of 10) and the record (18 of 18) passed; rtl failed with the same points. Every own
+  check passed: clock tree, mux gating, four-state power-up, scan flush (scan_in[5] 674 flops), clock mux test,
+  capture cycle, scan_en proof (4,888 endpoints), check-views, NARROW power 49.118 mW, SHIFT power 22.696 mW
+  (18.91 mA a rail) and the cone comparison.
+- ``signoff run signoff/callao_nbic_saturation_count.toml --release`` was not repeated in the clone; on this
+  machine's build of the same database it failed on rtl alone (above).
+
+Release 1.2 built on 4 threads
+------------------------------
+
+To see the digest check fail on a database that the flow built at another thread count (design review E5), a
+second clean clone (7aa6542, the same flow inputs) ran ``make eco FLOW_THREADS=4 NUM_CORES=4``: synthesis to the
+final database and the three ECO stages, every flow step on 4 threads instead of 10 (03:27 to 07:09, 3 h 42 min,
+beside the runs above). ``make release-digest`` then passed on it: the final database is release 1.2's, DEF digest
+f8fbfdea..., so with this OpenROAD build the whole flow, not only detailed routing, repeats at 4 threads. The
+check has been seen to fail only on a database that differs (the ECO's). The placement and clock tree databases
+are byte for byte the same in all three builds; from global routing on the files differ byte-wise even between
+two 10-thread builds, whose DEF is the same, so the DEF digest, not the file, is what the check compares.

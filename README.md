@@ -34,12 +34,11 @@ same result and densities. The column "release 1.1" is the build of that record'
 an empty build folder, with the same DEF digest, and its full and release sign-off runs gave SIGNOFF PASS with the
 record 18 of 18 (runs/release_trackers1.rst, "Release 1.2 on a new machine").
 
-Release 1.3, the saturation count ECO, is the clean checkout of b0f6016 (runs/saturation_count_trackers1.rst,
-"Release 1.3"), and it is not signed off: its sign-off leaves the rtl check open (see Status). The new machine's
-build of e0e4e28 gave the same ECO database (DEF digest) and the same figures (that record, "Release 1.3 on a new
-machine"). Since eedbb3f the ECO keeps release 1.2's metal fill away from its changes, and its sign-off on this
-machine's build of eedbb3f gave the same verdict and figures (that record, "Metal fill drawn again only where
-wires changed"). Its figures equal release 1.2's but for hold +0.041 ns (WIDE and NARROW at fast, and SHIFT), WIDE power
+Release 1.3, the saturation count ECO, is the clean checkout of eedbb3f (runs/saturation_count_trackers1.rst,
+"Release 1.3 with the local fill, from a clean checkout"), and it is not signed off: its sign-off leaves the rtl
+check open (see Status). Since eedbb3f the ECO keeps release 1.2's metal fill away from its changes; the clean
+checkouts of b0f6016 (that record, "Release 1.3") and e0e4e28's build on the new machine ("Release 1.3 on a new
+machine") drew it again over the whole die and gave the same figures. Its figures equal release 1.2's but for hold +0.041 ns (WIDE and NARROW at fast, and SHIFT), WIDE power
 60.89 mW, NARROW 49.12 mW and SHIFT 22.70 mW, the scan_en proof (4,888 endpoints), the capture cycle (setup +1.708
 ns, hold +0.158 ns at slow and +0.041 ns at fast), the scan chains (scan_in[5] 674 flops, scan_in[7] 260), 54,853
 logic cells in the patched synthesis (sign-off's size check), and the goals of its own (136 cells added, 326 nets
@@ -81,9 +80,10 @@ rerouted).
 
 Release 1.3, the saturation count ECO on release 1.2 (SATURATION_COUNT at 0x118, the interface, section Saturation
 count), is built and checked but not signed off: sign-off's rtl check fails on it, on registers that the ECO does
-not touch, and stays open as a tool row (below). A clean clone of 174c36b, pulled to b0f6016 during its flow (the
-commits between touch none of the flow's inputs), ran from an empty build folder (runs/saturation_count_trackers1.rst,
-"Release 1.3"):
+not touch, and stays open as a tool row (below). Its latest clean checkout is eedbb3f's, with the metal fill kept
+away from the ECO's changes (further below). The first, a clean clone of 174c36b pulled to b0f6016 during its flow
+(the commits between touch none of the flow's inputs), ran from an empty build folder
+(runs/saturation_count_trackers1.rst, "Release 1.3"):
 
 - `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`: exit status 0 in 4 h 6 min, SIGNOFF PASS (29 checks), and
   the record rows that it wrote equal release 1.2's committed ones byte for byte; every own check passed with
@@ -118,8 +118,19 @@ only in windows of 2 um around the 17,546 changed shapes: 7,133 of release 1.2's
 5,689 are drawn, all inside the windows, where the whole-die redraw before it had moved 3,688 shapes outside them
 (runs/saturation_count_trackers1.rst, "Metal fill drawn again only where wires changed"). On this machine's build
 of eedbb3f, `make signoff-saturation-count NUM_CORES=5` gave SIGNOFF OPEN again (31 checks pass, rtl open, record
-18 of 18), with every own check passing at the figures above; the ECO's database now has the DEF digest
-5fa9db3e...
+18 of 18), with every own check passing at the figures above; `signoff run --release` on it failed on rtl alone;
+`make drc-extra` on its GDS failed only TM2.c. A clean clone of eedbb3f, with an empty build folder and HOME
+(that record, "Release 1.3 with the local fill, from a clean checkout"):
+
+- `make signoff NUM_CORES=5 SIGNOFF_FLAGS=--record`: exit status 0 in 2 h 51 min, SIGNOFF PASS (29 checks), the
+  record rows that it wrote equal to the committed ones byte for byte, and every own check passing with release
+  1.2's figures.
+- `make signoff-saturation-count NUM_CORES=5`: exit status 0 in 1 h 38 min. Release 1.2's DEF digest passed, the
+  ECO database has this build's DEF digest (5fa9db3e...), and its sign-off gave SIGNOFF OPEN (30 checks pass, the
+  lock not applicable without the shared lock beside the clone, rtl open), with every own check passing.
+
+A second clean clone ran the whole flow on 4 threads (`make eco FLOW_THREADS=4`) and gave release 1.2's DEF
+digest again, so the flow repeats at 4 threads from synthesis on (that record, "Release 1.2 built on 4 threads").
 
 The ECO adds 136 cells (18 on the clk_cfg side, 109 on the clk_core side, 9 from repair), removes or moves no start
 cell and reroutes 326 nets with the clk_core trunk. On its first build (8bb9980's scripts), NARROW power was
@@ -172,8 +183,8 @@ Open:
   and the 157 that changed are all in u_cdc, which the rtl check proved. It is a structural comparison that rests
   on release 1.2's proof, not a proof of its own.
 - The ECO's open points: the digest check has been seen to fail only on a database that differs (the ECO's own,
-  `make release-digest-selftest`), not on one routed at another thread count, since a 4-thread route gave release
-  1.2's database again; the count flops lie 27 to 99 um from the read_data registers that they feed, not beside
+  `make release-digest-selftest`), not on one routed at another thread count, since a 4-thread route and a
+  4-thread flow from synthesis both gave release 1.2's database again; the count flops lie 27 to 99 um from the read_data registers that they feed, not beside
   them, because a flop needs a run of free sites 17.76 um long and the few such runs near the read mux are shared
   by 16 flops with no start cell moved (setup slack there is +3.97 ns at slow); the ECO's GDS recipe and part of
   its script repeat release 1.2's eco_gds recipe and eco_closure.tcl, which stay as they are so that release 1.2
