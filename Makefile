@@ -496,18 +496,12 @@ ci-units:
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(CI_OUT)/early
 
-# The ECO's function checks run beside the release's, on four threads of their own. Both makes run serially, since
-# a parallel make would hand its job slots to the flow's own stages.
 ci: check-floorplan-selftest
 	mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory ci-saturation-count > $(CI_OUT)/saturation_count.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory ci-release; status=$$?; \
-	wait $$eco || status=1; cat $(CI_OUT)/saturation_count.log; exit $$status
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) --no-print-directory ci-release
+	@echo "ci: passed (floorplan self-test, function, unit benches, flow to global placement, early sign-off)"
 
 ci-release:
 	$(MAKE) --no-print-directory ci-function ci-units ci-early
 -include flow/views.mk
 -include flow/docs.mk
--include flow/saturation_count.mk
--include flow/saturation_count_signoff.mk

@@ -10,6 +10,9 @@ depend on the delay. Samples after the end of the input are taken as invalid, be
 uses decimated samples up to about t + 260. freq_writes is a list of (sample, tracker, word): the write applies at
 that tracker's first decimation instant at or after the sample.
 
+From release 1.3, saturation_reads(result.saturated, reads) gives what SATURATION_COUNT returns to reads made in
+the cycles of the given output samples.
+
 Stage functions for the unit testbenches: nco_tables, mix_down, cic_decimate, cic_interpolate, mix_up,
 nlms_pass (with NlmsState) and fll_update (with FllState). Signal helpers: tone, noise, quantize, freq_word and
 suppression_db.
@@ -26,6 +29,7 @@ INSERT_LEAD = 385
 GAIN_OFF = 24
 LOCK_RUN = 16
 LOOKAHEAD = 4 * DECIMATION
+COUNT_LIMIT = 65535
 MASK32 = (1 << 32) - 1
 MASK33 = (1 << 33) - 1
 
@@ -364,6 +368,21 @@ def run(cfg, i, q, valid=None, freq_writes=()):
     out_q = np.where(valid, sat_array(raw_q, 12), 0)
     saturated = valid & ((out_i != raw_i) | (out_q != raw_q))
     return Result(valid, out_i, out_q, saturated, traces)
+
+
+def saturation_reads(saturated, reads):
+    """SATURATION_COUNT for reads applied in the cycles of output samples reads (in order), from a count of 0.
+
+    A read returns the saturated samples since the previous read, held at 65,535, and the count restarts with the
+    read's own sample, which therefore goes to the next read.
+    """
+    saturated = np.asarray(saturated, dtype=bool)
+    values = []
+    last = 0
+    for sample in reads:
+        values.append(min(COUNT_LIMIT, int(np.count_nonzero(saturated[last:sample]))))
+        last = sample
+    return values
 
 
 # Signals and measurement

@@ -699,7 +699,7 @@ module callao_nbic_tb;
     logic [31:0] value;
     logic [1:0] write_response;
     logic [1:0] read_response;
-    logic [11:0] unused [$] = '{12'h014, 12'h018, 12'h0FC, 12'h102, 12'h118, 12'h1FC, 12'h208, 12'h21C,
+    logic [11:0] unused [$] = '{12'h014, 12'h018, 12'h0FC, 12'h102, 12'h11C, 12'h1FC, 12'h208, 12'h21C,
                                 12'h260, 12'h300, 12'hFFC};
     power_up();
 
@@ -715,6 +715,7 @@ module callao_nbic_tb;
     expect_register(NLMS_STEP, NLMS_STEP_RESET);
     expect_register(LOCK_THRESHOLD, LOCK_THRESHOLD_RESET);
     expect_register(CORE_STATUS, 0);
+    expect_register(SATURATION_COUNT, 0);
     for (int k = 0; k < TRACKERS; k++) begin
       expect_register(freq_address(k), 0);
       expect_register(correction_address(k), 0);
@@ -791,15 +792,18 @@ module callao_nbic_tb;
     write_register(ID, 0, SLVERR);
     write_register(CLOCK_STATUS, 0, SLVERR);
     write_register(CORE_STATUS, 32'h0001_0103, SLVERR);
+    write_register(SATURATION_COUNT, 32'h0000_FFFF, SLVERR);
     for (int k = 0; k < TRACKERS; k++) write_register(correction_address(k), 32'h1234, SLVERR);
     expect_register(ID, ID_VALUE);
     expect_register(CORE_STATUS, 0);
+    expect_register(SATURATION_COUNT, 0);
     expect_register(correction_address(0), 0);
 
     note("Strobes other than 1111");
     write_register(FLL_GAIN, 32'h0303, SLVERR, 4'h7);
     write_register(FLL_GAIN, 32'h0303, SLVERR, 4'h0);
     write_register(IRQ_ENABLE, 32'h0001, SLVERR, 4'h1);
+    write_register(SATURATION_COUNT, 32'h0001, SLVERR, 4'h1);
     expect_register(FLL_GAIN, FLL_GAIN_RESET);
     expect_register(IRQ_ENABLE, 0);
 
@@ -860,6 +864,7 @@ module callao_nbic_tb;
     expect_register(CLOCK_STATUS, 32'h0C);
     write_register(DELAY, 700, SLVERR);
     read_register(DELAY, value, SLVERR);
+    read_register(SATURATION_COUNT, value, SLVERR);
     write_register(IRQ_STATUS, 1 << TIMED_OUT);
     @(negedge stream.core_clock);
     #1;
@@ -889,6 +894,7 @@ module callao_nbic_tb;
     check_irq(1'b1);
     expect_register(IRQ_STATUS, 1 << TIMED_OUT);
     read_register(LOCK_THRESHOLD, value, SLVERR);
+    read_register(SATURATION_COUNT, value, SLVERR);
     repeat (24) @(negedge clk_cfg);
     expect_register(CLOCK_STATUS, 32'h08);
     write_register(IRQ_ENABLE, 0);
@@ -1177,6 +1183,192 @@ module callao_nbic_tb;
     finish_segment("full_scale");
   endtask
 
+  // Saturation count
+
+  // Saturated outputs that the stream checker had passed when the last read of SATURATION_COUNT that the core
+  // applied was presented and when it was answered, and the sum of the reads since count_sum was cleared
+  int count_presented = 0;
+  int count_answered = 0;
+  int count_sum = 0;
+
+  function automatic int limited(input int count);
+    return count > COUNT_LIMIT ? COUNT_LIMIT : count;
+  endfunction
+
+  // The core applies a read after its address handshake and before its response, so the value lies between the
+  // saturated outputs from the last read's response to this read's start and those from the last read's start to
+  // this response. Where both reads fall in quiet stretches the two bounds meet.
+  task automatic read_count(output logic [31:0] value, input logic [1:0] expected = OKAY, input bit either = 1'b0);
+    logic [1:0] response;
+    int presented;
+    int least;
+    int most;
+    @(negedge clk_cfg);
+    presented = stream.saturated_outputs;
+    axil.read(SATURATION_COUNT, value, response);
+    if (response !== expected && !(either && (response === OKAY || response === SLVERR)))
+      fail($sformatf("read of SATURATION_COUNT answered %s, expected %s", response_name(response),
+                     response_name(expected)));
+    check_answer_time(SATURATION_COUNT);
+    if (response !== OKAY) return;
+    least = limited(presented - count_answered);
+    most = limited(stream.saturated_outputs - count_presented);
+    if (value[31:16] !== 16'd0 || int'(value[15:0]) < least || int'(value[15:0]) > most)
+      fail($sformatf("SATURATION_COUNT reads 0x%08h, expected %0d to %0d", value, least, most));
+    count_sum += int'(value[15:0]);
+    count_presented = presented;
+    count_answered = stream.saturated_outputs;
+  endtask
+
+  // Reads back to back from a quiet stretch, over a burst and into the next quiet stretch. However they fall
+  // against the samples, together they return every saturated output of the burst as the model counts it.
+  task automatic count_burst(input int number, input string burst);
+    logic [31:0] value;
+    int reads;
+    wait_output(stream.mark(number, {burst, "_from"}) - 200);
+    read_count(value);
+    count_sum = 0;
+    reads = 0;
+    while (stream.cycle < output_cycle(stream.mark(number, {burst, "_to"})) + 100) begin
+      read_count(value);
+      reads++;
+      if (reads == 40) write_register(SATURATION_COUNT, 32'h0000_FFFF, SLVERR);
+    end
+    read_count(value);
+    note($sformatf("%0d reads over the burst returned %0d saturated outputs", reads + 1, count_sum));
+    if (count_sum != stream.mark(number, {burst, "_count"}))
+      fail($sformatf("reads over the burst returned %0d saturated outputs, the model gives %0d", count_sum,
+                     stream.mark(number, {burst, "_count"})));
+  endtask
+
+  // The clk_cfg reset alone in mid-count, and a read presented in the first cycle after it: the core counts on
+  task automatic count_cfg_reset(input int number);
+    logic [31:0] value;
+    wait_output(stream.mark(number, "reset_from") + 500);
+    read_count(value);
+    @(negedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b0;
+    repeat (12) @(negedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b1;
+    read_count(value);
+    read_count(value);
+  endtask
+
+  // A clk_cfg reset after the core has applied a read and before its response. The reset comes two cycles before
+  // the response would, which in WIDE is always after the read was applied, so the count it took is lost and the
+  // next read counts from the applying cycle, no later than the reset. The clocks keep their phases, so the read
+  // answers as many cycles after its handshake as the one before it.
+  task automatic count_cut_read();
+    logic [31:0] value;
+    logic [1:0] response;
+    int answer;
+    int presented;
+    int cut;
+    read_count(value);
+    answer = axil.after_handshake;
+    repeat (16) @(negedge clk_cfg);
+    presented = stream.saturated_outputs;
+    fork
+      axil.read(SATURATION_COUNT, value, response);
+      begin
+        do @(posedge clk_cfg); while (!(s_axil_arvalid && s_axil_arready));
+        repeat (answer - 2) @(negedge clk_cfg);
+        #1;
+        rst_cfg_n = 1'b0;
+        cut = stream.saturated_outputs;
+      end
+    join
+    if (!axil.aborted) fail($sformatf("the read to be cut was answered %s before the clk_cfg reset", response_name(response)));
+    repeat (8) @(negedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b1;
+    count_presented = presented;
+    count_answered = cut;
+    read_count(value);
+  endtask
+
+  // The core reset alone in mid-count, with an access during it and in the first clk_cfg cycle after it. The
+  // trackers are off after the reset, so the traffic that follows never saturates and the count stays 0.
+  task automatic count_core_reset(input int number);
+    logic [31:0] value;
+    wait_output(stream.mark(number, "reset_from") + 1_000);
+    read_count(value);
+    repeat (8) @(negedge clk_cfg);
+    @(negedge stream.core_clock);
+    #1;
+    rst_core_n = 1'b0;
+    stream.check_quiet();
+    stream.ignore_then(0, IGNORED);
+    read_count(value, SLVERR);
+    write_register(SATURATION_COUNT, 32'h0000_0000, SLVERR);
+    @(negedge stream.core_clock);
+    #1;
+    rst_core_n = 1'b1;
+    delay_now = DEFAULT_DELAY;
+    stream.new_epoch(DEFAULT_DELAY, -1);
+    stream.check_epoch_from_now(stream.epoch);
+    stream.ignore_then(1, TRAFFIC);
+    count_presented = stream.saturated_outputs;
+    count_answered = stream.saturated_outputs;
+    read_count(value, OKAY, 1'b1);
+    repeat (RECOVERY) @(negedge clk_cfg);
+    read_count(value);
+    stream.wait_cycles(delay_now + PIPELINE + 200);
+    read_count(value);
+    stream.stop();
+    stream.drain(delay_now);
+  endtask
+
+  task automatic run_saturation_count();
+    int wide;
+    int narrow;
+    logic [31:0] value;
+    stream.load("saturation_count");
+    power_up();
+    count_presented = stream.saturated_outputs;
+    count_answered = stream.saturated_outputs;
+    read_count(value);
+
+    note("Saturation count in WIDE: reads back to back over a burst, with a write among them");
+    start_segment("count_wide");
+    wide = stream.segment("count_wide");
+    count_burst(wide, "burst");
+
+    note("clk_cfg reset alone in mid-count, then one between an applied read and its response");
+    count_cfg_reset(wide);
+    count_cut_read();
+
+    note("Held at 65,535 over the long burst, and restarted by the read");
+    wait_output(stream.mark(wide, "hold_from") - 200);
+    read_count(value);
+    wait_output(stream.mark(wide, "hold_to") + 200);
+    read_count(value);
+    if (value !== stream.mark(wide, "hold_count"))
+      fail($sformatf("SATURATION_COUNT reads %0d after the long burst, the model gives %0d", value,
+                     stream.mark(wide, "hold_count")));
+    read_count(value);
+
+    // The last burst stays unread until NARROW, past the switch's restart and the segment's own
+    note("The count is kept over a rate switch and the restarts around it");
+    wait_output(stream.mark(wide, "last_from") - 200);
+    read_count(value);
+    stream.wait_played();
+    switch_rate(1);
+    start_segment("count_narrow");
+    narrow = stream.segment("count_narrow");
+    read_count(value);
+    if (value !== stream.mark(wide, "last_count"))
+      fail($sformatf("SATURATION_COUNT reads %0d after the switch, the model gives %0d for the last WIDE burst",
+                     value, stream.mark(wide, "last_count")));
+
+    note("Saturation count in NARROW: reads back to back, a clk_cfg reset and a core reset in mid-count");
+    count_burst(narrow, "burst");
+    count_cfg_reset(narrow);
+    count_core_reset(narrow);
+  endtask
+
   // With one tracker the design has no pair of enabled trackers, so the separation flag of a close
   // pair (design review R1) cannot be raised at the top level. The run shows that no second tracker can
   // be set up, that the flag stays low wherever FREQ_0 stands, and that tones at the minimum
@@ -1274,7 +1466,10 @@ module callao_nbic_tb;
       "rate": run_rate();
       "registers": run_registers();
       "delay": run_delay();
-      "interrupt": run_interrupt();
+      "interrupt": begin
+        run_interrupt();
+        run_saturation_count();
+      end
       "separation": run_separation();
       "tone_edges": run_tone_edges();
       "levels": run_levels();
@@ -1286,7 +1481,7 @@ module callao_nbic_tb;
     $finish;
   end
 
-  // Watchdog: the longest run takes about 0.6 ms of simulated time
+  // Watchdog: the longest run takes about 0.8 ms of simulated time
   initial begin
     #2_000_000;
     $display("BENCH FAIL watchdog: the run did not finish");

@@ -23,6 +23,7 @@ module nbic_stream_bench
   localparam int MOST_WRITES = 512;
   localparam int MOST_TONES = 3;
 
+  // Bit 64 of a sample is its valid flag, and bit 65 marks an output that the model saturates
   logic [67:0] samples [MOST_SAMPLES];
   int          segments = 0;
   string       segment_name [MOST_SEGMENTS];
@@ -65,6 +66,7 @@ module nbic_stream_bench
   logic        driven_valid [HISTORY];
   logic [31:0] driven_data [HISTORY];
   logic [31:0] driven_expected [HISTORY];
+  bit          driven_saturated [HISTORY];
   int          driven_epoch [HISTORY];
   int          driven_index [HISTORY];
 
@@ -105,6 +107,9 @@ module nbic_stream_bench
   int counted_cycles = 0;
   int counted_outputs = 0;
 
+  // Outputs that matched a sample that the model saturates
+  int saturated_outputs = 0;
+
   // Tone correlations of the segment being checked
   real input_re [MOST_TONES];
   real input_im [MOST_TONES];
@@ -122,6 +127,7 @@ module nbic_stream_bench
       driven_valid[i] = 1'b0;
       driven_data[i] = 32'd0;
       driven_expected[i] = 32'd0;
+      driven_saturated[i] = 1'b0;
       driven_epoch[i] = -1;
       driven_index[i] = -1;
     end
@@ -449,6 +455,8 @@ module nbic_stream_bench
                              first_cycle[check_epoch], epoch_delay[check_epoch]));
         if (known && valid && m_axis_tvalid && slot >= 0 && epoch_segment[check_epoch] >= 0)
           correlate(slot, epoch_segment[check_epoch]);
+        if (known && valid && m_axis_tvalid === 1'b1 && m_axis_tdata === data && slot >= 0 && driven_saturated[slot])
+          saturated_outputs++;
       end
 
       // The old epoch may be cut by a restart at any cycle, and stays cut
@@ -458,6 +466,8 @@ module nbic_stream_bench
           if (cut) mismatch("output valid after the stream was cut by a restart");
           else if (!known || !valid || m_axis_tdata !== data)
             mismatch($sformatf("before the restart, expected tvalid %b tdata 0x%08h", valid, data));
+          else if (slot >= 0 && driven_saturated[slot])
+            saturated_outputs++;
         end else if (known && valid) begin
           cut = 1'b1;
         end
@@ -477,6 +487,8 @@ module nbic_stream_bench
           expected_at(check_epoch, known, valid, data, slot);
           if (!known || m_axis_tvalid !== valid || m_axis_tdata !== data)
             mismatch($sformatf("first output after the restart, expected 0x%08h", data));
+          else if (valid && slot >= 0 && driven_saturated[slot])
+            saturated_outputs++;
         end else if (cycle - epoch_delay[check_epoch] - PIPELINE > find_to + 4) begin
           mismatch("no output from the restarted stream");
           checking = QUIET;
@@ -504,6 +516,7 @@ module nbic_stream_bench
     slot = cycle % HISTORY;
     driven_epoch[slot] = drive_epoch;
     driven_index[slot] = -1;
+    driven_saturated[slot] = 1'b0;
     if (source == IGNORED && after_ignored != IDLE) begin
       if (ignored_left == 0) source = after_ignored;
       else ignored_left--;
@@ -514,6 +527,7 @@ module nbic_stream_bench
         s_axis_tvalid = word[64];
         s_axis_tdata = word[64] ? word[63:32] : next_noise();
         driven_expected[slot] = word[31:0];
+        driven_saturated[slot] = word[65];
         driven_index[slot] = drive_index;
         drive_index++;
         if (drive_index >= segment_count[drive_segment]) source = IDLE;

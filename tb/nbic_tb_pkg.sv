@@ -31,6 +31,7 @@ package nbic_tb_pkg;
   localparam logic [11:0] NLMS_STEP = 12'h10C;
   localparam logic [11:0] LOCK_THRESHOLD = 12'h110;
   localparam logic [11:0] CORE_STATUS = 12'h114;
+  localparam logic [11:0] SATURATION_COUNT = 12'h118;
 
   function automatic logic [11:0] freq_address(input int tracker);
     return 12'h200 + 12'(tracker * 32);
@@ -44,6 +45,7 @@ package nbic_tb_pkg;
   localparam logic [31:0] FLL_GAIN_RESET = 32'h00000305;
   localparam logic [31:0] NLMS_STEP_RESET = 32'd3;
   localparam logic [31:0] LOCK_THRESHOLD_RESET = 32'd2048;
+  localparam int COUNT_LIMIT = 65535;
 
   // CLOCK_STATUS bits
   localparam int ACTIVE_NARROW = 0;

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Stimulus and expected output of the top-level testbench, from the reference model.
 
-Run from the repository root: python3 tests/gen_cases.py
+Run from the repository root: python3 tests/gen_cases.py [folder], which writes to tests/cases unless a folder is
+given. The saturation count's cases come from this file as eco/saturation_count.patch changes it, and are kept in
+the repository's own tests/cases, where the patched testbench reads them.
 """
 
 import pathlib
@@ -17,6 +19,7 @@ from model import nbic_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 tests/gen_cases.py"
+PATCHED = f"{COMMAND}, as eco/saturation_count.patch changes it"
 
 
 def bench_trackers():
@@ -41,6 +44,7 @@ FLL_GAIN = 0x108
 NLMS_STEP = 0x10C
 LOCK_THRESHOLD = 0x110
 CORE_STATUS = 0x114
+SATURATION_COUNT = 0x118
 IRQ_STATUS = 0x00C
 
 
@@ -81,8 +85,9 @@ def extended(i, q):
 class Case:
     """The segments of one bench run and the register state that carries from one to the next."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, command=COMMAND):
         self.name = name
+        self.command = command
         self.random = np.random.default_rng(seed)
         self.registers = dict(RESET)
         self.lines = []
@@ -99,13 +104,14 @@ class Case:
                             lock_threshold=self.registers[LOCK_THRESHOLD])
 
     def segment(self, name, signal, valid=None, writes=(), rate=0, tones=(), passing=(), window=None, tail=0,
-                marks=None, freq_writes=(), reads=True, events_from=0, probes=None):
+                marks=None, freq_writes=(), reads=True, events_from=0, probes=None, flags=False):
         """Append one segment: the writes that end in its restart, its samples and what to read after it.
 
         tones are (amplitude, start frequency in Hz, drift in Hz over the segment, phase) as model.tone takes them,
         and window the samples over which the bench correlates input and output with each. The tones must be
         suppressed, and those in passing, which no tracker is assigned, must leave unchanged. With probes (by
-        default where there are reads), the bench reads the lock states while the segment plays.
+        default where there are reads), the bench reads the lock states while the segment plays. With flags, bit 65
+        of a sample's line marks an output that the model saturates.
         """
         fs = NARROW if rate else WIDE
         for address, value in writes:
@@ -129,7 +135,8 @@ class Case:
         junk = self.random.integers(0, 256, count)
         for t in range(count):
             if run_valid[t]:
-                self.lines.append(f"1_{word(run_i[t], run_q[t], junk[t]):08x}_{extended(result.i[t], result.q[t]):08x}")
+                head = 1 | int(flags and result.saturated[t]) << 1
+                self.lines.append(f"{head}_{word(run_i[t], run_q[t], junk[t]):08x}_{extended(result.i[t], result.q[t]):08x}")
             else:
                 self.lines.append(f"0_{word(0, 0, junk[t]):08x}_00000000")
 
@@ -232,9 +239,9 @@ class Case:
         self.text.append(f"read {CORE_STATUS:03x} {status:08x} {status_mask:08x}")
         self.text.append(f"read {IRQ_STATUS:03x} {interrupts:08x} {interrupt_mask:08x}")
 
-    def write(self):
-        (CASES / f"{self.name}.hex").write_text(f"// {COMMAND}\n" + "\n".join(self.lines) + "\n")
-        (CASES / f"{self.name}.txt").write_text(f"# {COMMAND}\n" + "\n".join(self.text) + "\n")
+    def write(self, folder):
+        (folder / f"{self.name}.hex").write_text(f"// {self.command}\n" + "\n".join(self.lines) + "\n")
+        (folder / f"{self.name}.txt").write_text(f"# {self.command}\n" + "\n".join(self.text) + "\n")
 
 
 # Signals
@@ -439,16 +446,74 @@ def narrow_offset():
     return case
 
 
+def square_bursts(fs, plan):
+    """Full-scale square waves at fs / 8, with zeros in the stretches that plan's (kind, length) pairs name quiet.
+
+    A tracker on 5 fs / 8 takes the square wave's -3rd harmonic, whose estimate has the opposite sign to the input
+    in I or Q at each of the eight phases, so every output of a burst saturates once the estimate has formed.
+    """
+    signal = []
+    for kind, length in plan:
+        if kind == "quiet":
+            signal.append(np.zeros(length, dtype=complex))
+        else:
+            signal.append(model.tone(length, 1e6, fs / 8, fs, 0.0, 0.2))
+    bounds = np.cumsum([0] + [length for _, length in plan])
+    return np.concatenate(signal), bounds
+
+
+def saturation_count():
+    """Bursts of saturated outputs between quiet stretches, in WIDE and then in NARROW.
+
+    The marks give the bounds of each stretch and what SATURATION_COUNT returns to reads made in the quiet stretches
+    on either side of a burst. The WIDE segment's long burst runs past 65,535 saturated outputs, and its last burst
+    is left for the first read in NARROW.
+    """
+    case = Case("saturation_count", 23, PATCHED)
+    plans = (
+        ("count_wide", 0, WIDE, [("quiet", 600), ("burst", 3_000), ("quiet", 1_000), ("reset", 2_000),
+                                 ("quiet", 1_000), ("hold", 66_000), ("quiet", 1_000), ("last", 400),
+                                 ("quiet", 600)]),
+        ("count_narrow", 1, NARROW, [("quiet", 600), ("burst", 3_000), ("quiet", 1_000), ("reset", 3_000),
+                                     ("quiet", 600)]),
+    )
+    for name, rate, fs, plan in plans:
+        signal, bounds = square_bursts(fs, plan)
+        writes = [(freq_address(0), 0xA000_0000)] + TRACKING + [(DELAY, 512), (TRACKER_ENABLE, 0b01)]
+        marks = {}
+        for index, (kind, _) in enumerate(plan):
+            if kind != "quiet":
+                marks[f"{kind}_from"] = int(bounds[index])
+                marks[f"{kind}_to"] = int(bounds[index + 1])
+        result = case.segment(name, signal, writes=writes, rate=rate, tail=1_200, reads=False, probes=False,
+                              flags=True, marks=marks)
+        saturated = result.saturated[:len(signal)]
+
+        # Each burst as reads in the quiet stretches on either side of it see it
+        for index, (kind, length) in enumerate(plan):
+            stretch = saturated[bounds[index]:bounds[index + 1]]
+            if kind == "quiet":
+                if np.any(stretch):
+                    raise SystemExit(f"saturation_count: {name} saturates in the quiet stretch at {bounds[index]}")
+                continue
+            if np.count_nonzero(stretch) < length - 512:
+                raise SystemExit(f"saturation_count: {name} saturates only {np.count_nonzero(stretch)} of {length}")
+            reads = [int(bounds[index]) - 1, int(bounds[index + 1]) + 1]
+            case.text.append(f"mark {kind}_count {model.saturation_reads(saturated, reads)[1]}")
+    return case
+
+
 RUNS = [workload, lambda: tone_run("tone_wide", 0, WIDE), lambda: tone_run("tone_narrow", 1, NARROW), resets, rate,
         delay, interrupt, separation, tone_edges, levels, narrow_offset,
-        lambda: workload("workload_narrow", 22, 1, NARROW)]
+        lambda: workload("workload_narrow", 22, 1, NARROW), saturation_count]
 
 
 def main():
-    CASES.mkdir(parents=True, exist_ok=True)
+    folder = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
+    folder.mkdir(parents=True, exist_ok=True)
     for build in RUNS:
         case = build()
-        case.write()
+        case.write(folder)
         print(f"{case.name}: {len(case.lines)} samples")
     return 0
 

@@ -57,6 +57,16 @@ module cdc_tb;
   int applies_before;
   logic apply_before_edge = 1'b0;
 
+  // SATURATION_COUNT by its definition: saturated cycles since the cycle that applied the last read of it, that
+  // cycle's own included, held at 65,535. A clk_core edge with apply high ends the applying cycle.
+  localparam logic [11:0] SATURATION_COUNT = 12'h118;
+  logic [11:0] access_address = '0;
+  bit access_write = 1'b0;
+  int saturated_cycles = 0;
+  int counted_from = 0;
+  int count_taken = 0;
+  int count_reads = 0;
+
   always #(CFG_HALF) clk_cfg = !clk_cfg;
 
   initial begin
@@ -135,6 +145,19 @@ module cdc_tb;
   always @(negedge clk_core) apply_before_edge = dut.apply;
   always @(posedge clk_core) if (core_rst_n === 1'b1 && apply_before_edge) applies++;
 
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (core_rst_n !== 1'b1) begin
+      counted_from = saturated_cycles;
+    end else begin
+      if (apply_before_edge && access_address == SATURATION_COUNT && !access_write) begin
+        count_taken = saturated_cycles - counted_from > 65535 ? 65535 : saturated_cycles - counted_from;
+        counted_from = saturated_cycles;
+        count_reads++;
+      end
+      if (saturation) saturated_cycles++;
+    end
+  end
+
   always @(negedge clk_cfg) begin
     if (cfg_rst_n === 1'b1) begin
       lock_gains += $countones(lock_gained);
@@ -168,6 +191,8 @@ module cdc_tb;
     request_write = write;
     request_address = address;
     request_data = data;
+    access_address = address;
+    access_write = write;
     @(negedge clk_cfg);
     request = 1'b0;
     cycles = 1;
@@ -205,6 +230,18 @@ module cdc_tb;
           $sformatf("read of %03h gave %08h (error %0d), expected %08h", address, value, error, expected));
   endtask
 
+  // A read of SATURATION_COUNT that the core applies returns what the definition gives for its applying cycle
+  task automatic read_count(output logic [31:0] read_value);
+    bit error;
+    int cycles;
+    int reads_before;
+    reads_before = count_reads;
+    access(1'b0, SATURATION_COUNT, 32'd0, error, read_value, cycles);
+    check(!error && count_reads == reads_before + 1 && read_value == count_taken,
+          $sformatf("SATURATION_COUNT read gave %08h (error %0d, %0d applied), expected %0d", read_value, error,
+                    count_reads - reads_before, count_taken));
+  endtask
+
   task automatic read_refused(input logic [11:0] address);
     bit error;
     logic [31:0] value;
@@ -224,6 +261,9 @@ module cdc_tb;
   int latency_max = 0;
   logic [9:0] old_delay;
   logic [9:0] new_delay;
+  int count_total;
+  int saturated_before;
+  int count_gap;
 
   initial begin
     #0.1;
@@ -243,6 +283,7 @@ module cdc_tb;
     read_expect(12'h10C, 32'd3);
     read_expect(12'h110, 32'd2048);
     read_expect(12'h114, 32'd0);
+    read_expect(12'h118, 32'd0);
     read_expect(12'h200, 32'd0);
     read_expect(12'h220, 32'd0);
     read_expect(12'h204, 32'h0000_1234);
@@ -279,7 +320,8 @@ module cdc_tb;
     write_refused(12'h204, 32'd1);
     write_refused(12'h240, 32'd1);
     write_refused(12'h102, 32'd512);
-    read_refused(12'h118);
+    write_refused(12'h118, 32'd0);
+    read_refused(12'h11C);
     read_refused(12'h244);
     read_refused(12'h300);
     read_expect(12'h100, 32'd700);
@@ -327,6 +369,99 @@ module cdc_tb;
     cfg_cycles(200);
     saturation = 1'b0;
     check(saturations - baseline > 40, $sformatf("continuous saturation gave only %0d events", saturations - baseline));
+
+    // Saturation count: reads after single pulses, then reads back to back with the flag high in every cycle,
+    // so that each read meets a saturated cycle, and a refused write among them
+    read_count(value);
+    for (int pulses = 1; pulses <= 3; pulses++) begin
+      repeat (pulses) begin
+        @(negedge clk_core);
+        saturation = 1'b1;
+        @(negedge clk_core);
+        saturation = 1'b0;
+        core_cycles(3);
+      end
+      read_count(value);
+      check(value == pulses, $sformatf("%0d saturated cycles read as %0d", pulses, value));
+    end
+    saturated_before = saturated_cycles;
+    count_total = 0;
+    @(negedge clk_core);
+    saturation = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      read_count(value);
+      count_total += value;
+      if (i == 10) write_refused(12'h118, 32'd0);
+    end
+    @(negedge clk_core);
+    saturation = 1'b0;
+    cfg_cycles(2);
+    read_count(value);
+    count_total += value;
+    check(count_total == saturated_cycles - saturated_before,
+          $sformatf("reads under constant saturation summed to %0d of %0d", count_total,
+                    saturated_cycles - saturated_before));
+
+    // Random saturation, with reads at every phase against the flag
+    for (int i = 0; i < 60; i++) begin
+      fork
+        read_count(value);
+        repeat (30) begin
+          @(negedge clk_core);
+          saturation = $urandom_range(0, 2) != 0;
+        end
+      join
+      @(negedge clk_core);
+      saturation = 1'b0;
+    end
+
+    // Held at 65,535, and restarted by the read
+    @(negedge clk_core);
+    saturation = 1'b1;
+    core_cycles(65_600);
+    read_count(value);
+    check(value == 32'd65535, $sformatf("count after 65,600 saturated cycles reads %0d", value));
+    @(negedge clk_core);
+    saturation = 1'b0;
+    read_count(value);
+    check(value > 0 && value < 32, $sformatf("count after the held read reads %0d", value));
+
+    // A clk_cfg reset after the core applied a read and before its response: the count it took is lost
+    @(negedge clk_core);
+    saturation = 1'b1;
+    core_cycles(40);
+    count_gap = count_reads;
+    fork
+      access(1'b0, SATURATION_COUNT, 32'd0, error, value, cycles);
+      begin
+        wait (count_reads == count_gap + 1);
+        @(negedge clk_cfg);
+        cfg_rst_n = 1'b0;
+        #30;
+        cfg_rst_n = 1'b1;
+      end
+    join_any
+    disable fork;
+    request = 1'b0;
+    check(count_taken > 40, $sformatf("the cut read took %0d", count_taken));
+    @(negedge clk_core);
+    saturation = 1'b0;
+    @(posedge clk_cfg);
+    read_count(value);
+
+    // A core reset in mid-count clears it, and a read is refused during the reset
+    @(negedge clk_core);
+    saturation = 1'b1;
+    core_cycles(50);
+    @(negedge clk_core);
+    saturation = 1'b0;
+    core_reset_pin = 1'b0;
+    cfg_cycles(6);
+    read_refused(12'h118);
+    core_reset_pin = 1'b1;
+    cfg_cycles(6);
+    read_count(value);
+    check(value == 32'd0, $sformatf("count after a core reset reads %0d", value));
 
     // A core reset clears the saturation toggle without an event
     baseline = saturations;
@@ -461,7 +596,7 @@ module cdc_tb;
   end
 
   initial begin
-    #400000;
+    #1000000;
     $fatal(1, "FAIL cdc_tb: watchdog");
   end
 
