@@ -48,6 +48,9 @@ module callao_nbic #(
   logic core_reset_n;
   logic core_rst_n;
   logic cfg_rst_n;
+  logic power_reset_n;
+  logic core_power_rst_n;
+  logic cfg_power_rst_n;
 
   // Rate control
   logic       rate_write;
@@ -138,6 +141,8 @@ module callao_nbic #(
     .clk_cfg_tree     (clk_cfg_tree),
     .core_reset_n     (core_reset_n),
     .core_rst_n       (core_rst_n),
+    .power_reset_n    (power_reset_n),
+    .cfg_power_rst_n  (cfg_power_rst_n),
     .rate_write       (rate_write),
     .rate_write_value (rate_write_value),
     .rate_allowed     (rate_allowed),
@@ -157,6 +162,14 @@ module callao_nbic #(
     .rst_n_in  (core_reset_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
+  );
+
+  // Only both reset pins together clear what crosses between clk_cfg and clk_core
+  nbic_reset_sync u_core_power_reset_sync (
+    .clk       (clk_core),
+    .rst_n_in  (power_reset_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_power_rst_n)
   );
 
   nbic_reset_sync u_cfg_reset_sync (
@@ -212,8 +225,10 @@ module callao_nbic #(
   );
 
   nbic_cdc #(.TRACKERS(TRACKERS)) u_cdc (
+    .scan_mode        (scan_mode),
     .clk_cfg          (clk_cfg_tree),
     .cfg_rst_n        (cfg_rst_n),
+    .cfg_power_rst_n  (cfg_power_rst_n),
     .request          (core_request),
     .request_write    (core_request_write),
     .request_address  (core_request_address),
@@ -229,6 +244,7 @@ module callao_nbic #(
     .timeout_event    (timeout_event),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .core_power_rst_n (core_power_rst_n),
     .restart_pending  (restart_pending),
     .restart_ack      (restart_ack),
     .delay_length     (delay_length),

@@ -1,14 +1,18 @@
 // Configuration crossing between clk_cfg and clk_core, and the core register file.
 // A core access is held in clk_cfg and passed by a four-phase request and acknowledge, and the core answers with
-// the read data and whether it applied the transfer. An access still unanswered after 52 clk_cfg cycles is marked
-// cancelled, and the core discards it from then on. The answer is SLVERR unless the core applied it before it saw
-// the cancel, and an access with no answer at all is refused until the core has closed the handshake.
+// the read data and whether it applied the transfer. An access still unanswered after 52 clk_cfg cycles, or met by
+// a core reset, is marked cancelled, and the core discards it from then on. The answer is SLVERR unless the core
+// applied it before it saw the cancel, and an access with no answer at all is refused until the core has closed
+// the handshake. The words that cross and the core's answer are cleared only by the power-up reset, so a reset of
+// either domain alone never changes what the other side is sampling.
 
 module nbic_cdc #(
   parameter int TRACKERS = 2
 ) (
+  input  logic                     scan_mode,
   input  logic                     clk_cfg,
   input  logic                     cfg_rst_n,
+  input  logic                     cfg_power_rst_n,
   input  logic                     request,
   input  logic                     request_write,
   input  logic [11:0]              request_address,
@@ -25,6 +29,7 @@ module nbic_cdc #(
 
   input  logic                     clk_core,
   input  logic                     core_rst_n,
+  input  logic                     core_power_rst_n,
   input  logic                     restart_pending,
   output logic                     restart_ack,
   output logic [9:0]               delay_length,
@@ -79,6 +84,7 @@ module nbic_cdc #(
   logic [5:0]  timer;
   logic        request_level;
   logic        request_cancel;
+  logic        cancel_recent;
   logic        bundle_write;
   logic [3:0]  bundle_select;
   logic [31:0] bundle_data;
@@ -90,11 +96,11 @@ module nbic_cdc #(
   logic        separation_seen;
   logic        separation_last;
   logic        saturation_seen;
-  logic [1:0]  saturation_last;
-  logic        core_released_last;
+  logic        saturation_last;
   logic        refuse;
 
   logic        acknowledge;
+  logic        armed;
   logic [31:0] read_data;
   logic        applied;
   logic        request_seen;
@@ -189,10 +195,6 @@ module nbic_cdc #(
       recovering     <= 1'b0;
       timer          <= '0;
       request_level  <= 1'b0;
-      request_cancel <= 1'b0;
-      bundle_write   <= 1'b0;
-      bundle_select  <= '0;
-      bundle_data    <= '0;
       response       <= 1'b0;
       response_error <= 1'b0;
       response_data  <= '0;
@@ -207,9 +209,6 @@ module nbic_cdc #(
           response_error <= 1'b1;
           response_data  <= '0;
         end else begin
-          bundle_write  <= request_write;
-          bundle_select <= decode_select;
-          bundle_data   <= request_write ? request_data : 32'd0;
           timer         <= '0;
           answered      <= 1'b0;
           if (state == IDLE) begin
@@ -221,10 +220,6 @@ module nbic_cdc #(
         end
       end else begin
         if (unanswered) timer <= timer + 6'd1;
-
-        // The cancel goes out a grace period before the time-out. An answer that arrives in the grace period says
-        // whether the core applied the transfer before it saw the cancel, so the response always matches.
-        if (state == BUSY && !answered && timer == CANCEL_AT) request_cancel <= 1'b1;
 
         if (queued && timer == TIMEOUT_AT) begin
           response       <= 1'b1;
@@ -257,8 +252,7 @@ module nbic_cdc #(
             end
           end
           RELEASE: begin
-            if (!acknowledge_seen && primed) begin
-              request_cancel <= 1'b0;
+            if (!acknowledge_seen && primed && !request_cancel && !cancel_recent) begin
               if (queued && timer < CANCEL_AT) begin
                 queued        <= 1'b0;
                 request_level <= 1'b1;
@@ -275,50 +269,95 @@ module nbic_cdc #(
     end
   end
 
+  // Transfer bundle and cancel
+  // A clk_cfg reset leaves both as they are, because the core may be taking the bundle in that cycle, and a cancel
+  // that fell with the request could be seen without it. The cancel goes out a grace period before the time-out, or
+  // as soon as a core reset is seen. An answer that arrives after it says whether the core applied the transfer
+  // before it saw the cancel, so the response always matches. The cancel drops only once the acknowledge has, and
+  // the next request waits two more cycles, so that the core never sees it beside the old cancel.
+  always_ff @(posedge clk_cfg or negedge cfg_power_rst_n) begin
+    if (!cfg_power_rst_n) begin
+      bundle_write   <= 1'b0;
+      bundle_select  <= '0;
+      bundle_data    <= '0;
+      request_cancel <= 1'b0;
+      cancel_recent  <= 1'b0;
+    end else begin
+      cancel_recent <= request_cancel;
+
+      if (request && !refuse) begin
+        bundle_write  <= request_write;
+        bundle_select <= decode_select;
+        bundle_data   <= request_write ? request_data : 32'd0;
+      end
+
+      if (!request && state == BUSY && !answered && (timer == CANCEL_AT || !core_released)) begin
+        request_cancel <= 1'b1;
+      end else if (!request && state == RELEASE && !acknowledge_seen && primed) begin
+        request_cancel <= 1'b0;
+      end
+    end
+  end
+
+  // Checks rest from scan mode until the next reset, because the flops then hold shifted data
+  logic cfg_scanned;
+  logic core_scanned;
+
+  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+    if (!cfg_rst_n)     cfg_scanned <= 1'b0;
+    else if (scan_mode) cfg_scanned <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n)    core_scanned <= 1'b0;
+    else if (scan_mode) core_scanned <= 1'b1;
+  end
+
   // A transfer answered SLVERR by the time-out must come back unapplied.
   always_ff @(posedge clk_cfg) begin
-    if (state == BUSY && acknowledge_seen && answered) assert (!applied) else $error("refused transfer applied");
+    if (!scan_mode && !cfg_scanned && state == BUSY && acknowledge_seen && answered)
+      assert (!applied) else $error("refused transfer applied");
   end
 
   // Status and interrupt events
+  // The status synchronizers and their delayed copies run through a clk_cfg reset, so that the reset neither
+  // invents an event nor hides one that follows it.
   nbic_sync #(.WIDTH(TRACKERS + 2)) u_sync_status (
     .clk   (clk_cfg),
-    .rst_n (cfg_rst_n),
+    .rst_n (cfg_power_rst_n),
     .d     ({saturation_toggle, separation, locked_core}),
     .q     ({saturation_seen, separation_seen, locked_seen})
   );
 
-  // Events wait until the synchronizers hold the core's state after a clk_cfg reset.
-  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      primed_count       <= '0;
-      locked_last        <= '0;
-      separation_last    <= 1'b0;
-      saturation_last    <= '0;
-      core_released_last <= 1'b0;
+  always_ff @(posedge clk_cfg or negedge cfg_power_rst_n) begin
+    if (!cfg_power_rst_n) begin
+      locked_last     <= '0;
+      separation_last <= 1'b0;
+      saturation_last <= 1'b0;
     end else begin
-      if (!primed) primed_count <= primed_count + 2'd1;
-      locked_last        <= locked_seen;
-      separation_last    <= separation_seen;
-      saturation_last    <= {saturation_last[0], saturation_seen};
-      core_released_last <= core_released;
+      locked_last     <= locked_seen;
+      separation_last <= separation_seen;
+      saturation_last <= saturation_seen;
     end
+  end
+
+  assign lock_gained      = locked_seen & ~locked_last;
+  assign lock_lost        = ~locked_seen & locked_last;
+  assign separation_event = separation_seen && !separation_last;
+  assign saturation_event = saturation_seen != saturation_last;
+
+  // After a clk_cfg reset the handshake waits until the acknowledge synchronizer holds the core's state
+  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+    if (!cfg_rst_n)   primed_count <= '0;
+    else if (!primed) primed_count <= primed_count + 2'd1;
   end
 
   assign primed = primed_count == 2'd3;
 
-  // A core reset clears the saturation toggle, which is not an event. The toggle is delayed by one more cycle so
-  // that the core reset, seen through its own synchronizer, always masks it.
-  assign lock_gained      = primed ? locked_seen & ~locked_last : '0;
-  assign lock_lost        = primed ? ~locked_seen & locked_last : '0;
-  assign separation_event = primed && separation_seen && !separation_last;
-  assign saturation_event = primed && saturation_last[1] != saturation_last[0] && core_released &&
-                            core_released_last;
-
   // clk_core side
   nbic_sync #(.WIDTH(2)) u_sync_request (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (core_power_rst_n),
     .d     ({request_cancel, request_level}),
     .q     ({cancel_seen, request_seen})
   );
@@ -330,7 +369,8 @@ module nbic_cdc #(
     .q     (restart_seen)
   );
 
-  assign take  = request_seen && !acknowledge;
+  // After a core reset the core takes no request that was raised before it, except to discard a cancelled one.
+  assign take  = request_seen && !acknowledge && (armed || cancel_seen);
   assign apply = take && !cancel_seen;
 
   for (genvar k = 0; k < TRACKERS; k++) begin : g_freq
@@ -364,12 +404,34 @@ module nbic_cdc #(
     endcase
   end
 
-  // Handshake and register writes
+  // Handshake and answer
+  // A core reset leaves the acknowledge and the answer as they are, so that clk_cfg always gets the verdict on a
+  // transfer that the core applied just before the reset.
+  always_ff @(posedge clk_core or negedge core_power_rst_n) begin
+    if (!core_power_rst_n) begin
+      acknowledge <= 1'b0;
+      applied     <= 1'b0;
+      read_data   <= '0;
+    end else begin
+      if (take) begin
+        acknowledge <= 1'b1;
+        applied     <= !cancel_seen;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+
+      if (apply) read_data <= register_value;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) armed <= 1'b0;
+    else if (!request_seen) armed <= 1'b1;
+  end
+
+  // Register writes
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      acknowledge     <= 1'b0;
-      applied         <= 1'b0;
-      read_data       <= '0;
       delay_length    <= DELAY_RESET;
       tracker_enable  <= '0;
       fll_kp          <= FLL_KP_RESET;
@@ -385,41 +447,31 @@ module nbic_cdc #(
       restart_request <= restart_seen && !restart_ack;
       restart_ack     <= restart_seen;
 
-      if (take) begin
-        acknowledge <= 1'b1;
-        applied     <= !cancel_seen;
-      end else if (!request_seen) begin
-        acknowledge <= 1'b0;
-      end
-
-      if (apply) begin
-        read_data <= register_value;
-        if (bundle_write) begin
-          case (bundle_select)
-            SELECT_DELAY: begin
-              delay_length    <= bundle_data[9:0];
-              restart_request <= 1'b1;
-            end
-            SELECT_TRACKER_ENABLE: begin
-              tracker_enable  <= bundle_data[TRACKERS-1:0];
-              restart_request <= 1'b1;
-            end
-            SELECT_FLL_GAIN: begin
-              fll_kp <= bundle_data[4:0];
-              fll_ki <= bundle_data[12:8];
-            end
-            SELECT_NLMS_STEP:      nlms_mu <= bundle_data[3:0];
-            SELECT_LOCK_THRESHOLD: lock_threshold <= bundle_data[15:0];
-            default: begin
-              for (int k = 0; k < TRACKERS; k++) begin
-                if (bundle_select == SELECT_FREQ + 4'(k)) begin
-                  freq[32 * k +: 32] <= bundle_data;
-                  freq_write[k]      <= 1'b1;
-                end
+      if (apply && bundle_write) begin
+        case (bundle_select)
+          SELECT_DELAY: begin
+            delay_length    <= bundle_data[9:0];
+            restart_request <= 1'b1;
+          end
+          SELECT_TRACKER_ENABLE: begin
+            tracker_enable  <= bundle_data[TRACKERS-1:0];
+            restart_request <= 1'b1;
+          end
+          SELECT_FLL_GAIN: begin
+            fll_kp <= bundle_data[4:0];
+            fll_ki <= bundle_data[12:8];
+          end
+          SELECT_NLMS_STEP:      nlms_mu <= bundle_data[3:0];
+          SELECT_LOCK_THRESHOLD: lock_threshold <= bundle_data[15:0];
+          default: begin
+            for (int k = 0; k < TRACKERS; k++) begin
+              if (bundle_select == SELECT_FREQ + 4'(k)) begin
+                freq[32 * k +: 32] <= bundle_data;
+                freq_write[k]      <= 1'b1;
               end
             end
-          endcase
-        end
+          end
+        endcase
       end
     end
   end
@@ -438,17 +490,25 @@ module nbic_cdc #(
     end
   end
 
-  // Saturation toggles at most once in eight cycles, so that clk_cfg sees every change.
+  // Status
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      locked_core        <= '0;
-      separation         <= 1'b0;
+      locked_core <= '0;
+      separation  <= 1'b0;
+    end else begin
+      locked_core <= locked;
+      separation  <= separation_next;
+    end
+  end
+
+  // Saturation toggles at most once in eight cycles, so that clk_cfg sees every change. A core reset leaves it as
+  // it is, because clk_cfg may miss a short core reset, and a change just before one must still be seen.
+  always_ff @(posedge clk_core or negedge core_power_rst_n) begin
+    if (!core_power_rst_n) begin
       saturation_toggle  <= 1'b0;
       saturation_held    <= 1'b0;
       saturation_holdoff <= '0;
     end else begin
-      locked_core <= locked;
-      separation  <= separation_next;
       if (saturation_holdoff != 3'd0) begin
         saturation_holdoff <= saturation_holdoff - 3'd1;
         if (saturation) saturation_held <= 1'b1;
@@ -477,7 +537,7 @@ module nbic_cdc #(
 
   // Once the time-out has answered SLVERR, the cancel has reached the core.
   always_ff @(posedge clk_core) begin
-    if (apply) assert (!recovering) else $error("transfer applied after its time-out");
+    if (!scan_mode && !core_scanned && apply) assert (!recovering) else $error("transfer applied after its time-out");
   end
 
 endmodule

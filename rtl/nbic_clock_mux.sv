@@ -17,6 +17,8 @@ module nbic_clock_mux (
   output logic       clk_cfg_tree,
   output logic       core_reset_n,
   input  logic       core_rst_n,
+  output logic       power_reset_n,
+  output logic       cfg_power_rst_n,
   input  logic       rate_write,
   input  logic       rate_write_value,
   output logic [1:0] rate_allowed,
@@ -38,7 +40,6 @@ module nbic_clock_mux (
 
   localparam logic [4:0] QUIET_LIMIT = 5'd16;
 
-  logic power_reset_n;
   logic rate_rst_n;
   logic wide_local;
   logic narrow_local;
@@ -121,6 +122,8 @@ module nbic_clock_mux (
     .scan_mode (scan_mode),
     .rst_n_out (rate_rst_n)
   );
+
+  assign cfg_power_rst_n = rate_rst_n;
 
   nbic_reset_sync u_wide_reset_sync (
     .clk       (wide_local),

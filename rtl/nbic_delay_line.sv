@@ -70,6 +70,17 @@ module nbic_delay_line (
     end
   end
 
+  // Collision checks rest from scan mode until the next reset. The macros are off in scan mode, and the pointers
+  // hold shifted data until the reset.
+  logic scanned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scanned <= 1'b0;
+    else if (scan_mode)
+      scanned <= 1'b1;
+  end
+
   // Banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     nbic_sram_2p_256x32 u_bank (
@@ -84,8 +95,9 @@ module nbic_delay_line (
     );
 
     always_ff @(posedge clk) begin
-      assert (!(write_bank[bank] && read_bank[bank] && write_address == read_address))
-        else $error("delay line bank %0d: read and write meet on address %0d", bank, write_address);
+      if (!scan_mode && !scanned)
+        assert (!(write_bank[bank] && read_bank[bank] && write_address == read_address))
+          else $error("delay line bank %0d: read and write meet on address %0d", bank, write_address);
     end
   end
 

@@ -62,7 +62,8 @@ module nbic_estimator #(
   logic                power_update;
   logic [1:0]          power_tracker;
 
-  // Pass counter and pass registers
+  // Pass counter and pass registers. The step exponent is taken in the pass's first cycle, in which the FLL
+  // takes its own settings for the same sample, and not a cycle later where the step shift is formed.
   logic [5:0] pass_cycle;
   logic [1:0] pass_tracker;
   logic [5:0] pass_index;
@@ -70,6 +71,7 @@ module nbic_estimator #(
   logic       pass_bank;
   logic [7:0] pass_written;
   logic       pass_first;
+  logic [3:0] pass_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,12 +94,14 @@ module nbic_estimator #(
       pass_count <= '0;
       pass_bank <= 1'b0;
       pass_first <= 1'b0;
+      pass_step <= '0;
     end else if (start) begin
       pass_tracker <= start_tracker;
       pass_index <= est_index[start_tracker*6 +: 6];
       pass_count <= est_count[start_tracker*6 +: 6];
       pass_bank <= bank[start_tracker];
       pass_first <= est_count[start_tracker*6 +: 6] == '0;
+      pass_step <= nlms_mu;
     end
   end
 
@@ -150,7 +154,7 @@ module nbic_estimator #(
     end
   end
 
-  assign shift_sum = 7'(power_exponent[pass_tracker]) + 7'(nlms_mu);
+  assign shift_sum = 7'(power_exponent[pass_tracker]) + 7'(pass_step);
 
   always_ff @(posedge clk) begin
     if (pass_cycle == 6'd1) begin
@@ -487,14 +491,26 @@ module nbic_estimator #(
 
   assign power_next = {power_next_high, power_next_low[18:0]};
 
+  // Checks rest from scan mode until the next reset, because the flops then hold shifted data
+  logic scanned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scanned <= 1'b0;
+    else if (scan_mode)
+      scanned <= 1'b1;
+  end
+
   // Pass spacing and memory collisions
   always_ff @(posedge clk) begin
-    if (rst_n && start) begin
-      assert (pass_cycle == '0 || pass_cycle == 6'(WRITE_CYCLE)) else $error("estimator passes overlap");
-    end
-    if (rst_n) assert ((est_start & (est_start - 1'b1)) == '0) else $error("two est_start pulses in one cycle");
-    if (rst_n && coefficient_read && coefficient_write) begin
-      assert (coefficient_read_address != coefficient_write_address) else $error("coefficient read meets write");
+    if (rst_n && !scan_mode && !scanned) begin
+      if (start) begin
+        assert (pass_cycle == '0 || pass_cycle == 6'(WRITE_CYCLE)) else $error("estimator passes overlap");
+      end
+      assert ((est_start & (est_start - 1'b1)) == '0) else $error("two est_start pulses in one cycle");
+      if (coefficient_read && coefficient_write) begin
+        assert (coefficient_read_address != coefficient_write_address) else $error("coefficient read meets write");
+      end
     end
   end
 

@@ -66,6 +66,21 @@ module nbic_fll #(
     end
   end
 
+  // Settings of the update in flight. A register write can land in any cycle, so every stage reads this copy,
+  // taken in the update's first cycle, and never the live value. One copy is enough, because the trackers'
+  // updates are at least 42 cycles apart.
+  logic [4:0]  proportional_gain;
+  logic [4:0]  integral_gain;
+  logic [15:0] threshold;
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      proportional_gain <= fll_kp;
+      integral_gain <= fll_ki;
+      threshold <= lock_threshold;
+    end
+  end
+
   // Pending FREQ writes, taken by the next update of that tracker
   logic [TRACKERS-1:0] pending;
   logic                clear_now;
@@ -147,8 +162,8 @@ module nbic_fll #(
     power <= 32'(product[2] + product[3]);
   end
 
-  // Leading ones of the power and of the cross product. The gains are static, so each gain term's shift
-  // r + 23 - k comes out of the search for r itself, and the next stage shifts q once for each term.
+  // Leading ones of the power and of the cross product. The gains are fixed for the update, so each gain term's
+  // shift r + 23 - k comes out of the search for r itself, and the next stage shifts q once for each term.
   logic [4:0]         exponent_next;
   logic [5:0]         spread_next;
   logic [5:0]         integral_shift_next;
@@ -162,13 +177,13 @@ module nbic_fll #(
   always_comb begin
     exponent_next = '0;
     spread_next = '0;
-    integral_shift_next = 6'(GAIN_OFF - 1) - 6'(fll_ki);
-    proportional_shift_next = 6'(GAIN_OFF - 1) - 6'(fll_kp);
+    integral_shift_next = 6'(GAIN_OFF - 1) - 6'(integral_gain);
+    proportional_shift_next = 6'(GAIN_OFF - 1) - 6'(proportional_gain);
     for (int b = 0; b < 32; b++) begin
       if (power[b]) begin
         exponent_next = 5'(b);
-        integral_shift_next = 6'(b + GAIN_OFF - 1) - 6'(fll_ki);
-        proportional_shift_next = 6'(b + GAIN_OFF - 1) - 6'(fll_kp);
+        integral_shift_next = 6'(b + GAIN_OFF - 1) - 6'(integral_gain);
+        proportional_shift_next = 6'(b + GAIN_OFF - 1) - 6'(proportional_gain);
       end
       if (discriminator[b] != discriminator[32]) spread_next = 6'(b + 1);
     end
@@ -212,8 +227,8 @@ module nbic_fll #(
 
   always_ff @(posedge clk) begin
     error <= error_next;
-    integral <= shifted_term(discriminator_held, integral_shift, fll_ki, error_fits);
-    proportional <= shifted_term(discriminator_held, proportional_shift, fll_kp, error_fits);
+    integral <= shifted_term(discriminator_held, integral_shift, integral_gain, error_fits);
+    proportional <= shifted_term(discriminator_held, proportional_shift, proportional_gain, error_fits);
   end
 
   // First half of the loop filter's sums: the low SPLIT bits with the accumulator, the high bits without it.
@@ -245,7 +260,7 @@ module nbic_fll #(
 
   assign lock_tracker = stage_tracker[4];
   assign magnitude = error < 0 ? -17'(error) : 17'(error);
-  assign small_error = magnitude < {1'b0, lock_threshold};
+  assign small_error = magnitude < {1'b0, threshold};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,11 +347,28 @@ module nbic_fll #(
 
   assign fll_correction = phi;
 
-  // One update at a time, and a tracker's updates at least two cycles apart
+  // Checks rest from scan mode until the next reset, because the flops then hold shifted data
+  logic scanned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scanned <= 1'b0;
+    else if (scan_mode)
+      scanned <= 1'b1;
+  end
+
+  // One update at a time, a tracker's updates at least two cycles apart, and no new settings taken while an
+  // earlier update still reads them
   always_ff @(posedge clk) begin
-    if (rst_n) assert ((dec_valid & (dec_valid - 1'b1)) == '0) else $error("two trackers update the FLL at once");
-    if (rst_n && stage_valid[4] && stage_valid[5]) begin
-      assert (stage_tracker[4] != stage_tracker[5]) else $error("a tracker updates the FLL in consecutive cycles");
+    if (rst_n && !scan_mode && !scanned) begin
+      assert ((dec_valid & (dec_valid - 1'b1)) == '0) else $error("two trackers update the FLL at once");
+      if (stage_valid[4] && stage_valid[5]) begin
+        assert (stage_tracker[4] != stage_tracker[5]) else $error("a tracker updates the FLL in consecutive cycles");
+      end
+      if (update && stage_valid[3:0] != '0) begin
+        assert ({fll_kp, fll_ki, lock_threshold} == {proportional_gain, integral_gain, threshold})
+          else $error("FLL settings change while an earlier update still reads them");
+      end
     end
   end
 

@@ -440,21 +440,34 @@ module nbic_tracker #(
       replay_tag_history[stage] <= replay_tag_history[stage - 1];
   end
 
+  // Checks rest from scan mode until the next reset. The flops then hold shifted data, and the delay line holds
+  // tags that its macros, off in scan mode, never stored.
+  logic scanned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scanned <= 1'b0;
+    else if (scan_mode)
+      scanned <= 1'b1;
+  end
+
   // Invariants
   always_ff @(posedge clk) begin
-    if (hist_request)
-      assert (!dec_event && !holding_read)
-        else $error("history port: estimator access meets slot H0 or H3");
-    if (running && enable_aligned)
-      assert (delay_length >= 10'(LEAST_DELAY))
-        else $error("delay length %0d below the least delay %0d", delay_length, LEAST_DELAY);
-    if (phi_valid)
-      assert (dec_event_history[FLL_LATENCY-1])
-        else $error("FLL answer not %0d cycles after the decimated sample", FLL_LATENCY);
-    if (enable_aligned && delayed_filled)
-      assert (delayed_tag == replay_tag_history[3])
-        else $error("replayed phase %0h does not match the tag %0h of the delayed sample",
-                    replay_tag_history[3], delayed_tag);
+    if (!scan_mode && !scanned) begin
+      if (hist_request)
+        assert (!dec_event && !holding_read)
+          else $error("history port: estimator access meets slot H0 or H3");
+      if (running && enable_aligned)
+        assert (delay_length >= 10'(LEAST_DELAY))
+          else $error("delay length %0d below the least delay %0d", delay_length, LEAST_DELAY);
+      if (phi_valid)
+        assert (dec_event_history[FLL_LATENCY-1])
+          else $error("FLL answer not %0d cycles after the decimated sample", FLL_LATENCY);
+      if (enable_aligned && delayed_filled)
+        assert (delayed_tag == replay_tag_history[3])
+          else $error("replayed phase %0h does not match the tag %0h of the delayed sample",
+                      replay_tag_history[3], delayed_tag);
+    end
   end
 
 endmodule

@@ -66,17 +66,17 @@ scheme = "synchroniser"
 from = ["u_cdc.request_level", "u_cdc.request_cancel", "u_cdc.acknowledge", "u_cdc.locked_core",
         "u_cdc.saturation_toggle", "u_cdc.restart_ack", "u_clock_mux.restart_pending", "u_clock_mux.rate_request",
         "u_clock_mux.wide_divider[2]", "u_clock_mux.narrow_divider[2]", "u_core_reset_sync.stages[1]"]
-reason = "single bits, each held until the other side has answered through its own two-stage synchroniser: the configuration request and cancel levels, the core's acknowledge, the status and saturation toggle, the restart handshake, the rate request into each converter domain, the clock-present toggles (bit 2 of each divider) and the released core reset"
+reason = "single bits into a two-stage synchroniser of the other clock: the configuration request and cancel levels and the core's acknowledge, each changed once per handshake phase and held until the other side's answer has come back through its own synchroniser; the lock levels; the saturation toggle, which changes at most once in eight clk_core cycles; the restart handshake; the rate request into each converter domain; the clock-present toggles (bit 2 of each divider, a change every four cycles of its clock); and the released core reset, a status level with which clk_cfg refuses new accesses and cancels the one in flight, and whose shortest pulses it may miss, because the core's own acknowledge, which a core reset does not clear, still gives the verdict on that access"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.bundle_write", "u_cdc.bundle_select", "u_cdc.bundle_data"]
-reason = "the transfer bundle is written before the request level rises and held until the acknowledge comes back; clk_core takes it only while the synchronised request is seen"
+reason = "the transfer bundle is written only when clk_cfg takes an access, before the request level rises, and is then held until the acknowledge comes back; only the power-up reset clears it, so a clk_cfg reset alone leaves it whole while the core may be taking it; clk_core takes it only in the cycle in which it takes the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.read_data", "u_cdc.applied"]
-reason = "the core writes its answer before it raises the acknowledge and holds it until the request falls; clk_cfg takes it only when the synchronised acknowledge is seen"
+reason = "the core writes its answer in the cycle in which it raises the acknowledge and holds it until it takes the next request, which cannot come before clk_cfg has seen this acknowledge; only the power-up reset clears it, so a core reset alone leaves it whole; clk_cfg takes it only in the cycle in which it first sees the synchronised acknowledge"
 
 [[crossing]]
 scheme = "reset"

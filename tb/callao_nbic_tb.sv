@@ -183,6 +183,10 @@ module callao_nbic_tb;
     do @(posedge clk_cfg); while (!(s_axil_awvalid && s_axil_awready));
   endtask
 
+  task automatic wait_read_taken();
+    do @(posedge clk_cfg); while (!(s_axil_arvalid && s_axil_arready));
+  endtask
+
   task automatic clear_interrupts();
     write_register(IRQ_STATUS, IRQ_USED);
   endtask
@@ -334,6 +338,104 @@ module callao_nbic_tb;
       fail($sformatf("LOCK_THRESHOLD reads 0x%08h after a cut write", value));
     write_register(LOCK_THRESHOLD, 32'h0400);
     expect_register(LOCK_THRESHOLD, 32'h0400);
+  endtask
+
+  // Saturation status around resets. Each segment holds one or two outputs that saturate, spike_pair two far
+  // enough apart to change the status toggle twice. The input is idle after the segment, so the output then
+  // stays quiet.
+
+  task automatic both_resets();
+    @(negedge clk_cfg);
+    #1;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    stream.check_quiet();
+    stream.set_view(1'b0);
+    current_rate = 0;
+    delay_now = DEFAULT_DELAY;
+    repeat (8) @(negedge clk_cfg);
+    release_both_resets();
+  endtask
+
+  // Play the segment up to its last saturated output, see its event and clear it, and wait until the output has
+  // been quiet for 2,500 cycles
+  task automatic saturate_then_quiet(input string name);
+    int number;
+    start_segment(name);
+    number = stream.segment(name);
+    stream.wait_sample(1);
+    wait_output(stream.mark(number, "spike") + 24);
+    repeat (8) @(negedge clk_cfg);
+    expect_register(IRQ_STATUS, 1 << SATURATED, 1 << SATURATED);
+    write_register(IRQ_STATUS, 1 << SATURATED);
+    wait_output(stream.mark(number, "spike") + 2_500);
+  endtask
+
+  // rst_cfg_n low for length clk_cfg cycles with the output quiet: nothing may set bits 8 to 11
+  task automatic cfg_reset_after_saturation(input string name, input int length);
+    logic [31:0] status;
+    saturate_then_quiet(name);
+    @(negedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b0;
+    repeat (length) @(negedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b1;
+    repeat (12) @(negedge clk_cfg);
+    read_register(IRQ_STATUS, status);
+    if ((status & 32'hF00) != 32'd0)
+      fail($sformatf("IRQ_STATUS reads 0x%03h after rst_cfg_n was low for %0d clk_cfg cycles, output quiet (%s)",
+                     status, length, name));
+  endtask
+
+  // rst_core_n low for width ns, starting phase ns after a rising edge of clk_cfg, with the output quiet. The
+  // lock may be lost with the reset, but nothing saturates.
+  task automatic short_core_reset_after_saturation(input string name, input real width, input real phase);
+    logic [31:0] status;
+    saturate_then_quiet(name);
+    @(posedge clk_cfg);
+    #(phase);
+    stream.check_quiet();
+    rst_core_n = 1'b0;
+    #(width);
+    rst_core_n = 1'b1;
+    delay_now = DEFAULT_DELAY;
+    repeat (RECOVERY + 4) @(negedge clk_cfg);
+    read_register(IRQ_STATUS, status);
+    if (status[SATURATED] !== 1'b0)
+      fail($sformatf("IRQ_STATUS reads 0x%03h after rst_core_n was low for %0.1f ns, %0.1f ns after a clk_cfg edge (%s)",
+                     status, width, phase, name));
+    write_register(IRQ_STATUS, IRQ_USED);
+  endtask
+
+  // One saturated output leaves the block at the rising edge after it shows on m_axis, and rst_core_n falls after
+  // ns later. The sample left, so its event must be seen.
+  task automatic core_reset_after_saturated_output(input string name, input real after);
+    int number;
+    logic [31:0] spike_output;
+    logic [31:0] status;
+    start_segment(name);
+    number = stream.segment(name);
+    spike_output = stream.samples[stream.segment_first[number] + stream.mark(number, "spike")][31:0];
+    stream.wait_sample(1);
+    wait_output(stream.mark(number, "spike") - 200);
+    expect_register(IRQ_STATUS, 0, 1 << SATURATED);
+    do @(negedge stream.core_clock); while (!(m_axis_tvalid === 1'b1 && m_axis_tdata === spike_output));
+    #(wide_period / 2.0 + after);
+    stream.check_quiet();
+    stream.stop();
+    rst_core_n = 1'b0;
+    repeat (2) @(negedge clk_cfg);
+    @(negedge stream.core_clock);
+    #1;
+    rst_core_n = 1'b1;
+    delay_now = DEFAULT_DELAY;
+    repeat (RECOVERY + 4) @(negedge clk_cfg);
+    read_register(IRQ_STATUS, status);
+    if (status[SATURATED] !== 1'b1)
+      fail($sformatf("IRQ_STATUS reads 0x%03h after rst_core_n fell %0.1f ns after a saturated output left (%s)",
+                     status, after, name));
+    write_register(IRQ_STATUS, IRQ_USED);
   endtask
 
   // Rate switch, with the input idle: the old epoch may still leave the delay line meanwhile
@@ -578,6 +680,8 @@ module callao_nbic_tb;
 
   task automatic run_resets();
     int number;
+    real pulse_widths [8] = '{1.0, 2.8, 6.0, 4.0, 1.5, 5.0, 2.0, 3.4};
+    real reset_delays [10] = '{3.6, 3.6, 0.6, 1.8, 5.4, 7.2, 9.0, 10.8, 12.6, 14.4};
     power_up();
 
     note("Core reset alone, with the tracker working");
@@ -595,6 +699,24 @@ module callao_nbic_tb;
 
     note("clk_cfg reset with a core write under way");
     cfg_reset_in_transfer();
+
+    // Both resets clear the saturation toggle, and each step then leaves it high
+    note("clk_cfg reset alone with the output quiet after saturation, 1 to 12 cycles long");
+    both_resets();
+    for (int length = 1; length <= 12; length++)
+      cfg_reset_after_saturation(length == 1 ? "spike" : "spike_pair", length);
+
+    // Each pulse comes once after one saturated output and once after two, so the toggle is high for one of them
+    note("Short core resets with the output quiet after saturation");
+    foreach (pulse_widths[i]) begin
+      short_core_reset_after_saturation("spike", pulse_widths[i], 0.3 + 1.7 * i);
+      short_core_reset_after_saturation("spike_pair", pulse_widths[i], 0.3 + 1.7 * i);
+    end
+
+    note("Core resets just after a saturated output");
+    foreach (reset_delays[i]) core_reset_after_saturated_output(i % 2 == 0 ? "spike" : "spike_later", reset_delays[i]);
+    restart_passthrough();
+    traffic_for(1_000, 3);
   endtask
 
   task automatic run_rate();
@@ -701,6 +823,7 @@ module callao_nbic_tb;
     logic [1:0] read_response;
     logic [11:0] unused [$] = '{12'h014, 12'h018, 12'h0FC, 12'h102, 12'h11C, 12'h1FC, 12'h208, 12'h21C,
                                 12'h260, 12'h300, 12'hFFC};
+    int stop_lengths [4] = '{15, 22, 28, 36};
     power_up();
 
     note("Reset values");
@@ -952,13 +1075,38 @@ module callao_nbic_tb;
 
     note("Shift mode entered with both resets, in traffic");
     scan_entry_in_traffic();
+
+    note("Core accesses whose handshake comes just before a core reset");
+    for (int step = 0; step < 8; step++) begin
+      access_before_core_reset(0.1 + 0.5 * step, 1'b0);
+      access_before_core_reset(0.1 + 0.5 * step, 1'b1);
+    end
+    note($sformatf("%0d answered OKAY, %0d SLVERR", met_okay, met_refused));
+
+    note("A read that the core applied just before a core reset");
+    for (int step = 0; step < 4; step++) read_applied_before_core_reset(5.1 + 0.5 * step);
+
+    note("Core writes just before and during a stop of the clock in force");
+    met_okay = 0;
+    met_refused = 0;
+    foreach (stop_lengths[i]) begin
+      access_over_clock_stop(stop_lengths[i], -2);
+      access_over_clock_stop(stop_lengths[i], 0);
+      access_over_clock_stop(stop_lengths[i], 4);
+    end
+    note($sformatf("%0d answered OKAY, %0d SLVERR", met_okay, met_refused));
+    restart_passthrough();
+    traffic_for(1_000, 0);
+
+    note("Shift mode entered with the tracker running and the delay line filled");
+    shift_with_delay_line_filled();
   endtask
 
   // Shift mode entered in traffic with the tracker running and the core out of reset, so the history,
   // coefficient and delay-line macros are all in use when it begins. The delay line is set to its
-  // longest, and the run leaves shift mode before it has filled, because the tracker's phase check
-  // reads the delay line, whose macros shift mode turns off. The outputs in shift mode are not checked,
-  // and rst_cfg_n is held low to keep the AXI4-Lite port quiet on a netlist whose chains are shifting.
+  // longest, so it has not filled when the run leaves shift mode; shift_with_delay_line_filled covers the
+  // filled case. The outputs in shift mode are not checked, and rst_cfg_n is held low to keep the
+  // AXI4-Lite port quiet on a netlist whose chains are shifting.
   task automatic shift_with_tracker_running();
     stream.check_prefix();
     stream.new_epoch(MAX_DELAY, -1);
@@ -1020,6 +1168,186 @@ module callao_nbic_tb;
     repeat (4) @(negedge clk_cfg);
     release_both_resets();
     expect_register(DELAY, DEFAULT_DELAY);
+    stream.new_epoch(DEFAULT_DELAY, -1);
+    stream.check_epoch_from_now(stream.epoch);
+    traffic_for(1_000, 3);
+  endtask
+
+  // Answers to the accesses below that a reset or a clock stop met
+  int met_okay = 0;
+  int met_refused = 0;
+
+  // Core accesses cut by a core reset. A write of LOCK_THRESHOLD or a read of DELAY (set to 700) has its address
+  // handshake lead clk_cfg cycles before rst_core_n falls, and the reset ends long before the time-out. SLVERR
+  // must leave no effect then or later and count as timed out. OKAY says that the core applied the access before
+  // the reset, so the written value is gone afterwards and the read returns 700.
+  task automatic access_before_core_reset(input real lead, input bit read);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0] response;
+    string trial;
+    trial = read ? "read of DELAY" : "write of 1000 to LOCK_THRESHOLD";
+    trial = {trial, $sformatf(" taken %0.1f clk_cfg cycles before rst_core_n fell", lead)};
+    if (read) write_register(DELAY, 700);
+    write_register(IRQ_STATUS, 1 << TIMED_OUT);
+    @(negedge clk_cfg);
+    fork
+      if (read) axil.read(DELAY, value, response);
+      else axil.write(LOCK_THRESHOLD, 32'd1000, 4'hF, response);
+      begin
+        if (read) wait_read_taken();
+        else wait_write_taken();
+        #(lead * cfg_period);
+        rst_core_n = 1'b0;
+        repeat (5) @(negedge clk_cfg);
+        @(negedge stream.core_clock);
+        #1;
+        rst_core_n = 1'b1;
+      end
+    join
+    check_answer_time(read ? DELAY : LOCK_THRESHOLD);
+    delay_now = DEFAULT_DELAY;
+    met_okay += response === OKAY;
+    met_refused += response === SLVERR;
+    repeat (RECOVERY + 4) @(negedge clk_cfg);
+
+    if (response !== OKAY && response !== SLVERR)
+      fail({trial, ": no answer"});
+    if (read && response === OKAY && value !== 32'd700)
+      fail({trial, $sformatf(" answered OKAY with %0d, read after the reset", value)});
+    read_register(read ? DELAY : LOCK_THRESHOLD, value);
+    if (value !== (read ? DEFAULT_DELAY : LOCK_THRESHOLD_RESET))
+      fail({trial, $sformatf(" answered %s, and the register reads %0d after the reset", response_name(response), value)});
+    read_register(IRQ_STATUS, status);
+    if (status[TIMED_OUT] !== (response === SLVERR))
+      fail({trial, $sformatf(" answered %s with IRQ_STATUS[11] %b", response_name(response), status[TIMED_OUT])});
+    write_register(IRQ_STATUS, IRQ_USED);
+  endtask
+
+  // A read of DELAY that the core has applied when rst_core_n falls, lead clk_cfg cycles after its address
+  // handshake. The acknowledge is already on its way, so nothing times out.
+  task automatic read_applied_before_core_reset(input real lead);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0] response;
+    bit irq_rose;
+    string trial;
+    trial = $sformatf("read of DELAY applied before rst_core_n fell %0.1f clk_cfg cycles after its handshake", lead);
+    write_register(DELAY, 700);
+    write_register(IRQ_STATUS, 1 << TIMED_OUT);
+    write_register(IRQ_ENABLE, 1 << TIMED_OUT);
+    irq_rose = 1'b0;
+    @(negedge clk_cfg);
+    fork
+      axil.read(DELAY, value, response);
+      begin
+        wait_read_taken();
+        #(lead * cfg_period);
+        rst_core_n = 1'b0;
+        repeat (4) @(negedge clk_cfg);
+        @(negedge stream.core_clock);
+        #1;
+        rst_core_n = 1'b1;
+      end
+      repeat (24) begin
+        @(posedge clk_cfg);
+        if (irq !== 1'b0) irq_rose = 1'b1;
+      end
+    join
+    delay_now = DEFAULT_DELAY;
+    if (response !== OKAY || value !== 32'd700)
+      fail({trial, $sformatf(" answered %s with %0d, expected OKAY with 700", response_name(response), value)});
+    if (irq_rose)
+      fail({trial, ": irq rose"});
+    repeat (RECOVERY) @(negedge clk_cfg);
+    read_register(IRQ_STATUS, status);
+    if (status[TIMED_OUT] !== 1'b0)
+      fail({trial, ": IRQ_STATUS[11] set"});
+    write_register(IRQ_ENABLE, 0);
+    write_register(IRQ_STATUS, IRQ_USED);
+  endtask
+
+  // clk_wide, the clock in force, stops for length clk_cfg cycles while a write of 1000 to LOCK_THRESHOLD (0x123
+  // before) is under way, its address handshake start cycles after the stop begins or before it where negative.
+  // A stop that the detector reports holds the core in reset, so the register must then read its reset value
+  // whatever the answer. After a shorter stop it reads the written value only after OKAY.
+  task automatic access_over_clock_stop(input int length, input int start);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0] response;
+    bit held;
+    string trial;
+    trial = $sformatf("write %0d clk_cfg cycles from the start of a clock stop of %0d cycles", start, length);
+    write_register(LOCK_THRESHOLD, 32'h0123);
+    write_register(IRQ_STATUS, 1 << TIMED_OUT);
+    held = length > ABSENT_BY;
+    @(negedge clk_cfg);
+    fork
+      begin
+        if (start > 0) repeat (start) @(negedge clk_cfg);
+        axil.write(LOCK_THRESHOLD, 32'd1000, 4'hF, response);
+      end
+      begin
+        if (start <= 0) begin
+          wait_write_taken();
+          repeat (-start) @(posedge clk_cfg);
+          #1;
+        end
+        wide_running = 1'b0;
+        repeat (length) @(negedge clk_cfg);
+        wide_running = 1'b1;
+      end
+    join
+    check_answer_time(LOCK_THRESHOLD);
+    met_okay += response === OKAY;
+    met_refused += response === SLVERR;
+    repeat (PRESENT_BY + RECOVERY + 4) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h1C);
+
+    read_register(LOCK_THRESHOLD, value);
+    if (held ? value !== LOCK_THRESHOLD_RESET
+             : response === OKAY ? value !== 32'd1000 && value !== LOCK_THRESHOLD_RESET
+                                 : value !== 32'h0123 && value !== LOCK_THRESHOLD_RESET)
+      fail({trial, $sformatf(" answered %s, and LOCK_THRESHOLD reads 0x%0h", response_name(response), value)});
+    read_register(IRQ_STATUS, status);
+    if (status[TIMED_OUT] !== (response === SLVERR))
+      fail({trial, $sformatf(" answered %s with IRQ_STATUS[11] %b", response_name(response), status[TIMED_OUT])});
+    write_register(IRQ_STATUS, IRQ_USED);
+  endtask
+
+  // Shift mode entered with tracker 0 enabled, the delay line filled and the stream running. The outputs carry
+  // the estimates, which this run does not model, so they go unchecked until the tester's resets.
+  task automatic shift_with_delay_line_filled();
+    stream.check_prefix();
+    stream.new_epoch(DEFAULT_DELAY, -1);
+    write_register(freq_address(0), 32'h1000_0000);
+    write_register(DELAY, DEFAULT_DELAY);
+    write_register(TRACKER_ENABLE, ALL_TRACKERS);
+    stream.wait_cycles(16);
+    stream.enabled = 1'b0;
+    stream.traffic(0);
+    stream.wait_cycles(DEFAULT_DELAY + PIPELINE + 4 * FRAME);
+    expect_register(CORE_STATUS, 1 << 16, 1 << 16);
+
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (48) @(negedge clk_scan);
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_scan);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+
+    stream.stop();
+    stream.check_quiet();
+    stream.enabled = 1'b1;
+    current_rate = 0;
+    delay_now = DEFAULT_DELAY;
+    repeat (4) @(negedge clk_cfg);
+    release_both_resets();
+    expect_register(DELAY, DEFAULT_DELAY);
+    expect_register(TRACKER_ENABLE, 0);
     stream.new_epoch(DEFAULT_DELAY, -1);
     stream.check_epoch_from_now(stream.epoch);
     traffic_for(1_000, 3);
@@ -1481,7 +1809,7 @@ module callao_nbic_tb;
     $finish;
   end
 
-  // Watchdog: the longest run takes about 0.8 ms of simulated time
+  // Watchdog: the longest run takes about 1.1 ms of simulated time
   initial begin
     #2_000_000;
     $display("BENCH FAIL watchdog: the run did not finish");

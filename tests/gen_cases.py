@@ -306,7 +306,35 @@ def resets():
     case.segment("cfg_reset", tones_over_noise(case, 6_000, WIDE, tones + passing), writes=writes, tones=tones,
                  passing=passing, window=slice(2_000, 6_000), tail=1_200, marks={"cfg_reset": 3_000},
                  events_from=3_000, probes=False)
+
+    # Saturated outputs around resets, one or two at a time, each with the input idle after it
+    case.reset_core()
+    spiked(case, "spike", [600])
+    spiked(case, "spike_pair", [600, 624])
+    spiked(case, "spike_later", [601])
     return case
+
+
+def spiked(case, name, spikes, length=1_300):
+    """A tone that the tracker follows, with full-scale samples against its estimate at spikes.
+
+    Each of them, and nothing else, saturates the output, so the bench knows how often the saturation status
+    changes. The mark names the last.
+    """
+    tones = [(REFERENCE, 12.3e6 + 1e3, 0.0, 0.0)]
+    writes = setup(512, 0b01, [(12.3e6, WIDE)])
+    signal = tones_over_noise(case, length, WIDE, tones)
+    i, q = model.quantize(signal)
+    cfg = model.Config(trackers=TRACKERS, delay=512, enable=0b01, freq=[model.freq_word(12.3e6, WIDE), 0, 0])
+    trace = model.run(cfg, i, q).tracker[0]
+    for spike in spikes:
+        signal[spike] = complex(-2048 if trace.estimate_i[spike] > 0 else 2047,
+                                -2048 if trace.estimate_q[spike] > 0 else 2047)
+    result = case.segment(name, signal, writes=writes, reads=False, probes=False, flags=True,
+                          marks={"spike": spikes[-1]})
+    saturated = list(np.flatnonzero(result.saturated[:length]))
+    if saturated != list(spikes):
+        raise SystemExit(f"{name}: saturated outputs at {saturated}, expected {spikes}")
 
 
 def rate():

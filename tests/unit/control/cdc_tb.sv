@@ -11,6 +11,8 @@ module cdc_tb;
   logic clk_core = 1'b0;
   logic core_run = 1'b1;
   logic power_rst_n;
+  logic cfg_power_rst_n;
+  logic core_power_rst_n;
   logic cfg_rst_n;
   logic core_reset_pin;
   logic core_hold = 1'b0;
@@ -91,6 +93,21 @@ module cdc_tb;
     .rst_n_out (core_rst_n)
   );
 
+  // Both reset pins low together, at power-up only
+  nbic_reset_sync u_cfg_power_reset_sync (
+    .clk       (clk_cfg),
+    .rst_n_in  (power_rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (cfg_power_rst_n)
+  );
+
+  nbic_reset_sync u_core_power_reset_sync (
+    .clk       (clk_core),
+    .rst_n_in  (power_rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (core_power_rst_n)
+  );
+
   nbic_sync u_sync_core_reset (
     .clk   (clk_cfg),
     .rst_n (power_rst_n),
@@ -99,8 +116,10 @@ module cdc_tb;
   );
 
   nbic_cdc #(.TRACKERS(TRACKERS)) dut (
+    .scan_mode        (1'b0),
     .clk_cfg          (clk_cfg),
     .cfg_rst_n        (cfg_rst_n),
+    .cfg_power_rst_n  (cfg_power_rst_n),
     .request          (request),
     .request_write    (request_write),
     .request_address  (request_address),
@@ -116,6 +135,7 @@ module cdc_tb;
     .timeout_event    (timeout_event),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .core_power_rst_n (core_power_rst_n),
     .restart_pending  (restart_pending),
     .restart_ack      (restart_ack),
     .delay_length     (delay_length),
@@ -248,6 +268,200 @@ module cdc_tb;
     int cycles;
     access(1'b0, address, 32'd0, error, value, cycles);
     check(error, $sformatf("read of %03h accepted", address));
+  endtask
+
+  // A reset of one domain alone, with its net reaching the held flops at different times around the other
+  // clock's sampling edge. Zero-delay RTL clears every flop on a reset net at once, so the bench models the spread
+  // itself. A flop that the reset port clears keeps its old value until its own arrival time, given in ns after
+  // the port falls.
+  real arrival_write;
+  real arrival_select;
+  real arrival_data;
+  real arrival_level;
+  real arrival_acknowledge;
+  real arrival_applied;
+  real arrival_read_data;
+
+  // Values that the flops hold until the reset reaches them, and take when it does. force needs static variables.
+  logic held_write;
+  logic cleared_write;
+  logic [3:0] held_select;
+  logic [3:0] cleared_select;
+  logic [31:0] held_data;
+  logic [31:0] cleared_data;
+  logic held_level;
+  logic cleared_level;
+  logic held_acknowledge;
+  logic cleared_acknowledge;
+  logic held_applied;
+  logic cleared_applied;
+  logic [31:0] held_read_data;
+  logic [31:0] cleared_read_data;
+
+  task spread_cfg_reset();
+    held_write = dut.bundle_write;
+    held_select = dut.bundle_select;
+    held_data = dut.bundle_data;
+    held_level = dut.request_level;
+    cfg_rst_n = 1'b0;
+    #0.001;
+    cleared_write = dut.bundle_write;
+    cleared_select = dut.bundle_select;
+    cleared_data = dut.bundle_data;
+    cleared_level = dut.request_level;
+    fork
+      if (cleared_write !== held_write) begin
+        force dut.bundle_write = held_write;
+        #(arrival_write);
+        force dut.bundle_write = cleared_write;
+        release dut.bundle_write;
+      end
+      if (cleared_select !== held_select) begin
+        force dut.bundle_select = held_select;
+        #(arrival_select);
+        force dut.bundle_select = cleared_select;
+        release dut.bundle_select;
+      end
+      if (cleared_data !== held_data) begin
+        force dut.bundle_data = held_data;
+        #(arrival_data);
+        force dut.bundle_data = cleared_data;
+        release dut.bundle_data;
+      end
+      if (cleared_level !== held_level) begin
+        force dut.request_level = held_level;
+        #(arrival_level);
+        force dut.request_level = cleared_level;
+        release dut.request_level;
+      end
+    join
+  endtask
+
+  task spread_core_reset();
+    held_acknowledge = dut.acknowledge;
+    held_applied = dut.applied;
+    held_read_data = dut.read_data;
+    core_reset_pin = 1'b0;
+    #0.001;
+    cleared_acknowledge = dut.acknowledge;
+    cleared_applied = dut.applied;
+    cleared_read_data = dut.read_data;
+    fork
+      if (cleared_acknowledge !== held_acknowledge) begin
+        force dut.acknowledge = held_acknowledge;
+        #(arrival_acknowledge);
+        force dut.acknowledge = cleared_acknowledge;
+        release dut.acknowledge;
+      end
+      if (cleared_applied !== held_applied) begin
+        force dut.applied = held_applied;
+        #(arrival_applied);
+        force dut.applied = cleared_applied;
+        release dut.applied;
+      end
+      if (cleared_read_data !== held_read_data) begin
+        force dut.read_data = held_read_data;
+        #(arrival_read_data);
+        force dut.read_data = cleared_read_data;
+        release dut.read_data;
+      end
+    join
+  endtask
+
+  // Configuration outputs, to show that a cut write changed at most its own register
+  function automatic logic [127:0] configuration();
+    return {delay_length, tracker_enable, fll_kp, fll_ki, nlms_mu, lock_threshold, freq[63:32]};
+  endfunction
+
+  // cfg_rst_n falls lead ns before the clk_core edge at which the core applies a write of FREQ_0, with the core's
+  // request synchronizer already holding the request. The write is applied whole or not at all.
+  task automatic cut_write(input real lead, input string order);
+    logic [31:0] old_freq;
+    logic [31:0] new_freq;
+    logic [127:0] others;
+    int restarts_before;
+    int freq_writes_before;
+    bit error;
+    logic [31:0] value;
+    int cycles;
+    old_freq = 32'h0BAD_0000 + 32'($rtoi(lead * 1000.0));
+    new_freq = 32'h1234_5001;
+    write_ok(12'h100, 32'd600);
+    write_ok(12'h200, old_freq);
+    core_cycles(4);
+    others = configuration();
+    restarts_before = restarts;
+    freq_writes_before = freq_writes[0];
+    fork
+      access(1'b1, 12'h200, new_freq, error, value, cycles);
+      begin
+        @(posedge dut.apply);
+        #(2.0 * CORE_HALF - lead);
+        spread_cfg_reset();
+      end
+    join_any
+    disable fork;
+    request = 1'b0;
+    cfg_cycles(3);
+    cfg_rst_n = 1'b1;
+    cfg_cycles(12);
+    if (freq[31:0] == new_freq) begin
+      check(freq_writes[0] == freq_writes_before + 1 && configuration() == others && restarts == restarts_before,
+            $sformatf("write cut %0.3f ns before its edge (%s): applied with other changes", lead, order));
+    end else begin
+      check(freq[31:0] == old_freq && freq_writes[0] == freq_writes_before && configuration() == others &&
+            restarts == restarts_before,
+            $sformatf("write cut %0.3f ns before its edge (%s): FREQ_0 %08h, DELAY %0d, %0d restarts, %0d FREQ pulses",
+                      lead, order, freq[31:0], delay_length, restarts - restarts_before,
+                      freq_writes[0] - freq_writes_before));
+    end
+    read_after_cut(12'h200);
+  endtask
+
+  // core_rst_n falls lead ns before the clk_cfg edge that takes the core's answer to a read of FREQ_0. The answer
+  // is OKAY with the whole value or SLVERR, and only a SLVERR counts as timed out.
+  task automatic cut_read(input real lead, input string order);
+    logic [31:0] value;
+    bit error;
+    int cycles;
+    int timeouts_before;
+    string answer;
+    write_ok(12'h200, 32'hA5C3_1234);
+    timeouts_before = timeouts;
+    fork
+      access(1'b0, 12'h200, 32'd0, error, value, cycles);
+      begin
+        @(posedge dut.acknowledge_seen);
+        #(2.0 * CFG_HALF - lead);
+        spread_core_reset();
+      end
+    join
+    cfg_cycles(2);
+    answer = error ? "SLVERR" : "OKAY";
+    check(error ? value == 32'd0 : value == 32'hA5C3_1234,
+          $sformatf("read cut %0.3f ns before its answer (%s): %s with %08h", lead, order, answer, value));
+    check(timeouts == timeouts_before + error,
+          $sformatf("read cut %0.3f ns before its answer (%s): %s with %0d time-out events", lead, order, answer,
+                    timeouts - timeouts_before));
+    cfg_cycles(2);
+    core_reset_pin = 1'b1;
+    read_after_cut(12'h200);
+  endtask
+
+  // The crossing answers again once the reset has passed, and the core registers read back consistently
+  task automatic read_after_cut(input logic [11:0] address);
+    bit error;
+    logic [31:0] value;
+    int cycles;
+    int waited;
+    waited = 0;
+    do begin
+      access(1'b0, address, 32'd0, error, value, cycles);
+      waited += cycles;
+    end while (error && waited < 100);
+    check(!error, $sformatf("reads of %03h still refused %0d clk_cfg cycles after a reset that cut an access",
+                            address, waited));
+    check(value == freq[31:0], $sformatf("read of %03h gave %08h, the core holds %08h", address, value, freq[31:0]));
   endtask
 
   bit error;
@@ -588,6 +802,29 @@ module cdc_tb;
     check(error || value == 32'd2048 || value == 32'd88, "access after the core reset");
     cfg_cycles(4);
     read_expect(12'h100, 32'd512);
+
+    // A reset of either domain alone, spread over its net around the other clock's sampling edge. The port falls
+    // in 0.1 ns steps from 0.65 ns before the edge to 0.15 ns after it, so the edge falls between the arrivals of
+    // some pairs of flops in each order.
+    for (int step = 0; step < 9; step++) begin
+      arrival_level = 0.1;
+      arrival_write = 0.5;
+      arrival_select = 0.0;
+      arrival_data = 0.25;
+      cut_write(0.65 - 0.1 * step, "select first");
+      arrival_select = 0.25;
+      arrival_data = 0.0;
+      cut_write(0.65 - 0.1 * step, "data first");
+    end
+    for (int step = 0; step < 9; step++) begin
+      arrival_acknowledge = 0.5;
+      arrival_applied = 0.25;
+      arrival_read_data = 0.0;
+      cut_read(0.65 - 0.1 * step, "data first");
+      arrival_applied = 0.0;
+      arrival_read_data = 0.25;
+      cut_read(0.65 - 0.1 * step, "verdict first");
+    end
 
     $display("longest recovery: %0d clk_cfg cycles", recovery_cycles);
     if (errors == 0) $display("PASS cdc_tb");

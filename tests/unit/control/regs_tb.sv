@@ -43,6 +43,9 @@ module regs_tb;
   logic core_reset_n;
   logic core_rst_n;
   logic cfg_rst_n;
+  logic power_reset_n;
+  logic cfg_power_rst_n;
+  logic core_power_rst_n;
   logic rate_write;
   logic rate_write_value;
   logic [1:0] rate_allowed;
@@ -112,6 +115,8 @@ module regs_tb;
     .clk_cfg_tree     (clk_cfg_tree),
     .core_reset_n     (core_reset_n),
     .core_rst_n       (core_rst_n),
+    .power_reset_n    (power_reset_n),
+    .cfg_power_rst_n  (cfg_power_rst_n),
     .rate_write       (rate_write),
     .rate_write_value (rate_write_value),
     .rate_allowed     (rate_allowed),
@@ -131,6 +136,13 @@ module regs_tb;
     .rst_n_in  (core_reset_n),
     .scan_mode (1'b0),
     .rst_n_out (core_rst_n)
+  );
+
+  nbic_reset_sync u_core_power_reset_sync (
+    .clk       (clk_core),
+    .rst_n_in  (power_reset_n),
+    .scan_mode (1'b0),
+    .rst_n_out (core_power_rst_n)
   );
 
   nbic_reset_sync u_cfg_reset_sync (
@@ -185,8 +197,10 @@ module regs_tb;
   );
 
   nbic_cdc #(.TRACKERS(TRACKERS)) u_cdc (
+    .scan_mode        (1'b0),
     .clk_cfg          (clk_cfg_tree),
     .cfg_rst_n        (cfg_rst_n),
+    .cfg_power_rst_n  (cfg_power_rst_n),
     .request          (core_request),
     .request_write    (core_request_write),
     .request_address  (core_request_address),
@@ -202,6 +216,7 @@ module regs_tb;
     .timeout_event    (timeout_event),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .core_power_rst_n (core_power_rst_n),
     .restart_pending  (restart_pending),
     .restart_ack      (restart_ack),
     .delay_length     (delay_length),

@@ -19,7 +19,7 @@ PDK = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "lib
 sys.path.insert(0, str(HERE))
 import vectors  # noqa: E402
 
-SHARED = ["nbic_estimator", "nbic_fll"]
+SHARED = ["nbic_select_adder", "nbic_estimator", "nbic_fll"]
 RTL = ["nbic_saturate", "nbic_sine_rom", "nbic_nco", "nbic_mixer", "nbic_cic_decimator", "nbic_cic_interpolator",
        "nbic_frequency_replay", "nbic_tracker", "nbic_input", "nbic_delay_line", "nbic_canceller",
        "nbic_clock_gate", "nbic_sram_1p_64x64", "nbic_sram_2p_256x32"]
