@@ -1,6 +1,9 @@
 # Synthesis
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays stay registers. As memories, the estimator's partial products were mapped to flops four words to a
+# row (partial_high[0][25] held partial_high[1][0]), which the rtl check could not pair with the RTL.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export VERILOG_TOP_PARAMS = TRACKERS $(TRACKERS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export ABC_AREA = 1
