@@ -131,13 +131,18 @@ $(BUILD)/gds.done: $(BUILD)/final.done
 	touch $@
 
 # Each ECO stage ends with its own timing on its own extraction, each mode and corner in a session of its own (with
-# two corners loaded, clk_core takes the slow latency at the fast corner too), and fails on any negative slack
+# two corners loaded, clk_core takes the slow latency at the fast corner too). A missing or unparsed result always
+# stops the flow. A negative slack stops it after the last stage and on the final database. After the first two
+# stages it is the next stage's input, because each stage repairs on the extraction of the one before, and the first
+# reroute of release 1.4 moved setup and hold by 50 to 65 ps from the stage's own estimate: $(call ECO_CHECK,
+# database,extraction,stage[,advisory])
 ECO_CHECK = mkdir -p $(BUILD)/eco_check/$(3) && rm -f $(BUILD)/eco_check/$(3)/*.txt && \
 	for mode in wide narrow shift; do for corner in slow typ fast; do \
 		NBIC_MODE=$$mode NBIC_CORNER=$$corner NBIC_DB=$(1) NBIC_SPEF=$(2) NBIC_OUT=$(BUILD)/eco_check/$(3)/$$mode.$$corner.txt \
 			openroad -no_splash -exit -threads 1 flow/eco_check.tcl > $(BUILD)/eco_check/$(3)/$$mode.$$corner.log 2>&1 & \
 	done; done; wait; \
-	$(PYTHON) flow/eco_check.py $(BUILD)/eco_check/$(3) | tee $(BUILD)/eco_check/$(3)/report.txt; exit $${PIPESTATUS[0]}
+	$(PYTHON) flow/eco_check.py $(BUILD)/eco_check/$(3) | tee $(BUILD)/eco_check/$(3)/report.txt; \
+	status=$${PIPESTATUS[0]}; test $$status -eq 0 || { test $$status -eq 2 && test "$(4)" = advisory; }
 
 # The check must fail on a missing result and on a negative slack
 eco-check-selftest:
@@ -184,7 +189,7 @@ $(BUILD)/eco_structure.done: $(BUILD)/eco_structure.hash
 		NBIC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) NBIC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		NBIC_ECO_OUT=$(ECO_RESULTS)/7_1_eco.odb NBIC_ECO_OUT_SPEF=$(ECO_RESULTS)/7_1_eco.spef
 	test -s $(ECO_RESULTS)/7_1_eco.spef
-	$(call ECO_CHECK,$(ECO_RESULTS)/7_1_eco.odb,$(ECO_RESULTS)/7_1_eco.spef,structure)
+	$(call ECO_CHECK,$(ECO_RESULTS)/7_1_eco.odb,$(ECO_RESULTS)/7_1_eco.spef,structure,advisory)
 	touch $@
 
 # ECO 2: late clock subtrees unpadded to the insertion limit and early leaves padded to the skew limit, then setup,
@@ -215,7 +220,7 @@ $(BUILD)/eco_timing.done: $(BUILD)/eco_timing.hash
 		NBIC_ECO_INSERTION_MARGIN=$(ECO_INSERTION_MARGIN) \
 		NBIC_ECO_OUT=$(ECO_RESULTS)/7_2_eco.odb NBIC_ECO_OUT_SPEF=$(ECO_RESULTS)/7_2_eco.spef
 	test -s $(ECO_RESULTS)/7_2_eco.spef
-	$(call ECO_CHECK,$(ECO_RESULTS)/7_2_eco.odb,$(ECO_RESULTS)/7_2_eco.spef,timing)
+	$(call ECO_CHECK,$(ECO_RESULTS)/7_2_eco.odb,$(ECO_RESULTS)/7_2_eco.spef,timing,advisory)
 	touch $@
 
 # ECO 3: SHIFT hold and clock-pin slew once more, then slew and capacitance after the earlier ECOs' antenna diodes
