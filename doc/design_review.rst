@@ -223,3 +223,123 @@ The plan of the saturation count ECO was reviewed in one round by one reviewer w
        the same digest, and so did a clean clone that ran the whole flow, synthesis to the ECO stages, on 4
        threads (runs/saturation_count_trackers1.rst, "Release 1.2 built on 4 threads"), so the check has not been
        seen to fail on another thread count.
+
+Release 1.4
+-----------
+
+Release 1.3, simulated at its ports with one and with three trackers, failed the cases F1 to F8 below. Release 1.4
+mends them in the RTL and is laid out anew. The mended plan of the crossing, the resets and the settings was then
+reviewed in one round by one reviewer who had no part in it and was given only the requirements and the plan
+(V1 to V7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - An FLL_GAIN write applied inside an FLL update mixed the old and new gains (kp 10 to 0 gave phi 11,948,690;
+       ki 24 to 3 drove acc to -2^31 for over 1.4 million cycles).
+     - serious
+     - The FLL takes kp, ki and LOCK_THRESHOLD, and the estimator NLMS_STEP, in the first cycle of each update or
+       pass, and every stage reads that copy. No cycle is added to the 12-cycle loop.
+     - fll_tb gain_change and threshold_change, at two and three trackers: five gain pairs switched from 2 cycles
+       before to 8 cycles after an update.
+   * - F2
+     - An access taken as rst_core_n fell, or just before a stop of the clock in force, was applied after the reset
+       and answered OKAY.
+     - serious
+     - After a core reset the core takes no request raised before it, except to discard it once cancelled, and the
+       crossing cancels an access in flight when it sees the core in reset.
+     - The registers run, access_before_core_reset (resets 0.1 to 3.6 clk_cfg cycles after the handshake) and
+       access_over_clock_stop (stops of 15 to 36 cycles).
+   * - F3
+     - A read that the core applied just before rst_core_n was answered SLVERR and set IRQ_STATUS[11], because the
+       reset cleared the acknowledge and the answer.
+     - moderate
+     - The core's request synchronizer, acknowledge and answer are cleared only when both reset pins are low.
+     - The registers run, read_applied_before_core_reset (resets 5.1 to 6.6 cycles after the handshake).
+   * - F4
+     - A reset of one domain alone cleared the held words of the crossing while the other domain sampled them, so a
+       write could land with a mixed select or data (found by reading the RTL).
+     - serious
+     - The transfer bundle, the cancel bit and the core's answer are cleared only when both reset pins are low.
+     - cdc_tb cut_write and cut_read, which give each cleared flop its own reset arrival (0 to 0.5 ns) and sweep
+       the reset from 0.65 ns before to 0.15 ns after the sampling edge.
+   * - F5
+     - With the saturation toggle high, a clk_cfg reset of 1 to 12 cycles set IRQ_STATUS[8].
+     - moderate
+     - The status synchronizers and their delayed copies on the clk_cfg side are cleared only when both reset pins
+       are low, so a clk_cfg reset neither raises nor hides an event.
+     - The resets run, cfg_reset_after_saturation (all 12 lengths).
+   * - F6
+     - With the toggle high, a pulse of 1 to 6 ns on rst_core_n set IRQ_STATUS[8].
+     - moderate
+     - The toggle, its waiting sample and its spacing count are cleared only when both reset pins are low.
+     - The resets run, short_core_reset_after_saturation (16 widths and phases).
+   * - F7
+     - One saturated sample followed 3.6 ns later by rst_core_n left IRQ_STATUS[8] clear.
+     - moderate
+     - As F6.
+     - The resets run, core_reset_after_saturated_output (0.6 to 14.4 ns).
+   * - F8
+     - The tracker's replay assertion fired three clk_scan cycles into shift mode.
+     - minor
+     - Every assertion that assumes functional use rests from scan mode until the next reset.
+     - The registers run, shift_with_delay_line_filled (48 cycles of shift, then both resets and 1,000 cycles of
+       traffic).
+   * - V1
+     - After a clk_cfg reset alone, an acknowledge of the access cut by the reset could be taken as the answer to
+       the next access, and a cancel kept over the reset could meet the next request.
+     - serious
+     - For the first case, the crossing waits three cycles after the reset's release, and its acknowledge
+       synchronizer first samples the core at least 28.6 ns after the reset asserts. A core that caught the
+       request raises its acknowledge at most three clk_core cycles after the request rose (26.8 ns in NARROW), so
+       the crossing sees it and waits for it to fall. For the second, the cancel falls only after the acknowledge
+       has, and the next request rises two cycles later.
+     - cdc_tb cut_write and cut_read for the first case. Open: if the core's request synchronizer resolves a cycle
+       late on a request raised less than about 7 ns before the reset, the acknowledge can rise after that first
+       sample. A wait of five cycles after the reset would close this, and release 1.4 does not have it. The
+       second case rests on reasoning, since no test queues an access behind a cancel kept over a clk_cfg reset.
+   * - V2
+     - The plan let a cancel raised by a core reset answer SLVERR at once, although the core may have applied the
+       access.
+     - moderate
+     - The answer to a cancelled access always waits for the core's acknowledge, or the time-out.
+     - The registers run, read_applied_before_core_reset.
+   * - V3
+     - The interface said that an access is refused at once while the core is in reset, although one taken in the
+       two to three cycles before the crossing sees the reset is cancelled instead.
+     - moderate
+     - The interface gives when the crossing sees a core reset and what happens before it.
+     - The registers run, access_before_core_reset.
+   * - V4
+     - An access during a stop too short to hold the core completes OKAY, against the interface's SLVERR for a
+       stopped clock.
+     - moderate
+     - The interface ties SLVERR to the hold and gives the stop lengths that never and always hold the core.
+     - The registers run, access_over_clock_stop (15 cycles), and a simulation of stops of 20 to 44 periods in
+       WIDE and NARROW (runs/release_trackers1.rst, "Release 1.4").
+   * - V5
+     - A saturated sample waiting for the toggle's spacing was cleared by a core reset.
+     - moderate
+     - The waiting sample and the spacing count were already cleared only by both reset pins, and the plan now
+       says so.
+     - Reasoning. The resets run has two saturated samples inside one spacing window, but no clear of
+       IRQ_STATUS[8] between them, so this case is not tested.
+   * - V6
+     - An event arriving in the three ignored cycles after a clk_cfg reset was lost.
+     - minor
+     - As F5, so no cycles are ignored.
+     - cfg_reset_after_saturation shows that no event is invented. No test raises an event in the first cycles
+       after a clk_cfg reset.
+   * - V7
+     - The interface's example gives about 17 counts for reads about nine clk_cfg cycles apart, where nine cycles
+       hold 18 WIDE samples.
+     - minor
+     - None yet. The example was not measured again.
+     - Open.

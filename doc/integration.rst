@@ -442,8 +442,9 @@ Resets and stopped clocks
 Both resets assert asynchronously and are released through synchronizers. At power-up the SoC must assert
 rst_core_n and rst_cfg_n together, since only a reset of both domains returns RATE to WIDE and resets the clock
 mux's clk_cfg logic (the interface, section Local registers, and the specification, section Clock mux). With
-both converter clocks running, the core reset ends five clk_wide cycles after the reset pins rise (the
-specification, section Resets). The four-state power-up on the final netlist
+both converter clocks running, the core reset ends five clk_wide cycles after the reset pins rise, and the sample
+presented at the fifth rising edge of clk_wide after the reset pins rise is sample 0 (the specification, section
+Resets). The four-state power-up on the final netlist
 of the clean checkout at 54df34d, with SDF delays, measured the same five cycles.
 
 .. list-table::
@@ -466,7 +467,9 @@ of the clean checkout at 54df34d, with SDF delays, measured the same five cycles
        being left has stopped.
      - Stream, Local registers
    * - a converter clock stops
-     - It is reported absent 16 to 20 clk_cfg cycles later, and present within 6 cycles of its return.
+     - It is reported absent from the 17th to 19th clk_cfg rising edge after its last rising edge (the 20th when
+       a synchronizer resolves late), and present within 6 cycles of its return. A stop of the clock in force of
+       at most 13 clk_cfg cycles never holds the core, and one of 16 or more always does.
      - Local registers
    * - the source in force stops
      - The core is held in reset until a clock runs for it again, and its registers return to their reset

@@ -190,7 +190,9 @@ were valid at the input. While m_axis_tvalid is low, m_axis_tdata is 0.
 
 After a restart (a core reset, a write to DELAY or TRACKER_ENABLE, or a completed rate switch) the first valid input
 sample is sample 0, and the output stays invalid until it leaves the delay line. During the restart the block drops
-input samples. The output returns with the first restarted sample D + 8 cycles after it entered.
+input samples. The output returns with the first restarted sample D + 8 cycles after it entered. Samples of the old
+stream already read out of the delay line still leave in the two clk_core cycles after the cycle in which the core
+applies a DELAY or TRACKER_ENABLE write, and none after them.
 
 In the core reset, and in the two clk_core cycles after rst_core_n rises, the stream input is ignored and
 m_axis_tvalid is low. A sample presented in the third cycle after rst_core_n rises is sample 0.
@@ -198,23 +200,33 @@ m_axis_tvalid is low. A sample presented in the third cycle after rst_core_n ris
 Register access
 ---------------
 
-The slave serves one transfer at a time. A write needs AWVALID and WVALID together; the slave then raises AWREADY
-and WREADY in the same cycle, and BVALID once the write has been applied or refused. A read raises ARREADY and then
-RVALID with the data. When a write and a read are presented in the same cycle, the write is taken first and the read
-after the write response. Transfers are answered in the order in which they were taken.
+The slave serves one transfer at a time. At each clk_cfg edge the slave takes a write if AWVALID and WVALID are
+both high, otherwise a read if ARVALID is high and AWVALID low. Its ready follows in the next cycle (AWREADY and
+WREADY together for a write, ARREADY for a read), so a read chosen before AWVALID rises is taken first. BVALID
+follows once the write has been applied or refused, and RVALID with the read data. Transfers are answered in the
+order in which they were taken.
 
 Every register is 32 bits wide at a word-aligned address. The slave answers SLVERR, and changes nothing, for an
-address that holds no register, a write with WSTRB other than 1111, a write to a read-only register, a value outside
-a register's range, and the conditions given for each register below. A read of an unused bit returns 0, a write
-to one is ignored, and a range applies to the register's field alone.
+address that holds no register, an unaligned address, a write with WSTRB other than 1111, a write to a read-only
+register, a value outside a register's range, and the conditions given for each register below. A read of an unused
+bit returns 0, a write to one is ignored, and a range applies to the register's field alone.
 
 Local registers are in the clk_cfg domain and answer at most four clk_cfg cycles after the address handshake. Core
-registers are in the clk_core domain and are reached through the configuration crossing, which normally answers
-about seven cycles after the handshake. A core access answers SLVERR when the core is in reset or its clock has
-stopped, at most 64 clk_cfg cycles after the address handshake, and has no effect then or later. OKAY means that
-the core applied the access. After a time-out the next core accesses are refused at once until the crossing has
-recovered, which takes at most 16 clk_cfg cycles once the core runs again. A core access is also refused at once
-while the core is in reset, and up to three clk_cfg cycles after its reset synchronizer has released.
+registers are in the clk_core domain and are reached through the configuration crossing. While the core clock runs
+and no reset or rate switch intervenes, BVALID or RVALID rises seven clk_cfg cycles after the address handshake in
+simulation, and at most nine cycles after it in silicon, where each of the two synchronizers on the way may resolve
+a cycle late. OKAY means that the core applied the access. A refused access is answered within four clk_cfg cycles
+of the address handshake, which the text below calls at once.
+
+A core access is refused at once while the crossing sees the core in reset. It sees a core reset two to three
+clk_cfg cycles after the reset asserts, and its release up to three cycles after the core's reset synchronizer has
+released. An access taken before the crossing sees the reset is cancelled and takes the core's own verdict, OKAY if
+the core applied it before the reset and SLVERR otherwise. A core reset shorter than about two clk_cfg cycles can go
+unseen by the crossing, and an access that it meets is then answered SLVERR by the time-out. A core held in reset by
+a stopped clock (section Local registers) is the same as a core in reset. An access made during a shorter stop
+waits for the clock and completes normally. Every SLVERR of a core access comes at most 64 clk_cfg cycles after the
+address handshake, and such an access has no effect then or later. After a time-out the next core accesses are
+refused at once until the crossing has recovered, which takes at most 16 clk_cfg cycles once the core runs again.
 
 irq is registered, and follows IRQ_STATUS AND IRQ_ENABLE one clk_cfg cycle later. The slave's reset ends two
 clk_cfg edges after rst_cfg_n rises, and a transfer presented earlier waits for it.
@@ -251,23 +263,33 @@ Local registers
      - W1C
      - 0
      - [2:0] lock gained by tracker 0 to 2, [6:4] lock lost by tracker 0 to 2, [8] output saturated, [9] separation
-       below the minimum, [10] rate switch completed, [11] core access timed out
+       below the minimum, set when the separation flag rises, [10] rate switch completed, [11] core access
+       cancelled
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - [11:0], one enable for each IRQ_STATUS bit; irq = OR of IRQ_STATUS AND IRQ_ENABLE
+     - [11:0], one enable for each IRQ_STATUS bit; irq = OR of IRQ_STATUS AND IRQ_ENABLE. Bits without an
+       IRQ_STATUS bit in the build read 0 and ignore writes
 
 RATE is held in a flop that only a reset of both domains together returns to WIDE. A write to RATE is refused when
 the requested clock is absent or a switch is in progress. While a switch waits for a target that has stopped, a
 write toward the other clock is accepted if that clock is present. A write of the rate already in force is answered
-OKAY and starts no switch. Reads of RATE return the requested rate, and CLOCK_STATUS[0] the rate in force.
+OKAY and starts no switch if that clock is present. While it is absent, such a write is refused, like any write
+toward an absent clock. Reads of RATE return the requested rate, and CLOCK_STATUS[0] the rate in force.
 
-CLOCK_STATUS[1] rises with the response to an accepted RATE write and falls when the switch is complete, which
-also sets IRQ_STATUS[10]. A switch between running clocks takes at most 24 clk_cfg cycles after the response, and
-at most 48 when the source being left has stopped. This switch time is the minimum spacing of two accepted RATE
-writes. A clock is reported absent (CLOCK_STATUS[2] or [3] low) 16 to 20 clk_cfg cycles after it stops, and
-present again within 6 cycles of its return.
+CLOCK_STATUS[1] rises with the response to an accepted RATE write and falls when the switch is complete, which also
+sets IRQ_STATUS[10]. A switch between running clocks takes at most 24 clk_cfg cycles after the response, and at most
+48 when the source being left has stopped. This switch time is the minimum spacing of two accepted RATE writes. A
+clock is reported absent (CLOCK_STATUS[2] or [3] low) from the 17th to 19th clk_cfg rising edge after its last
+rising edge, or at the 20th when a synchronizer resolves late. It is reported present again within 6
+cycles of its return. The detector watches bit 2 of a counter on that clock, which changes every four of its cycles,
+and the core is held in reset once 17 clk_cfg edges pass between two changes. These changes are a stop plus three
+periods of the stopped clock apart, so a stop of the clock in force, from its last rising edge to its next, of at
+most 13 clk_cfg cycles never holds the core, and a stop of 16 cycles or more always does (17 when a synchronizer
+resolves late). In simulation the longest stops that never held the core were 29 periods of clk_wide (14.5 clk_cfg
+cycles) and 22 of clk_narrow (13.7), and the shortest that always did were 31 (15.5) and 25 (15.6)
+(runs/release_trackers1.rst, "Release 1.4").
 
 Core registers
 --------------
@@ -359,16 +381,20 @@ Requests that meet
    * - case
      - outcome
    * - AW and AR valid in the same cycle
-     - the write is taken first, the read after the write response; with AWVALID high the slave waits for WVALID
-       before it takes a read
+     - the write is taken first if WVALID is high too, and the read after the write response. With AWVALID high
+       and WVALID low the slave takes neither until WVALID rises. A read presented while AWVALID is low is taken,
+       even if AWVALID rises in the next cycle
    * - a write to a core register during a rate switch
      - waits for the core clock, and completes or times out with SLVERR; the switch completes either way
-   * - a write to a core register with the core in reset or its clock stopped
-     - SLVERR, at once in reset and within 64 clk_cfg cycles of the address handshake otherwise; no effect then or
-       later
+   * - a write to a core register with the core in reset or held by a stopped clock
+     - SLVERR, at once while the crossing sees the core in reset and within 64 clk_cfg cycles of the address
+       handshake otherwise; no effect then or later
    * - a write to a core register that meets a core reset
      - OKAY if the core applied it before the reset, which then returns the register to its reset value; SLVERR
        and no effect otherwise
+   * - a core access during a stop of the clock in force that is too short to hold the core
+     - waits for the clock and completes normally. A stop of 14 to 16 clk_cfg cycles (17 when a synchronizer
+       resolves late) may hold the core or not, and the access then has either outcome
    * - the source in force, or the target of a switch, stops
      - the core is held in reset until a clock runs for it again, and its registers return to their reset values
    * - two writes to RATE back to back
@@ -382,7 +408,8 @@ Requests that meet
    * - a write to DELAY in traffic
      - the data path restarts with the new length; the output is invalid until the first restarted sample emerges
    * - a write to FREQ_k in traffic
-     - applies at tracker k's next decimation instant and clears its FLL accumulator and lock state
+     - taken by tracker k's first FLL update (cycle tau_n + 8) after the cycle in which the core applies it, which
+       clears its FLL accumulator and lock state
    * - a core register read during a restart
      - answered normally
    * - IRQ_STATUS written while a status event arrives
@@ -392,7 +419,7 @@ Requests that meet
        read
    * - a write to SATURATION_COUNT
      - SLVERR at once, as for CORE_STATUS, and the count goes on unchanged
-   * - a read of SATURATION_COUNT with the core in reset or its clock stopped
+   * - a read of SATURATION_COUNT with the core in reset or held by a stopped clock
      - SLVERR, as for any core register, and the read clears nothing. The core reset, and the hold that follows a
        stopped clock, return the count to 0.
    * - a read of SATURATION_COUNT that meets a core reset

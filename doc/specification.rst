@@ -237,8 +237,9 @@ none.
 A tracker is locked once |e_f| < LOCK_THRESHOLD at 16 decimated samples in a row, and unlocked once
 |e_f| >= LOCK_THRESHOLD at 16 in a row. A change of lock state raises an interrupt status bit.
 
-A write to FREQ_k is taken by tracker k's first update at or after it. That update outputs phi_k = 0, clears acc
-and the lock state (unlocked, no samples counted), and the new FREQ_k applies together with it from tau_n + F.
+A write to FREQ_k is taken by tracker k's first FLL update (cycle tau_n + 8) after the cycle in which the core
+applies it. That update outputs phi_k = 0, clears acc and the lock state (unlocked, no samples counted), and the new
+FREQ_k applies together with it from tau_n + F.
 
 The reset gains kp = 5 and ki = 3 come from the reference model (section Minimum separation). With e_f close to
 sin(dphi) 2^14, the proportional term corrects 0.1 to 0.2 of the frequency error per decimated sample and the
@@ -280,7 +281,8 @@ The up mixer rotates u(t) by +theta_k(t), the phase that mixed sample t down:
 
     v.I = u.I C - u.Q S,   v.Q = u.Q C + u.I S,   est_k(t) = (sat12(rnd(v.I, 13)), sat12(rnd(v.Q, 13)))
 
-A disabled tracker's estimate is 0.
+A disabled tracker's estimate is 0. Its clock is stopped, so it makes no FLL update, and FLL_CORRECTION_k and its
+lock bit read 0 from the restart that disabled it.
 
 Canceller and output
 ~~~~~~~~~~~~~~~~~~~~
@@ -361,9 +363,10 @@ Restart
 -------
 
 A restart puts the data path into the state from which sample 0 begins. It clears the NCO phases, the FLL
-accumulators and lock states, the CIC filters, the count of history words written, the coefficients (by marking
+accumulators, corrections and lock states, the CIC filters, the count of history words written, the coefficients (by marking
 them unwritten), the predictions, the power exponents and the delay line's fill count. The register settings are
-kept. After a restart the frame counters wait at 0, and the first valid input sample becomes sample 0.
+kept. Each NCO starts sample 0 on FREQ_k as the register holds it, including a write not yet taken. After a restart
+the frame counters wait at 0, and the first valid input sample becomes sample 0.
 
 A restart follows:
 
@@ -375,9 +378,10 @@ A delay length change therefore never leaves a partial frame in the interpolator
 instant alone would make one input interval longer than 128 cycles, which leaves a constant in its second
 integrator and a ramp in its third that would never decay (design review, second round, case 3).
 
-A write to FREQ_k takes effect at tracker k's next decimation instant, in the same way as an FLL update, and
-clears that tracker's FLL accumulator and lock state. The other trackers, the coefficients and the phase are left
-as they are. Writes to FLL_GAIN, NLMS_STEP and LOCK_THRESHOLD take effect at the next frame boundary.
+A write to FREQ_k is taken by tracker k's first FLL update (cycle tau_n + 8) after the cycle in which the core
+applies it, and clears that tracker's FLL accumulator and lock state. The other trackers, the coefficients and the
+phase are left as they are. Writes to FLL_GAIN, NLMS_STEP and LOCK_THRESHOLD are taken by each tracker's first FLL
+update and estimator pass that start after the core applies them. One in progress finishes with the old value.
 
 Minimum separation
 ------------------
@@ -554,7 +558,7 @@ through two-flop synchronizers (u_core_reset_sync, u_cfg_reset_sync), which scan
 synchronizer is clocked by clk_core, but the mux's own flops are released by their own synchronizers on clk_wide
 and clk_narrow, so clk_core starts without the core and a core reset can never stop the clock that must end it
 (design review R6). After power-up with both clocks running, the core reset ends five clk_wide cycles after the
-reset pins rise.
+reset pins rise, and the sample presented at the fifth rising edge of clk_wide after the reset pins rise is sample 0.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -592,6 +596,12 @@ A clk_cfg reset leaves the crossing idle. If the core still holds an acknowledge
 reset, the crossing waits for it to drop before it takes the next access, so an old answer can never be taken for a
 new one.
 
+Only both reset pins together clear what crosses between the two domains: the transfer bundle, the cancel bit and
+the status synchronizers on the clk_cfg side, and the core's request synchronizer, acknowledge, answer and
+saturation toggle on the clk_core side. They are released by their own synchronizers (u_rate_reset_sync on clk_cfg, u_core_power_reset_sync on clk_core). A reset of
+one domain alone therefore never changes a word that the other domain may be sampling, and an access that it meets
+is applied whole or not at all (section Configuration crossing).
+
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -600,28 +610,39 @@ refuses a bad access without crossing. It holds a good access (register select, 
 flops and raises a request level. The core sees the request through a two-flop synchronizer, applies the write or
 captures the read value, and raises an acknowledge that also says whether it applied the access. clk_cfg sees the
 acknowledge through its own synchronizer, answers, and drops the request, and the core then drops its acknowledge.
-An access is answered seven clk_cfg cycles after the address handshake in the unit testbench.
+The interface gives the latency of the answer (section Register access).
 
-An access still unanswered 52 clk_cfg cycles after the crossing took it is marked cancelled. The cancel bit sits
-beside the request and passes the same synchronizer, and from then on the core discards the access. The crossing
-waits eight more cycles. An acknowledge in that window carries the core's own verdict, applied (OKAY) or discarded
-(SLVERR), and the window covers the round trip of the cancel bit into clk_core and of the acknowledge back, so a
-core that resumes just before the time-out still gets a consistent answer. With no acknowledge by then the answer
-is SLVERR and IRQ_STATUS[11] is set. The cancelled access stays held until the core acknowledges and discards it,
-and further core accesses are refused at once until the handshake has closed (second round, case 4).
+An access still unanswered 52 clk_cfg cycles after the crossing took it is marked cancelled, and so is an access in
+flight when the crossing sees the core in reset. The cancel bit sits beside the request and passes the same
+synchronizer, and from then on the core discards the access. The answer still waits for the core's acknowledge,
+which carries the core's own verdict, applied (OKAY) or discarded (SLVERR). An access that the core applied just
+before a reset is therefore answered OKAY, and a core that leaves reset discards a cancelled access within a few
+cycles. With no acknowledge 60 cycles after the crossing took the access the answer is SLVERR. The eight cycles
+after the time-out cancel cover the round trip of the cancel bit into clk_core and of the acknowledge back, so a core
+that resumes just before the time-out still gets a consistent answer. The cancelled access stays held until the
+core acknowledges and discards it, and further core accesses are refused at once until the handshake has closed
+(second round, case 4). The cancel bit falls only after the acknowledge has, and the next request rises two cycles
+later still, so the core never sees a new request beside an old cancel. IRQ_STATUS[11] is set for every access
+that the crossing cancelled and answered SLVERR, whether the core discarded it or never answered, and for no
+other.
 
-A request frozen in the core's synchronizer when clk_core stops would be acted on with a stale cancel bit when the
-clock returns. Such a state cannot outlast the time-out, because a clock that has been absent for the detector's 16
-clk_cfg cycles holds the core in reset, and the reset clears the synchronizer. What remains is a write that meets
-a core reset. It may be applied just before the reset and answered OKAY, and the reset then returns the register
-to its reset value.
+A core reset clears the core's flag that it has seen the request low, and until the flag is set again the core
+takes a request only to discard it once it is cancelled. A request raised before the reset is therefore never
+applied after it. The core's request synchronizer, acknowledge and answer are not cleared by a core reset, so the
+verdict on an access that the core applied just before the reset still reaches clk_cfg. A write that meets a core
+reset is thus either applied before the reset and answered OKAY, and the reset then returns the register to its
+reset value, or discarded and answered SLVERR. A core reset too short for the crossing's synchronizer to see is
+found by the time-out instead. The same holds for the hold of a stopped clock, which is a core reset. A request that
+the core's synchronizer held when clk_core stopped can only be discarded when the clock returns.
 
 The core side drives the configuration of the data path from registers and pulses restart_request for a write to
 DELAY or TRACKER_ENABLE and for a completed rate switch, and freq_write[k] for a write to FREQ_k. The lock states
 and the separation flag come back to clk_cfg as levels through synchronizers. Output saturation comes back as a
-toggle that changes at most once in eight clk_core cycles, so clk_cfg sees every change. The interrupt events are
-taken from these after the synchronizers, are ignored for three clk_cfg cycles after a clk_cfg reset, and a core
-reset clearing the toggle raises no saturation event.
+toggle that changes at most once in eight clk_core cycles, so clk_cfg sees every change. A core reset does not
+change the toggle, a saturated sample waiting for its turn or the count of cycles to that turn, so it raises no
+saturation event, and a saturated sample just before the reset still sets IRQ_STATUS[8]. The interrupt events are
+taken after the synchronizers, each by comparing the synchronizer's output with its value a cycle earlier. A clk_cfg
+reset clears neither, so it raises no event and hides none that follows it.
 
 Release 1.3 adds SATURATION_COUNT at 0x118. The toggle cannot carry a rate, because it changes at most once in
 eight cycles, so the count is kept on the core side. The clk_cfg decode gains a read-only arm for 0x118 with select
