@@ -1,5 +1,6 @@
 # Third ECO on the routed database, on the second ECO's extraction: what the first two left open.
 #  - Each clk_core leaf at the end of a long branch moved beside the branch's driver.
+#  - Chains of rebuffer cells from the global-route repair cut to their first buffer.
 #  - SHIFT hold and clock-pin slew at the typical corner, from the findings on the second ECO's database.
 #  - Slew and capacitance of signal nets after the antenna diodes and reroutes of the earlier ECOs: repair_design.
 #  - Setup and hold of the functional modes once more, after those edits.
@@ -38,6 +39,79 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 990 "ECO: $moved clock leaves moved"
 eco::report leaves
+
+# Chains of rebuffer cells. The global-route repair rebuffered the side branch of a net again and again, and left
+# chains of single-load buffers in series: 38 of them, within 30 um, made 4.5 ns of release 1.4's worst WIDE path
+# (u_estimator.filter_sum[42], -0.010 ns). The loads of each chain move to the output of its first buffer and the
+# rest of the chain goes. remove_buffers stops here with GRT-0703 inside the incremental global route, which
+# takes reconnected pins.
+proc chained {inst} {
+    if {![string match rebuffer* [$inst getName]]} {
+        return 0
+    }
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} {
+        return 0
+    }
+    return [string match rebuffer* [[$driver getInst] getName]]
+}
+
+set chains 0
+set removed 0
+foreach inst [$block getInsts] {
+    if {![chained $inst]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set tail 1
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [chained [$iterm getInst]]} {
+            set tail 0
+        }
+    }
+    if {!$tail || [llength [$output getBTerms]] != 0} {
+        continue
+    }
+
+    # Walk back from the tail to the chain's first buffer
+    set members [list $inst]
+    set head [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    while {[chained $head]} {
+        lappend members $head
+        set head [[[[$head findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set target [[$head findITerm X] getNet]
+
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $target
+        }
+    }
+    foreach member $members {
+        set nets {}
+        foreach iterm [$member getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && $net ne $target} {
+                lappend nets $net
+            }
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                $iterm disconnect
+            }
+        }
+        odb::dbInst_destroy $member
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr removed
+    }
+    incr chains
+}
+utl::info FLW 992 "ECO: $chains chains of rebuffer cells cut, $removed buffers removed"
+eco::report chains
 
 eco::apply_findings
 
