@@ -256,7 +256,9 @@ reviewed in one round by one reviewer who had no part in it and was given only t
      - After a core reset the core takes no request raised before it, except to discard it once cancelled, and the
        crossing cancels an access in flight when it sees the core in reset.
      - The registers run, access_before_core_reset (resets 0.1 to 3.6 clk_cfg cycles after the handshake) and
-       access_over_clock_stop (stops of 15 to 36 cycles).
+       access_over_clock_stop (stops of 15 to 36 cycles). Open: its section on short core resets before the
+       crossing raises the request fails in 70 of 80 trials, since such a reset is neither seen by the crossing nor
+       met by the request in the core.
    * - F3
      - A read that the core applied just before rst_core_n was answered SLVERR and set IRQ_STATUS[11], because the
        reset cleared the acknowledge and the answer.
@@ -301,10 +303,11 @@ reviewed in one round by one reviewer who had no part in it and was given only t
        request raises its acknowledge at most three clk_core cycles after the request rose (26.8 ns in NARROW), so
        the crossing sees it and waits for it to fall. For the second, the cancel falls only after the acknowledge
        has, and the next request rises two cycles later.
-     - cdc_tb cut_write and cut_read for the first case. Open: if the core's request synchronizer resolves a cycle
-       late on a request raised less than about 7 ns before the reset, the acknowledge can rise after that first
-       sample. A wait of five cycles after the reset would close this, and release 1.4 does not have it. The
-       second case rests on reasoning, since no test queues an access behind a cancel kept over a clk_cfg reset.
+     - cdc_tb cut_write and cut_read, and the registers run's section on a clk_cfg reset in a stop of the core
+       clock, which fails in 5 of 210 trials: a clock stopped too briefly to hold the core keeps the cut request in
+       the core's synchronizer, and its acknowledge comes after the wait. Open, with a second window if that
+       synchronizer resolves a cycle late on a request raised less than about 7 ns before the reset. The second
+       case rests on reasoning, since no test queues an access behind a cancel kept over a clk_cfg reset.
    * - V2
      - The plan let a cancel raised by a core reset answer SLVERR at once, although the core may have applied the
        access.

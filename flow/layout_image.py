@@ -24,6 +24,7 @@ UNITS = {
     "u_clock_mux": ("clock mux, resets", (255, 235, 0)),
     "u_core_reset_sync": ("clock mux, resets", (255, 235, 0)),
     "u_cfg_reset_sync": ("clock mux, resets", (255, 235, 0)),
+    "u_core_power_reset_sync": ("clock mux, resets", (255, 235, 0)),
 }
 TRACKER = re.compile(r"g_tracker\[(\d+)\]")
 TRACKER_COLOURS = [(255, 140, 30), (200, 90, 40), (255, 190, 120)]
@@ -61,7 +62,7 @@ def unit_key(name):
 
 
 UNIT_ORDER = ["u_input", "u_delay_line", "tracker", "u_estimator", "u_fll", "u_canceller", "u_regs", "u_cdc",
-         "u_clock_mux", "u_core_reset_sync", "u_cfg_reset_sync"]
+         "u_clock_mux", "u_core_reset_sync", "u_cfg_reset_sync", "u_core_power_reset_sync"]
 
 
 def legend_order(key):

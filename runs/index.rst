@@ -310,3 +310,43 @@ lines and what followed from it.
      - 0 (router and deck, main rules)
      - 1,932 x 1,289
      - saturation_count_trackers1.rst
+   * - release 1.4, stock front end: placement and sign-off's rtl check on its placement database
+     - 31d0256 (crossing before review)
+     - detailed placement, then stopped
+     - -0.05 (flow, detailed placement)
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 1,932 x 1,289
+     - release_trackers1.rst
+   * - release 1.4, arrays kept as registers: flow to the ECO stages
+     - c6aae64
+     - first ECO stage, stopped by its check
+     - -0.018 (wide)
+     - -0.018
+     - -0.024 (fast)
+     - 0
+     - 0 (router)
+     - 1,932 x 1,289
+     - release_trackers1.rst
+   * - release 1.4, stage checks handing on their slack
+     - d3ee2e1
+     - third ECO stage, stopped by its check
+     - -0.010 (wide)
+     - -0.010
+     - +0.041 (fast)
+     - 0
+     - 0 (router)
+     - 1,932 x 1,289
+     - release_trackers1.rst
+   * - release 1.4, chains of rebuffer cells cut in the third stage; views, full sign-off and own checks
+     - ac7a80e
+     - GDS, full sign-off (SIGNOFF FAIL on clocks), own checks all pass
+     - +0.225 (wide)
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0 (router and deck, main rules)
+     - 1,932 x 1,289
+     - release_trackers1.rst

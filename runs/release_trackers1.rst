@@ -445,3 +445,145 @@ release build's own GDS too. TM2.c stays in signoff/pending.
 So the final database rebuilds from the committed files on another machine; the GDS was not compared with the
 earlier one. The ECO's rebuild on the same machine is in runs/saturation_count_trackers1.rst, "Release 1.3 on a
 new machine".
+
+Release 1.4
+-----------
+
+Release 1.4 is the RTL of release 1.3 (the saturation count, now in rtl/) with the mends of eight failing cases
+(design review, section Release 1.4), laid out anew from synthesis. It was built in this machine's build folder,
+stage by stage as the flow changed, not from a clean checkout.
+
+Synthesis first ran with the stock front end. Sign-off's rtl check on that placement database failed as it had on
+every build of release 1.3: 48 registers of u_estimator.partial_high[1] and partial_low[1] differed and 47 of
+partial_high[0] had no partner. The canonical RTLIL shows the cause::
+
+    memory width 25 size 8 \partial_high
+
+read_slang turns every unpacked array into a memory, and Yosys maps the estimator's partial products four words to
+a row, so the netlist register partial_high[0][25] holds the RTL's partial_high[1][0]. With
+``SYNTH_SLANG_ARGS = --no-implicit-memories`` (flow/synth.mk) the arrays stay registers, with 55,440 logic cells
+against 55,095, and the same check on the new synthesis passed::
+
+    PASS  rtl          7 of 7 items passed, 259 s
+            note: not a full proof: 132 of 17514 compare points rest on 20000 random cycles
+
+The flow then ran to the routed database with no overflow (Metal2 47.7%, Metal3 44.7% at global route), a
+global-route estimate of -0.68 ns after repair and no DRC after detailed routing. The first ECO stage repaired to
++0.035 ns setup and +0.040 ns hold on its estimate, and its own check on the rerouted extraction read::
+
+    wide     slow    -0.0178   0.0362
+    wide     fast     2.4969  -0.0240
+    ECO CHECK FAIL: build/flow/trackers1/eco_check/structure
+
+Each stage repairs on the extraction of the one before, so the checks of the first two stages now report a
+negative slack without stopping the flow, and the last stage's check and the final one still stop it. The second
+stage read -0.0259 ns and the third -0.0102 ns, each time at u_estimator.filter_sum[42] with every other endpoint
+at +0.187 ns or more. The path showed why no sizing reached it::
+
+    0.066    0.000    4.411 ^ rebuffer20801/A (sg13g2_buf_2)
+    ...                                                        38 single-load buffers in series
+    0.043    0.000    8.970 ^ _196400_/B_N (sg13g2_nor2b_2)
+                                         -0.010   slack (VIOLATED)
+
+The global-route repair had rebuffered the side branch of a net again and again. The 38 buffers lie within 30 um
+of each other and make 4.5 ns of the path. The third stage now cuts every such chain to its first buffer (27
+chains, 212 buffers) by moving the loads. remove_buffers stopped with GRT-0703 inside the incremental global route,
+so the loads are reconnected and the rest of the chain is deleted. The stage's check then passed::
+
+    ECO chains   setup 0.216 ns (TNS 0.000) hold slow 0.225 ns fast 0.043 ns
+    ECO routed   setup 0.226 ns (TNS 0.000) hold slow 0.141 ns fast -0.033 ns
+    ECO rehold   setup 0.226 ns (TNS 0.000) hold slow 0.225 ns fast 0.041 ns
+    mode     corner    setup     hold
+    wide     slow     0.2254   0.2251
+    narrow   slow     1.3141   0.2251
+    shift    slow     0.6052   0.1953
+    wide     fast     2.4957   0.0409
+    ECO CHECK PASS: build/flow/trackers1/eco_check/closure
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first ECO stage
+     - third stage, chains kept
+     - third stage, chains cut
+   * - setup, WIDE at slow
+     - -0.018 ns
+     - -0.010 ns
+     - +0.225 ns
+   * - hold, every mode at fast
+     - -0.024 ns
+     - +0.041 ns
+     - +0.041 ns
+   * - rebuffer cells in the database
+     - 909
+     - 909
+     - 697
+
+The first stage was not repeated after the change of the checks. Its outputs were those of the same run, whose
+check had failed only on slack, so its done file was set by hand. A clean rebuild runs it as the Makefile says.
+
+Port and register figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures that the interface and specification now give came from a scratch testbench around the RTL (Verilator,
+not kept in the repository), with clk_cfg at 14.2937 ns so that its phase drifts against both converter clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - WIDE
+     - NARROW
+   * - core access, address handshake to BVALID or RVALID (400 accesses)
+     - 7 cycles
+     - 7 cycles
+   * - refused core access, unaligned address (40 each)
+     - 3 cycles
+     - 3 cycles
+   * - clock reported absent, clk_cfg edge after the last rising edge (60 stops)
+     - 17 to 19
+     - 17 to 19
+   * - longest stop that never held the core, shortest that always did (40 trials a length)
+     - 29 and 31 periods
+     - 22 and 25 periods
+   * - old samples after an applied DELAY or TRACKER_ENABLE write (30 each)
+     - 2 cycles
+     - 2 cycles
+   * - FREQ_0 writes taken by an update that started in the applying cycle (400 writes)
+     - 0
+     - 0
+
+After power-up the sample at the fifth rising edge of clk_wide after the pins rise was sample 0 in 40 trials, and
+after rst_core_n alone the sample at the third.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/callao_nbic.toml -j 8 --record`` on the final database (in a worktree of 640e26b with this
+build folder) wrote runs/signoff.csv and ended::
+
+    FAIL  clocks       21 of 24 items passed, 942 s
+            fail slew/wide/typ_1p20V_25C: 307.17 ps (at most 150), u_clock_mux.u_wide_reset_sync.stages[0]$_DFF_PN0_/CLK; 10 of 5006 pins over
+    PASS  rtl          7 of 7 items passed, 1386 s
+    SIGNOFF FAIL callao_nbic (not signed off): 29 passed; failed: clocks; not applicable: frozen, levels, faults, record
+
+The ten pins are the converter-clock flops of the clock mux, placed at the die's centre, about 1.3 mm from
+u_wide_buf and u_narrow_buf at (22.6, 22.7) um. Every own check passed on the same database: clock tree (2.662 ns
+WIDE, 2.659 ns NARROW, skew 0.476 ns), mux gating (+0.169 ns hold at fast), four-state power-up, scan flush (8
+chains), clock mux test (high phases 3.668 / 3.691 ns at slow), scan_en proof (4,952 endpoints), check-views, NARROW
+power 49.76 mW, SHIFT power 23.11 mW (19.26 mA a rail) and the capture cycle (setup +0.605 ns, hold +0.195 ns slow
+and +0.041 ns fast).
+
+Cases added after that run, for three survivors of its mutant check (the held bundle written by a refused access,
+the core's seen-low flag toggling, the wait after a clk_cfg reset skipped), catch each survivor on a mutated copy
+and fail on the design itself::
+
+    write met by a 1.0 ns core reset 0.0 clk_cfg cycles after its handshake answered OKAY, and LOCK_THRESHOLD reads 1000 after the reset
+    read of DELAY 5 clk_cfg cycles after a clk_cfg reset in a clock stop near 2.5 cycles after a write's handshake answered OKAY with 291, expected OKAY with 512
+
+A core reset that ends before the crossing raises the request is unseen by the crossing and over before the core
+sees the request (70 of 80 trials), and a core clock stopped too briefly to hold the core keeps the cut write's
+request in the core's synchronizer over a clk_cfg reset, so its acknowledge comes after the crossing has gone idle
+(5 of 210 trials). Both need RTL changes. With the registers run failing, sign-off's coverage and mutant checks
+cannot score, so all three stand in signoff/pending.

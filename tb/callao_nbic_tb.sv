@@ -1086,6 +1086,16 @@ module callao_nbic_tb;
     note("A read that the core applied just before a core reset");
     for (int step = 0; step < 4; step++) read_applied_before_core_reset(5.1 + 0.5 * step);
 
+    note("Core writes met by a short core reset after the crossing has raised the request");
+    met_okay = 0;
+    met_refused = 0;
+    for (int trial = 0; trial < 84; trial++) short_core_reset_in_write(2.0 + 0.1 * (trial / 4), 1.0 + 5.0 * (trial % 4) / 3.0);
+    note($sformatf("%0d answered OKAY, %0d SLVERR", met_okay, met_refused));
+
+    note("Accesses after a clk_cfg reset that meets a stop of the core clock");
+    for (int trial = 0; trial < 210; trial++)
+      cfg_reset_in_clock_stop(1.6 + 0.1 * (trial / 6), follow_lags[trial % 6], (trial % 6) inside {0, 2});
+
     note("Core writes just before and during a stop of the clock in force");
     met_okay = 0;
     met_refused = 0;
@@ -1100,6 +1110,14 @@ module callao_nbic_tb;
 
     note("Shift mode entered with the tracker running and the delay line filled");
     shift_with_delay_line_filled();
+
+    // Last in the run, so that the error limit cannot cut the sections above. These pulses can end before the
+    // crossing has raised the request.
+    note("Core writes met by a short core reset before the crossing has raised the request");
+    met_okay = 0;
+    met_refused = 0;
+    for (int trial = 0; trial < 80; trial++) short_core_reset_in_write(0.1 * (trial / 4), 1.0 + 5.0 * (trial % 4) / 3.0);
+    note($sformatf("%0d answered OKAY, %0d SLVERR", met_okay, met_refused));
   endtask
 
   // Shift mode entered in traffic with the tracker running and the core out of reset, so the history,
@@ -1176,6 +1194,7 @@ module callao_nbic_tb;
   // Answers to the accesses below that a reset or a clock stop met
   int met_okay = 0;
   int met_refused = 0;
+  int follow_lags [6] = '{0, 0, 2, 4, 5, 6};
 
   // Core accesses cut by a core reset. A write of LOCK_THRESHOLD or a read of DELAY (set to 700) has its address
   // handshake lead clk_cfg cycles before rst_core_n falls, and the reset ends long before the time-out. SLVERR
@@ -1265,6 +1284,110 @@ module callao_nbic_tb;
       fail({trial, ": IRQ_STATUS[11] set"});
     write_register(IRQ_ENABLE, 0);
     write_register(IRQ_STATUS, IRQ_USED);
+  endtask
+
+  // A write of 1000 to LOCK_THRESHOLD (0x123 before), and a pulse of width ns on rst_core_n position clk_cfg cycles
+  // after its address handshake. The crossing can miss so short a pulse, and the core must then discard the write at
+  // the time-out rather than apply it after the reset. Either way the register reads its reset value afterwards.
+  task automatic short_core_reset_in_write(input real position, input real width);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0] response;
+    string trial;
+    trial = $sformatf("write met by a %0.1f ns core reset %0.1f clk_cfg cycles after its handshake", width, position);
+    write_register(LOCK_THRESHOLD, 32'h0123);
+    write_register(IRQ_STATUS, 1 << TIMED_OUT);
+    @(negedge clk_cfg);
+    fork
+      axil.write(LOCK_THRESHOLD, 32'd1000, 4'hF, response);
+      begin
+        wait_write_taken();
+        #(position * cfg_period);
+        rst_core_n = 1'b0;
+        #(width);
+        rst_core_n = 1'b1;
+      end
+    join
+    check_answer_time(LOCK_THRESHOLD);
+    delay_now = DEFAULT_DELAY;
+    met_okay += response === OKAY;
+    met_refused += response === SLVERR;
+    repeat (RECOVERY + 4) @(negedge clk_cfg);
+
+    if (response !== OKAY && response !== SLVERR)
+      fail({trial, ": no answer"});
+    read_register(LOCK_THRESHOLD, value);
+    if (value !== LOCK_THRESHOLD_RESET)
+      fail({trial, $sformatf(" answered %s, and LOCK_THRESHOLD reads %0d after the reset", response_name(response), value)});
+    read_register(IRQ_STATUS, status);
+    if (status[TIMED_OUT] !== (response === SLVERR))
+      fail({trial, $sformatf(" answered %s with IRQ_STATUS[11] %b", response_name(response), status[TIMED_OUT])});
+    write_register(IRQ_STATUS, IRQ_USED);
+  endtask
+
+  // A write of 1000 to LOCK_THRESHOLD (0x123 before) is cut by a clk_cfg reset while clk_wide, the clock in force,
+  // is stopped for 10 clk_cfg cycles, too short to hold the core in reset. Both begin 1 ns after the first clk_wide
+  // edge that follows position cycles after the write's handshake, so a sweep of position stops the core after each
+  // of its cycles in turn, and the core can hold the cut write's request or acknowledge across the reset. The next
+  // access comes lag cycles after the reset: a read of DELAY, which must get its own answer, or a write of 0 to
+  // NLMS_STEP, which is out of range and changes nothing.
+  task automatic cfg_reset_in_clock_stop(input real position, input int lag, input bit refused);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0] response;
+    logic [1:0] cut_response;
+    string trial;
+    if (refused) trial = "write of 0 to NLMS_STEP";
+    else trial = "read of DELAY";
+    trial = {trial, $sformatf(" %0d clk_cfg cycles after a clk_cfg reset in a clock stop near %0.1f cycles after a write's handshake",
+                              lag, position)};
+    write_register(LOCK_THRESHOLD, 32'h0123);
+    write_register(NLMS_STEP, NLMS_STEP_RESET);
+    @(negedge clk_cfg);
+    fork
+      axil.write(LOCK_THRESHOLD, 32'd1000, 4'hF, cut_response);
+      begin
+        wait_write_taken();
+        #(position * cfg_period);
+        @(posedge clk_wide);
+        #1;
+        wide_running = 1'b0;
+        rst_cfg_n = 1'b0;
+        fork
+          begin
+            repeat (10) @(negedge clk_cfg);
+            wide_running = 1'b1;
+          end
+          begin
+            @(posedge clk_cfg);
+            @(negedge clk_cfg);
+            #1;
+            rst_cfg_n = 1'b1;
+            repeat (lag + 1) @(negedge clk_cfg);
+            if (refused) axil.write(NLMS_STEP, 32'd0, 4'hF, response);
+            else axil.read(DELAY, value, response);
+            check_answer_time(refused ? NLMS_STEP : DELAY);
+          end
+        join
+      end
+    join
+    if (refused && response !== SLVERR)
+      fail({trial, $sformatf(" answered %s", response_name(response))});
+    if (!refused && (response !== OKAY || value !== delay_now))
+      fail({trial, $sformatf(" answered %s with %0d, expected OKAY with %0d", response_name(response), value, delay_now)});
+
+    repeat (PRESENT_BY + RECOVERY) @(negedge clk_cfg);
+    expect_register(CLOCK_STATUS, 32'h1C);
+    read_register(LOCK_THRESHOLD, value);
+    if (value !== 32'h0123 && value !== 32'd1000)
+      fail({trial, $sformatf(": LOCK_THRESHOLD reads 0x%0h after its cut write", value)});
+    read_register(NLMS_STEP, value);
+    if (value !== NLMS_STEP_RESET)
+      fail({trial, $sformatf(": NLMS_STEP reads %0d, %0d before", value, NLMS_STEP_RESET)});
+    expect_register(DELAY, delay_now);
+    read_register(IRQ_STATUS, status);
+    if (status[TIMED_OUT] !== 1'b0)
+      fail({trial, ": IRQ_STATUS[11] set"});
   endtask
 
   // clk_wide, the clock in force, stops for length clk_cfg cycles while a write of 1000 to LOCK_THRESHOLD (0x123
