@@ -220,13 +220,19 @@ of the address handshake, which the text below calls at once.
 
 A core access is refused at once while the crossing sees the core in reset. It sees a core reset two to three
 clk_cfg cycles after the reset asserts, and its release up to three cycles after the core's reset synchronizer has
-released. An access taken before the crossing sees the reset is cancelled and takes the core's own verdict, OKAY if
-the core applied it before the reset and SLVERR otherwise. A core reset shorter than about two clk_cfg cycles can go
-unseen by the crossing, and an access that it meets is then answered SLVERR by the time-out. A core held in reset by
-a stopped clock (section Local registers) is the same as a core in reset. An access made during a shorter stop
-waits for the clock and completes normally. Every SLVERR of a core access comes at most 64 clk_cfg cycles after the
-address handshake, and such an access has no effect then or later. After a time-out the next core accesses are
-refused at once until the crossing has recovered, which takes at most 16 clk_cfg cycles once the core runs again.
+released. Every core reset, however short, also opens a reset round once the core runs again, and core accesses are
+refused at once until the crossing has closed it, about six clk_cfg cycles later. An access taken before the
+crossing sees the reset is cancelled and takes the core's own verdict, OKAY if the core applied it before the reset
+and SLVERR otherwise, and an access that is taken but still waiting to cross when the round opens is answered SLVERR
+at once. A core held in reset by a stopped clock (section Local registers) is the same as a core in reset. An
+access made during a shorter stop waits for the clock and completes normally. Every SLVERR of a core access comes at
+most 64 clk_cfg cycles after the address handshake, and such an access has no effect then or later. After a
+time-out the next core accesses are refused at once until the crossing has recovered, which takes at most 16
+clk_cfg cycles once the core runs again.
+
+A clk_cfg reset cuts an access in flight, which gets no response. Its request stays raised and is cancelled, and the
+core either applied it before it saw the cancel or discards it. A core access taken after the reset waits until the
+core has answered the cut one, and is refused by the time-out if the core clock does not run for it.
 
 irq is registered, and follows IRQ_STATUS AND IRQ_ENABLE one clk_cfg cycle later. The slave's reset ends two
 clk_cfg edges after rst_cfg_n rises, and a transfer presented earlier waits for it.

@@ -592,15 +592,16 @@ core in reset. It sees the release through a two-flop synchronizer, so an access
 after the release can still be refused. If a rate switch completes while the core is in reset, the core needs no
 restart request and gets none. A switch that completes just after the release restarts the data path once more.
 
-A clk_cfg reset leaves the crossing idle. If the core still holds an acknowledge from an access cut short by the
-reset, the crossing waits for it to drop before it takes the next access, so an old answer can never be taken for a
-new one.
+A clk_cfg reset leaves the crossing's request, cancel and transfer bundle as they are. A request that it leaves
+raised is cancelled and falls only once the core has answered it, and the next core access waits until then, so an
+old answer can never be taken for a new one and the bundle never changes under a request.
 
-Only both reset pins together clear what crosses between the two domains: the transfer bundle, the cancel bit and
-the status synchronizers on the clk_cfg side, and the core's request synchronizer, acknowledge, answer and
-saturation toggle on the clk_core side. They are released by their own synchronizers (u_rate_reset_sync on clk_cfg, u_core_power_reset_sync on clk_core). A reset of
-one domain alone therefore never changes a word that the other domain may be sampling, and an access that it meets
-is applied whole or not at all (section Configuration crossing).
+Only both reset pins together clear what crosses between the two domains: the request, the transfer bundle, the
+cancel bit, the round echo and the synchronizers of the acknowledge, the round and the status on the clk_cfg side,
+and the core's request synchronizer, reset round, acknowledge, answer and saturation toggle on the clk_core side.
+They are released by their own synchronizers (u_rate_reset_sync on clk_cfg, u_core_power_reset_sync on clk_core). A
+reset of one domain alone therefore never changes a word that the other domain may be sampling, and an access that
+it meets is applied whole or not at all (section Configuration crossing).
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -613,27 +614,33 @@ acknowledge through its own synchronizer, answers, and drops the request, and th
 The interface gives the latency of the answer (section Register access).
 
 An access still unanswered 52 clk_cfg cycles after the crossing took it is marked cancelled, and so is an access in
-flight when the crossing sees the core in reset. The cancel bit sits beside the request and passes the same
-synchronizer, and from then on the core discards the access. The answer still waits for the core's acknowledge,
-which carries the core's own verdict, applied (OKAY) or discarded (SLVERR). An access that the core applied just
-before a reset is therefore answered OKAY, and a core that leaves reset discards a cancelled access within a few
-cycles. With no acknowledge 60 cycles after the crossing took the access the answer is SLVERR. The eight cycles
-after the time-out cancel cover the round trip of the cancel bit into clk_core and of the acknowledge back, so a core
-that resumes just before the time-out still gets a consistent answer. The cancelled access stays held until the
-core acknowledges and discards it, and further core accesses are refused at once until the handshake has closed
-(second round, case 4). The cancel bit falls only after the acknowledge has, and the next request rises two cycles
-later still, so the core never sees a new request beside an old cancel. IRQ_STATUS[11] is set for every access
-that the crossing cancelled and answered SLVERR, whether the core discarded it or never answered, and for no
-other.
+flight when the crossing sees the core in reset or a core reset round arrives, and one that a clk_cfg reset left
+raised. The cancel bit sits beside the request and passes the same synchronizer, and from then on the core discards
+the access. The answer still waits for the core's acknowledge, which carries the core's own verdict, applied (OKAY)
+or discarded (SLVERR). An access that the core applied just before a reset is therefore answered OKAY, and a core
+that leaves reset discards a cancelled access within a few cycles. With no acknowledge 60 cycles after the crossing
+took the access the answer is SLVERR. The eight cycles after the time-out cancel cover the round trip of the cancel
+bit into clk_core and of the acknowledge back, so a core that resumes just before the time-out still gets a
+consistent answer. The cancelled access stays held until the core acknowledges and discards it, and further core
+accesses are refused at once until the handshake has closed (second round, case 4). The cancel bit falls only after
+the acknowledge has, and the next request rises two cycles later still, so the core never sees a new request beside
+an old cancel. IRQ_STATUS[11] is set for every access that the crossing took and then answered SLVERR: one that it
+cancelled, whether the core discarded it or never answered, and one that waited to cross when a reset round
+arrived. It is set for no other.
 
-A core reset clears the core's flag that it has seen the request low, and until the flag is set again the core
-takes a request only to discard it once it is cancelled. A request raised before the reset is therefore never
-applied after it. The core's request synchronizer, acknowledge and answer are not cleared by a core reset, so the
-verdict on an access that the core applied just before the reset still reaches clk_cfg. A write that meets a core
-reset is thus either applied before the reset and answered OKAY, and the reset then returns the register to its
-reset value, or discarded and answered SLVERR. A core reset too short for the crossing's synchronizer to see is
-found by the time-out instead. The same holds for the hold of a stopped clock, which is a core reset. A request that
-the core's synchronizer held when clk_core stopped can only be discarded when the clock returns.
+The crossing's view of the core reset is a synchronized level, which a short core reset can pass unseen. Every core
+reset therefore also sets a flag on the core side, and once the core runs again the flag opens a reset round: the
+core changes its round bit, which crosses to clk_cfg through a synchronizer. clk_cfg refuses new core accesses while
+a round is open, cancels the access in flight, answers SLVERR at once to an access that waits to cross, and then
+echoes the round bit back beside the cancel and the request, a cycle after the cancel. Until the core sees the echo
+it takes no request, so it sees the cancel of every access raised before the reset no later than the echo, and a
+request raised before a reset is never applied after it. A reset while a round is open is held until the round
+closes and then opens the next, so the round bit never changes before clk_cfg has answered it. The core's request
+synchronizer, acknowledge and answer are not cleared by a core reset, so the verdict on an access that the core
+applied just before the reset still reaches clk_cfg. A write that meets a core reset is thus either applied before
+the reset and answered OKAY, and the reset then returns the register to its reset value, or discarded and answered
+SLVERR. The same holds for the hold of a stopped clock, which is a core reset. A request that the core's
+synchronizer held when clk_core stopped can only be discarded when the clock returns.
 
 The core side drives the configuration of the data path from registers and pulses restart_request for a write to
 DELAY or TRACKER_ENABLE and for a completed rate switch, and freq_write[k] for a write to FREQ_k. The lock states

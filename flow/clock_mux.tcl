@@ -45,15 +45,37 @@ set row_pitch [[lindex [$::block getRows] 0] getBBox]
 set row_height [$row_pitch dy]
 set base_y [expr {[microns $::core_y0] + $row_height / 2}]
 
-# One row per converter clock: its buffer, its gate and the gate's enable flop
+# The flops that a converter clock's buffer drives, in name order. Left to the placer, they followed their data
+# nets to the die's centre, 1.3 mm from the buffer, and the unbuffered clock net broke the clock-pin slew limit.
+proc converter_flops {buffer} {
+    set flops {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_*df* [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+            lappend flops $inst
+        }
+    }
+    return [lsort -command compare_names $flops]
+}
+
+# One row per converter clock: its buffer, its gate, the gate's enable flop and then every other flop of that clock
 foreach {row_index source} {0 wide 1 narrow} {
     set row [row_at [expr {$base_y + $row_index * $row_height}]]
+    set buffer [clock_mux_cell u_${source}_buf]
     set gate [clock_mux_cell u_${source}_gate]
-    set x [place_in_row [clock_mux_cell u_${source}_buf] $row $start_x]
+    set x [place_in_row $buffer $row $start_x]
     set x [place_in_row $gate $row $x]
     foreach flop [enable_flop $gate] {
         set x [place_in_row $flop $row $x]
     }
+    set flops [converter_flops $buffer]
+    if {[llength $flops] < 10} {
+        utl::error FLW 933 "u_clock_mux.u_${source}_buf drives [llength $flops] flops; the converter domain has at least ten"
+    }
+    foreach flop $flops {
+        set x [place_in_row $flop $row $x]
+    }
+    utl::info FLW 934 "[llength $flops] $source converter flops placed beside u_clock_mux.u_${source}_buf, row ends at [expr {$x / double($::dbu)}] um"
 }
 
 # Then the source OR and both scan muxes

@@ -1,10 +1,12 @@
 // Configuration crossing between clk_cfg and clk_core, and the core register file.
 // A core access is held in clk_cfg and passed by a four-phase request and acknowledge, and the core answers with
-// the read data and whether it applied the transfer. An access still unanswered after 52 clk_cfg cycles, or met by
-// a core reset, is marked cancelled, and the core discards it from then on. The answer is SLVERR unless the core
-// applied it before it saw the cancel, and an access with no answer at all is refused until the core has closed
-// the handshake. The words that cross and the core's answer are cleared only by the power-up reset, so a reset of
-// either domain alone never changes what the other side is sampling.
+// the read data and whether it applied the transfer. An access still unanswered after 52 clk_cfg cycles, met by a
+// core reset, or left standing by a clk_cfg reset is marked cancelled, and the core discards it from then on. The
+// answer is SLVERR unless the core applied it before it saw the cancel, and an access with no answer at all is
+// refused until the core has closed the handshake. Every core reset opens a round that clk_cfg must close before
+// the core takes any request, so an access raised before the reset is never applied after it. The words that cross,
+// the request and the core's answer are cleared only by the power-up reset, so a reset of either domain alone never
+// changes what the other side is sampling.
 
 module nbic_cdc #(
   parameter int TRACKERS = 2
@@ -89,8 +91,12 @@ module nbic_cdc #(
   logic [3:0]  bundle_select;
   logic [31:0] bundle_data;
   logic        acknowledge_seen;
-  logic [1:0]  primed_count;
-  logic        primed;
+  logic        round_seen;
+  logic        round_echo;
+  logic        round_pending;
+  logic        cut;
+  logic        raise;
+  logic        drop;
   logic [TRACKERS-1:0] locked_seen;
   logic [TRACKERS-1:0] locked_last;
   logic        separation_seen;
@@ -100,7 +106,12 @@ module nbic_cdc #(
   logic        refuse;
 
   logic        acknowledge;
-  logic        armed;
+  logic        core_up;
+  logic        reset_held;
+  logic        round_open;
+  logic        reset_round;
+  logic        echo_seen;
+  logic        settled;
   logic [31:0] read_data;
   logic        applied;
   logic        request_seen;
@@ -174,18 +185,28 @@ module nbic_cdc #(
     endcase
   end
 
-  assign refuse = !decode_valid || (request_write && (!decode_writable || !decode_in_range)) || recovering ||
-                  !core_released;
+  // An access is refused at once while the core is in reset and while a core reset's round is open
+  assign round_pending = round_seen != round_echo;
+  assign cut           = state == RELEASE && request_level;
+  assign refuse        = !decode_valid || (request_write && (!decode_writable || !decode_in_range)) || recovering ||
+                         !core_released || round_pending;
 
   nbic_sync u_sync_acknowledge (
     .clk   (clk_cfg),
-    .rst_n (cfg_rst_n),
+    .rst_n (cfg_power_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
 
   // Handshake, cancel and time-out
   assign unanswered = queued || (state == BUSY && !answered);
+
+  // The request rises for a new access in IDLE or a queued one in RELEASE, and falls once the acknowledge is seen,
+  // for an access in BUSY or one cut short by a clk_cfg reset.
+  assign raise = request ? !refuse && state == IDLE :
+                 state == RELEASE && !request_level && !acknowledge_seen && !request_cancel && !cancel_recent &&
+                 queued && timer < CANCEL_AT && !round_pending;
+  assign drop  = acknowledge_seen && ((!request && state == BUSY) || cut);
 
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
@@ -194,7 +215,6 @@ module nbic_cdc #(
       answered       <= 1'b0;
       recovering     <= 1'b0;
       timer          <= '0;
-      request_level  <= 1'b0;
       response       <= 1'b0;
       response_error <= 1'b0;
       response_data  <= '0;
@@ -211,23 +231,20 @@ module nbic_cdc #(
         end else begin
           timer         <= '0;
           answered      <= 1'b0;
-          if (state == IDLE) begin
-            request_level <= 1'b1;
-            state         <= BUSY;
-          end else begin
-            queued <= 1'b1;
-          end
+          if (state == IDLE) state  <= BUSY;
+          else               queued <= 1'b1;
         end
       end else begin
         if (unanswered) timer <= timer + 6'd1;
 
-        if (queued && timer == TIMEOUT_AT) begin
+        // A queued access that a core reset's round meets never crossed, and is answered at once
+        if (queued && (timer == TIMEOUT_AT || round_pending)) begin
           response       <= 1'b1;
           response_error <= 1'b1;
           response_data  <= '0;
           timeout_event  <= 1'b1;
           queued         <= 1'b0;
-          recovering     <= 1'b1;
+          if (timer == TIMEOUT_AT) recovering <= 1'b1;
         end
 
         case (state)
@@ -239,9 +256,8 @@ module nbic_cdc #(
                 response_data  <= applied ? read_data : 32'd0;
                 timeout_event  <= !applied;
               end
-              answered      <= 1'b1;
-              request_level <= 1'b0;
-              state         <= RELEASE;
+              answered <= 1'b1;
+              state    <= RELEASE;
             end else if (!answered && timer == TIMEOUT_AT) begin
               response       <= 1'b1;
               response_error <= 1'b1;
@@ -252,15 +268,12 @@ module nbic_cdc #(
             end
           end
           RELEASE: begin
-            if (!acknowledge_seen && primed && !request_cancel && !cancel_recent) begin
-              if (queued && timer < CANCEL_AT) begin
-                queued        <= 1'b0;
-                request_level <= 1'b1;
-                state         <= BUSY;
-              end else begin
-                state <= IDLE;
-                if (!queued) recovering <= 1'b0;
-              end
+            if (raise) begin
+              queued <= 1'b0;
+              state  <= BUSY;
+            end else if (!request_level && !acknowledge_seen && !request_cancel && !cancel_recent) begin
+              state <= IDLE;
+              if (!queued) recovering <= 1'b0;
             end
           end
           default: ;
@@ -269,33 +282,45 @@ module nbic_cdc #(
     end
   end
 
-  // Transfer bundle and cancel
-  // A clk_cfg reset leaves both as they are, because the core may be taking the bundle in that cycle, and a cancel
-  // that fell with the request could be seen without it. The cancel goes out a grace period before the time-out, or
-  // as soon as a core reset is seen. An answer that arrives after it says whether the core applied the transfer
-  // before it saw the cancel, so the response always matches. The cancel drops only once the acknowledge has, and
-  // the next request waits two more cycles, so that the core never sees it beside the old cancel.
+  // Request, transfer bundle, cancel and round echo
+  // A clk_cfg reset leaves them as they are, because the core may be taking the bundle in that cycle, and a cancel
+  // that fell with the request could be seen without it. A request that the reset leaves standing is cancelled and
+  // falls once the core has answered it. The cancel goes out a grace period before the time-out, as soon as a core
+  // reset is seen, or when a core reset's round arrives. An answer that arrives after it says whether the core
+  // applied the transfer before it saw the cancel, so the response always matches. The cancel drops only once the
+  // acknowledge has, and the next request waits two more cycles, so that the core never sees it beside the old
+  // cancel. The round is echoed a cycle after the cancel, and only with no request left uncancelled, so the core
+  // sees the cancel no later than the echo.
   always_ff @(posedge clk_cfg or negedge cfg_power_rst_n) begin
     if (!cfg_power_rst_n) begin
+      request_level  <= 1'b0;
       bundle_write   <= 1'b0;
       bundle_select  <= '0;
       bundle_data    <= '0;
       request_cancel <= 1'b0;
       cancel_recent  <= 1'b0;
+      round_echo     <= 1'b0;
     end else begin
       cancel_recent <= request_cancel;
 
-      if (request && !refuse) begin
+      // The access's words are held at the port until its response, so a queued access is loaded as it is raised
+      if (raise) begin
+        request_level <= 1'b1;
         bundle_write  <= request_write;
         bundle_select <= decode_select;
         bundle_data   <= request_write ? request_data : 32'd0;
+      end else if (drop) begin
+        request_level <= 1'b0;
       end
 
-      if (!request && state == BUSY && !answered && (timer == CANCEL_AT || !core_released)) begin
+      if (request_level && (cut || (state == BUSY && !answered &&
+                                    (timer == CANCEL_AT || !core_released || round_pending)))) begin
         request_cancel <= 1'b1;
-      end else if (!request && state == RELEASE && !acknowledge_seen && primed) begin
+      end else if (state == RELEASE && !request_level && !acknowledge_seen) begin
         request_cancel <= 1'b0;
       end
+
+      if (round_pending && (request_cancel || !request_level) && !queued) round_echo <= round_seen;
     end
   end
 
@@ -346,20 +371,12 @@ module nbic_cdc #(
   assign separation_event = separation_seen && !separation_last;
   assign saturation_event = saturation_seen != saturation_last;
 
-  // After a clk_cfg reset the handshake waits until the acknowledge synchronizer holds the core's state
-  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
-    if (!cfg_rst_n)   primed_count <= '0;
-    else if (!primed) primed_count <= primed_count + 2'd1;
-  end
-
-  assign primed = primed_count == 2'd3;
-
   // clk_core side
-  nbic_sync #(.WIDTH(2)) u_sync_request (
+  nbic_sync #(.WIDTH(3)) u_sync_request (
     .clk   (clk_core),
     .rst_n (core_power_rst_n),
-    .d     ({request_cancel, request_level}),
-    .q     ({cancel_seen, request_seen})
+    .d     ({round_echo, request_cancel, request_level}),
+    .q     ({echo_seen, cancel_seen, request_seen})
   );
 
   nbic_sync u_sync_restart (
@@ -369,9 +386,38 @@ module nbic_cdc #(
     .q     (restart_seen)
   );
 
-  // After a core reset the core takes no request that was raised before it, except to discard a cancelled one.
-  assign take  = request_seen && !acknowledge && (armed || cancel_seen);
-  assign apply = take && !cancel_seen;
+  // Core reset rounds
+  // Each core reset, however short, sets reset_held, and once the core runs again opens a round by changing
+  // reset_round, which clk_cfg echoes once no request raised before it can be taken uncancelled. A reset during an
+  // open round is held until the round closes and then opens the next, so reset_round never changes under clk_cfg's
+  // synchronizer. The core takes a request only with its rounds closed.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) core_up <= 1'b0;
+    else             core_up <= 1'b1;
+  end
+
+  assign round_open = reset_held && core_up && echo_seen == reset_round;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n)     reset_held <= 1'b1;
+    else if (round_open) reset_held <= 1'b0;
+  end
+
+  always_ff @(posedge clk_core or negedge core_power_rst_n) begin
+    if (!core_power_rst_n) reset_round <= 1'b0;
+    else if (round_open)   reset_round <= !reset_round;
+  end
+
+  nbic_sync u_sync_round (
+    .clk   (clk_cfg),
+    .rst_n (cfg_power_rst_n),
+    .d     (reset_round),
+    .q     (round_seen)
+  );
+
+  assign settled = !reset_held && echo_seen == reset_round;
+  assign take    = request_seen && !acknowledge && settled;
+  assign apply   = take && !cancel_seen;
 
   for (genvar k = 0; k < TRACKERS; k++) begin : g_freq
     assign freq_word[k] = freq[32 * k +: 32];
@@ -422,11 +468,6 @@ module nbic_cdc #(
 
       if (apply) read_data <= register_value;
     end
-  end
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) armed <= 1'b0;
-    else if (!request_seen) armed <= 1'b1;
   end
 
   // Register writes

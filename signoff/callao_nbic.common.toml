@@ -63,15 +63,15 @@ reason = "the specification's Input section: bits [15:12] and [31:28] only repea
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.request_level", "u_cdc.request_cancel", "u_cdc.acknowledge", "u_cdc.locked_core",
+from = ["u_cdc.request_level", "u_cdc.request_cancel", "u_cdc.round_echo", "u_cdc.acknowledge", "u_cdc.reset_round", "u_cdc.locked_core",
         "u_cdc.saturation_toggle", "u_cdc.restart_ack", "u_clock_mux.restart_pending", "u_clock_mux.rate_request",
         "u_clock_mux.wide_divider[2]", "u_clock_mux.narrow_divider[2]", "u_core_reset_sync.stages[1]"]
-reason = "single bits into a two-stage synchroniser of the other clock: the configuration request and cancel levels and the core's acknowledge, each changed once per handshake phase and held until the other side's answer has come back through its own synchroniser; the lock levels; the saturation toggle, which changes at most once in eight clk_core cycles; the restart handshake; the rate request into each converter domain; the clock-present toggles (bit 2 of each divider, a change every four cycles of its clock); and the released core reset, a status level with which clk_cfg refuses new accesses and cancels the one in flight, and whose shortest pulses it may miss, because the core's own acknowledge, which a core reset does not clear, still gives the verdict on that access"
+reason = "single bits into a two-stage synchroniser of the other clock: the configuration request and cancel levels and the core's acknowledge, each changed once per handshake phase and held until the other side's answer has come back through its own synchroniser, and only the power-up reset clears them; the core's reset round and clk_cfg's echo of it, each changed only once the other side has answered the last change; the lock levels; the saturation toggle, which changes at most once in eight clk_core cycles; the restart handshake; the rate request into each converter domain; the clock-present toggles (bit 2 of each divider, a change every four cycles of its clock); and the released core reset, a status level with which clk_cfg refuses new accesses and cancels the one in flight, and whose shortest pulses it may miss, because every core reset also opens a reset round, which the core holds until clk_cfg has echoed it, and the core takes no request while a round is open"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.bundle_write", "u_cdc.bundle_select", "u_cdc.bundle_data"]
-reason = "the transfer bundle is written only when clk_cfg takes an access, before the request level rises, and is then held until the acknowledge comes back; only the power-up reset clears it, so a clk_cfg reset alone leaves it whole while the core may be taking it; clk_core takes it only in the cycle in which it takes the synchronised request"
+reason = "the transfer bundle is written only in the cycle in which the request level rises, and is then held until the acknowledge comes back and the request has fallen; only the power-up reset clears it and the request level, so a clk_cfg reset alone leaves both standing while the core may be taking them, and the standing request is cancelled and falls only after the core's acknowledge; clk_core takes the bundle only in the cycle in which it takes the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
