@@ -16,6 +16,7 @@ module cdc_tb;
   logic cfg_rst_n;
   logic core_reset_pin;
   logic core_hold = 1'b0;
+  bit hold_model = 1'b1;
   logic core_rst_n;
   logic core_released;
 
@@ -79,7 +80,7 @@ module cdc_tb;
   // The clock mux holds the core in reset once its clock has been absent for the detector's time
   always @(negedge core_run) begin
     #(14.286 * 19);
-    if (!core_run) begin
+    if (!core_run && hold_model) begin
       core_hold = 1'b1;
       wait (core_run);
       core_hold = 1'b0;
@@ -718,6 +719,9 @@ module cdc_tb;
     check(delay_length == 10'd512, "cancelled write reached the configuration");
 
     // Core clock resumes around the time-out: each answer must match what the core did
+    // The hold model is off here, because the sweep tests the crossing's own time-out race and stops this long would
+    // otherwise always hold the core.
+    hold_model = 1'b0;
     okay_count = 0;
     refused_count = 0;
     for (int step = 0; step < 90; step++) begin
@@ -727,6 +731,7 @@ module cdc_tb;
       #0.2;
       core_run = 1'b0;
       applies_before = applies;
+      baseline = timeouts;
       fork
         access(1'b1, 12'h100, {22'd0, new_delay}, error, value, cycles);
         begin
@@ -740,10 +745,38 @@ module cdc_tb;
       if (cycles > latency_max) latency_max = cycles;
       check(applies == applies_before + !error,
             $sformatf("step %0d: answer %0d but %0d applied", step, error, applies - applies_before));
+      check(delay_length == (error ? old_delay : new_delay),
+            $sformatf("step %0d: answer %0d, DELAY %0d", step, error, delay_length));
+      check(timeouts == baseline + error,
+            $sformatf("step %0d: answer %0d with %0d time-out events", step, error, timeouts - baseline));
     end
+    hold_model = 1'b1;
     $display("resume sweep: %0d OKAY, %0d SLVERR, longest answer %0d clk_cfg cycles", okay_count, refused_count,
              latency_max);
     check(okay_count > 0 && refused_count > 0, "resume sweep did not straddle the time-out");
+
+    // The same stops with the hold: every access meets a core reset before the core can take it
+    for (int step = 0; step < 90; step += 9) begin
+      write_ok(12'h100, 32'd700);
+      cfg_cycles(8);
+      wait (clk_core == 1'b0);
+      #0.2;
+      core_run = 1'b0;
+      applies_before = applies;
+      baseline = timeouts;
+      fork
+        access(1'b1, 12'h100, 32'd400, error, value, cycles);
+        begin
+          #(14.286 * 40 + step * 14.286 / 3.0);
+          core_run = 1'b1;
+        end
+      join
+      cfg_cycles(30);
+      check(error && applies == applies_before && timeouts == baseline + 1,
+            $sformatf("held step %0d: answer %0d, %0d applied, %0d time-out events", step, error,
+                      applies - applies_before, timeouts - baseline));
+      read_expect(12'h100, 32'd512);
+    end
 
     // Core clock stops a few edges after the request rises, and resumes after the time-out
     for (int edges = 0; edges < 5; edges++) begin
