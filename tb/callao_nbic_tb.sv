@@ -759,7 +759,11 @@ module callao_nbic_tb;
     stream.wait_cycles(200);
     narrow_running = 1'b0;
     stopped = cfg_cycle;
-    while (cfg_cycle - stopped < ABSENT_FROM - 3) @(negedge clk_cfg);
+
+    // The read must take the status by the 16th clk_cfg edge after the last clk_narrow rise, in every phase. That
+    // rise may lead the stop by a cycle, and the read is presented, taken, handshaken and answered up to
+    // LOCAL_ANSWER cycles later, so it is presented at the ninth falling edge after the stop.
+    repeat (ABSENT_FROM - LOCAL_ANSWER - 4) @(negedge clk_cfg);
     expect_register(CLOCK_STATUS, 32'h1C);
     while (cfg_cycle - stopped < ABSENT_BY) @(negedge clk_cfg);
     expect_register(CLOCK_STATUS, 32'h14);
