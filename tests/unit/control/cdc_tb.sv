@@ -58,6 +58,7 @@ module cdc_tb;
   int timeouts = 0;
   int applies = 0;
   int applies_before;
+  realtime apply_time = 0.0;
   logic apply_before_edge = 1'b0;
 
   // SATURATION_COUNT by its definition: saturated cycles since the cycle that applied the last read of it, that
@@ -164,7 +165,12 @@ module cdc_tb;
 
   // An access counts as applied at the clk_core edge that takes it, so one whose clock stops first does not count
   always @(negedge clk_core) apply_before_edge = dut.apply;
-  always @(posedge clk_core) if (core_rst_n === 1'b1 && apply_before_edge) applies++;
+  always @(posedge clk_core) begin
+    if (core_rst_n === 1'b1 && apply_before_edge) begin
+      applies++;
+      apply_time = $realtime;
+    end
+  end
 
   always @(posedge clk_core or negedge core_rst_n) begin
     if (core_rst_n !== 1'b1) begin
@@ -465,6 +471,498 @@ module cdc_tb;
     check(value == freq[31:0], $sformatf("read of %03h gave %08h, the core holds %08h", address, value, freq[31:0]));
   endtask
 
+  // Core reset pulses against single accesses
+  realtime taken_time = 0.0;
+  realtime reset_fall [2];
+  int applies_at_fall [2];
+  int cfg_edges = 0;
+  int trial = 0;
+  int flight_okay;
+  int flight_refused;
+  int flight_longest;
+  int queued_trials;
+  int queued_longest;
+
+  realtime level_rise = 0.0;
+
+  always @(posedge clk_cfg) begin
+    cfg_edges++;
+    if (request === 1'b1) taken_time = $realtime;
+  end
+
+  always @(posedge dut.request_level) level_rise = $realtime;
+
+  function automatic string answer_name(input bit error);
+    if (error) return "SLVERR";
+    return "OKAY";
+  endfunction
+
+  function automatic string access_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  // A synchronizer's bits may resolve a cycle apart. With cancel_late set, the cancel bit of the core's request
+  // synchronizer resolves a clk_core cycle after the round echo beside it.
+  bit cancel_late = 1'b0;
+
+  always @(posedge dut.request_cancel) begin
+    if (cancel_late) begin
+      force dut.u_sync_request.d = {dut.round_echo, 1'b0, dut.request_level};
+      @(posedge clk_core);
+      #0.1;
+      release dut.u_sync_request.d;
+    end
+  end
+
+  // The transfer bundle is not synchronized, and reaches the core's flops up to a clk_core cycle after it changes.
+  // A positive bundle_skew holds the old bundle toward the core for that many ns after every change, which only
+  // matters if the core can take a request while the bundle changes.
+  real bundle_skew = 0.0;
+  logic old_write;
+  logic [3:0] old_select;
+  logic [31:0] old_data;
+  logic new_write;
+  logic [3:0] new_select;
+  logic [31:0] new_data;
+
+  always @(negedge clk_cfg) begin
+    old_write = dut.bundle_write;
+    old_select = dut.bundle_select;
+    old_data = dut.bundle_data;
+  end
+
+  always @(posedge clk_cfg) begin
+    if (bundle_skew > 0.0) begin
+      #0.01;
+      new_write = dut.bundle_write;
+      new_select = dut.bundle_select;
+      new_data = dut.bundle_data;
+      if (new_write !== old_write || new_select !== old_select || new_data !== old_data) begin
+        force dut.bundle_write = old_write;
+        force dut.bundle_select = old_select;
+        force dut.bundle_data = old_data;
+        #(bundle_skew);
+        force dut.bundle_write = new_write;
+        force dut.bundle_select = new_select;
+        force dut.bundle_data = new_data;
+        release dut.bundle_write;
+        release dut.bundle_select;
+        release dut.bundle_data;
+      end
+    end
+  end
+
+  task automatic reset_pulse(input int index, input real width);
+    core_reset_pin = 1'b0;
+    reset_fall[index] = $realtime;
+    applies_at_fall[index] = applies;
+    #(width);
+    core_reset_pin = 1'b1;
+  endtask
+
+  // An access to FREQ_0 that met core resets, checked once nothing more can happen to it. held is the value that
+  // FREQ_0 had before the first reset, and events counts the time-out events up to two cycles after the answer.
+  task automatic check_met(input string label, input bit write, input logic [31:0] data, input logic [31:0] held,
+                           input int resets, input realtime taken, input bit error, input logic [31:0] value,
+                           input int cycles, input int applies_before, input int events);
+    int applied;
+    logic [31:0] expected;
+    string answer;
+    applied = applies - applies_before;
+    answer = answer_name(error);
+    check(applied <= 1, $sformatf("%s: %s, applied %0d times", label, answer, applied));
+    check(error == (applied == 0), $sformatf("%s: %s but %0d applied", label, answer, applied));
+    check(cycles <= 64, $sformatf("%s: %s after %0d clk_cfg cycles", label, answer, cycles));
+    for (int i = 0; i < resets; i++) begin
+      if (taken < reset_fall[i])
+        check(applies == applies_at_fall[i], $sformatf("%s: %s, applied %0.3f ns after reset %0d fell", label,
+                                                       answer, apply_time - reset_fall[i], i + 1));
+    end
+
+    if (write) begin
+      expected = (applied != 0 && apply_time > reset_fall[resets - 1]) ? data : 32'd0;
+      check(freq[31:0] == expected, $sformatf("%s: %s, FREQ_0 holds %08h, expected %08h", label, answer, freq[31:0],
+                                              expected));
+    end else if (!error) begin
+      expected = apply_time < reset_fall[0] ? held : 32'd0;
+      check(value == expected, $sformatf("%s: OKAY with %08h, expected %08h", label, value, expected));
+    end
+
+    // A refusal comes at the edge that samples the request, and every SLVERR after that is of an access that the
+    // crossing took, which raises exactly one time-out event
+    check(events == (error && cycles > 1), $sformatf("%s: %s after %0d cycles with %0d time-out events", label, answer,
+                                                      cycles, events));
+  endtask
+
+  // One access to FREQ_0 with a core reset pulse offset ns from the clk_cfg edge that takes it, and optionally a
+  // second pulse gap ns after the core's synchronizer has released the first
+  task automatic access_met(input bit write, input real offset, input real width, input int resets, input real gap,
+                            input real second_width);
+    logic [31:0] data;
+    logic [31:0] held;
+    logic [31:0] value;
+    bit error;
+    int cycles;
+    int applies_before;
+    int timeouts_before;
+    int events;
+    realtime taken;
+    realtime answered;
+    string label;
+    trial++;
+    data = 32'hC000_0000 + 32'(trial);
+    held = 32'h3000_0000 + 32'(trial);
+    label = $sformatf("%s with a %0.1f ns core reset %0.3f ns from its edge", access_name(write), width, offset);
+    if (resets > 1) label = $sformatf("%s, then a %0.1f ns one %0.1f ns after its release", label, second_width, gap);
+    if (!write) write_ok(12'h200, held);
+    cfg_cycles(2);
+
+    @(negedge clk_cfg);
+    applies_before = applies;
+    timeouts_before = timeouts;
+    fork
+      begin
+        repeat (3) @(negedge clk_cfg);
+        access(write, 12'h200, data, error, value, cycles);
+        answered = $realtime - CFG_HALF;
+      end
+      begin
+        #(9.0 * CFG_HALF + offset);
+        reset_pulse(0, width);
+        if (resets > 1) begin
+          wait (core_rst_n === 1'b1);
+          #(gap);
+          reset_pulse(1, second_width);
+        end
+      end
+    join
+    taken = taken_time;
+    cfg_cycles(2);
+    events = timeouts - timeouts_before;
+
+    // Nothing may follow the answer
+    cfg_cycles(70);
+    check(timeouts - timeouts_before == events, $sformatf("%s: time-out event after the answer", label));
+    check_met(label, write, data, held, resets, taken, error, value, cycles, applies_before, events);
+
+    // A running core answers an access that the round cancelled long before the time-out's own cancel
+    if (taken < reset_fall[0] && reset_fall[0] < answered) begin
+      if (error) flight_refused++;
+      else       flight_okay++;
+      if (cycles > flight_longest) flight_longest = cycles;
+      check(cycles < 52, $sformatf("%s: in flight, answered after %0d cycles", label, cycles));
+    end
+    read_after_cut(12'h200);
+  endtask
+
+  // A second access presented while the first one's acknowledge is still up, met by a core reset pulse offset ns
+  // from the clk_cfg edge that takes it. Until it has crossed, it can only be refused. The round of a reset that
+  // falls up to about three cycles before that edge arrives while the access waits, which is why the sweep starts
+  // four cycles before it.
+  task automatic queued_met(input bit write, input real offset, input real width);
+    logic [31:0] data;
+    logic [31:0] held;
+    logic [31:0] value;
+    bit error;
+    bit first_error;
+    bit queued;
+    bit crossed;
+    int cycles;
+    int first_cycles;
+    int applies_before;
+    int applies_first;
+    int timeouts_before;
+    int events;
+    realtime taken;
+    string label;
+    trial++;
+    data = 32'hD000_0000 + 32'(trial);
+    held = 32'h4000_0000 + 32'(trial);
+    write_ok(12'h200, held);
+    cfg_cycles(2);
+
+    // The first request rises at the next falling edge and is answered about seven cycles later, and the second
+    // one rises a cycle after that and is taken half a cycle later. The label gives the offset from the edge that
+    // took it.
+    @(negedge clk_cfg);
+    applies_before = applies;
+    fork
+      begin
+        access(1'b1, 12'h220, 32'h5000_0000 + 32'(trial), first_error, value, first_cycles);
+        applies_first = applies;
+        timeouts_before = timeouts;
+        fork
+          access(write, 12'h200, data, error, value, cycles);
+          begin
+            wait (request === 1'b1);
+            queued = dut.acknowledge_seen === 1'b1;
+          end
+        join
+      end
+      begin
+        #(19.0 * CFG_HALF + offset);
+        reset_pulse(0, width);
+      end
+    join
+    taken = taken_time;
+    crossed = level_rise >= taken && level_rise < reset_fall[0];
+    label = $sformatf("queued %s with a %0.1f ns core reset %0.3f ns from its edge", access_name(write), width,
+                      reset_fall[0] - taken);
+    cfg_cycles(2);
+    events = timeouts - timeouts_before;
+    cfg_cycles(70);
+    check(first_error == (applies_first == applies_before), $sformatf("%s: first access %s with %0d applied",
+                                                                       label, answer_name(first_error),
+                                                                       applies_first - applies_before));
+    check(queued, $sformatf("%s: the first acknowledge was down when it was presented", label));
+    check(timeouts - timeouts_before == events, $sformatf("%s: time-out event after the answer", label));
+    if (!crossed) begin
+      queued_trials++;
+      if (cycles > queued_longest) queued_longest = cycles;
+      check(error && applies == applies_first && cycles <= 64 && (reset_fall[0] < taken || events == 1),
+            $sformatf("%s, before it crossed: %s after %0d cycles, %0d applied, %0d time-out events", label,
+                      answer_name(error), cycles, applies - applies_first, events));
+      check(freq[31:0] == 32'd0, $sformatf("%s, before it crossed: FREQ_0 holds %08h", label, freq[31:0]));
+      if (reset_fall[0] < taken)
+        check_met(label, write, data, held, 1, taken, error, value, cycles, applies_first, events);
+    end else begin
+      check_met(label, write, data, held, 1, taken, error, value, cycles, applies_first, events);
+    end
+    read_after_cut(12'h200);
+  endtask
+
+  // A second access queued behind the first one's acknowledge while clk_core stops, the clock returning resume
+  // clk_cfg cycles after the stop. Into the hold it can only be refused, and without the hold model it either
+  // completes or times out. Either way the crossing must recover once the core runs again.
+  task automatic queued_stopped(input real resume, input bit hold);
+    logic [31:0] held;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit error;
+    bit queued;
+    int cycles;
+    int applies_before;
+    int timeouts_before;
+    int events;
+    string label;
+    string answer;
+    trial++;
+    held = 32'h7000_0000 + 32'(trial);
+    data = 32'hE000_0000 + 32'(trial);
+    label = $sformatf("write queued behind a stopped clock, resumed after %0.2f cycles", resume);
+    if (!hold) label = {label, " without the hold model"};
+    write_ok(12'h200, held);
+    cfg_cycles(4);
+
+    hold_model = hold;
+    access(1'b1, 12'h220, 32'h5000_0000 + 32'(trial), error, value, cycles);
+    check(!error, $sformatf("%s: first access refused", label));
+    wait (clk_core == 1'b0);
+    #0.2;
+    core_run = 1'b0;
+    applies_before = applies;
+    timeouts_before = timeouts;
+    fork
+      access(1'b1, 12'h200, data, error, value, cycles);
+      begin
+        wait (request === 1'b1);
+        queued = dut.acknowledge_seen === 1'b1;
+        #(resume * 2.0 * CFG_HALF - 2.0 * CFG_HALF);
+        core_run = 1'b1;
+      end
+    join
+    cfg_cycles(2);
+    events = timeouts - timeouts_before;
+    cfg_cycles(70);
+    hold_model = 1'b1;
+    answer = answer_name(error);
+    if (hold) expected = 32'd0;
+    else      expected = error ? held : data;
+    check(queued, $sformatf("%s: the first acknowledge was down when it was presented", label));
+    check((error || !hold) && cycles <= 64 && applies == applies_before + !error && events == error &&
+          freq[31:0] == expected,
+          $sformatf("%s: %s after %0d cycles, %0d applied, %0d time-out events, FREQ_0 %08h", label, answer, cycles,
+                    applies - applies_before, events, freq[31:0]));
+
+    // The core has run for more than the recovery time by now
+    access(1'b0, 12'h200, 32'd0, error, value, cycles);
+    check(!error && value == expected, $sformatf("%s: read %s with %08h 70 cycles after the answer", label,
+                                                 answer_name(error), value));
+
+    // A port that stays refused is freed by a clk_cfg reset, so that the cases after this one still run
+    if (error) begin
+      @(negedge clk_cfg);
+      cfg_rst_n = 1'b0;
+      cfg_cycles(2);
+      cfg_rst_n = 1'b1;
+      cfg_cycles(4);
+    end
+    read_after_cut(12'h200);
+  endtask
+
+  // A clk_cfg reset with an access in flight, and a read of FREQ_0 at once after it. The clock stops after the
+  // core's edges-th rising edge since the request rose, for stop clk_cfg cycles, and the reset follows lead cycles
+  // later. With stop 0 the clock runs, and the reset falls delay ns after that edge. The cut access is a write of
+  // FREQ_0, or a read of FREQ_1 holding another value.
+  int follower_longest = 0;
+  string follower_longest_case;
+  int follower_refused_longest = 0;
+  string follower_refused_case;
+  int follower_running_longest = 0;
+  string follower_running_case;
+  int cut_trials;
+  bit release_at_edge = 1'b0;
+  bit control_done;
+  bit cut_answered;
+
+  task automatic cut_then_read(input bit cut_write, input int edges, input int lead, input real stop,
+                               input real delay);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit error;
+    int cycles;
+    int applies_before;
+    int applies_presented;
+    int timeouts_before;
+    int cut_applied;
+    realtime stopped_at;
+    realtime presented;
+    realtime resume_at;
+    string label;
+    trial++;
+    old_value = 32'h6000_0000 + 32'(trial);
+    new_value = 32'h9000_0000 + 32'(trial);
+    if (stop > 0)
+      label = $sformatf("%s cut by a clk_cfg reset %0d cycles after a stop of %0.2f cycles at core edge %0d",
+                        access_name(cut_write), lead, stop, edges);
+    else
+      label = $sformatf("%s cut by a clk_cfg reset %0.1f ns after core edge %0d", access_name(cut_write), delay,
+                        edges);
+    if (release_at_edge) label = {label, ", released at the second clk_cfg edge"};
+    write_ok(12'h200, old_value);
+    if (!cut_write) write_ok(12'h220, new_value);
+    cfg_cycles(4);
+
+    applies_before = applies;
+    control_done = 1'b0;
+    cut_answered = 1'b0;
+    fork
+      begin
+        access(cut_write, cut_write ? 12'h200 : 12'h220, new_value, error, value, cycles);
+        cut_answered = 1'b1;
+      end
+      begin
+        wait (dut.request_level === 1'b1);
+        repeat (edges) @(posedge clk_core);
+        if (stop > 0) begin
+          wait (clk_core == 1'b0);
+          #0.2;
+          core_run = 1'b0;
+          stopped_at = $realtime;
+          repeat (lead) @(negedge clk_cfg);
+          #3;
+        end else begin
+          #(delay);
+        end
+        cfg_rst_n = 1'b0;
+        if (release_at_edge) begin
+          repeat (2) @(posedge clk_cfg);
+          #0.1;
+        end else begin
+          #30;
+        end
+        cfg_rst_n = 1'b1;
+        control_done = 1'b1;
+      end
+    join_any
+    wait (control_done);
+    disable fork;
+    request = 1'b0;
+    if (!cut_answered) cut_trials++;
+    if (stop > 0) begin
+      resume_at = stopped_at + stop * 2.0 * CFG_HALF;
+      fork
+        begin
+          #(resume_at - $realtime);
+          core_run = 1'b1;
+        end
+      join_none
+    end
+
+    // The follower, presented in the first cycle after the reset
+    timeouts_before = timeouts;
+    applies_presented = applies;
+    presented = $realtime;
+    access(1'b0, 12'h200, 32'd0, error, value, cycles);
+    if (stop < 13.0 && cycles > follower_longest) begin
+      follower_longest = cycles;
+      follower_longest_case = label;
+    end
+    if (stop == 0.0 && cycles > follower_running_longest) begin
+      follower_running_longest = cycles;
+      follower_running_case = label;
+    end
+    if (stop >= 13.0 && cycles > follower_refused_longest) begin
+      follower_refused_longest = cycles;
+      follower_refused_case = label;
+    end
+    cfg_cycles(70);
+    cut_applied = applies - applies_before - (error ? 0 : 1);
+    expected = (cut_write && cut_applied == 1) ? new_value : old_value;
+    if (stop < 13.0) begin
+      check(!error && value == expected && freq[31:0] == expected,
+            $sformatf("%s: the read gave %s with %08h, FREQ_0 holds %08h, expected %08h", label,
+                      answer_name(error), value, freq[31:0], expected));
+      check(cut_applied == 0 || cut_applied == 1, $sformatf("%s: %0d applied", label, applies - applies_before));
+      check(apply_time > presented, $sformatf("%s: the read was answered without being applied", label));
+    end else begin
+      check(error && cycles <= 64 && applies == applies_presented,
+            $sformatf("%s: the read gave %s after %0d cycles with %0d applied", label, answer_name(error),
+                      cycles, applies - applies_presented));
+    end
+    check(timeouts - timeouts_before == (stop < 13.0 ? 0 : 1),
+          $sformatf("%s: %0d time-out events", label, timeouts - timeouts_before));
+    read_after_cut(12'h200);
+  endtask
+
+  // Accesses to DELAY in every clk_cfg cycle until one is answered OKAY, and the clk_cfg rising edges from the call
+  // to that answer. A refused access answers at the edge that takes it, so the request stands for the next edge.
+  task automatic first_okay(output int edges);
+    int start;
+    bit okay;
+    int waited;
+    start = cfg_edges;
+    okay = 1'b0;
+    waited = 0;
+    access_address = 12'h100;
+    access_write = 1'b0;
+    @(negedge clk_cfg);
+    request_write = 1'b0;
+    request_address = 12'h100;
+    request_data = 32'd0;
+    while (!okay && waited < 200) begin
+      request = 1'b1;
+      @(negedge clk_cfg);
+      waited++;
+      if (!response) begin
+        request = 1'b0;
+        while (!response && waited < 200) begin
+          @(negedge clk_cfg);
+          waited++;
+        end
+        okay = !response_error;
+        if (okay) check(response_data == 32'd512, $sformatf("first read after a core reset gave %08h", response_data));
+      end
+    end
+    request = 1'b0;
+    check(okay, "no access answered OKAY within 200 clk_cfg cycles of a core reset's release");
+    edges = cfg_edges - start;
+  endtask
+
   bit error;
   logic [31:0] value;
   int cycles;
@@ -479,6 +977,9 @@ module cdc_tb;
   int count_total;
   int saturated_before;
   int count_gap;
+  string kind;
+  real pulse_widths [4] = '{1.0, 4.0, 9.0, 20.0};
+  real second_gaps [6] = '{0.5, 2.9, 6.1, 11.3, 17.9, 24.7};
 
   initial begin
     #0.1;
@@ -859,6 +1360,139 @@ module cdc_tb;
       cut_read(0.65 - 0.1 * step, "verdict first");
     end
 
+    // Short core resets around an access, from three cycles before the edge that takes it to twelve after
+    foreach (pulse_widths[w]) begin
+      for (int write = 1; write >= 0; write--) begin
+        flight_okay = 0;
+        flight_refused = 0;
+        flight_longest = 0;
+        for (real offset = -3.0 * 2.0 * CFG_HALF; offset < 12.0 * 2.0 * CFG_HALF; offset += 1.3)
+          access_met(write, offset, pulse_widths[w], 1, 0.0, 0.0);
+        kind = {access_name(write), "s"};
+        $display("%s with %0.1f ns core resets: %0d in flight answered OKAY, %0d SLVERR, longest answer %0d cycles",
+                 kind, pulse_widths[w], flight_okay, flight_refused, flight_longest);
+        check(flight_okay > 0 && flight_refused > 0,
+              $sformatf("%0.1f ns core resets: the sweep did not reach both verdicts", pulse_widths[w]));
+      end
+    end
+
+    // Late cancel bit
+    cancel_late = 1'b1;
+    for (int write = 1; write >= 0; write--) begin
+      flight_okay = 0;
+      flight_refused = 0;
+      flight_longest = 0;
+      for (real offset = -3.0 * 2.0 * CFG_HALF; offset < 12.0 * 2.0 * CFG_HALF; offset += 1.3) begin
+        access_met(write, offset, 1.0, 1, 0.0, 0.0);
+        access_met(write, offset, 9.0, 1, 0.0, 0.0);
+      end
+      kind = {access_name(write), "s"};
+      $display("%s with core resets and a late cancel: %0d in flight answered OKAY, %0d SLVERR, longest answer %0d cycles",
+               kind, flight_okay, flight_refused, flight_longest);
+      check(flight_okay > 0 && flight_refused > 0, "late cancel: the sweep did not reach both verdicts");
+    end
+    cancel_late = 1'b0;
+
+    // Two short core resets, the second one soon after the core's synchronizer has released the first
+    for (int write = 1; write >= 0; write--) begin
+      flight_okay = 0;
+      flight_refused = 0;
+      flight_longest = 0;
+      foreach (second_gaps[g]) begin
+        for (real offset = -1.0 * 2.0 * CFG_HALF; offset < 8.0 * 2.0 * CFG_HALF; offset += 2.1) begin
+          access_met(write, offset, 1.0, 2, second_gaps[g], 1.0);
+          access_met(write, offset, 4.0, 2, second_gaps[g], 9.0);
+        end
+      end
+      kind = {access_name(write), "s"};
+      $display("%s with two core resets: %0d in flight answered OKAY, %0d SLVERR, longest answer %0d cycles", kind,
+               flight_okay, flight_refused, flight_longest);
+      check(flight_okay > 0 && flight_refused > 0, "two core resets: the sweep did not reach both verdicts");
+    end
+
+    // A queued access met by a short core reset
+    for (int write = 1; write >= 0; write--) begin
+      queued_trials = 0;
+      queued_longest = 0;
+      for (real offset = -4.0 * 2.0 * CFG_HALF; offset < 6.0 * 2.0 * CFG_HALF; offset += 0.9) begin
+        queued_met(write, offset, 1.0);
+        queued_met(write, offset, 6.0);
+      end
+      kind = {access_name(write), "s"};
+      $display("queued %s: %0d met a core reset before crossing, longest answer %0d clk_cfg cycles", kind,
+               queued_trials, queued_longest);
+      check(queued_trials > 0, "no queued access met a core reset before crossing");
+    end
+
+    // A queued access behind a stopped clock, resumed around the time-out
+    for (int hold = 1; hold >= 0; hold--)
+      for (int step = 0; step <= 90; step++)
+        queued_stopped(40.0 + step / 3.0, hold);
+
+    // clk_cfg reset with clk_core stopped for less than the hold, and a read at once after it
+    cut_trials = 0;
+    for (int cut_write = 1; cut_write >= 0; cut_write--) begin
+      for (int edges = 0; edges <= 5; edges++) begin
+        for (int lead = 1; lead <= 2; lead++) begin
+          cut_then_read(cut_write, edges, lead, 6, 0.0);
+          cut_then_read(cut_write, edges, lead, 12, 0.0);
+        end
+        cut_then_read(cut_write, edges, 1, 100, 0.0);
+        for (real delay = 0.3; delay < 2.0 * CORE_HALF; delay += 0.9) begin
+          cut_then_read(cut_write, edges, 0, 0, delay);
+          release_at_edge = 1'b1;
+          cut_then_read(cut_write, edges, 0, 0, delay);
+          release_at_edge = 1'b0;
+        end
+      end
+    end
+
+    // Clock stopped just after the core's request synchronizer rose, and back around the follower's request
+    bundle_skew = 3.0;
+    for (int cut_write = 1; cut_write >= 0; cut_write--)
+      for (real stop = 3.0; stop < 7.0; stop += 0.9 / (2.0 * CFG_HALF)) cut_then_read(cut_write, 2, 1, stop, 0.0);
+    bundle_skew = 0.0;
+
+    $display("clk_cfg reset followers: %0d accesses cut, longest OKAY %0d clk_cfg cycles (%s)", cut_trials,
+             follower_longest, follower_longest_case);
+    $display("clk_cfg reset followers with the clock running: longest OKAY %0d clk_cfg cycles (%s)",
+             follower_running_longest, follower_running_case);
+    $display("clk_cfg reset followers with the clock held: longest SLVERR %0d clk_cfg cycles (%s)",
+             follower_refused_longest, follower_refused_case);
+    check(cut_trials > 0, "no access was cut by a clk_cfg reset");
+
+    // First OKAY after a core reset's release, over two clk_cfg periods of release phases
+    for (int pulse = 0; pulse <= 1; pulse++) begin
+      int edges;
+      int longest;
+      real longest_phase;
+      longest = 0;
+      longest_phase = 0.0;
+      for (real phase = 0.0; phase < 4.0 * CFG_HALF; phase += 0.357) begin
+        @(posedge clk_cfg);
+        if (pulse == 0) begin
+          core_reset_pin = 1'b0;
+          cfg_cycles(4);
+          #(phase);
+        end else begin
+          #(phase);
+          core_reset_pin = 1'b0;
+          #1.0;
+        end
+        core_reset_pin = 1'b1;
+        first_okay(edges);
+        if (edges > longest) begin
+          longest = edges;
+          longest_phase = phase;
+        end
+        cfg_cycles(10);
+      end
+      kind = "1 ns";
+      if (pulse == 0) kind = "four-cycle";
+      $display("first OKAY after a %s core reset: at most %0d clk_cfg edges after rst_core_n rises (release %0.3f ns after a clk_cfg edge)",
+               kind, longest, longest_phase);
+    end
+
     $display("longest recovery: %0d clk_cfg cycles", recovery_cycles);
     if (errors == 0) $display("PASS cdc_tb");
     else $fatal(1, "FAIL cdc_tb: %0d errors", errors);
@@ -866,7 +1500,7 @@ module cdc_tb;
   end
 
   initial begin
-    #1000000;
+    #40_000_000;
     $fatal(1, "FAIL cdc_tb: watchdog");
   end
 
