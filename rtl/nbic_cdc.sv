@@ -271,9 +271,9 @@ module nbic_cdc #(
             if (raise) begin
               queued <= 1'b0;
               state  <= BUSY;
-            end else if (!request_level && !acknowledge_seen && !request_cancel && !cancel_recent) begin
-              state <= IDLE;
-              if (!queued) recovering <= 1'b0;
+            end else if (!request_level && !acknowledge_seen && !request_cancel && !cancel_recent && !queued) begin
+              state      <= IDLE;
+              recovering <= 1'b0;
             end
           end
           default: ;
