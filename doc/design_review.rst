@@ -230,7 +230,8 @@ Release 1.4
 Release 1.3, simulated at its ports with one and with three trackers, failed the cases F1 to F8 below. Release 1.4
 mends them in the RTL and is laid out anew. The mended plan of the crossing, the resets and the settings was then
 reviewed in one round by one reviewer who had no part in it and was given only the requirements and the plan
-(V1 to V7).
+(V1 to V7). Later cases of the registers run found that release 1.4's mends of F2 and V1 still failed, and release
+1.5 mends them again, in the RTL and with a new layout. Both rows give release 1.5's fix.
 
 .. list-table::
    :header-rows: 1
@@ -253,12 +254,15 @@ reviewed in one round by one reviewer who had no part in it and was given only t
      - An access taken as rst_core_n fell, or just before a stop of the clock in force, was applied after the reset
        and answered OKAY.
      - serious
-     - After a core reset the core takes no request raised before it, except to discard it once cancelled, and the
-       crossing cancels an access in flight when it sees the core in reset.
-     - The registers run, access_before_core_reset (resets 0.1 to 3.6 clk_cfg cycles after the handshake) and
-       access_over_clock_stop (stops of 15 to 36 cycles). Open: its section on short core resets before the
-       crossing raises the request fails in 70 of 80 trials, since such a reset is neither seen by the crossing nor
-       met by the request in the core.
+     - Every core reset opens a reset round once the core runs again. The crossing cancels the access in flight,
+       answers SLVERR at once to one waiting to cross and echoes the round a cycle after the cancel, and the core
+       takes no request until it sees the echo (release 1.5). The crossing also cancels an access in flight when it
+       sees the core in reset.
+     - The registers run, access_before_core_reset (resets 0.1 to 3.6 clk_cfg cycles after the handshake),
+       access_over_clock_stop (stops of 15 to 36 cycles) and its section on short core resets before the crossing
+       raises the request, which failed in 70 of 80 trials on release 1.4's RTL and passes on release 1.5's. cdc_tb
+       sweeps core reset pulses of 1 to 20 ns from 3 cycles before to 12 after the handshake, pairs of resets 0.5
+       to 24.7 ns apart, and queued accesses met by a reset before they cross.
    * - F3
      - A read that the core applied just before rst_core_n was answered SLVERR and set IRQ_STATUS[11], because the
        reset cleared the acknowledge and the answer.
@@ -298,16 +302,16 @@ reviewed in one round by one reviewer who had no part in it and was given only t
      - After a clk_cfg reset alone, an acknowledge of the access cut by the reset could be taken as the answer to
        the next access, and a cancel kept over the reset could meet the next request.
      - serious
-     - For the first case, the crossing waits three cycles after the reset's release, and its acknowledge
-       synchronizer first samples the core at least 28.6 ns after the reset asserts. A core that caught the
-       request raises its acknowledge at most three clk_core cycles after the request rose (26.8 ns in NARROW), so
-       the crossing sees it and waits for it to fall. For the second, the cancel falls only after the acknowledge
-       has, and the next request rises two cycles later.
+     - A clk_cfg reset leaves the request raised, and the crossing cancels it and lowers it only once the core has
+       acknowledged it (release 1.5). The acknowledge synchronizer runs through the reset, so no priming wait is
+       needed. The next access waits in the queue until the acknowledge and then the cancel have fallen, and its
+       words are loaded as its request rises.
      - cdc_tb cut_write and cut_read, and the registers run's section on a clk_cfg reset in a stop of the core
-       clock, which fails in 5 of 210 trials: a clock stopped too briefly to hold the core keeps the cut request in
-       the core's synchronizer, and its acknowledge comes after the wait. Open, with a second window if that
-       synchronizer resolves a cycle late on a request raised less than about 7 ns before the reset. The second
-       case rests on reasoning, since no test queues an access behind a cancel kept over a clk_cfg reset.
+       clock, which failed in 5 of 210 trials on release 1.4's RTL and passes on release 1.5's. cdc_tb also cuts
+       378 accesses by a clk_cfg reset, with the core clock running or stopped for 6 to 100 cycles and the bundle
+       reaching the core up to 3 ns late, and checks that the next read gets its own answer. Its queue behind a
+       stopped clock found that a queued access whose slot came too late left the crossing refusing every access
+       after its time-out, in release 1.4's RTL too, which release 1.5 mends.
    * - V2
      - The plan let a cancel raised by a core reset answer SLVERR at once, although the core may have applied the
        access.

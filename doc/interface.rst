@@ -221,7 +221,8 @@ of the address handshake, which the text below calls at once.
 A core access is refused at once while the crossing sees the core in reset. It sees a core reset two to three
 clk_cfg cycles after the reset asserts, and its release up to three cycles after the core's reset synchronizer has
 released. Every core reset, however short, also opens a reset round once the core runs again, and core accesses are
-refused at once until the crossing has closed it, about six clk_cfg cycles later. An access taken before the
+refused at once until the crossing has closed it. In the crossing's unit testbench (cdc_tb), the first access
+answered OKAY after a core reset came at most 20 clk_cfg cycles after rst_core_n rose. An access taken before the
 crossing sees the reset is cancelled and takes the core's own verdict, OKAY if the core applied it before the reset
 and SLVERR otherwise, and an access that is taken but still waiting to cross when the round opens is answered SLVERR
 at once. A core held in reset by a stopped clock (section Local registers) is the same as a core in reset. An
