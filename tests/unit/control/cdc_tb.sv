@@ -963,6 +963,300 @@ module cdc_tb;
     edges = cfg_edges - start;
   endtask
 
+  // Status events at every clk_cfg edge, in a clk_cfg reset too, against the ones that IRQ_STATUS can take
+  int saturation_pulses = 0;
+  int gain_pulses = 0;
+  int loss_pulses = 0;
+  int separation_pulses = 0;
+  realtime pulse_time = 0.0;
+  int pulse_edges = 0;
+
+  always @(negedge clk_cfg) begin
+    if (cfg_power_rst_n === 1'b1) begin
+      saturation_pulses += saturation_event;
+      gain_pulses += $countones(lock_gained);
+      loss_pulses += $countones(lock_lost);
+      separation_pulses += separation_event;
+      if (saturation_event || lock_gained != '0 || lock_lost != '0) begin
+        pulse_time = $realtime;
+        pulse_edges = cfg_edges;
+      end
+    end
+  end
+
+  // Toggle spacing
+  logic toggle_last = 1'bx;
+  int toggle_cycles = 0;
+
+  always @(negedge clk_core) begin
+    toggle_cycles++;
+    if (dut.saturation_toggle !== toggle_last) begin
+      if (toggle_last !== 1'bx && toggle_cycles < 8)
+        check(1'b0, $sformatf("saturation toggle changed %0d clk_core cycles after its last change", toggle_cycles));
+      toggle_cycles = 0;
+      toggle_last = dut.saturation_toggle;
+    end
+  end
+
+  // Two saturated samples inside one spacing window of the toggle, so that the second one waits for its turn. The
+  // second one comes later cycles after the first one's event has been seen (and, with counted set, after a read of
+  // SATURATION_COUNT has applied), and a core reset of width ns falls delay ns after the edge that took it. beyond
+  // is set once the reset falls after the turn.
+  int waiting_trials = 0;
+  int waiting_missed = 0;
+  int waiting_spacings [8];
+  int turn_edges;
+
+  task automatic waiting_sample(input bit counted, input int later, input real delay, input real width,
+                                output bit beyond);
+    int base;
+    int reads_before;
+    int first_count;
+    int spacing;
+    realtime turn;
+    logic [31:0] value;
+    string label;
+    waiting_trials++;
+    cfg_cycles(2);
+    base = saturations;
+    reads_before = count_reads;
+    first_count = -1;
+    spacing = 0;
+    fork
+      if (counted) begin
+        read_count(value);
+        first_count = value;
+      end
+      begin
+        if (counted) @(posedge dut.request_level);
+        @(negedge clk_core);
+        saturation = 1'b1;
+        @(posedge clk_core);
+        turn = $realtime + 8.0 * 2.0 * CORE_HALF;
+        fork
+          begin
+            #(8.0 * 2.0 * CORE_HALF - 0.01);
+            turn_edges = cfg_edges;
+          end
+        join_none
+        @(negedge clk_core);
+        saturation = 1'b0;
+        while (saturations == base || (counted && count_reads == reads_before)) begin
+          @(posedge clk_core);
+          spacing++;
+          @(negedge clk_core);
+        end
+        repeat (later) begin
+          @(posedge clk_core);
+          spacing++;
+          @(negedge clk_core);
+        end
+        saturation = 1'b1;
+        @(posedge clk_core);
+        spacing++;
+        fork
+          begin
+            #(delay);
+            core_reset_pin = 1'b0;
+            #(width);
+            core_reset_pin = 1'b1;
+          end
+          begin
+            @(negedge clk_core);
+            saturation = 1'b0;
+          end
+        join
+      end
+    join
+    label = $sformatf("second saturated sample %0d cycles after the first", spacing);
+    if (counted) label = {label, " and a read between them"};
+    label = $sformatf("%s, %0.1f ns core reset %0.2f ns after it", label, width, delay);
+    beyond = delay > (8 - spacing) * 2.0 * CORE_HALF;
+    if (spacing < 8) waiting_spacings[spacing]++;
+    check(spacing < 8, $sformatf("%s: the second sample came after the spacing window", label));
+    cfg_cycles(12);
+    if (saturations != base + 2) waiting_missed++;
+    check(saturations == base + 2, $sformatf("%s: %0d saturation events, expected 2", label, saturations - base));
+    // A toggle at the turn passes both synchronizer flops before its event, so an early one shows fewer edges
+    check(pulse_edges - turn_edges >= 2 && pulse_time < turn + 3.0 * 2.0 * CFG_HALF,
+          $sformatf("%s: the last event came %0.3f ns and %0d clk_cfg edges after the turn", label,
+                    pulse_time - turn, pulse_edges - turn_edges));
+
+    // The core reset returns the count to 0, and the waiting sample came before it
+    cfg_cycles(24);
+    if (counted) begin
+      check(first_count == 1, $sformatf("%s: the read between the samples gave %0d", label, first_count));
+      read_count(value);
+      check(value == 32'd0, $sformatf("%s: SATURATION_COUNT after the core reset reads %0d", label, value));
+    end
+  endtask
+
+  // A status change offset clk_core cycles from the release of a clk_cfg reset of length clk_cfg cycles. kind 0 is
+  // a saturated sample, 1 a lock gain and 2 a lock loss of tracker 0. The reset rises 0.1 ns after a clk_cfg edge,
+  // as the reset synchronizer's output does. The change must raise exactly one event, and the reset none.
+  string status_name [3] = '{"saturation", "lock gain", "lock loss"};
+  int status_trials [3];
+  int status_recorded [3];
+  int status_in_reset [3];
+  int status_lost_from [3];
+  int status_lost_to [3];
+
+  task automatic status_over_cfg_reset(input int kind, input int offset, input int length);
+    int saturations_before;
+    int gains_before;
+    int losses_before;
+    int separations_before;
+    int saturation_pulses_before;
+    int gain_pulses_before;
+    int loss_pulses_before;
+    int separation_pulses_before;
+    int expected [3];
+    int recorded;
+    realtime reset_fall;
+    realtime reset_rise;
+    realtime change_edge;
+    string label;
+    label = $sformatf("%s %0d clk_core cycles from the release of a %0d-cycle clk_cfg reset", status_name[kind],
+                      offset, length);
+    status_trials[kind]++;
+
+    // Settle the lock state ahead of the trial
+    locked[0] = kind == 2;
+    cfg_cycles(10);
+
+    saturations_before = saturations;
+    gains_before = lock_gains;
+    losses_before = lock_losses;
+    separations_before = separations;
+    saturation_pulses_before = saturation_pulses;
+    gain_pulses_before = gain_pulses;
+    loss_pulses_before = loss_pulses;
+    separation_pulses_before = separation_pulses;
+    @(posedge clk_cfg);
+    reset_rise = $realtime + (length + 8) * 2.0 * CFG_HALF + 0.1;
+    reset_fall = reset_rise - 0.1 - length * 2.0 * CFG_HALF + 3.0;
+    fork
+      begin
+        #(reset_fall - $realtime);
+        cfg_rst_n = 1'b0;
+        #(reset_rise - $realtime);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        #(reset_rise + offset * 2.0 * CORE_HALF - $realtime);
+        @(negedge clk_core);
+        change_edge = $realtime + CORE_HALF;
+        if (kind == 0) begin
+          saturation = 1'b1;
+          @(negedge clk_core);
+          saturation = 1'b0;
+        end else begin
+          locked[0] = kind == 1;
+        end
+      end
+    join
+    cfg_cycles(10);
+
+    expected = '{0, 0, 0};
+    expected[kind] = 1;
+    check(saturation_pulses - saturation_pulses_before == expected[0] &&
+          gain_pulses - gain_pulses_before == expected[1] && loss_pulses - loss_pulses_before == expected[2] &&
+          separation_pulses == separation_pulses_before,
+          $sformatf("%s: %0d saturation, %0d lock gain, %0d lock loss and %0d separation events", label,
+                    saturation_pulses - saturation_pulses_before, gain_pulses - gain_pulses_before,
+                    loss_pulses - loss_pulses_before, separation_pulses - separation_pulses_before));
+    check(pulse_time > change_edge && pulse_time - change_edge < 3.0 * 2.0 * CFG_HALF,
+          $sformatf("%s: event %0.3f ns after the clk_core edge that took the change", label,
+                    pulse_time - change_edge));
+    case (kind)
+      0: recorded = saturations - saturations_before;
+      1: recorded = lock_gains - gains_before;
+      default: recorded = lock_losses - losses_before;
+    endcase
+    if (change_edge > reset_rise)
+      check(recorded == 1, $sformatf("%s: the change came %0.3f ns after the release and left %0d events", label,
+                                     change_edge - reset_rise, recorded));
+    if (recorded == 1) begin
+      status_recorded[kind]++;
+    end else begin
+      if (offset < status_lost_from[kind]) status_lost_from[kind] = offset;
+      if (offset > status_lost_to[kind]) status_lost_to[kind] = offset;
+    end
+    if (pulse_time > reset_fall && pulse_time < reset_rise) status_in_reset[kind]++;
+  endtask
+
+  // Reads of SATURATION_COUNT with every output sample saturated, each request spacing clk_cfg cycles after the
+  // last, or at the first clk_cfg falling edge after the last answer with spacing 0. The first two reads and the
+  // one that ends the series are left out of the figures.
+  localparam int REQUEST_SPACING = 0;
+  localparam int COUNT = 1;
+  localparam int APPLY_SPACING = 2;
+  int steady_figures [3][64];
+
+  function automatic string histogram(input int figure, input real scale);
+    string text;
+    text = "";
+    for (int v = 0; v < 64; v++)
+      if (steady_figures[figure][v] > 0) begin
+        if (scale == 1.0) text = {text, $sformatf(" %0d", v)};
+        else              text = {text, $sformatf(" %0.1f", v * scale)};
+        text = {text, $sformatf(" (%0d)", steady_figures[figure][v])};
+      end
+    return text;
+  endfunction
+
+  task automatic steady_reads(input int spacing, input int reads);
+    logic [31:0] value;
+    int total;
+    int saturated_from;
+    int core_spacing;
+    int request_spacing;
+    realtime last_apply;
+    realtime last_request;
+    for (int f = 0; f < 3; f++)
+      for (int v = 0; v < 64; v++) steady_figures[f][v] = 0;
+    read_count(value);
+    saturated_from = saturated_cycles;
+    total = 0;
+    @(negedge clk_core);
+    saturation = 1'b1;
+    read_count(value);
+    total += value;
+    last_apply = apply_time;
+    last_request = taken_time;
+    for (int i = -1; i < reads; i++) begin
+      if (spacing > 0)
+        while ($realtime < last_request + (spacing - 1) * 2.0 * CFG_HALF - 1.0) @(posedge clk_cfg);
+      read_count(value);
+      total += value;
+      request_spacing = $rtoi((taken_time - last_request) / (2.0 * CFG_HALF) + 0.5);
+      core_spacing = $rtoi((apply_time - last_apply) / (2.0 * CORE_HALF) + 0.5);
+      check(spacing == 0 || request_spacing == spacing,
+            $sformatf("reads every %0d clk_cfg cycles: a request came %0d cycles after the last", spacing,
+                      request_spacing));
+      check(value == core_spacing,
+            $sformatf("steady saturation: a read gave %0d, %0d clk_core edges after the last applying cycle", value,
+                      core_spacing));
+      if (i >= 0) begin
+        if (request_spacing < 64) steady_figures[REQUEST_SPACING][request_spacing]++;
+        if (value < 64) steady_figures[COUNT][value]++;
+        if (core_spacing < 64) steady_figures[APPLY_SPACING][core_spacing]++;
+      end
+      last_apply = apply_time;
+      last_request = taken_time;
+    end
+    @(negedge clk_core);
+    saturation = 1'b0;
+    cfg_cycles(2);
+    read_count(value);
+    total += value;
+    check(total == saturated_cycles - saturated_from,
+          $sformatf("steady reads every %0d clk_cfg cycles summed to %0d of %0d", spacing, total,
+                    saturated_cycles - saturated_from));
+    $display("SATURATION_COUNT in steady saturation, %0d reads, requests apart in clk_cfg cycles%s, counts%s, applying cycles apart in clk_cfg cycles%s",
+             reads, histogram(REQUEST_SPACING, 1.0), histogram(COUNT, 1.0), histogram(APPLY_SPACING, 0.5));
+  endtask
+
   bit error;
   logic [31:0] value;
   int cycles;
@@ -980,6 +1274,11 @@ module cdc_tb;
   string kind;
   real pulse_widths [4] = '{1.0, 4.0, 9.0, 20.0};
   real second_gaps [6] = '{0.5, 2.9, 6.1, 11.3, 17.9, 24.7};
+  real waiting_widths [4] = '{1.0, 3.0, 14.3, 35.7};
+  int status_lengths [3] = '{1, 3, 12};
+  realtime period_start;
+  bit beyond;
+  string spacings;
 
   initial begin
     #0.1;
@@ -1492,6 +1791,54 @@ module cdc_tb;
       $display("first OKAY after a %s core reset: at most %0d clk_cfg edges after rst_core_n rises (release %0.3f ns after a clk_cfg edge)",
                kind, longest, longest_phase);
     end
+
+    // A waiting saturated sample over core resets, over the rest of the toggle's spacing window
+    saturation = 1'b0;
+    cfg_cycles(24);
+    read_count(value);
+    for (int counted = 0; counted <= 1; counted++) begin
+      for (int later = 0; later <= 2; later++) begin
+        foreach (waiting_widths[w]) begin
+          beyond = 1'b0;
+          for (int step = 0; !beyond; step++)
+            waiting_sample(counted, later, 0.2 + 0.9 * step, waiting_widths[w], beyond);
+        end
+      end
+    end
+    spacings = "";
+    foreach (waiting_spacings[c])
+      if (waiting_spacings[c] > 0) spacings = {spacings, $sformatf(" %0d (%0d)", c, waiting_spacings[c])};
+    $display("waiting saturated sample over core resets: %0d trials, %0d without the second event, spacings%s",
+             waiting_trials, waiting_missed, spacings);
+
+    // Status changes before, in and after a clk_cfg reset. IRQ_STATUS is held at 0 in the reset, so a change whose
+    // event comes inside it is counted as an event but not as recorded.
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (status_lengths[l]) begin
+        status_trials[kind] = 0;
+        status_recorded[kind] = 0;
+        status_in_reset[kind] = 0;
+        status_lost_from[kind] = 1000;
+        status_lost_to[kind] = -1000;
+        for (int offset = -(2 * status_lengths[l] + 8); offset <= 12; offset++)
+          status_over_cfg_reset(kind, offset, status_lengths[l]);
+        $display("%s from %0d to 12 clk_core cycles about the release of a %0d-cycle clk_cfg reset: %0d trials, %0d recorded, %0d events inside the reset (changes %0d to %0d cycles from the release)",
+                 status_name[kind], -(2 * status_lengths[l] + 8), status_lengths[l], status_trials[kind],
+                 status_recorded[kind], status_in_reset[kind], status_lost_from[kind], status_lost_to[kind]);
+      end
+    end
+    locked = '0;
+    cfg_cycles(10);
+
+    // Steady saturation. The 1 ps time step makes clk_core's period 7.144 ns, so its edges drift against clk_cfg's
+    // and both series cover every phase more than twice.
+    @(posedge clk_core);
+    period_start = $realtime;
+    core_cycles(1000);
+    $display("steady reads: clk_core period %0.4f ns, clk_cfg period %0.4f ns", ($realtime - period_start) / 1000.0,
+             2.0 * CFG_HALF);
+    steady_reads(0, 1000);
+    steady_reads(9, 1000);
 
     $display("longest recovery: %0d clk_cfg cycles", recovery_cycles);
     if (errors == 0) $display("PASS cdc_tb");
