@@ -336,17 +336,21 @@ reviewed in one round by one reviewer who had no part in it and was given only t
      - moderate
      - The waiting sample and the spacing count were already cleared only by both reset pins, and the plan now
        says so.
-     - Reasoning. The resets run has two saturated samples inside one spacing window, but no clear of
-       IRQ_STATUS[8] between them, so this case is not tested.
+     - cdc_tb: 408 trials of a second saturated sample 5 to 7 clk_core cycles after the first, after the first
+       one's event, with core reset pulses of 1 to 35.7 ns swept over the wait, each giving exactly two events.
+       Spacings of 1 to 4 cycles are not covered.
    * - V6
      - An event arriving in the three ignored cycles after a clk_cfg reset was lost.
      - minor
      - As F5, so no cycles are ignored.
-     - cfg_reset_after_saturation shows that no event is invented. No test raises an event in the first cycles
-       after a clk_cfg reset.
+     - cdc_tb: 285 trials of a saturation, lock gain or lock loss swept from before a clk_cfg reset of 1, 3 or 12
+       cycles to 6 cycles after its release. Each change after the release gives exactly one event, and the reset
+       gives none. A change whose event falls inside the reset is lost with IRQ_STATUS, which the reset clears.
+       The separation flag is not swept.
    * - V7
      - The interface's example gives about 17 counts for reads about nine clk_cfg cycles apart, where nine cycles
        hold 18 WIDE samples.
      - minor
-     - None yet. The example was not measured again.
-     - Open.
+     - The example now gives 18, and 17 where the clocks' phases slip.
+     - cdc_tb: 1,000 reads nine clk_cfg cycles apart in WIDE timing with every sample saturated returned 18 (997)
+       and 17 (3), and every read equalled the clk_core cycles since the one before.

@@ -368,10 +368,11 @@ A read clears the count. In the clk_core cycle in which the core applies the rea
 data and restarts at 0, or at 1 if the sample on m_axis in that cycle is saturated. That sample is therefore counted
 by the next read, and a series of reads counts every saturated sample exactly once, however close together the
 reads are. The applying cycle lies after the read's address handshake and before its response, and where it falls
-in between is free. For example, with every output sample saturated in WIDE, reads made back to back about nine
-clk_cfg cycles apart return about 17 each, and over a burst of saturation that starts after one read and ends
-before a later one, the reads in between add up to the number of saturated samples in the burst. Every read that the core applies clears the count, including one
-made only to inspect it. A write is refused with SLVERR and changes nothing, as for CORE_STATUS.
+in between is free. For example, with every output sample saturated in WIDE, reads nine clk_cfg cycles apart
+return 18 each, the WIDE samples in nine clk_cfg cycles, and 17 where the two clocks' phases slip (3 of 1,000 reads
+in the crossing's unit testbench). Over a burst of saturation that starts after one read and ends before a later
+one, the reads in between add up to the number of saturated samples in the burst. Every read that the core applies
+clears the count, including one made only to inspect it. A write is refused with SLVERR and changes nothing, as for CORE_STATUS.
 
 A core reset returns the count to 0, and so does the hold of a stopped clock, which is a core reset. A restart
 (a write to DELAY or TRACKER_ENABLE, or a completed rate switch) keeps it, and so does a clk_cfg reset.
