@@ -229,11 +229,13 @@ ECO_CLOSURE_SLEW_MARGIN := 10
 ECO_CLOSURE_CAP_MARGIN := 15
 # A clk_core leaf whose input slew exceeds this at slow moves beside its branch driver (third stage)
 ECO_LEAF_SLEW := 0.25
+# The memories' input slew limit in their slow Liberty views
+ECO_MACRO_SLEW := 0.5952
 $(BUILD)/eco_closure.hash: $(BUILD)/eco_timing.done FORCE
 	@$(STAMP) $@ $(ECO_RESULTS)/7_2_eco.odb $(ECO_RESULTS)/7_2_eco.spef $(ECO_LIB) flow/eco_closure.tcl \
 		$(ECO_FINDINGS_VALUES) --value HOLD_MARGIN=$(ECO_HOLD_MARGIN) --value SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		--value SLEW_MARGIN=$(ECO_CLOSURE_SLEW_MARGIN) --value CAP_MARGIN=$(ECO_CLOSURE_CAP_MARGIN) \
-		--value LEAF_SLEW=$(ECO_LEAF_SLEW)
+		--value LEAF_SLEW=$(ECO_LEAF_SLEW) --value MACRO_SLEW=$(ECO_MACRO_SLEW)
 
 $(BUILD)/eco_closure.done: $(BUILD)/eco_closure.hash
 	rm -f $(ECO_RESULTS)/7_3_eco.odb
@@ -244,6 +246,7 @@ $(BUILD)/eco_closure.done: $(BUILD)/eco_closure.hash
 		NBIC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) NBIC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		NBIC_ECO_SLEW_MARGIN=$(ECO_CLOSURE_SLEW_MARGIN) \
 		NBIC_ECO_CAP_MARGIN=$(ECO_CLOSURE_CAP_MARGIN) NBIC_ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) \
+		NBIC_ECO_MACRO_SLEW=$(ECO_MACRO_SLEW) \
 		NBIC_ECO_OUT=$(ECO_RESULTS)/7_3_eco.odb NBIC_ECO_OUT_SPEF=$(ECO_RESULTS)/7_3_eco.spef
 	test -s $(ECO_RESULTS)/7_3_eco.spef
 	$(call ECO_CHECK,$(ECO_RESULTS)/7_3_eco.odb,$(ECO_RESULTS)/7_3_eco.spef,closure)

@@ -5,6 +5,7 @@
 #  - Slew and capacitance of signal nets after the antenna diodes and reroutes of the earlier ECOs: repair_design.
 #  - Setup and hold of the functional modes once more, after those edits.
 #  - Hold once more on the extraction of the rerouted database, where a moved leaf's clock net is routed.
+#  - A buffer at every memory input still over its slew limit on the final extraction.
 # Only new and resized cells are legalized, the touched nets are rerouted, and the result is extracted again.
 source [file join [file dirname [info script]] eco_lib.tcl]
 eco::load
@@ -143,4 +144,48 @@ if {$hold < $::env(NBIC_ECO_HOLD_MARGIN)} {
 } else {
     utl::info FLW 991 [format "ECO: hold %.3f ns on the routed extraction, no second pass" $hold]
 }
+# Memory inputs over their slew limit get a buffer beside the pin. The hold repair drives some of them with a delay
+# cell or a small buffer under antenna diodes, and repair_design leaves those nets: on release 1.5's first final
+# database it found four slew violations and repaired none, and sign-off read 0.668 ns at a memory's A_DIN against
+# its 0.595 ns limit.
+eco::extract [file join $::env(RESULTS_DIR) eco_closure_final.spef]
+eco::read_extraction [file join $::env(RESULTS_DIR) eco_closure_final.spef]
+set block [ord::get_db_block]
+set slew_limit [expr {$::env(NBIC_ECO_MACRO_SLEW) * (1.0 - $::env(NBIC_ECO_SLEW_MARGIN) / 100.0)}]
+set slow_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        if {$slew > $slew_limit} {
+            lappend slow_pins $pin $slew
+        }
+    }
+}
+if {[llength $slow_pins]} {
+    set edited [eco::snapshot]
+    global_route -start_incremental
+    foreach {pin slew} $slow_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {[$box yMin] - 4000}]]]
+        set base [string map {/ _ . _ [ _ ] _ $ _} [get_full_name $pin]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+            -buffer_name ${base}_slew -net_name ${base}_slew
+        utl::info FLW 993 [format "ECO: %s at %.3f ns gets a buffer" [get_full_name $pin] $slew]
+    }
+    eco::report macro_slew
+    eco::legalize $edited
+    eco::route $edited
+} else {
+    utl::info FLW 994 [format "ECO: every memory input within %.3f ns" $slew_limit]
+}
+
 eco::finish $::env(NBIC_ECO_OUT) $::env(NBIC_ECO_OUT_SPEF)
