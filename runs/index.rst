@@ -350,3 +350,33 @@ lines and what followed from it.
      - 0 (router and deck, main rules)
      - 1,932 x 1,289
      - release_trackers1.rst
+   * - release 1.5, first layout of the crossing with reset rounds
+     - 62a9cc4
+     - second ECO stage, then stopped for an RTL fault found in simulation
+     - +0.238 (wide)
+     - 0
+     - +0.009 (fast)
+     - 0
+     - 0 (router)
+     - 1,932 x 1,289
+     - release_trackers1.rst
+   * - release 1.5, queued access mended; views and full sign-off
+     - f1a646b
+     - GDS, full sign-off (SIGNOFF FAIL on electrical, two memory inputs)
+     - +0.198 (wide)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0 (router and deck, main rules)
+     - 1,932 x 1,289
+     - release_trackers1.rst
+   * - release 1.5, buffers at memory inputs over their slew limit; views, full sign-off and own checks
+     - f140f6d
+     - GDS, full sign-off (SIGNOFF PASS), own checks all pass
+     - +0.198 (wide)
+     - 0
+     - +0.004 (fast)
+     - 0
+     - 0 (router and deck, main rules)
+     - 1,932 x 1,289
+     - release_trackers1.rst

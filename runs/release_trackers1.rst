@@ -587,3 +587,134 @@ sees the request (70 of 80 trials), and a core clock stopped too briefly to hold
 request in the core's synchronizer over a clk_cfg reset, so its acknowledge comes after the crossing has gone idle
 (5 of 210 trials). Both need RTL changes. With the registers run failing, sign-off's coverage and mutant checks
 cannot score, so all three stand in signoff/pending.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's RTL with two more mends of the crossing and a fix of the clock mux's placement, laid
+out anew from synthesis in this machine's build folder (flow inputs at f1a646b). The registers run's cases of the
+last release failed on release 1.4's RTL::
+
+    write met by a 1.0 ns core reset 0.0 clk_cfg cycles after its handshake answered OKAY, and LOCK_THRESHOLD reads 1000 after the reset
+    read of DELAY 5 clk_cfg cycles after a clk_cfg reset in a clock stop near 2.5 cycles after a write's handshake answered OKAY with 291, expected OKAY with 512
+
+Both had one cause: the crossing learned of a reset of the other domain only through a synchronized level, which a
+short pulse or a stopped clock can pass by. Every core reset now opens a reset round, which the core holds until
+clk_cfg has cancelled what it had in flight and echoed the round, and a clk_cfg reset leaves the request raised
+until the core has answered it (specification, section Configuration crossing). With that RTL the registers run
+passed, and the unit testbench of the crossing gained sweeps of short core resets, pairs of resets, queued accesses
+and clk_cfg reset followers. One of them, a queued access behind a stopped clock, found a fault that release 1.4's
+RTL has too::
+
+    queued access behind a stopped clock, resumed 57.00 cycles later: answered SLVERR by the time-out, then every core access refused
+
+The queued access timed out after the crossing had gone idle, and the recovery it set was cleared only on the way
+into idle. The crossing now stays in RELEASE while an access is queued (f1a646b). The first layout of this RTL was
+stopped in its ECO stages when the fault was found, and the flow was run again from synthesis.
+
+Release 1.4's clock-pin slew miss (307 ps) came from the placer. Nothing held the converter-clock flops of the clock
+mux, and they followed their data nets to the die's centre, 1.3 mm from their clock buffers, on an unbuffered
+clock net. The floorplan script now places the eleven flops of each converter clock in its buffer's row, beside the
+buffer (flow/clock_mux.tcl)::
+
+    [INFO FLW-0934] 11 wide converter flops placed beside u_clock_mux.u_wide_buf, row ends at 193.92 um
+    [INFO FLW-0934] 11 narrow converter flops placed beside u_clock_mux.u_narrow_buf, row ends at 193.92 um
+
+The routed database's clock-slew findings at typical then listed only four SRAM clock pins (at most 0.179 ns),
+which the first ECO stage repairs as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - logic cells after synthesis, buffers aside
+     - 55,440
+     - 55,625
+   * - global route, overflow and WNS after repair
+     - 0, -0.68 ns
+     - 0, -0.31 ns
+   * - detailed route DRC
+     - 0
+     - 0
+   * - first ECO stage, setup WIDE slow and worst hold
+     - -0.018 ns, -0.024 ns
+     - +0.208 ns, +0.015 ns
+   * - second stage
+     - -0.026 ns, not recorded
+     - +0.207 ns, +0.012 ns
+   * - third stage (rebuffer chains cut)
+     - +0.225 ns, +0.041 ns (27 chains, 212 buffers)
+     - +0.199 ns, +0.045 ns (27 chains, 156 buffers)
+   * - third stage with the memory input buffers
+     - \-
+     - +0.199 ns, +0.004 ns (4 buffers)
+
+``signoff run signoff/callao_nbic.toml -j 8 --record`` on that first final database (in a worktree of a39b1d9 with
+this build folder) gave SIGNOFF FAIL with 29 checks passing and one failing::
+
+    FAIL  electrical   25 of 28 items passed, 309 s
+            fail slew/wide/slow_1p08V_125C: 2 pins over; worst u_delay_line.g_bank[2].u_bank.u_macro/A_DIN[21] 0.6684 ns (at most 0.5952), u_estimator.u_coef_ram.u_macro/A_DIN[1] 0.6227 ns (at most 0.5952)
+    PASS  clocks       24 of 24 items passed, 440 s
+
+The first pin is driven by a hold buffer (sg13g2_buf_2) that also carries four antenna diodes, the second by a delay
+cell (sg13g2_dlygate4sd3_1). The flow's own timing of that database read the same slews, and repair_design on it
+reported four slew violations and changed nothing::
+
+    [INFO RSZ-0034] Found 4 slew violations.
+
+So the third stage now extracts its result once more and puts a buffer (sg13g2_buf_4) beside each memory input
+over 0.536 ns, the memories' 0.5952 ns less the stage's 10% slew margin, then legalizes and reroutes::
+
+    [INFO FLW-0993] ECO: g_tracker[0].u_tracker.u_history_ram.u_macro/A_DIN[44] at 0.551 ns gets a buffer
+    [INFO FLW-0993] ECO: u_delay_line.g_bank[2].u_bank.u_macro/A_DIN[21] at 0.668 ns gets a buffer
+    [INFO FLW-0993] ECO: u_estimator.u_coef_ram.u_macro/A_DIN[1] at 0.623 ns gets a buffer
+    [INFO FLW-0993] ECO: u_estimator.u_coef_ram.u_macro/A_DIN[0] at 0.573 ns gets a buffer
+
+The stronger edge took hold at the second of those pins from +0.045 ns to +0.004 ns at fast, since the hold repair
+had counted on the slow edge. It is still positive, and the stage runs no hold repair after these buffers.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/callao_nbic.toml -j 10 --record`` on the final database (in a worktree of 3a63bec with this
+build folder) wrote runs/signoff.csv and ended::
+
+    PASS  electrical   28 of 28 items passed, 301 s
+    PASS  slack        69 of 69 items passed, 306 s
+    PASS  clocks       24 of 24 items passed, 439 s
+    PASS  rtl          7 of 7 items passed, 987 s
+            note: not a full proof: 138 of 17529 compare points rest on 20000 random cycles
+    SIGNOFF PASS callao_nbic: 30 passed; not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - setup at slow, WIDE / NARROW / SHIFT
+     - +0.225 / +1.314 / +0.539 ns
+     - +0.198 / +1.931 / +0.456 ns
+   * - worst hold (fast)
+     - +0.041 ns
+     - +0.004 ns
+   * - clock-pin slew at typical
+     - 307.17 ps
+     - 130.53 ps
+   * - memory input slew at slow (first final database, then final)
+     - within the limit
+     - 0.668 ns, then within 0.5952 ns
+   * - WIDE power at typical
+     - 61.66 mW
+     - 62.39 mW
+   * - logic cells, buffers aside
+     - 55,434
+     - 55,599
+
+Every own check passed on the same database: clock tree (2.685 ns WIDE, 2.676 ns NARROW, skew 0.482 ns), mux gating
+(+0.149 ns hold at fast), four-state power-up, scan flush (8 chains), clock mux test (high phases 3.669 / 3.695 ns
+at slow), scan_en proof (4,957 endpoints), check-views, NARROW power 50.29 mW, SHIFT power 23.00 mW (19.17 mA a
+rail) and the capture cycle (setup +0.264 ns, hold +0.203 ns slow and +0.045 ns fast). Not run on this build:
+``make drc-extra``, ``signoff run --release`` and a rebuild from a clean checkout.
