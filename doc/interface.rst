@@ -212,24 +212,25 @@ register, a value outside a register's range, and the conditions given for each 
 bit returns 0, a write to one is ignored, and a range applies to the register's field alone.
 
 Local registers are in the clk_cfg domain and answer at most four clk_cfg cycles after the address handshake. Core
-registers are in the clk_core domain and are reached through the configuration crossing. While the core clock runs
-and no reset or rate switch intervenes, BVALID or RVALID rises seven clk_cfg cycles after the address handshake in
-simulation, and at most nine cycles after it in silicon, where each of the two synchronizers on the way may resolve
-a cycle late. OKAY means that the core applied the access. A refused access is answered within four clk_cfg cycles
-of the address handshake, which the text below calls at once.
+registers are in the clk_core domain and are reached through the configuration crossing. While the core clock runs and
+no reset or rate switch intervenes, BVALID or RVALID rises six or seven clk_cfg cycles after the address handshake in
+simulation, by the phase of the two clocks, and at most nine cycles after it in silicon, where each of the two
+synchronizers on the way may resolve a cycle late. OKAY means that the core applied the access. A refused access is
+answered within four clk_cfg cycles of the address handshake, which the text below calls at once.
 
-A core access is refused at once while the crossing sees the core in reset. It sees a core reset two to three
-clk_cfg cycles after the reset asserts, and its release up to three cycles after the core's reset synchronizer has
-released. Every core reset, however short, also opens a reset round once the core runs again, and core accesses are
-refused at once until the crossing has closed it. In the crossing's unit testbench (cdc_tb), the first access
-answered OKAY after a core reset came at most 20 clk_cfg cycles after rst_core_n rose. An access taken before the
-crossing sees the reset is cancelled and takes the core's own verdict, OKAY if the core applied it before the reset
-and SLVERR otherwise, and an access that is taken but still waiting to cross when the round opens is answered SLVERR
-at once. A core held in reset by a stopped clock (section Local registers) is the same as a core in reset. An
-access made during a shorter stop waits for the clock and completes normally. Every SLVERR of a core access comes at
-most 64 clk_cfg cycles after the address handshake, and such an access has no effect then or later. After a
-time-out the next core accesses are refused at once until the crossing has recovered, which takes at most 16
-clk_cfg cycles once the core runs again.
+A core access is refused at once while the crossing sees the core in reset. It sees a core reset two to three clk_cfg
+cycles after the reset asserts, and its release up to three cycles after the core's reset synchronizer has released.
+Every core reset, however short, also opens a reset round once the core runs again, and core accesses are refused at
+once until the crossing has closed it. With the core clock running, core accesses are taken normally again at most 20
+clk_cfg cycles after rst_core_n rises in simulation, and at most 24 in silicon, counted to the address handshake and
+whether or not an access was in flight at the reset. An access taken before the crossing sees the reset is cancelled
+and takes the core's own verdict, OKAY if the core applied it before the reset and SLVERR otherwise, and an access
+that is taken but still waiting to cross when the round opens is answered SLVERR at once. A core held in reset by a
+stopped clock (section Local registers) is the same as a core in reset, and the end of the hold counts as the rise of
+rst_core_n. An access made during a shorter stop waits for the clock and completes normally. Every SLVERR of a core
+access comes at most 64 clk_cfg cycles after the address handshake, and such an access has no effect then or later.
+After a time-out the next core accesses are refused at once until the crossing has recovered. A time-out needs a core
+reset or the hold of a stopped clock, and the recovery ends within the bound above, counted from the end of either.
 
 A clk_cfg reset cuts an access in flight, which gets no response. Its request stays raised and is cancelled, and the
 core either applied it before it saw the cancel or discards it. A core access taken after the reset waits until the
