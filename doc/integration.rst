@@ -7,20 +7,12 @@ returns the same stream with the assigned interferer removed. The processor plac
 once per beam, as a hard macro. This page is for the team that places the four copies. Ports, registers and
 protocols are specified in the callao-nbic interface, and the design behind them in the callao-nbic specification.
 
-Every figure below names the database or run it came from. The main one is release 1.2 (0b3c646). A clean
-checkout ran ``make signoff NUM_CORES=10`` from an empty build folder, end to end with exit status 0, then
-``signoff run --release`` (run record "Release 1.2"). Sign-off's rebuilt check held the committed views to the ones
-that the run built from its final database. Its database timing and power equal release 1.0's (a462260) and 1.1's
-(3802bb2) within the record's 2%, because the flow repeats exactly and the later releases change the fill of the
-GDS and the order of arcs in the views. Sections that still quote an earlier database say so:
-
-- the clean checkout's run at 54df34d: ``make signoff`` from a fresh clone, the full ``signoff run`` and the
-  project's own checks on its final database (run record "Clean checkout to sign-off"),
-- the third ECO's database at c438818, on which ``signoff run --only slack,electrical,clocks`` and ``make
-  clock-tree`` were run (run record "Converter clock copies and the third ECO").
-
-The release run passed (SIGNOFF PASS), with setup +0.055 ns and hold +0.042 ns, and every own check passed. The
-misses listed at the end stand open.
+Every figure below names the database or run it came from. The block handed over is release 1.5, built stage by
+stage on one machine from the flow inputs of f140f6d, with its views written from that final database and committed
+at 3a63bec. ``signoff run --record`` on that database gave SIGNOFF PASS (30 checks), with setup +0.198 ns and
+hold +0.004 ns, and every own check passed on it (run record "Release 1.5"). Release 1.5 was not rebuilt from a
+clean checkout, and ``signoff run --release`` was not run on it. Figures that were not measured on release 1.5 say
+so. The misses listed at the end stand open.
 
 Block and views
 ---------------
@@ -50,9 +42,9 @@ Block and views
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, the SRAMs' fast view at -55 C)
 
 ``make views`` writes the views from the final database and its extraction. The LEF and the nine Liberty files
-are also copied to views/, where they are kept under version control. The abstract there was written again after
-release 1.2, from the same final database, to add the antenna data and the closed obstructions described below. The
-Liberty files came out the same and are those of release 1.2.
+are also copied to views/, where they are kept under version control. Those in views/ are release 1.5's. The folder
+views/saturation_count holds the views of release 1.3, an ECO on release 1.2's database that was never signed off,
+and is kept only as that release's record. It does not describe the block handed over.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +80,7 @@ not use (s_axis_tdata[15:12] and [31:28]) reach no gate and state a gate area of
 abstract in which an input has no gate area or an output no diffusion area, or in which either figure is 0 while
 the database has gates, drivers or diodes on the pin's net.
 
-.. list-table:: Antenna data of the abstract (release 1.2's final database)
+.. list-table:: Antenna data of the abstract (release 1.5's final database)
    :header-rows: 1
 
    * - pins
@@ -98,7 +90,7 @@ the database has gates, drivers or diodes on the pin's net.
    * - inputs
      - 106
      - 0.1092 to 1.6432
-     - 2.0154 on the 7 with a diode (rst_cfg_n, scan_en, scan_in[1], [3], [4], [6] and [7])
+     - 2.0154 on the 7 with one diode (scan_en and scan_in[1] to [6]), 4.0308 on scan_in[7], which has two
    * - unused inputs
      - 8
      - 0
@@ -114,44 +106,26 @@ has no ANTENNAPARTIALMETALAREA), so the SoC's check counts only its own metal. T
 check with that wiring.
 
 ``make check-views`` compares the abstract's pins with the interface, its antenna data and obstructions with the
-final database, and each Liberty file's port slacks with flat timing of the same database. In the release 1.1 and
-1.2 runs the pins matched and every port slack agreed to within 23 ps.
+final database, and each Liberty file's port slacks with flat timing of the same database. On release 1.5 the pins
+matched and every port slack agreed to within 22 ps.
 The reset ports in WIDE and NARROW are compared at the endpoint that the view's worst arc stands for, which is not
 the flat worst (see Known misses).
 
-Release 1.3: the saturation count
----------------------------------
+Release 1.5 against release 1.2
+-------------------------------
 
-Release 1.3 adds one register and changes nothing at the boundary. SATURATION_COUNT, a read-only core register at
-0x118, counts the output samples with I or Q saturated since the last read and holds at 65,535; a read clears it
-(the callao-nbic interface, section Saturation count). It exists from release 1.3 only: on a release 1.2 block a
-read of 0x118 is refused with SLVERR, so software can tell the two apart. The change was made as an ECO on release
-1.2's final database, which keeps every start cell in place (runs/saturation_count_trackers1.rst).
+Release 1.2 is the block handed over before this one. Release 1.5 keeps its boundary and changes what lies behind
+it:
 
-Its views are in views/saturation_count, beside release 1.2's in views/:
-
-- The abstract (callao_nbic.lef) is byte for byte release 1.2's: outline, pins, antenna data and obstructions are
-  unchanged, so a SoC floorplan and route made with release 1.2's abstract stand.
-- The nine timing models are written from the ECO's database, one session for each mode and corner. Their port
-  slacks agree with flat timing of that database within 23 ps (``make check-views-saturation-count``), and
-  sign-off's rebuilt check holds them to the ones that ``make views-saturation-count`` builds. Setup and hold at
-  the boundary follow from them; inside the block the ECO's worst slacks are setup +0.055 ns and hold +0.041 ns,
-  against +0.055 and +0.042 ns for release 1.2.
-- The GDS differs from release 1.2's in the ECO's cells, the rerouted wires and the metal fill within 2 um of
-  them; everywhere else release 1.2's Metal1 to Metal5 fill is kept shape for shape (since eedbb3f;
-  runs/saturation_count_trackers1.rst, "Metal fill drawn again only where wires changed"). Activ and TopMetal1
-  fill in the GDS is drawn again over the whole die, as for release 1.2.
-- The clock tree is unchanged in insertion and skew (2.659 ns WIDE, 2.652 ns NARROW, skew 0.527 ns), so the SoC's
-  clock balancing for release 1.2 holds.
-- Scan chain scan_in[5] grows from 658 to 674 flops and scan_in[7] from 259 to 260: test patterns for release
-  1.2 do not fit release 1.3.
-
-Release 1.3 is not signed off: sign-off's rtl check fails on registers that the ECO does not touch (see Known
-misses). Every other check of its sign-off passed on a clean checkout (b0f6016), with the figures above
-(runs/saturation_count_trackers1.rst, "Release 1.3"), and again on a new machine (e0e4e28, that record's section
-"Release 1.3 on a new machine"), which rebuilt the same ECO database. The GDS described above, with release 1.2's
-fill kept away from the changes, is that of a clean checkout of eedbb3f, whose sign-off gave the same verdict and
-figures (that record's section "Release 1.3 with the local fill, from a clean checkout").
+- The outline, the signal pins and the supply straps are release 1.2's, position for position and layer for layer,
+  so a SoC floorplan and route made with release 1.2's abstract stand. The antenna data differ (see above).
+- SATURATION_COUNT, a read-only core register at 0x118, counts the output samples with I or Q saturated since the
+  last read (the callao-nbic interface, section Saturation count). On a release 1.2 block a read of 0x118 is
+  refused with SLVERR, so software can tell the two apart.
+- After a core reset, core accesses are refused for longer than on release 1.2, until the reset's round has closed
+  (see Resets and stopped clocks and the callao-nbic interface, section Register access).
+- The block was laid out anew, so the timing models, the clock tree figures and the scan chain lengths below are
+  release 1.5's, and test patterns for release 1.2 do not fit it.
 
 Outline and orientation
 -----------------------
@@ -278,25 +252,24 @@ connected, because the block's own drop below was computed with all 26 of each r
      - current on each of VDD and VSS
      - source
    * - WIDE
-     - 60.7 mW
-     - 50.6 mA
-     - sign-off power, release 1.0 run
+     - 62.4 mW
+     - 52.0 mA
+     - sign-off power, release 1.5 run
    * - NARROW
-     - 49.0 mW
-     - 40.8 mA
-     - ``make power-narrow`` (sign-off's power check in NARROW), release 1.0 run
+     - 50.3 mW
+     - 41.9 mA
+     - ``make power-narrow`` (sign-off's power check in NARROW), release 1.5
    * - SHIFT
-     - 22.6 mW
-     - 18.9 mA
-     - ``make shift-power``, release 1.0 run
+     - 23.0 mW
+     - 19.2 mA
+     - ``make shift-power``, release 1.5
 
 The requirement allows a static drop of 3% per rail from the processor's supply to the cells, and the block's own
-drop adds to that of the processor's grid. In the clean checkout's run at 54df34d, sign-off's ir check passed at
-0.07% of the supply with the WIDE workload's 59.9 mW and the 26 straps of each rail as the feeds. We read the
-VSS log of that run (0.829 mV worst, 0.150 mV average). Its VDD log was no longer in the run folder, so the
-VDD figure rests on the run record. We claim 0.1% per rail for the block, which leaves 2.9% (34.8 mV at 1.20 V)
-for the processor's grid up to the TopMetal1 straps of each copy. The margin over 0.07% covers the third ECO's
-database, whose drop has not been analysed, and the higher current at the fast corner.
+drop adds to that of the processor's grid. In release 1.5's sign-off run, the ir check passed at 0.078% of the
+supply with the WIDE workload's 62.4 mW and the 26 straps of each rail as the feeds (VDD 0.931 mV worst and 0.155 mV
+average, VSS 0.816 mV worst and 0.156 mV average). We claim 0.1% per rail for the block, which leaves 2.9% (34.8 mV
+at 1.20 V) for the processor's grid up to the TopMetal1 straps of each copy. The margin over 0.078% covers the
+higher current at the fast corner, which has not been analysed.
 
 Clocks
 ------
@@ -308,7 +281,7 @@ register or SRAM clock pin, with the 5% late derate, measured from an ideal edge
 sg13g2_buf_8 that the constraints assume drives the clock pin. The limits are 2.7 ns of insertion and 0.6 ns of
 skew in each mode, and WIDE within 0.2 ns of NARROW.
 
-.. list-table:: clk_core on the final database of release 1.0 (a462260)
+.. list-table:: clk_core on the final database of release 1.5
    :header-rows: 1
 
    * - corner
@@ -319,53 +292,52 @@ skew in each mode, and WIDE within 0.2 ns of NARROW.
      - mean arrival at registers (ns)
    * - slow
      - WIDE
-     - 2.659
-     - 2.132
-     - 0.527
-     - 2.382
+     - 2.685
+     - 2.203
+     - 0.482
+     - 2.355
    * - slow
      - NARROW
-     - 2.652
-     - 2.125
-     - 0.527
-     - 2.375
+     - 2.676
+     - 2.195
+     - 0.482
+     - 2.348
    * - typical
      - WIDE
+     - 1.696
+     - 1.397
+     - 0.299
+     - 1.492
+   * - typical
+     - NARROW
      - 1.692
-     - 1.369
-     - 0.323
-     - 1.511
-   * - typical
-     - NARROW
-     - 1.689
-     - 1.366
-     - 0.323
-     - 1.507
+     - 1.393
+     - 0.299
+     - 1.487
    * - fast
      - WIDE
-     - 1.162
-     - 0.932
-     - 0.230
-     - 1.026
+     - 1.147
+     - 0.944
+     - 0.203
+     - 1.012
    * - fast
      - NARROW
-     - 1.160
-     - 0.930
-     - 0.230
-     - 1.024
+     - 1.144
+     - 0.941
+     - 0.203
+     - 1.010
 
-The slow rows are ``make clock-tree`` in the release run, on the final database and its extraction at maximum RC
-(WIDE against NARROW 0.007 ns). The typical and fast rows are ``make clock-tree-corners`` on the same database, the
-same arrival script with one corner loaded and the extraction at that corner's scale. The mean arrival is
-sign-off's port-budget reference (the registers' arrival midway between early and late) from the release run's full
-``signoff run``. In SHIFT that reference is 2.197, 1.394 and 0.951 ns for clk_core at slow, typical and fast, and
-2.247, 1.370 and 0.884 ns for clk_scan at the clk_cfg tree. Earlier runs missed the insertion limit (2.743 ns at
-54df34d, 2.709 ns at db84b74) on one clock leaf that the tree builder left 700 um from its driver; the third ECO
-stage now moves such a leaf beside its driver.
+The slow rows are ``make clock-tree`` on release 1.5's final database and its extraction at maximum RC (WIDE against
+NARROW 0.008 ns). The typical and fast rows are ``make clock-tree-corners`` on the same database, the same arrival
+script with one corner loaded and the extraction at that corner's scale. The mean arrival is sign-off's port-budget
+reference (the registers' arrival midway between early and late) from release 1.5's sign-off run. In SHIFT that
+reference is 2.173, 1.377 and 0.938 ns for clk_core at slow, typical and fast, and 2.123, 1.298 and 0.837 ns for
+clk_scan at the clk_cfg tree.
 
-clk_cfg has an ordinary tree of its own, with a mean arrival of 2.148 ns at slow, 1.308 ns at typical and 0.840 ns
-at fast on the same database. In steady running the mux cells and the tree shorten clk_core's low phase by about
-0.1 ns at a register at the slow corner (the specification, section Clock mux).
+clk_cfg has an ordinary tree of its own, with a mean arrival of 2.023 ns at slow, 1.235 ns at typical and 0.792 ns
+at fast in the same run. In steady running the mux cells and the tree shorten clk_core's low phase by about 0.1 ns
+at a register at the slow corner (the specification, section Clock mux). On release 1.5, ``make clock-mux-sim``
+measured a high phase of 3.669 ns at the mux and 3.695 ns at a register at slow.
 
 Port budgets
 ------------
@@ -429,9 +401,9 @@ neighbour the budget, and does not change before that arrival.
 
 The budgets assume an sg13g2_buf_4 driving each input, an sg13g2_buf_8 driving each clock pin, 20 fF on each
 output and 50 fF on m_axis for the distant channelizer. Outside SHIFT the resets are asynchronous, because
-their release passes synchronizers, and the block bounds its own reset paths to 7.143 ns. On the third ECO's
+their release passes synchronizers, and the block bounds its own reset paths to 7.143 ns. On release 1.5's final
 database, sign-off's clocks check found every port register's clock close enough to that mean arrival (its port
-skew figure is 0.268 ns).
+skew figure is 0.259 ns).
 
 In functional use the SoC must hold clk_scan, scan_mode, scan_en and scan_in low. The constraints of WIDE and
 NARROW assume so, and with scan_mode low every scan_out is held low.
@@ -444,8 +416,7 @@ rst_core_n and rst_cfg_n together, since only a reset of both domains returns RA
 mux's clk_cfg logic (the interface, section Local registers, and the specification, section Clock mux). With
 both converter clocks running, the core reset ends five clk_wide cycles after the reset pins rise, and the sample
 presented at the fifth rising edge of clk_wide after the reset pins rise is sample 0 (the specification, section
-Resets). The four-state power-up on the final netlist
-of the clean checkout at 54df34d, with SDF delays, measured the same five cycles.
+Resets). The four-state power-up on release 1.5's final netlist, with SDF delays, measured the same five cycles.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +426,8 @@ of the clean checkout at 54df34d, with SDF delays, measured the same five cycles
      - interface section
    * - rst_core_n alone
      - m_axis_tvalid is low and s_axis is ignored until two clk_core edges after rst_core_n rises, and a sample
-       presented in the third cycle is sample 0. Core register accesses answer SLVERR. clk_core keeps running.
+       presented in the third cycle is sample 0. Core register accesses answer SLVERR until the reset's round
+       has closed, at most 24 clk_cfg cycles after rst_core_n rises. clk_core keeps running.
      - Stream, Register access
    * - rst_cfg_n alone
      - The stream continues sample for sample. The AXI4-Lite port takes nothing until two clk_cfg edges after
@@ -497,19 +469,22 @@ their pins straight through, so the tester controls both resets. The mux's 60 fl
      - input, output
      - flops
      - tree in SHIFT
-   * - 0 to 6
+   * - 0 to 5
      - scan_in[k], scan_out[k]
-     - 658 each
+     - 671 each
+     - clk_core, from clk_scan through the core scan mux
+   * - 6
+     - scan_in[6], scan_out[6]
+     - 665
      - clk_core, from clk_scan through the core scan mux
    * - 7
      - scan_in[7], scan_out[7]
-     - 259
+     - 260
      - clk_cfg, from clk_scan through the cfg scan mux
 
-The lengths were traced on the netlist of the views (the third ECO's database at c438818), and ``make
-scan-flush`` shifted two patterns through every chain of the clean checkout's final netlist at 54df34d. A pattern
-takes 658 shift cycles, 26.3 us at 25 MHz. The capture cycle (scan_mode high, scan_en low) is not a signed-off
-mode. ``make capture-timing`` times it at 40 ns at the slow and fast corners (callao-nbic constraints and
+``make scan-flush`` traced the chains on release 1.5's final netlist and shifted patterns through every one of them.
+A pattern takes 671 shift cycles, 26.8 us at 25 MHz. The capture cycle (scan_mode high, scan_en low) is not a
+signed-off mode. ``make capture-timing`` times it at 40 ns at the slow and fast corners (callao-nbic constraints and
 exceptions, section Open points). The change of scan_en between shift and capture is timed in no mode, and a proof
 in the flow shows that every register it reaches runs from clk_scan in test.
 
@@ -517,34 +492,33 @@ Power
 -----
 
 Sign-off's power check ran the testbench's sustained workload (WIDE, one sample per clk_core cycle at 7.143 ns,
-98 us simulated) on the clean checkout's final netlist at 54df34d, with its extraction, at the typical corner. Both
-converter clocks ran in that workload, clk_narrow only into the mux's own flops. It gave 59.7 mW. Its table of
-instances breaks that down as follows.
+98 us simulated) on release 1.5's final netlist, with its extraction, at the typical corner. Both converter clocks
+ran in that workload, clk_narrow only into the mux's own flops. It gave 62.4 mW, which breaks down as follows.
 
-.. list-table:: WIDE, typical corner, the clean checkout's run at 54df34d
+.. list-table:: WIDE, typical corner, release 1.5's sign-off run
    :header-rows: 1
 
    * - part
      - power (mW)
-   * - registers (4,925)
-     - 26.4
+   * - registers (5,011)
+     - 26.8
    * - clock tree buffers
-     - 18.7
+     - 20.3
    * - other logic
-     - 11.2
+     - 11.6
    * - SRAMs (6)
      - 3.6
    * - leakage, included above
      - 0.013
-   * - sum of the instances
-     - 59.9
+   * - total
+     - 62.4
 
-The NARROW workload (``+test=workload_narrow``) plays the same tones over noise at 112 MHz. On the clean checkout's
-preview database of 5aaaf7e, sign-off's power check in NARROW gave 49.0 mW (clock 15.6 mW, registers 21.3 mW, other
-logic 9.3 mW, SRAMs 2.9 mW), against 60.7 mW in WIDE on the same database. SHIFT power, from 400 cycles of random
-shifting through every chain with both converter clocks running, is 22.6 mW there (``make shift-power``: registers
-10.6 mW, other logic 7.1 mW, clock tree 4.4 mW, SRAMs 0.4 mW). Neither simulation has gate delays, so glitches are
-not counted. The slow and fast corners have not been run.
+The NARROW workload (``+test=workload_narrow``) plays the same tones over noise at 112 MHz. On release 1.5's final
+database, ``make power-narrow`` (sign-off's power check in NARROW) gave 50.3 mW (clock 16.4 mW, registers 21.7 mW,
+other logic 9.3 mW, SRAMs 2.9 mW). SHIFT power, from 400 cycles of random shifting through every chain with both
+converter clocks running, is 23.0 mW there (``make shift-power``: registers 10.8 mW, other logic 7.2 mW, clock tree
+4.6 mW, SRAMs 0.4 mW). Neither simulation has gate delays, so glitches are not counted. The slow and fast corners
+have not been run.
 
 Constraint files
 ----------------
@@ -594,26 +568,26 @@ Known misses
    * - miss
      - figure
      - effect at the boundary
-   * - sign-off's rtl check on release 1.3
-     - fails on 81 estimator and FLL registers whose fan-in cones are exactly release 1.2's, where release 1.2
-       passed, and fails the same way on a netlist synthesized and placed from the patched RTL with no ECO edit
-       (``make rtl-placement``); ``make saturation-count-cones`` finds every changed cone in u_cdc
-     - none known; release 1.3 is not signed off until the check passes or is replaced
+   * - release run
+     - release 1.5 was built stage by stage on one machine and has not been rebuilt from a clean checkout;
+       ``signoff run --release`` was not run on it
+     - none known; the views are those of that one build
    * - reset ports in the Liberty views
-     - Under a latency-free bound, rst_core_n and rst_cfg_n setup in WIDE and NARROW reads 0.086 to 0.188 ns more
-       slack in the views than the flat worst (3.206 against 3.018 ns at slow). The flat worst ends at a clk_cfg
-       synchroniser with 2.28 ns of clock latency, and its Liberty arc counts that latency in, so the view's worst
-       is a clk_narrow register (flat 3.037 ns there).
+     - On release 1.2, under a latency-free bound, rst_core_n and rst_cfg_n setup in WIDE and NARROW read 0.086 to
+       0.188 ns more slack in the views than the flat worst (3.206 against 3.018 ns at slow). The flat worst ended at
+       a clk_cfg synchroniser with 2.28 ns of clock latency, and its Liberty arc counts that latency in. Not
+       measured again on release 1.5's views, where ``make check-views`` compared the reset ports only at the
+       endpoint that the view's worst arc stands for (within 21 ps).
      - take the reset assertion bound (7.143 ns inside the block) from the section on resets, not from the arcs
    * - DRC extra rules, global densities
-     - ``make drc-extra`` on the GDS of release 1.2 (read from 858eaa9's build, whose GDS differs only in its date
-       stamps, and again from release 1.2's rebuild on a new machine) failed TopMetal2 at 0% against 25% (TM2.c)
-       and passed every other rule (Activ 36.60%, Metal2
-       38.39%, Metal5 48.43%, TopMetal1 41.61%). Release 1.1, with the Metal5 fill at 0.42 um spacing, also failed
-       Metal5 at 60.61% against at most 60% (M5.k).
+     - not run on release 1.5. ``make drc-extra`` on the GDS of release 1.2 failed TopMetal2 at 0% against 25%
+       (TM2.c) and passed every other rule (Activ 36.60%, Metal2 38.39%, Metal5 48.43%, TopMetal1 41.61%).
      - the SoC's fill must make up the TopMetal2 average over the four copies
+   * - hold margin at the fast corner
+     - +0.004 ns inside the block, at a memory data input of the delay line
+     - none at the ports; it lies inside the block, so the views' port slacks do not show it
    * - size
-     - 55,602 logic cells against a plan of 33,000, one tracker and six SRAMs
+     - 55,599 logic cells against a plan of 33,000, one tracker and six SRAMs
      - an outline of 2.632 mm2, and one interferer per beam
    * - minimum-separation flag
      - cannot be raised with one tracker

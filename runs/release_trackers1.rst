@@ -718,3 +718,49 @@ Every own check passed on the same database: clock tree (2.685 ns WIDE, 2.676 ns
 at slow), scan_en proof (4,957 endpoints), check-views, NARROW power 50.29 mW, SHIFT power 23.00 mW (19.17 mA a
 rail) and the capture cycle (setup +0.264 ns, hold +0.203 ns slow and +0.045 ns fast). Not run on this build:
 ``make drc-extra``, ``signoff run --release`` and a rebuild from a clean checkout.
+
+Figures for the integration notes and the interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integration notes take release 1.5's figures from the runs above and from the report of the same sign-off run
+(its ir check: VDD 0.931 mV worst, VSS 0.816 mV worst; its port-budget reference: clk_core 2.355 ns WIDE and 2.348 ns
+NARROW at slow; port skew 0.259 ns). ``make clock-tree-corners`` was run on the same final database for the typical
+and fast rows, which it reports in that order (WIDE shown; NARROW is within 0.004 ns)::
+
+    CLOCK wide   insertion 1.696 ns  limit 2.7 ns  ok
+    CLOCK wide   skew      0.299 ns  limit 0.6 ns  ok
+    CLOCK wide   insertion 1.147 ns  limit 2.7 ns  ok
+    CLOCK wide   skew      0.203 ns  limit 0.6 ns  ok
+
+The interface's bound on core accesses after a core reset comes from a probe of the crossing's unit testbench
+(nbic_cdc with nbic_regs' request cadence, one request at most every five clk_cfg cycles) in WIDE and NARROW core
+timing. For each trial it recorded the last clk_cfg edge after the rise of rst_core_n at which the crossing would
+refuse a request. It swept resets of 1 ns to 80 clk_cfg cycles, with no access in flight, with a read or a write in
+flight (including resets long enough for the time-out), and with a second 1 ns reset just after the first round
+opened. A second build ran every synchronizer and the core's reset synchronizer with a third stage, which models
+each of them resolving a cycle late. The request reaches the crossing two edges after the address handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - last refused edge, simulation (WIDE / NARROW)
+     - the same, every synchronizer a cycle late
+   * - no access in flight
+     - 5 / 6
+     - 7 / 9
+   * - an access in flight, time-out in the reset
+     - 16 / 17
+     - 20 / 23
+   * - a second reset in the round
+     - 18 / 18
+     - 23 / 25
+   * - time-out in the hold of a stopped clock, from the end of the hold
+     - 16 / 17
+     - 20 / 22
+
+No request taken after the last refused edge was answered SLVERR. So an access whose address handshake comes 20
+clk_cfg cycles after the rise is taken in simulation, and one at 24 cycles with every synchronizer late, which are
+the interface's figures. The probe is not among the repository's tests, and it is not part of any CI run.
+Without the hold of a stopped clock, which the block always applies after 16 clk_cfg cycles of stop, the crossing's
+own assertions fired on stops longer than the time-out. That case cannot occur in the block and was not pursued.
