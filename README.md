@@ -105,8 +105,10 @@ Open:
 - Weaknesses of the crossing's unit testbench: two mutants of the crossing (the round echoed without waiting for the
   cancel, the request cleared by a clk_cfg reset) are caught only through the bench's model of a late synchronizer
   bit and of a skewed bundle; the saturation cases cover spacings of 5 to 7 clk_core cycles between samples, not 1
-  to 4, and rest on zero-delay latency; the separation flag is not swept around a clk_cfg reset. The refusal window
-  after a core reset that the interface gives comes from that bench alone.
+  to 4, and rest on zero-delay latency; the separation flag is not swept around a clk_cfg reset.
+- No test of the repository holds the crossing to the interface's bound on core accesses after a core reset (20
+  clk_cfg cycles in simulation, 24 in silicon). The bound comes from a probe with the crossing's unit testbench
+  that is not among the tests (runs/release_trackers1.rst, "Figures for the integration notes and the interface").
 - Hold at fast is +0.004 ns at the delay line's A_DIN[21] in bank 2, where the third ECO stage's slew buffer sped up
   an edge that the earlier hold repair had counted on. It passes, with little margin, and no hold repair follows
   those buffers yet.
